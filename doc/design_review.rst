@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic only, in three passes that each
+hunted one kind of failure: ordinary operation, limits and mode changes, and budgets. Each finding
+below was shown with a concrete failing case. The fix is now part of the specification, and each row
+names the bench run or flow run that shows the fixed behaviour. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The slot-state macros are not reset. In the first round after reset the prefetch reads the
+       enable, epoch count and pending bits as unknown, so ``prof_valid`` goes unknown and random
+       slots run. An enable written to the pending entry waits for an epoch boundary that a
+       disabled slot never reaches. A core reset mid-integration adds post-reset epochs to
+       pre-reset sums.
+     - high
+     - After reset ``slot_state`` writes all 32 entries with ``upd_ready`` low. Enables live in
+       flops and take effect at the next burst. A core reset disables every slot.
+     - ``test=reset`` (no unknown output after reset, enable after reset, core reset alone
+       mid-integration); the four-state simulation in Icarus
+   * - R2
+     - The lanes read all four banks in four consecutive cycles after each burst end, and the fold
+       needs a coherent read every two cycles for 32 cycles, so two fold reads collide with the next
+       burst's lanes. Folds then take 36 cycles and fall behind with one-round epochs.
+     - high
+     - Lanes read at *T*, *T* + 2, *T* + 4, *T* + 6 and write two cycles later. The fold reads word
+       *p* at *T* + 3 + 2\ *p*. Back-to-back folds take 32 cycles.
+     - ``test=fold`` (all 16 slots of a partition end an epoch in one round, shortest epoch,
+       against the model)
+   * - R3
+     - A correction of one tap applied as a phase step just after a code-period boundary sends the
+       code back across the boundary, so the next epoch ends after one burst and the LFSRs would
+       have to step back.
+     - high
+     - A correction is a code-rate offset for exactly one epoch.
+     - ``test=correction`` (negative corrections of one and two taps right after a boundary,
+       against the model)
+   * - R4
+     - An update written between a slot's prefetch and its write-back is lost when the pending bits
+       are cleared, or applied an epoch late, depending on the cycle it lands.
+     - high
+     - Every update carries an epoch tag. Updates to a slot are held from its prefetch to its
+       write-back. The write-back clears only what it applied. A late update applies at the next
+       boundary with a flag.
+     - ``test=updates`` (updates at every cycle of the prefetch window, late updates)
+   * - R5
+     - With ``trk_meas_ready`` low for an epoch, the collector stalls a profile mid-packet, the next
+       fold overwrites its remaining words, and the resumed packet mixes two epochs.
+     - high
+     - The detector never waits on the tracking interface. A record without room is dropped and
+       counted. The collector grants a link only for a whole profile.
+     - ``test=backpressure`` (``trk_meas_ready`` low for longer than an epoch, then released)
+   * - R6
+     - With the first strobe of a band 100 cycles after reset, round 0 holds 26 samples, yet every
+       burst of round 1 runs 32 cycles, so the NCOs step six times too often and the code leads by
+       about 0.9 chip for good.
+     - medium
+     - A burst consumes exactly the samples received, at most 32. The NCOs advance only on real
+       samples. More than 64 waiting sets the buffer-overrun flag.
+     - ``test=strobes`` (late first strobes per band, a missing strobe, strobes too fast)
+   * - R7
+     - A near-full-scale input reaches the 16-bit coherent limit after about 7% of a 1 ms epoch, and
+       the flat top of the clipped profile makes the first path appear up to 7 taps early.
+     - medium
+     - Per-slot shifts before the coherent and the noncoherent add, a clip flag, and no first path
+       or correction from a clipped profile.
+     - ``test=clip`` (full-scale input with and without shifts)
+   * - R8
+     - The SRAMs alone draw 2.5 W/mm² over a partition. A mesh to M9 with bumps 50 um apart dropped
+       2.7% at 1.6 W/mm², so the planned 2.2% top share fails from the macros alone.
+     - high
+     - The split is 2.5% for the top and 0.5% for the partition, with a dense M8 and M9 mesh and
+       bumps on a 40 um pitch, each given as points on the M9 straps under its pad.
+     - IR analysis of both levels in the full sign-off run (not yet run)
+
+The kit's Verilog models of ``fakeregfile_64x64`` and ``fakeregfile_32x46`` have one port and OR
+their writes, unlike their LEF and Liberty. The project uses its own models, written from the
+Liberty views, which return unknown data on a read and a write of one address in the same cycle.
+Every bench run fails on an unknown output, so a schedule collision shows in the bench.

@@ -1,0 +1,434 @@
+Ndola-CORR specification
+========================
+
+Ndola-CORR is the code-tracking correlator bank of a dual-frequency GNSS receiver. It tracks 128
+channels on GPS L1 C/A, GPS L5 and Galileo E5a. For each channel it correlates the incoming samples
+against ``TAPS`` delayed replicas of the channel's code, 1/8 chip apart, sums the correlations
+coherently over an epoch and noncoherently over an integration period, and turns the resulting power
+profile into a first-path estimate, a discriminator value and a code-phase correction. The block is
+built on ASAP7 at 1.0625 GHz (941 ps) with the new SRAM release, which no longer has the 128x64
+two-clock register file.
+
+The design has two levels. ``corr_partition`` serves 16 channel slots and is hardened once and placed
+eight times. ``ndola_corr`` is the top. It broadcasts the samples, collects the profiles, runs the
+detector and the discriminator, and connects the tracking interface and the configuration ring.
+Ports, word formats and registers are in the interface document. ``TAPS`` is 32.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (941 ps) clocks all data-path logic. ``ring_clk`` (10 ns) clocks only the ring node and
+is asynchronous to ``core_clk``. ASAP7 has no scan flop with an asynchronous reset, so every flop has a
+synchronous reset. Each pin reset is synchronized by two flops of its own domain, so that assertion
+and release both take effect two edges after the pin changes. The clocks must run during reset.
+
+We count core edges from the release of the top's synchronized core reset. Edge *m* = 0 is the first
+``core_clk`` edge at which the top's core logic is out of reset: if ``core_rst_n`` rises and is first
+captured by the synchronizer at edge *E*, then *m* = 0 is edge *E* + 2. The reset reaches every
+partition through a pipeline of equal depth, so all partitions leave reset at edge *m* = 2 and all
+count rounds from the same edge.
+
+A core reset alone disables every slot, drops every profile, record and update in flight, clears
+every register written over the ring and restarts the time tags from zero. The ring node keeps
+running and answers writes with an error while the core logic is in reset. A ring reset alone
+restarts only the ring node. After the core reset, each partition writes the 32 entries of its slot
+state memory, which takes 32 cycles with ``upd_ready`` low.
+
+There are two modes. In ``func`` both clocks run at their rates and ``scan_en`` is low. In ``shift``
+both clocks run at 10 ns with ``scan_en`` high, and every flop is part of a scan chain of at most 600
+flops within one clock domain.
+
+Sample path and rounds
+----------------------
+
+A sample reaches a partition's buffer through five registers: the pin register at the west edge, two
+spine stages, the partition's input register and the buffer write. A sample whose strobe is captured
+by the pin register at edge *m* is presented on the partition's ``smp_`` ports between edges *m* + 2
+and *m* + 3 and written into the buffer at edge *m* + 4, in every partition.
+
+Each band's sample index counts the samples of that band captured by the pin register since the core
+reset, from 0. The index of a sample is its time tag.
+
+A partition works in rounds of 512 cycles. Round *r* takes a snapshot *W*\ :sub:`b`\ (*r*) of each band
+*b*: the number of samples of band *b* captured by the pin register at edges *m* < 512\ *r*. The band's
+read position starts at *R*\ :sub:`b`\ (0) = 0. In round *r*, every slot on band *b* consumes the samples
+with indices *R*\ :sub:`b`\ (*r*) to *R*\ :sub:`b`\ (*r*) + *n*\ :sub:`b`\ (*r*) − 1, where
+*n*\ :sub:`b`\ (*r*) = min(32, *W*\ :sub:`b`\ (*r*) − *R*\ :sub:`b`\ (*r*)), and
+*R*\ :sub:`b`\ (*r* + 1) = *R*\ :sub:`b`\ (*r*) + *n*\ :sub:`b`\ (*r*). If more than 64 samples are waiting
+(*W* − *R* > 64) at a round start, *R* is first set to *W* − 32 and every profile that uses the round
+carries the buffer-overrun flag. A burst that reads a sample after a newer sample has overwritten it
+in the 64-entry buffer sets the flag as well, and the power values of a flagged profile are
+undefined. With one sample every 16 cycles, as the front end delivers, at most
+32 samples wait and no overrun can happen.
+
+The round gives every slot one burst of 32 cycles, slot 0 first, so every slot of a band consumes the
+same samples. A burst processes one sample per cycle and may be shorter than 32 samples, for example
+in the first rounds after reset or after a missing strobe. A slot that is not running leaves its burst
+idle.
+
+Correlation
+-----------
+
+The following runs for every sample *i* that a running slot consumes, in order. All arithmetic is on
+integers, and nothing else in the slot changes between samples.
+
+Carrier wipeoff
+~~~~~~~~~~~~~~~
+
+The carrier NCO has a 24-bit phase φ and a 24-bit rate. The table index is *a* = φ[23:20], and
+
+* cos = ``C[a]`` and sin = ``C[(a − 4) mod 16]``, with
+  ``C = {3, 3, 2, 1, 0, −1, −2, −3, −3, −3, −2, −1, 0, 1, 2, 3}``;
+* the wiped sample is *w*\ :sub:`I` = *I*·cos + *Q*·sin and *w*\ :sub:`Q` = *Q*·cos − *I*·sin, where *I*
+  and *Q* are the sample's 4-bit signed values. Both lie in −48 to 48.
+
+After the sample, φ = (φ + rate) mod 2\ :sup:`24`.
+
+Code generator
+~~~~~~~~~~~~~~
+
+The code generator has two 14-bit linear feedback shift registers A and B, a chip index *x* (14 bits),
+a history *h* of four chips, a 25-bit fractional code phase *f* and a 25-bit code rate. Stage *j*
+(*j* = 1 to 14) of a register is its bit *j* − 1. The generator's chip *g* is the chip with index *x*:
+
+* *g* = A[``A output``] xor B[``B output 0``] xor B[``B output 1``], where each output field is a bit
+  index (stage − 1) and a value of 14 or 15 contributes 0.
+
+The chips behind it are *h*\ [0] (index *x* − 1, one chip ahead of the prompt), *h*\ [1] (the prompt
+chip), *h*\ [2] and *h*\ [3].
+
+Tap *k* (0 to ``TAPS`` − 1) has a delay of (*k* − ``TAPS``/2)/8 chip against the prompt. With
+*u* = *f*\ [24:22] and *d* = *u* + ``TAPS``/2 − *k*, tap *k* takes the chip *j* = floor(*d*/8) places
+after the prompt: *j* = 2 gives *g*, 1 gives *h*\ [0], 0 gives *h*\ [1], −1 gives *h*\ [2] and −2 gives
+*h*\ [3]. For ``TAPS`` = 32, *d* lies in −15 to 23. A chip of 0 multiplies by +1 and a chip of 1 by −1.
+
+After the sample, with the offset *o* of the current epoch (see below), the effective rate is
+(rate + *o*) mod 2\ :sup:`25`, with *o* sign-extended, and *s* = *f* + effective rate. If *s* carries out
+of bit 24, the generator advances by one chip:
+
+1. *h* shifts: *h*\ [3] = *h*\ [2], *h*\ [2] = *h*\ [1], *h*\ [1] = *h*\ [0], *h*\ [0] = *g*.
+2. Each register steps: all stages move up by one (stage *j* + 1 takes stage *j*), and stage 1 takes the
+   modulo-2 sum of the stages whose feedback bits are set.
+3. *x* = *x* + 1. If *x* equals the code length, *x* = 0, A is set to all ones, B to its initial
+   state, and a period boundary is flagged. Otherwise, if *x* equals the A short cycle, A is set to all
+   ones. If the epoch length *k* lies in 1 to 13 and *x* mod 2\ :sup:`k` = 0, an epoch boundary is
+   flagged too.
+
+Then *f* = *s* mod 2\ :sup:`25`. A code rate plus offset is taken as at most half a chip per sample.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each tap accumulates *w* multiplied by its chip's sign into a 12-bit complex partial sum that starts at
+zero with the burst. With at most 32 samples of at most 48 the sum never overflows. The burst's
+partial sums are its contribution to the coherent sums.
+
+Epochs and integration
+----------------------
+
+An epoch ends at the end of a burst in which a period or epoch boundary was flagged. An integration
+period is ``integration length`` + 1 epochs. Each slot keeps an 8-bit epoch number, counted from 0 at
+its start, and an integration index.
+
+At the end of every burst of a running slot, each tap's partial sum (*P*\ :sub:`I`, *P*\ :sub:`Q`) is
+shifted right by the coherent shift *c* with rounding, (*P* + 2\ :sup:`c−1`) >> *c* for *c* > 0,
+arithmetic. The first burst of an epoch writes the result into the slot's coherent sums. Each later
+burst adds it, saturating at −32768 and 32767.
+
+At the end of an epoch, each tap's power (*C*\ :sub:`I`\ ² + *C*\ :sub:`Q`\ ²) >> *n*, with the
+noncoherent shift *n*, goes into the slot's noncoherent sums. The first epoch of an integration
+writes it, and each later epoch adds it, saturating at 2\ :sup:`32` − 1. Any saturation sets the
+profile's clip flag.
+
+At the end of the last epoch of an integration, the profile is finished. Its header carries the epoch
+number of that epoch and the time tag of the last sample of that epoch, that is
+*R*\ :sub:`b`\ (*r*) + *n*\ :sub:`b`\ (*r*) − 1 of the burst's round, modulo 2\ :sup:`48`.
+
+Slot control and updates
+------------------------
+
+A slot is enabled by an enable word, which carries its initial carrier and code rates and clears its
+pending updates. At its next burst whose prefetch comes after the word was accepted, the slot starts:
+φ = 0, *f* = 0, the rates are the initial ones, the offset is 0, A is all ones, B is at its initial
+state, *x* = 0, *h* = 0, the epoch number and integration index are 0, and the burst is the first of an
+epoch. An enable for a running slot restarts it in the same way. A disable word stops the slot at its
+next burst and drops its integration in progress. A profile already being read out completes.
+
+A configuration write is performed only while the slot is disabled. The top refuses and counts one
+to an enabled slot.
+
+Rate updates and corrections wait in the slot's pending entry, one of each kind, and apply at the end
+of the epoch whose number equals their tag. At the end of epoch *e*, each pending update with
+(*e* − tag) mod 256 in 0 to 127 applies. An update that applies with a difference other than 0 is late
+and sets the late-update flag of the current integration. A rate update replaces both rates. A
+correction sets the offset *o* of epoch *e* + 1 and of no other epoch; without one, *o* = 0. A
+correction is therefore a code-rate offset for exactly one epoch, never a phase step, so the LFSRs
+never need to run backwards.
+
+An update accepted between the prefetch read of its slot's entries and the write-back of its state
+is held in a one-entry register and written after the write-back, so it is never lost.
+
+Timing of corrections
+~~~~~~~~~~~~~~~~~~~~~
+
+A correction computed from the profile that ends with epoch *e* is tagged *e* + 1. It is on time when
+it is in the pending entry at the prefetch of the burst that ends epoch *e* + 1. The slowest case is
+every slot of the block ending an epoch in the same round. The profile then waits for the folds of its
+partition (16 × 32 cycles), the readout of the profiles ahead of it (16 × 17 cycles), the top's
+collector and detector for all 128 profiles, the dispatcher, and the prefetch lead. The shortest
+epoch for which every correction arrives in time is given in the section on latencies.
+
+Top-level processing
+--------------------
+
+Profile collection
+~~~~~~~~~~~~~~~~~~
+
+Each profile link has a register slice. A round-robin arbiter grants one link at a time, for a whole
+profile, and only when the detector can take the whole profile. Once a header has been taken,
+``prof_ready`` stays high until the last word.
+
+First-path detector
+~~~~~~~~~~~~~~~~~~~
+
+The detector follows "Synchronization and Multipath Delay Estimation Algorithms for Digital
+Receivers", section 3.4.4, on the noncoherent power profile *p*\ [0..``TAPS`` − 1]:
+
+1. Normalization to 16 bits: *s* is the smallest shift with (max *p*) >> *s* < 2\ :sup:`16`, and
+   *q*\ [*k*] = *p*\ [*k*] >> *s*.
+2. Teager-Kaiser operator, for *k* = 1 to ``TAPS`` − 2: Ψ[*k*] = *q*\ [*k*]² − *q*\ [*k* − 1]·*q*\ [*k* + 1],
+   signed.
+3. Ψ\ :sub:`max` is the largest Ψ[*k*]. If Ψ\ :sub:`max` ≤ 0, or the profile is clipped, there is no
+   first path.
+4. The first path is the smallest *k* with 256·Ψ[*k*] ≥ *F*·Ψ\ :sub:`max`, where *F* is the threshold
+   fraction (0 acts as 256).
+
+Discriminator
+~~~~~~~~~~~~~
+
+The noncoherent early-minus-late discriminator of the same document, section 3.4.2, is taken around
+the first path *k*\ :sub:`f` with the spacing *S* (1 to 7 taps; 0 acts as 1). *E* = *p*\ [*k*\ :sub:`f` − *S*]
+and *L* = *p*\ [*k*\ :sub:`f` + *S*], with indices clamped to 0 and ``TAPS`` − 1. The discriminator is
+*D* = sign(*E* − *L*) · floor(\|*E* − *L*\| · 2\ :sup:`15` / (*E* + *L*)), limited to ±32767, and 0 when
+*E* + *L* = 0 or there is no first path. It is computed by a sequential divider.
+
+Correction
+~~~~~~~~~~
+
+The delay estimate, in 1/256 of a tap, is
+ε = 256·(*k*\ :sub:`f` − ``TAPS``/2) − ((*D*·(8 − *S*)) >> 8), with an arithmetic shift. The correction is
+the code rate offset −((ε·*K*\ :sub:`b`) >> 16), limited to −32768 and 32767, where *K*\ :sub:`b` is the
+unsigned correction scale of the channel's band. The profile does not carry the band, so the top keeps
+each channel's band from the configuration words that pass its dispatcher (lane 0, bits 1:0). It is sent, tagged with the profile's epoch + 1, when
+corrections are enabled and there is a first path.
+
+Tracking interface
+~~~~~~~~~~~~~~~~~~
+
+Every profile gives a measurement record. The measurement FIFO holds 40 words. When it lacks room for
+a whole record, the record is dropped and counted, and the detector never waits for it. Rate updates
+from ``trk_rate`` go through a 4-word FIFO to the dispatcher.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher takes update words from the ring, the correction unit and the rate FIFO, in that
+order of priority, and sends each to its partition's update link. It keeps a copy of every channel's
+enable and refuses configuration words to enabled channels.
+
+Memories
+--------
+
+Each partition has nine macros and no other memory. Each sits behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 50
+
+   * - Role
+     - Macro
+     - Count
+     - Organisation
+   * - coherent sums
+     - ``fakeregfile_64x64`` (1R1W)
+     - 4
+     - Bank *b* holds tap pairs *p* with *p* mod 4 = *b*, at address slot × 4 + *p*/4. Bits 15:0 hold I of
+       tap 2\ *p*, 31:16 its Q, 47:32 I of tap 2\ *p*\ +1 and 63:48 its Q, each signed.
+   * - noncoherent sums
+     - ``fakeram_256x64`` (1RW)
+     - 1
+     - Address slot × 16 + *p*. Bits 31:0 hold tap 2\ *p* and 63:32 tap 2\ *p*\ +1, unsigned.
+   * - slot state
+     - ``fakeregfile_32x46`` (1R1W)
+     - 4
+     - Entry 2\ *s* is slot *s*'s running state, entry 2\ *s*\ +1 its configuration and pending updates.
+       Macro *n* holds bits 46\ *n*\ +45:46\ *n* of each 184-bit entry.
+
+.. list-table:: Running state, entry 2\ *s*
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 23:0
+     - carrier phase
+   * - 47:24
+     - carrier rate
+   * - 72:48
+     - code phase fraction
+   * - 97:73
+     - code rate
+   * - 113:98
+     - code rate offset of the current epoch
+   * - 127:114
+     - register A
+   * - 141:128
+     - register B
+   * - 155:142
+     - chip index
+   * - 159:156
+     - chip history
+   * - 167:160
+     - epoch number
+   * - 172:168
+     - integration index
+   * - 173
+     - first burst of an epoch
+
+.. list-table:: Configuration and pending updates, entry 2\ *s*\ +1
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 98:0
+     - configuration, as in the interface document
+   * - 99
+     - rate update pending
+   * - 107:100
+     - rate update tag
+   * - 131:108
+     - carrier rate
+   * - 156:132
+     - code rate
+   * - 157
+     - correction pending
+   * - 165:158
+     - correction tag
+   * - 181:166
+     - correction offset
+
+The fractional fields are narrowed to fit 184 bits: the carrier phase and rate to 24 bits, the code
+phase and rate to 25. The epoch number is 8 bits, and tags compare modulo 256.
+
+Coherent store schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At each burst end (cycle *T*) the accumulators move into the dump register and restart on the next
+slot's first sample in the same cycle. The four lanes read all four banks at *T*, *T* + 2, *T* + 4 and
+*T* + 6, word *j* of the slot at *T* + 2\ *j*, and write each word two cycles after its read. The
+read-to-write latency of a lane is two cycles, within the specification's five. Read data goes
+straight into its own lane, so the write path has no bank select.
+
+At an epoch end the fold reads word *p* at *T* + 3 + 2\ *p*, on the odd cycles that the lanes leave free,
+through a 4:1 bank select that sits in the same cycle as the macro's clock-to-output and is registered
+at once. Every word has been written by then. The fold's read-add-write of the noncoherent bank takes
+two port cycles per word, so a fold takes 32 cycles and the next slot's fold starts at *T* + 35. A 1R1W
+macro is never read and written at one address in the same cycle.
+
+Profile readout
+~~~~~~~~~~~~~~~
+
+A finished profile is read out of the noncoherent bank in cycles when its port is free, in the order
+in which profiles finished. A profile whose readout has not started when the next fold of the same
+slot starts is dropped, and the slot's next header carries the profile-overrun flag.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Specification
+     - Design
+   * - Sample pin to every partition's sample buffer
+     - at most 5 cycles, equal in all
+     - 5 cycles
+   * - Coherent bank read to write-back
+     - at most 5 cycles
+     - 2 cycles
+
+Timing budgets
+--------------
+
+Every path is timed at the SS corner (0.63 V, 100 C) for setup and at the FF corner for hold, with
+5% on-chip variation on cells and nets, early and late. The uncertainty is 28 ps for setup and 8 ps
+for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Budget
+   * - ``core_clk`` register to register
+     - 941 ps − 28 ps = 913 ps, less the 5% derates
+   * - Sample bus, ``smp_`` inputs
+     - 376 ps outside, so 941 − 376 − 28 = 537 ps from the pin to the pin register
+   * - Tracking interface, ``trk_`` inputs and outputs
+     - 612 ps outside each way, so 941 − 612 − 28 = 301 ps inside. The flops sit against the east
+       pins.
+   * - Ring, ``ring_in_`` and ``ring_out_``
+     - 4.5 ns outside each way of 10 ns, so 5.47 ns inside
+   * - Scan ports in ``shift``
+     - 4 ns outside each way of 10 ns
+   * - Crossings between ``core_clk`` and ``ring_clk``
+     - Bounded by a maximum delay of one ``core_clk`` period on every synchronized bit and on the
+       data that a synchronized request qualifies
+
+Every partition port is registered right inside the partition, so a path that crosses the partition
+edge has one register at each end, one in the top and one in the partition. The spine carries such a
+path across at most half the top's width, and the partition's budget is set so that the two sides
+share one cycle.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared out between the levels, since their drops add:
+2.5% for the top and 0.5% for the partition. The SRAMs alone draw 4 × 4 mW + 5 mW + 4 × 2 mW = 29 mW
+per partition (estimates for analysis), about 2.5 W/mm² over a partition of 88 um × 132 um. The top
+therefore has a dense M8 and M9 mesh, fed at bump sites on a 40 um pitch per rail, each given to the
+analysis as points on the M9 straps under its pad. The partition has straps on M5 and M6 and supply
+pins on M6, which the top reaches through M7.
+
+Floorplan
+---------
+
+The partition is a 1:1.5 rectangle whose short edge faces the spine. At 46% starting utilization,
+with 3,300 um² of standard cells after scan replacement and 2,050 um² of macros
+(4 × 234 + 702 + 4 × 102 um²), the core needs 5,350 / 0.46 = 11,630 um², so it is about 88 um wide and
+132 um deep. All ports lie on the spine edge on M5, in the order samples, updates, clock and reset,
+profiles, scan. The four coherent banks stand in a column along one long edge with their pins facing
+inward, each with its lane beside it. The noncoherent bank and the four slot-state macros stand along
+the other long edge, the slot-state macros nearest the spine. The sample buffer, the NCO and the code
+generator sit near the spine edge, the tap array in the middle, and the dump register between the tap
+array and the coherent column.
+
+The top is two rows of four partitions facing a central spine. The lower row is placed R0 with its
+spine edge up, and the upper row is mirrored (MX) so that its spine edge faces down. Channels between
+partitions and to the die edge are at most 12 um. The spine's height comes from its wiring, since the
+top cannot cross a partition horizontally: partitions use M1 to M6, and the top's own M7 is vertical.
+The top is 12 + 4 × 88 + 3 × 12 + 12 = 412 um wide and about 2 × 132 + 40 = 304 um tall. Samples enter
+on the west edge, the tracking interface sits on the east edge, the ring and ``core_clk`` on the south
+edge, and scan on the north edge. ``core_clk`` enters at the middle of the south edge, climbs the
+middle channel to the spine centre and spreads along the spine.
+
+Test
+----
+
+Every flop is a scan flop, and no chain is longer than 600 flops. Chains stay within one clock domain
+and end on no synchronizer's first stage. Each partition has 12 chains and the top 12 of its own
+(11 on ``core_clk`` and one on ``ring_clk``), 108 in all. Clock gates take ``scan_en`` as their test
+enable.
