@@ -1,0 +1,313 @@
+// Tracking interface: measurement records out and rate updates in, at the east pins.
+// Word 0 and any exported power words are written into the 40-word measurement FIFO
+// while the detector reads the profile, and word 1 is written last through the same write
+// port, which commits the record to the reader. Each word must find room for the record
+// so far, word 1's place included, or the record is dropped and counted. The trk_* inputs
+// go straight into flops, and the outputs come straight from flops.
+module tracking_interface
+  import ndola_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        scan_en,
+
+  input  logic        stream_valid,
+  input  logic        stream_first,
+  input  logic        stream_exported,
+  input  logic [4:0]  stream_index,
+  input  logic [63:0] stream_data,
+  output logic        reply_valid,
+  output logic        reply_accepted,
+  output logic [7:0]  reply_drops,
+
+  input  logic        finish_valid,
+  input  logic        finish_exported,
+  input  logic [63:0] finish_word,
+
+  output logic        rate_valid,
+  input  logic        rate_ready,
+  output logic [63:0] rate_word,
+  output logic [2:0]  rate_partition,
+
+  output logic [15:0] dropped_count,
+
+  output logic        trk_meas_valid,
+  input  logic        trk_meas_ready,
+  output logic        trk_meas_last,
+  output logic [63:0] trk_meas_data,
+  input  logic        trk_rate_valid,
+  output logic        trk_rate_ready,
+  input  logic [63:0] trk_rate_data
+);
+
+  localparam int DEPTH = MEASUREMENT_WORDS;
+
+  // Input registers from the spine
+  logic        in_valid;
+  logic        in_first;
+  logic        in_exported;
+  logic [4:0]  in_index;
+  logic [63:0] in_data;
+  logic        last_valid;
+  logic        last_exported;
+  logic [63:0] last_word;
+  logic        last_write;
+
+  // Word 1 waits here while the stream uses the write port. A stream burst is at most
+  // 17 words, and the detector delivers at most one word 1 every 29 cycles, so the
+  // register is always empty again before the next word 1 arrives.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      in_valid <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      in_valid <= stream_valid;
+      if (finish_valid) begin
+        last_valid <= 1'b1;
+      end else if (last_write) begin
+        last_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    in_first <= stream_first;
+    in_exported <= stream_exported;
+    in_index <= stream_index;
+    in_data <= stream_data;
+    if (finish_valid) begin
+      last_exported <= finish_exported;
+      last_word <= finish_word;
+    end
+  end
+
+  // Room for the record being written
+  // A record's words are written while the words ahead of it drain, so room is checked
+  // word by word and the record is taken only with its last word. Checking its whole
+  // length at word 0 would drop records while trk_meas_ready is high.
+  logic [5:0]  used;
+  logic [5:0]  reserve_pointer;
+  logic        stream_fits;
+  logic [7:0]  drops_since_sent;
+  logic [5:0]  record_words;
+  logic        taking;
+  logic        closing;
+  logic        room;
+  logic        accepting;
+  logic        dropping;
+  logic        sent;
+
+  assign record_words = in_first ? 6'd2 : 6'(in_index) + 6'd1;
+  assign room = ({1'b0, used} + {1'b0, record_words}) <= 7'(DEPTH);
+  assign taking = in_valid && (in_first || stream_fits);
+  assign closing = in_first ? !in_exported : (in_index == 5'(1 + POWER_WORDS));
+  assign accepting = taking && closing && room;
+  assign dropping = taking && !room;
+
+  function automatic logic [5:0] wrap(input logic [6:0] position);
+    wrap = (position >= 7'(DEPTH)) ? 6'(position - 7'(DEPTH)) : position[5:0];
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      used <= '0;
+      reserve_pointer <= '0;
+      stream_fits <= 1'b0;
+      drops_since_sent <= '0;
+      dropped_count <= '0;
+      reply_valid <= 1'b0;
+    end else begin
+      used <= used + (accepting ? record_words : 6'd0) - {5'd0, sent};
+      reply_valid <= accepting || dropping;
+      if (taking) begin
+        stream_fits <= room;
+      end
+      if (accepting) begin
+        reserve_pointer <= wrap({1'b0, reserve_pointer} + {1'b0, record_words});
+        drops_since_sent <= '0;
+      end
+      if (dropping && drops_since_sent != 8'hff) begin
+        drops_since_sent <= drops_since_sent + 8'd1;
+      end
+      if (dropping && dropped_count != 16'hffff) begin
+        dropped_count <= dropped_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (accepting || dropping) begin
+      reply_accepted <= room;
+      reply_drops <= drops_since_sent;
+    end
+  end
+
+  // Commit by word 1
+  logic [5:0] commit_pointer;
+  logic [5:0] committed;
+  logic [5:0] commit_length;
+  logic       reading;
+
+  assign commit_length = last_exported ? 6'(2 + POWER_WORDS) : 6'd2;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      commit_pointer <= '0;
+      committed <= '0;
+    end else begin
+      committed <= committed + (last_write ? commit_length : 6'd0) - {5'd0, reading};
+      if (last_write) begin
+        commit_pointer <= wrap({1'b0, commit_pointer} + {1'b0, commit_length});
+      end
+    end
+  end
+
+  // Storage write port, the stream first
+  logic [5:0]  stream_address;
+  logic        stream_write;
+  logic [5:0]  write_address;
+  logic [64:0] write_data;
+
+  assign stream_address = wrap({1'b0, reserve_pointer} + {2'd0, in_index});
+  assign stream_write = taking && room;
+  assign last_write = last_valid && !stream_write;
+  assign write_address = stream_write ? stream_address : wrap({1'b0, commit_pointer} + 7'd1);
+  assign write_data = stream_write ? {in_index == 5'(1 + POWER_WORDS), in_data} : {!last_exported, last_word};
+
+  logic [64:0] storage [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : entries
+    logic        entry_clock;
+    logic [64:0] stored;
+
+    clock_gate entry_gate (
+      .clk         (core_clk),
+      .enable      ((stream_write || last_write) && write_address == 6'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_data;
+    end
+
+    assign storage[i] = stored;
+  end
+
+  // Output register at the pins
+  // The pin ready only selects whether the output register loads the next word.
+  logic [5:0]  read_pointer;
+  logic        loading;
+  logic [64:0] head;
+
+  assign head = storage[read_pointer];
+
+  assign loading = trk_meas_ready || !trk_meas_valid;
+  assign reading = loading && (committed != 6'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      trk_meas_valid <= 1'b0;
+      trk_meas_last <= 1'b0;
+      read_pointer <= '0;
+      sent <= 1'b0;
+    end else begin
+      sent <= trk_meas_valid && trk_meas_ready;
+      if (loading) begin
+        trk_meas_valid <= (committed != 6'd0);
+      end
+      if (reading) begin
+        trk_meas_last <= head[64];
+        read_pointer <= wrap({1'b0, read_pointer} + 7'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reading) begin
+      trk_meas_data <= head[63:0];
+    end
+  end
+
+  // Rate updates: pin register, then a FIFO
+  // Ready is registered, so it counts the word that may arrive at the pins in the current
+  // cycle as if it had, and the pin register and FIFO together never hold more than four.
+  logic        rate_in_valid;
+  logic [63:0] rate_in_data;
+  logic        rate_in_clock;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rate_in_valid <= 1'b0;
+    end else begin
+      rate_in_valid <= trk_rate_valid && trk_rate_ready;
+    end
+  end
+
+  clock_gate rate_in_gate (
+    .clk         (core_clk),
+    .enable      (trk_rate_ready),
+    .test_enable (scan_en),
+    .gated_clk   (rate_in_clock)
+  );
+
+  always_ff @(posedge rate_in_clock) begin
+    rate_in_data <= trk_rate_data;
+  end
+
+  logic [1:0] rate_write_pointer;
+  logic [1:0] rate_read_pointer;
+  logic [2:0] rate_count;
+  logic       rate_pop;
+  logic [3:0] rate_held;
+
+  assign rate_valid = (rate_count != 3'd0);
+  assign rate_pop = rate_valid && rate_ready;
+  assign rate_held = {1'b0, rate_count} + {3'd0, rate_in_valid} - {3'd0, rate_pop} + {3'd0, trk_rate_ready};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rate_write_pointer <= '0;
+      rate_read_pointer <= '0;
+      rate_count <= '0;
+      trk_rate_ready <= 1'b0;
+    end else begin
+      rate_count <= rate_count + {2'd0, rate_in_valid} - {2'd0, rate_pop};
+      trk_rate_ready <= rate_held < 4'(RATE_WORDS);
+      if (rate_in_valid) begin
+        rate_write_pointer <= rate_write_pointer + 2'd1;
+      end
+      if (rate_pop) begin
+        rate_read_pointer <= rate_read_pointer + 2'd1;
+      end
+    end
+  end
+
+  logic [RATE_WORDS-1:0][63:0] rate_storage;
+
+  for (genvar i = 0; i < RATE_WORDS; i++) begin : rate_entries
+    logic        rate_clock;
+    logic [63:0] stored;
+
+    clock_gate rate_gate (
+      .clk         (core_clk),
+      .enable      (rate_in_valid && rate_write_pointer == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clock)
+    );
+
+    always_ff @(posedge rate_clock) begin
+      stored <= rate_in_data;
+    end
+
+    assign rate_storage[i] = stored;
+  end
+
+  // Rate update word for the channel's slot
+  logic [63:0] rate_head;
+
+  assign rate_head = rate_storage[rate_read_pointer];
+  assign rate_word = {KIND_RATE, rate_head[60:57], rate_head[56:49], rate_head[48:25], 1'b0, rate_head[24:0]};
+  assign rate_partition = rate_head[63:61];
+
+endmodule
