@@ -1,0 +1,1567 @@
+// Self-checking top-level testbench of ndola_corr against the reference model
+`timescale 1ns / 1ps
+
+module ndola_tb;
+
+  import ndola_model_pkg::ndola_model;
+  import ndola_bench_pkg::*;
+
+  // The reference model runs a round behind the DUT, so that a slot event issued during round q for
+  // round q, or q + 1, still reaches it in time.
+  localparam int LAG = 1;
+
+  // An update accepted this many cycles after a slot's burst start, or later, lands after the slot's
+  // prefetch for that round.
+  localparam int PREFETCH_MARGIN = 32;
+  localparam longint FAR = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Pins
+
+  logic         core_clk = 0;
+  logic         core_rst_n = 0;
+  logic [2:0]   smp_valid;
+  logic [23:0]  smp_data;
+  logic         trk_meas_valid;
+  logic         trk_meas_ready;
+  logic         trk_meas_last;
+  logic [63:0]  trk_meas_data;
+  logic         trk_rate_valid;
+  logic         trk_rate_ready;
+  logic [63:0]  trk_rate_data;
+  logic         ring_clk = 0;
+  logic         ring_rst_n = 0;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         scan_en = 0;
+  logic [107:0] scan_in = '0;
+  logic [107:0] scan_out;
+
+  ndola_corr dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .smp_valid      (smp_valid),
+    .smp_data       (smp_data),
+    .trk_meas_valid (trk_meas_valid),
+    .trk_meas_ready (trk_meas_ready),
+    .trk_meas_last  (trk_meas_last),
+    .trk_meas_data  (trk_meas_data),
+    .trk_rate_valid (trk_rate_valid),
+    .trk_rate_ready (trk_rate_ready),
+    .trk_rate_data  (trk_rate_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  sample_driver samples (
+    .core_clk  (core_clk),
+    .smp_valid (smp_valid),
+    .smp_data  (smp_data)
+  );
+
+  rate_driver rates (
+    .core_clk       (core_clk),
+    .trk_rate_valid (trk_rate_valid),
+    .trk_rate_ready (trk_rate_ready),
+    .trk_rate_data  (trk_rate_data)
+  );
+
+  meas_monitor meas (
+    .core_clk       (core_clk),
+    .trk_meas_valid (trk_meas_valid),
+    .trk_meas_ready (trk_meas_ready),
+    .trk_meas_last  (trk_meas_last),
+    .trk_meas_data  (trk_meas_data)
+  );
+
+  ring_agent ring (
+    .ring_clk       (ring_clk),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Clocks
+
+  real period_ns = 0.941;
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    core_high_ns = real'(period_ps / 2) / 1000.0;
+    core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(core_low_ns) core_clk = 1;
+      #(core_high_ns) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk) core_edge++;
+
+  // Run state
+
+  string test_name = "workload";
+  bit verbose = 0;
+  int seed = 1;
+  xorshift random;
+  scoreboard board;
+  slot_config_t slot_config[CHANNELS];
+  bit channel_ever[CHANNELS];
+  longint unsigned ring_retries = 0;
+  longint unsigned expected_refused = 0;
+  bit refused_exact = 1;
+  longint unsigned refused_low = 0;
+  longint unsigned refused_high = 0;
+  longint processed_rounds = -1;
+  longint run_start_edge = 0;
+
+  // the edge at which each channel's last record came
+  longint last_record_edge[CHANNELS];
+
+  // per test behaviour on records
+  int record_hook = 0;
+  localparam int HOOK_NONE = 0;
+  localparam int HOOK_WORKLOAD = 1;
+  localparam int HOOK_PREFETCH = 2;
+  localparam int HOOK_CORRECTION = 3;
+
+  // Updates on their way to the model. The DUT keeps one pending update of each kind per slot, and
+  // a later one replaces an earlier one, so the model must see each update after every round in which
+  // the DUT could not have seen it and before the first in which it could. An update whose outcome the
+  // bench learns later from the late flag holds the model until then.
+
+  typedef struct {
+    bit          correction;
+    rate_entry_t entry;
+    logic [15:0] offset;
+    longint      first_round;
+    bit          known;
+    int          apply_offset;
+    bit          sweep;
+    int          min_epoch;
+  } model_update_t;
+
+  model_update_t model_updates[$];
+  int sweep_offset[$];
+  bit sweep_late[$];
+  int late_tag_checked = 0;
+
+  // Throughput evidence: per channel the first and last time tag after the warm-up
+  longint through_first_tag[CHANNELS];
+  longint through_last_tag[CHANNELS];
+  longint through_warm_index = FAR;
+
+  longint prefetch_first_round = 0;
+
+  // Timing helpers
+
+  function automatic longint round_now();
+    longint m = core_edge - m_base;
+    if (m < 0) return 0;
+    return m / ROUND;
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Wait for the negative half cycle before edge m.
+  task automatic wait_m(input longint m);
+    while (next_m() < m) @(negedge core_clk);
+  endtask
+
+  // Wait until the next edge has round phase `phase` (modulo 512), at least one cycle from now.
+  task automatic wait_phase(input int phase);
+    @(negedge core_clk);
+    while ((((next_m() - longint'(phase)) % ROUND) + ROUND) % ROUND != 0) @(negedge core_clk);
+  endtask
+
+  // Resets
+
+  task automatic core_reset_assert();
+    longint fall;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    fall = core_edge + 1;
+    core_fall_edge = fall;
+    core_rise_edge = -1;
+    while (core_edge < fall + 2) @(negedge core_clk);
+
+    // Everything the DUT sent before its reset acted is in; the rest is dropped.
+    model_feed = 0;
+    consume_outputs();
+    model_through(round_now());
+    model_h.advance(64'(core_edge - m_base));
+    for (int b = 0; b < 3; b++) band_rounds_until(b, round_now());
+    board.flush_for_reset();
+    model_h.core_reset();
+    processed_rounds = -1;
+    for (int b = 0; b < 3; b++) sample_total[b] = 0;
+    band_rounds_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_ever[c] = 0;
+      through_first_tag[c] = -1;
+      through_last_tag[c] = -1;
+    end
+    model_updates.delete();
+    core_resets++;
+  endtask
+
+  // The pin rises in the negative half cycle before edge E; m = 0 is edge E + 2.
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_rise_edge = core_edge + 1;
+    m_base = core_rise_edge + 2;
+    model_feed = 1;
+  endtask
+
+  task automatic ring_reset_assert();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    ring_fall_edge = ring_edge + 1;
+    ring_running = 0;
+  endtask
+
+  task automatic ring_reset_release();
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_rise_edge = ring_edge + 1;
+    ring_running = 1;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    core_fall_edge = 1;
+    ring_fall_edge = 1;
+    cycles(24);
+    ring_reset_release();
+    core_reset_release();
+    run_start_edge = core_edge;
+  endtask
+
+  // Ring access
+
+  task automatic ring_write(input int address, input logic [63:0] data, output bit ok);
+    int op;
+    logic [63:0] back;
+    ring.send(RING_NODE, 0, address, data, 5, 6, op, back);
+    ok = op == 2;
+  endtask
+
+  // A write that meets an earlier one still on its way is refused, so we retry with a growing gap.
+  task automatic ring_write_retry(input int address, input logic [63:0] data);
+    bit ok = 0;
+    for (int attempt = 0; attempt < 24 && !ok; attempt++) begin
+      ring_write(address, data, ok);
+      if (!ok) begin
+        ring_retries++;
+        repeat (attempt + 1) @(negedge ring_clk);
+      end
+    end
+    if (!ok) fail($sformatf("ring write to %h refused 24 times", address));
+  endtask
+
+  task automatic ring_status(output longint unsigned drops, output longint unsigned refused, output bit core_up);
+    int op;
+    logic [63:0] back;
+    ring.send(RING_NODE, 1, 'h104, 64'h0123_4567_89AB_CDEF, 5, 3, op, back);
+    if (op != 2) fail($sformatf("status read answered with op %0d", op));
+    drops = 64'(back[15:0]);
+    refused = 64'(back[31:16]);
+    core_up = back[32];
+    if (back[63:33] != 0) fail($sformatf("status read returned nonzero reserved bits %h", back[63:33]));
+  endtask
+
+  task automatic set_detector(input logic [7:0] fraction, input logic [2:0] spacing);
+    ring_write_retry('h102, 64'({spacing, fraction}));
+    model_h.set_detector(fraction, spacing);
+  endtask
+
+  task automatic set_correction(input logic [15:0] scale0, input logic [15:0] scale1, input logic [15:0] scale2, input bit enabled);
+    ring_write_retry('h103, {15'd0, enabled, scale2, scale1, scale0});
+    model_h.set_correction(scale0, scale1, scale2, enabled);
+  endtask
+
+  task automatic set_export(input logic [127:0] mask);
+    ring_write_retry('h100, mask[63:0]);
+    ring_write_retry('h101, mask[127:64]);
+    for (int c = 0; c < CHANNELS; c++) model_h.set_export(c, mask[c]);
+  endtask
+
+  task automatic configure_channel(input int unsigned channel, input slot_config_t c);
+    logic [98:0] word = pack_config(c);
+    slot_config[channel] = c;
+    ring_write_retry(channel, config_word(channel % 16, 0, word[45:0]));
+    ring_write_retry(channel, config_word(channel % 16, 1, word[91:46]));
+    ring_write_retry(channel, config_word(channel % 16, 2, 46'(word[98:92])));
+    model_h.configure(channel, word);
+  endtask
+
+  // Enable while the channel's band has no samples waiting: every start round before the samples
+  // resume gives the same result.
+  task automatic enable_quiet(input int unsigned channel, input logic [23:0] carrier, input logic [24:0] code);
+    ring_write_retry(channel, enable_word(channel % 16, 1, carrier, code));
+    model_h.enable(channel, carrier, code, 32'(round_now() + 1));
+    board.channel_start(channel, slot_config[channel].band, round_now() + 1);
+    channel_ever[channel] = 1;
+  endtask
+
+  // A slot's prefetch for round q lies within 64 cycles before its burst at phase 32 * slot. We issue
+  // the write 100 cycles after the burst starts, so it lands well after that prefetch and long before
+  // the one of round q + 1: the slot starts or stops at round q + 1.
+  task automatic slot_event_windowed(input int unsigned channel, input logic [63:0] word, output longint start_round);
+    bit ok = 0;
+    int phase = (32 * int'(channel % 16) + 100) % ROUND;
+    for (int attempt = 0; attempt < 8 && !ok; attempt++) begin
+      wait_phase(phase);
+      start_round = (next_m() - longint'(32 * (channel % 16) + 100)) / ROUND + 1;
+      ring_write(channel, word, ok);
+      if (!ok) ring_retries++;
+    end
+    if (!ok) fail($sformatf("slot event for channel %0d refused 8 times", channel));
+  endtask
+
+  task automatic enable_windowed(input int unsigned channel, input logic [23:0] carrier, input logic [24:0] code);
+    longint start_round;
+    slot_event_windowed(channel, enable_word(channel % 16, 1, carrier, code), start_round);
+    model_h.enable(channel, carrier, code, 32'(start_round));
+    board.channel_start(channel, slot_config[channel].band, start_round);
+    channel_ever[channel] = 1;
+  endtask
+
+  task automatic disable_windowed(input int unsigned channel);
+    longint stop_round;
+    slot_event_windowed(channel, enable_word(channel % 16, 0, '0, '0), stop_round);
+    model_h.disable_slot(channel, 32'(stop_round));
+  endtask
+
+  // The first round whose boundary an update accepted at `edge_number` can meet for `slot`
+  function automatic longint first_round_for(longint edge_number, int unsigned slot);
+    longint phase = edge_number - m_base - longint'(32 * slot) - PREFETCH_MARGIN;
+    if (phase < 0) return 0;
+    return phase / ROUND + 1;
+  endfunction
+
+  // A correction word from the ring, accepted at `edge_number`
+  function automatic void queue_correction(int unsigned channel, logic [7:0] tag, logic [15:0] offset, longint edge_number);
+    model_update_t u;
+    u.correction = 1;
+    u.entry.channel = channel;
+    u.entry.tag = tag;
+    u.entry.accept_edge = edge_number;
+    u.offset = offset;
+    u.first_round = first_round_for(edge_number, channel % 16);
+    u.known = 1;
+    u.apply_offset = 0;
+    u.sweep = 0;
+    u.min_epoch = 0;
+    model_updates.push_back(u);
+  endfunction
+
+  // The reference model has no call for a correction word from the ring, so we set its pending
+  // correction the way its own correction unit does.
+  function automatic void model_correction(int unsigned channel, logic [7:0] tag, logic [15:0] offset);
+    model_h.correction_pending[channel] = 1;
+    model_h.correction_tag[channel] = 32'(tag);
+    model_h.correction_offset[channel] = int'($signed(offset));
+  endfunction
+
+  // Process the model through round `target`, handing it each update once it may.
+  function automatic void model_through(longint target);
+    bit progress = 1;
+    while (progress) begin
+      longint limit = target;
+      bit blocked[CHANNELS];
+      progress = 0;
+      foreach (model_updates[i]) if (model_updates[i].first_round - 1 < limit) limit = model_updates[i].first_round - 1;
+      if (limit > processed_rounds) begin
+        model_h.advance(64'(limit * ROUND));
+        processed_rounds = limit;
+      end
+      for (int c = 0; c < CHANNELS; c++) blocked[c] = 0;
+      for (int i = 0; i < model_updates.size(); i++) begin
+        model_update_t u = model_updates[i];
+        int unsigned c = u.entry.channel;
+        if (blocked[c] || !u.known || u.first_round - 1 > processed_rounds) begin
+          blocked[c] = 1;
+          continue;
+        end
+        if (u.first_round <= processed_rounds)
+          fail($sformatf("bench: update for channel %0d reached the model after round %0d was processed", c, u.first_round));
+        if (u.correction) model_correction(c, u.entry.tag, u.offset);
+        else model_h.rate_update(c, u.entry.tag, u.entry.carrier_rate, u.entry.code_rate, 32'(u.apply_offset));
+        model_updates.delete(i);
+        i--;
+        progress = 1;
+      end
+    end
+  endfunction
+
+  // Samples
+
+  // Strobes on band b start with the edge `first_m` and follow every `period` edges.
+  task automatic start_band(input int b, input longint first_m, input int period);
+    strobe_period[b] = period;
+    strobe_next[b] = m_base + first_m;
+    strobe_on[b] = 1;
+  endtask
+
+  task automatic stop_samples();
+    for (int b = 0; b < 3; b++) strobe_on[b] = 0;
+  endtask
+
+  // Per-edge bookkeeping
+
+  task automatic consume_outputs();
+    while (rate_accepted.size() > 0) handle_rate(rate_accepted.pop_front());
+    while (dut_records.size() > 0) handle_record(dut_records.pop_front());
+  endtask
+
+  always @(negedge core_clk) begin
+    // Once the chains are stitched, scan_out shows the chains' last flops, so only unknowns are judged.
+    if (core_edge >= 3 && $isunknown(scan_out)) fail($sformatf("scan_out is unknown: %h", scan_out));
+    consume_outputs();
+    if (model_feed && core_edge >= m_base && (core_edge - m_base) % ROUND == 0) advance_model();
+  end
+
+  function automatic void advance_model();
+    model_through(round_now() - LAG);
+    for (int b = 0; b < 3; b++) band_rounds_until(b, round_now() - 2);
+    board.match_all();
+  endfunction
+
+  function automatic void handle_rate(rate_entry_t entry);
+    model_update_t u;
+    if (entry.kind == RATE_NO_MODEL) return;
+    u.correction = 0;
+    u.entry = entry;
+    u.offset = 0;
+    u.first_round = first_round_for(entry.accept_edge, entry.channel % 16);
+    u.known = entry.kind == RATE_ON_TIME;
+    u.apply_offset = 0;
+    u.sweep = entry.group == 0;
+    u.min_epoch = entry.group == 0 ? int'(entry.tag) : entry.offset;
+    model_updates.push_back(u);
+    if (entry.kind == RATE_RESOLVE && entry.group == 0 && prefetch_first_round > 0) begin
+      int unsigned s = entry.channel % 16;
+      model_updates[$].entry.offset = int'(entry.accept_edge - m_base - epoch_end_round(int'(entry.tag)) * ROUND - longint'(32 * s));
+    end
+  endfunction
+
+  function automatic void handle_record(dut_record_t r);
+    int unsigned c;
+    int epoch;
+    if (r.words.size() < 2) begin
+      fail($sformatf("record of %0d words", r.words.size()));
+      return;
+    end
+    c = record_channel(r.words[0]);
+    epoch = int'(r.words[1][63:56]);
+    if (!channel_ever[c])
+      fail($sformatf("record for channel %0d, which was not enabled since the core reset: %s", c, describe_record(r.words[0], r.words[1])));
+    if (verbose) $display("record m %0d round %0d: channel %0d %s, %0d words", core_edge - m_base, round_now(), c,
+                          describe_record(r.words[0], r.words[1]), r.words.size());
+    resolve_updates(c, epoch, r.words[0][53]);
+    last_record_edge[c] = core_edge;
+    through_record(c, r.words[0]);
+    board.add_dut(r);
+    case (record_hook)
+      HOOK_WORKLOAD: workload_record(c, epoch);
+      HOOK_PREFETCH: prefetch_record(c, epoch);
+      HOOK_CORRECTION: correction_record(c, epoch);
+      default: ;
+    endcase
+  endfunction
+
+  // A sweep update tagged T applies at the end of epoch T when on time, else at the end of T + 1 with
+  // the late flag. A late-tag update applies at the first boundary after it lands, with the flag.
+  function automatic void resolve_updates(int unsigned c, int epoch, bit late);
+    for (int i = 0; i < model_updates.size(); i++) begin
+      model_update_t u = model_updates[i];
+      int apply = -1;
+      if (u.known || u.entry.channel != c) continue;
+      if (u.sweep) begin
+        int after = (epoch - int'(u.entry.tag)) & 255;
+        if (after == 1) begin
+          apply = late ? int'(u.entry.tag) + 1 : int'(u.entry.tag);
+          sweep_offset.push_back(u.entry.offset);
+          sweep_late.push_back(late);
+        end else if (after > 1 && after < 128) begin
+          fail($sformatf("channel %0d: no record of epoch %0d to show where the update tagged %0d applied", c,
+                         (int'(u.entry.tag) + 1) & 255, u.entry.tag));
+          apply = int'(u.entry.tag);
+        end
+      end else begin
+        int after = (epoch - u.min_epoch) & 255;
+        if (after < 128) begin
+          if (late && after == 0) begin
+            apply = epoch;
+            late_tag_checked++;
+          end else begin
+            fail($sformatf("channel %0d: update tagged %0d (ended) should apply late at the end of epoch %0d, record of epoch %0d has late flag %0b",
+                           c, u.entry.tag, u.min_epoch, epoch, late));
+            apply = u.min_epoch;
+          end
+        end
+      end
+      if (apply >= 0) begin
+        model_updates[i].known = 1;
+        model_updates[i].apply_offset = (apply - int'(u.entry.tag)) & 255;
+      end
+    end
+  endfunction
+
+  function automatic void through_record(int unsigned c, logic [63:0] word0);
+    longint tag = longint'(word0[47:0]);
+    if (tag < through_warm_index) return;
+    if (through_first_tag[c] < 0) through_first_tag[c] = tag;
+    through_last_tag[c] = tag;
+  endfunction
+
+  // Correlations per cycle from the records: each channel correlated TAPS taps with every sample
+  // between two of its time tags, over the edges at which those samples were captured.
+  function automatic real throughput();
+    real total = 0.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      int b = int'(slot_config[c].band == 3 ? 2 : slot_config[c].band);
+      longint first = through_first_tag[c];
+      longint last = through_last_tag[c];
+      if (first < 0 || last <= first || last >= longint'(sample_total[b])) continue;
+      total += real'(TAPS) * real'(last - first) / real'(sample_m[b][last] - sample_m[b][first]);
+    end
+    return total;
+  endfunction
+
+  // Ending
+
+  task automatic drain(input int rounds);
+    stop_samples();
+    cycles(rounds * ROUND);
+    consume_outputs();
+  endtask
+
+  task automatic finish_checks(input bit read_status);
+    longint unsigned drops = 0;
+    longint unsigned refused = 0;
+    bit core_up = 0;
+    foreach (model_updates[i]) begin
+      if (!model_updates[i].known) begin
+        fail($sformatf("the rate update for channel %0d tagged %0d never showed where it applied",
+                       model_updates[i].entry.channel, model_updates[i].entry.tag));
+        model_updates[i].known = 1;
+      end
+    end
+    if (read_status) begin
+      // The status on the ring side is refreshed at least every 2 us.
+      cycles(2400);
+      ring_status(drops, refused, core_up);
+      if (!core_up) fail("status says the core logic is in reset");
+      if (refused_exact && refused != expected_refused)
+        fail($sformatf("status counts %0d refused configuration writes, expected %0d", refused, expected_refused));
+      if (!refused_exact && (refused < refused_low || refused > refused_high))
+        fail($sformatf("status counts %0d refused configuration writes, expected %0d to %0d", refused, refused_low, refused_high));
+    end
+    consume_outputs();
+    // Everything offered has been taken, and nothing is left half sent.
+    if (rate_queue.size() > 0) fail($sformatf("%0d rate words were never taken", rate_queue.size()));
+    if (meas.current.words.size() > 0) fail($sformatf("a record stopped after %0d words", meas.current.words.size()));
+    if (trk_meas_valid !== 1'b0) fail("trk_meas_valid is still high after every record should have left");
+    model_through(round_now());
+    if (model_updates.size() > 0) fail($sformatf("%0d updates never reached the model", model_updates.size()));
+    model_h.advance(64'(core_edge - m_base));
+    for (int b = 0; b < 3; b++) band_rounds_until(b, round_now());
+    board.finish(drops, read_status);
+  endtask
+
+  task automatic finish_run();
+    $display("bench: test %s seed %0d, %0d core cycles, %0d records matched, %0d words compared, %0d skipped as dropped, %0d with undefined powers (%0d from overwritten samples)",
+             test_name, seed, core_edge, board.matched, board.compared_words, board.skipped, board.overrun_records, board.overwrite_records);
+    $display("bench: ring packets %0d (ok %0d, error %0d, retries %0d), trk_meas words %0d, %0d expected records dropped by core resets",
+             ring.packets, ring.ok_count, ring.error_count, ring_retries, meas_words, board.reset_discarded);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Watchdog in simulated time
+
+  real watchdog_us = 400.0;
+
+  initial begin
+    #1;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // Test programs
+
+  localparam int unsigned CA_RATE = 516913;
+  localparam int unsigned FAST_RATE = 5169129;
+  localparam int unsigned ONE_CHIP_PER_ROUND = 1 << 20;
+
+  int unsigned channel_carrier[CHANNELS];
+  int unsigned channel_code[CHANNELS];
+
+  // A generic slot on `band` with a C/A generator, whose epochs end every 2^epoch_length chips
+  function automatic slot_config_t generic_config(int unsigned band, int unsigned prn, int unsigned epoch_length,
+                                                  int unsigned integration_length);
+    slot_config_t c = ca_config(prn);
+    c.band = band;
+    c.epoch_length = epoch_length;
+    c.integration_length = integration_length;
+    return c;
+  endfunction
+
+  // Doppler of a few kHz, on an intermediate frequency of 1/113 cycle per sample for every fourth
+  // channel, so that the carrier phase walks through the whole wipeoff table
+  function automatic int unsigned doppler(int unsigned channel);
+    int intermediate = channel % 4 == 3 ? 32'h2_3450 : 0;
+    return 32'(intermediate + int'(channel % 9) * 113 - 452) & 24'hFF_FFFF;
+  endfunction
+
+  // Configure and enable a set of channels while no samples flow, then start every band so that
+  // round `first_round` is the first with 32 samples. Returns that round.
+  task automatic start_quiet(input int unsigned channels[$], output longint first_round);
+    foreach (channels[i]) configure_channel(channels[i], slot_config[channels[i]]);
+    foreach (channels[i]) enable_quiet(channels[i], 24'(channel_carrier[channels[i]]), 25'(channel_code[channels[i]]));
+    first_round = round_now() + 3;
+  endtask
+
+  task automatic start_all_bands(input longint first_round);
+    start_band(0, (first_round - 1) * ROUND + 1, 16);
+    start_band(1, (first_round - 1) * ROUND + 6, 16);
+    start_band(2, (first_round - 1) * ROUND + 11, 16);
+  endtask
+
+  // Satellites on each band that match some of the configured channels. Each band's channels start
+  // consuming at sample index `start_index`.
+  task automatic add_satellites(input int unsigned channels[$], input longint start_index, input int count,
+                                input int amplitude, input int noise);
+    int added[3] = '{0, 0, 0};
+    for (int b = 0; b < 3; b++) band_source[b].noise = noise;
+    foreach (channels[i]) begin
+      int unsigned c = channels[i];
+      int b = int'(slot_config[c].band == 3 ? 2 : slot_config[c].band);
+      int delay = int'(c % 7) - 3;
+      if (added[b] >= count) continue;
+      band_source[b].add_path(slot_config[c], channel_code[c] + 24, start_index, delay, amplitude,
+                              channel_carrier[c] + 7, 32'h40_0000 * (c % 4));
+      if (added[b] == 0) begin
+        // a weaker echo 5/8 chip behind the first path
+        band_source[b].add_path(slot_config[c], channel_code[c] + 24, start_index, delay + 5, amplitude / 2,
+                                channel_carrier[c] + 7, 32'h10_0000);
+      end
+      added[b]++;
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "reset": test_reset();
+      "fold": test_fold();
+      "correction": test_correction();
+      "prefetch": test_prefetch();
+      "backpressure": test_backpressure();
+      "samples": test_samples();
+      "clip": test_clip();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // Workload: all 128 channels on three bands, corrections on, rate updates from the tracking port
+
+  int unsigned workload_export[] = '{0, 1, 2, 3, 4, 5, 16, 37, 58, 79, 100, 121, 127};
+  rate_entry_t burst_buffer[$];
+  longint burst_oldest = 0;
+
+  function automatic slot_config_t workload_config(int unsigned channel);
+    int unsigned band = channel % 3;
+    int unsigned prn = channel / 3;
+    slot_config_t c;
+    if (band == 0) begin
+      c = ca_config(prn + 1);
+      c.epoch_length = 2;
+    end else if (band == 1) begin
+      c = l5_config(prn);
+      c.epoch_length = 6;
+    end else begin
+      c = e5a_config(prn);
+      c.epoch_length = 6;
+    end
+    c.integration_length = 0;
+    return c;
+  endfunction
+
+  function automatic void workload_record(int unsigned c, int epoch);
+    rate_entry_t e;
+    if (random.below(100) >= 30) return;
+    e.channel = c;
+    e.kind = RATE_ON_TIME;
+    // The L5 and E5a epochs are long enough for an update tagged with the epoch in progress.
+    e.tag = 8'(epoch + ((slot_config[c].band != 0 && random.below(2) == 0) ? 1 : 2));
+    channel_carrier[c] = (channel_carrier[c] + random.below(17) - 8) & 24'hFF_FFFF;
+    channel_code[c] = channel_code[c] + random.below(9) - 4;
+    e.carrier_rate = 24'(channel_carrier[c]);
+    e.code_rate = 25'(channel_code[c]);
+    e.word = rate_word(c, e.tag, e.carrier_rate, e.code_rate);
+    e.start_edge = 0;
+    e.group = 0;
+    e.offset = 0;
+    if (burst_buffer.size() == 0) burst_oldest = core_edge;
+    burst_buffer.push_back(e);
+    if (burst_buffer.size() >= 6) flush_bursts();
+  endfunction
+
+  // Rate words go out back to back in bursts, which fill the 4-word FIFO.
+  function automatic void flush_bursts();
+    while (burst_buffer.size() > 0) push_rate(burst_buffer.pop_front());
+  endfunction
+
+  task automatic test_workload();
+    logic [127:0] export_mask = '0;
+    int unsigned all[$];
+    longint first_round;
+    power_up();
+    cycles(64);
+    set_detector(8'd160, 3'd2);
+    set_correction(16'hC000, 16'h8000, 16'hA000, 1);
+    foreach (workload_export[i]) export_mask[workload_export[i]] = 1;
+    set_export(export_mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      all.push_back(c);
+      slot_config[c] = workload_config(c);
+      channel_carrier[c] = doppler(c);
+      channel_code[c] = (c % 3 == 0 ? CA_RATE : FAST_RATE) + (c % 5) * 3;
+    end
+    start_quiet(all, first_round);
+    add_satellites(all, 0, 3, 3, 2);
+    start_all_bands(first_round);
+    through_warm_index = 32 * 14;
+    record_hook = HOOK_WORKLOAD;
+    meas_ready_mode = 1;
+    meas_ready_percent = 90;
+    rate_pause_percent = 10;
+    while (next_m() < (first_round + 55) * ROUND) begin
+      cycles(64);
+      if (burst_buffer.size() > 0 && core_edge - burst_oldest > 300) flush_bursts();
+    end
+    record_hook = HOOK_NONE;
+    flush_bursts();
+    drain(8);
+    finish_checks(1);
+    $display("FIGURE correlations_per_cycle %0.2f", throughput());
+    $display("FIGURE cycles %0d", core_edge - run_start_edge);
+  endtask
+
+  // Resets (R1): power-up and mid-traffic resets of each domain with an access in the first cycle
+  // after each reset ends, enables after reset, status and ring rules
+
+  int unsigned reset_channels[$];
+
+  function automatic void reset_test_setup();
+    reset_channels.delete();
+    for (int p = 0; p < 8; p++) begin
+      reset_channels.push_back(16 * p + 3);
+      reset_channels.push_back(16 * p + 12);
+    end
+    foreach (reset_channels[i]) begin
+      int unsigned c = reset_channels[i];
+      slot_config[c] = generic_config(c % 3, c % 10 + 1, 2, 1);
+      channel_carrier[c] = doppler(c);
+      channel_code[c] = ONE_CHIP_PER_ROUND + 3000 + 17 * (c % 5);
+    end
+
+    // field values that act as others: band 3 as band 2, coherent shift 6 as 4, epoch lengths 15 and
+    // 14 as 0, an A short cycle inside the period
+    slot_config[reset_channels[0]].band = 3;
+    slot_config[reset_channels[1]].coherent_shift = 6;
+    slot_config[reset_channels[1]].noncoherent_shift = 7;
+    slot_config[reset_channels[2]].epoch_length = 15;
+    slot_config[reset_channels[2]].code_length = 4;
+    slot_config[reset_channels[3]].epoch_length = 14;
+    slot_config[reset_channels[3]].code_length = 5;
+    slot_config[reset_channels[3]].integration_length = 0;
+    slot_config[reset_channels[4]].a_short_cycle = 3;
+    slot_config[reset_channels[4]].epoch_length = 0;
+    slot_config[reset_channels[4]].code_length = 7;
+  endfunction
+
+  // An enabled channel's configuration word: refused by the dispatcher and counted
+  function automatic logic [63:0] refused_word(int unsigned c);
+    return config_word(c % 16, 0, 46'h1234);
+  endfunction
+
+  task automatic check_status(input bit expect_up, input longint unsigned expect_drops, input longint unsigned expect_refused);
+    longint unsigned drops;
+    longint unsigned refused;
+    bit up;
+    ring_status(drops, refused, up);
+    if (up != expect_up) fail($sformatf("status says core logic out of reset = %0b, expected %0b", up, expect_up));
+    if (drops != expect_drops) fail($sformatf("status counts %0d dropped records, expected %0d", drops, expect_drops));
+    if (refused != expect_refused) fail($sformatf("status counts %0d refused writes, expected %0d", refused, expect_refused));
+  endtask
+
+  task automatic enable_reset_channels();
+    foreach (reset_channels[i]) configure_channel(reset_channels[i], slot_config[reset_channels[i]]);
+    foreach (reset_channels[i]) enable_windowed(reset_channels[i], 24'(channel_carrier[reset_channels[i]]),
+                                                25'(channel_code[reset_channels[i]]));
+  endtask
+
+  // Release the core reset with a rate word and strobes presented from the first cycle after it,
+  // strobes placed at m = -2, -1 and 0 so that a miscount shows in the time tags.
+  task automatic core_release_with_accesses(input int rotate);
+    rate_entry_t e;
+    longint rise;
+    @(negedge core_clk);
+    rise = core_edge + 2;
+    e.channel = 5;
+    e.tag = 0;
+    e.carrier_rate = 24'h000123;
+    e.code_rate = 25'(ONE_CHIP_PER_ROUND);
+    e.word = rate_word(5, 0, e.carrier_rate, e.code_rate);
+    e.kind = RATE_NO_MODEL;
+    e.start_edge = rise;
+    e.group = 0;
+    e.offset = 0;
+    push_rate(e);
+    for (int b = 0; b < 3; b++) begin
+      strobe_period[b] = 16;
+      strobe_next[b] = rise + longint'((b + rotate) % 3);
+      strobe_on[b] = 1;
+    end
+    m_base = rise + 2;
+    core_reset_release();
+    if (core_rise_edge != rise) fail("bench: reset release landed on the wrong edge");
+  endtask
+
+  // A write whose header reaches the ring node before the core logic can have left reset must be refused.
+  task automatic ring_write_expect_error(input int address, input logic [63:0] data, input string context_text);
+    int op;
+    logic [63:0] back;
+    ring.start_now = 1;
+    ring.send(RING_NODE, 0, address, data, 5, 3, op, back);
+    if (op != 3) fail($sformatf("ring write %s answered with op %0d, expected an error", context_text, op));
+  endtask
+
+  task automatic test_reset();
+    int op;
+    logic [63:0] back;
+    bit ok;
+    int unsigned victim;
+
+    reset_test_setup();
+    set_bands_noise();
+
+    // power-up: ring first, with a packet whose first word comes in the cycle the ring reset ends
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    core_fall_edge = 1;
+    ring_fall_edge = 1;
+    cycles(24);
+    ring.lenient = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_rise_edge = ring_edge + 1;
+    ring_running = 1;
+    ring.start_now = 1;
+    ring.send(RING_NODE, 0, 'h102, 64'h0000_0000_0000_0280, 5, 3, op, back);
+    repeat (4) @(negedge ring_clk);
+    ring.lenient = 0;
+
+    // While the core is in reset, every write is refused.
+    ring_write(0, enable_word(0, 1, 24'h0, 25'h1), ok);
+    if (ok) fail("ring write accepted while the core logic is in reset");
+    check_status(0, 0, 0);
+
+    // core release: rate word and strobes from the first cycle, then a ring write in the first ring cycle
+    core_release_with_accesses(0);
+    run_start_edge = core_edge;
+    @(negedge ring_clk);
+    ring_write_expect_error('h102, 64'h0000_0000_0000_0280, "in the first ring cycle after the core reset");
+    cycles(2400);
+    check_status(1, 0, 0);
+
+    // enables after reset, with samples flowing
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h8000, 16'h8000, 16'h8000, 1);
+    set_export({64'h0000_1000_0000_0008, 64'h0000_0000_1000_0008});
+    enable_reset_channels();
+    // The seed moves the core reset within the round.
+    wait_m((round_now() + 18) * ROUND + 200 + longint'(random.below(300)));
+
+    // core reset alone in mid-integration, with traffic on every port: records stalled by ready, and
+    // rate words in the FIFO and on the pins with tags too far ahead to apply before the reset
+    meas_ready_mode = 3;
+    for (int k = 0; k < 8; k++) begin
+      rate_entry_t e;
+      e.channel = reset_channels[k];
+      e.tag = 8'(100 + k);
+      e.carrier_rate = 24'h000321;
+      e.code_rate = 25'(ONE_CHIP_PER_ROUND);
+      e.word = rate_word(e.channel, e.tag, e.carrier_rate, e.code_rate);
+      e.kind = RATE_NO_MODEL;
+      e.start_edge = 0;
+      e.group = 0;
+      e.offset = 0;
+      push_rate(e);
+    end
+    cycles(4);
+    core_reset_assert();
+    meas_ready_mode = 0;
+    cycles(150);
+    begin
+      rate_entry_t e;
+      e.channel = 3;
+      e.tag = 1;
+      e.carrier_rate = 24'h000777;
+      e.code_rate = 25'(ONE_CHIP_PER_ROUND);
+      e.word = rate_word(3, 1, e.carrier_rate, e.code_rate);
+      e.kind = RATE_NO_MODEL;
+      e.start_edge = 0;
+      e.group = 0;
+      e.offset = 0;
+      push_rate(e);
+    end
+    ring_write(3, enable_word(3, 1, 24'h0, 25'h1), ok);
+    if (ok) fail("ring write accepted during a core reset");
+    cycles(2500);
+    check_status(0, 0, 0);
+    cycles(300);
+    core_release_with_accesses(1);
+    @(negedge ring_clk);
+    ring_write_expect_error('h102, 64'h0000_0000_0000_0280, "in the first ring cycle after a core reset");
+    cycles(2400);
+    // The core reset cleared the counters and the ring registers.
+    check_status(1, 0, 0);
+    set_detector(8'd96, 3'd3);
+    set_correction(16'h6000, 16'h9000, 16'hF000, 1);
+    set_export({64'h0000_0000_0000_1000, 64'h0000_1000_0000_0008});
+    enable_reset_channels();
+    wait_m((round_now() + 10) * ROUND);
+
+    // ring rules: refused configuration, a write behind another, other nodes, short packets, bad reads
+    ring_write_retry(reset_channels[0], refused_word(reset_channels[0]));
+    expected_refused++;
+    // A write right behind another may meet it on its way to the core. Either answer is allowed,
+    // and the refused count shows whether each write was performed.
+    for (int pair = 0; pair < 3; pair++) begin
+      repeat (20) @(negedge ring_clk);
+      for (int k = 0; k < 2; k++) begin
+        ring.send(RING_NODE, 0, reset_channels[k], refused_word(reset_channels[k]), 5, 1, op, back);
+        if (op == 2) expected_refused++;
+      end
+    end
+    repeat (20) @(negedge ring_clk);
+    ring.send(3, 0, 'h102, 64'hFFFF_FFFF_FFFF_FFFF, 5, 2, op, back);
+    ring.send(9, 1, 'h104, 64'hFFFF_FFFF_FFFF_FFFF, 5, 2, op, back);
+    ring.send(RING_NODE, 0, 'h100, 64'hFFFF_FFFF_FFFF_FFFF, 3, 4, op, back);
+    ring.send(RING_NODE, 0, 'h101, 64'hFFFF_FFFF_FFFF_FFFF, 1, 4, op, back);
+    repeat (20) @(negedge ring_clk);
+    ring.send(RING_NODE, 1, 'h100, 64'h5555_5555_5555_5555, 5, 3, op, back);
+    if (op != 3 || back != 0) fail($sformatf("read of a write-only register answered op %0d data %h", op, back));
+    // Packets that already carry a response are forwarded with a response and have no effect.
+    ring.send(RING_NODE, 2, 'h100, 64'hFFFF_FFFF_FFFF_FFFF, 5, 3, op, back);
+    ring.send(RING_NODE, 3, 'h101, 64'hFFFF_FFFF_FFFF_FFFF, 5, 3, op, back);
+    ring.send(RING_NODE, 0, 'h3FF, 64'h1, 5, 3, op, back);
+    if (op != 3) fail("write to an unmapped address was not refused");
+
+    // disable a slot, reconfigure it before it stops, and enable it again; restart a running slot
+    victim = reset_channels[5];
+    wait_record(victim);
+    disable_windowed(victim);
+    slot_config[victim].coherent_shift = 2;
+    slot_config[victim].epoch_length = 1;
+    configure_channel(victim, slot_config[victim]);
+    // lane 3 carries no configuration bit
+    ring_write_retry(victim, config_word(victim % 16, 3, {46{1'b1}}));
+    cycles(1200);
+    enable_windowed(victim, 24'(channel_carrier[victim]), 25'(channel_code[victim] + 99));
+    wait_record(reset_channels[9]);
+    enable_windowed(reset_channels[9], 24'(channel_carrier[reset_channels[9]] + 5), 25'(channel_code[reset_channels[9]]));
+    wait_m((round_now() + 12) * ROUND);
+
+    // ring reset alone in mid-traffic: a refused write on its way, and a packet in the first
+    // ring cycle after the ring reset ends; each write is performed once or not at all
+    refused_exact = 0;
+    refused_low = expected_refused;
+    refused_high = expected_refused + 2;
+    ring.send(RING_NODE, 0, reset_channels[1], refused_word(reset_channels[1]), 5, 1 + int'(random.below(3)), op, back);
+    ring_reset_assert();
+    repeat (6) @(negedge ring_clk);
+    ring.lenient = 1;
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_rise_edge = ring_edge + 1;
+    ring_running = 1;
+    ring.start_now = 1;
+    ring.send(RING_NODE, 0, reset_channels[2], refused_word(reset_channels[2]), 5, 3, op, back);
+    repeat (4) @(negedge ring_clk);
+    ring.lenient = 0;
+    repeat (10) @(negedge ring_clk);
+    ring_write_retry(reset_channels[4], refused_word(reset_channels[4]));
+    refused_low++;
+    refused_high++;
+    wait_m((round_now() + 10) * ROUND);
+
+    drain(8);
+    finish_checks(1);
+  endtask
+
+  task automatic wait_record(input int unsigned channel);
+    longint seen = last_record_edge[channel];
+    longint limit = core_edge + 40 * ROUND;
+    while (last_record_edge[channel] == seen && core_edge < limit) @(negedge core_clk);
+    if (core_edge >= limit) fail($sformatf("no record from channel %0d for 40 rounds", channel));
+  endtask
+
+  function automatic void set_bands_noise();
+    for (int b = 0; b < 3; b++) band_source[b].noise = 3;
+  endfunction
+
+  // Folds (R2): all 16 slots of partition 3 end epochs in the same round, with one-round epochs back
+  // to back; six slots of partition 5 do the same with a longer pattern, and other partitions run
+  // lightly. The collector must take a partition's 16 profiles within the round without folds.
+
+  task automatic test_fold();
+    int unsigned chans[$];
+    longint first_round;
+    power_up();
+    cycles(64);
+    // threshold 0 acts as 256 and spacing 0 as 1
+    set_detector(8'd0, 3'd0);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export({64'h0000_0000_000F_0000, 64'h000F_0000_0000_0000});
+    for (int s = 0; s < 16; s++) begin
+      slot_config_t c = generic_config(1, s + 1, 1, 1);
+      c.code_length = 3;
+      c.coherent_shift = 0;
+      c.noncoherent_shift = 0;
+      slot_config[48 + s] = c;
+      channel_carrier[48 + s] = doppler(48 + s);
+      channel_code[48 + s] = ONE_CHIP_PER_ROUND;
+      chans.push_back(48 + s);
+      // The 5-chip code ends epochs at chips 2, 4 and 5, so three-epoch integrations end just
+      // before a round without folds.
+      if (s < 6) begin
+        c.code_length = 5;
+        c.integration_length = 2;
+        c.band = 2;
+        slot_config[80 + s] = c;
+        channel_carrier[80 + s] = doppler(80 + s);
+        channel_code[80 + s] = ONE_CHIP_PER_ROUND + 1024;
+        chans.push_back(80 + s);
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (p == 3 || p == 5) continue;
+      slot_config[16 * p + 7] = generic_config(0, p + 1, 2, 0);
+      channel_carrier[16 * p + 7] = doppler(p);
+      channel_code[16 * p + 7] = ONE_CHIP_PER_ROUND + 777;
+      chans.push_back(16 * p + 7);
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 2, 4, 2);
+    start_all_bands(first_round);
+    meas_ready_mode = 0;
+    wait_m((first_round + 31) * ROUND);
+    drain(6);
+    finish_checks(1);
+  endtask
+
+  // Corrections (R3): one- and two-tap corrections of either sign from the ring, applied as a rate
+  // offset for one epoch that ends at a code period a few samples into the burst; then the top's own
+  // corrections with the largest scale
+
+  int unsigned correction_channels[$];
+  int correction_phase = 0;
+  int correction_count[CHANNELS];
+  int phase_records = 0;
+  int phase_epoch = -1;
+  int one_tap = 0;
+
+  typedef struct {
+    int          address;
+    logic [63:0] data;
+    int unsigned channel;
+    logic [7:0]  tag;
+    logic [15:0] offset;
+    int          kind;
+  } ring_job_t;
+
+  ring_job_t ring_jobs[$];
+
+  function automatic void correction_record(int unsigned c, int epoch);
+    ring_job_t job;
+    int steps[5] = '{-1, -2, 1, 0, 2};
+    int step;
+    if (correction_phase == 0) begin
+      step = steps[correction_count[c] % 5];
+      correction_count[c]++;
+      if (step == 0) return;
+      job.kind = 0;
+      job.channel = c;
+      job.tag = 8'(epoch + 1);
+      job.offset = 16'(step * one_tap);
+      job.address = int'(c);
+      job.data = correction_word(c % 16, job.tag, job.offset);
+      ring_jobs.push_back(job);
+    end
+    if (epoch != phase_epoch) begin
+      phase_epoch = epoch;
+      phase_records = 0;
+    end
+    phase_records++;
+    // Every channel has delivered this epoch's record: nothing is in flight, so the registers may change.
+    if (phase_records == correction_channels.size() && correction_count[c] >= 6 && correction_phase == 0) begin
+      correction_phase = 1;
+      job.kind = 1;
+      ring_jobs.push_back(job);
+    end
+  endfunction
+
+  task automatic test_correction();
+    longint first_round;
+    longint end_m;
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'hFFFF, 16'hFFFF, 16'hFFFF, 0);
+    set_export(128'h0002_0000_0000_0200_0002_0000_0000_0202);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        int unsigned c = 16 * p + (k == 0 ? 1 : 9);
+        slot_config_t cfg;
+        cfg.band = p % 3;
+        cfg.coherent_shift = 0;
+        cfg.noncoherent_shift = 4;
+        cfg.epoch_length = 0;
+        cfg.integration_length = 0;
+        cfg.code_length = 40;
+        cfg.a_short_cycle = 0;
+        cfg.a_feedback = 14'h0014;
+        cfg.a_output = 4;
+        cfg.b_feedback = 14'h001E;
+        cfg.b_initial = c % 3 + 1;
+        cfg.b_output0 = 4;
+        cfg.b_output1 = 15;
+        slot_config[c] = cfg;
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = 4320133;
+        correction_channels.push_back(c);
+        correction_count[c] = 0;
+      end
+    end
+    // 40 chips at 1.03/8 chip per sample: 311 samples per epoch
+    one_tap = 13487;
+    start_quiet(correction_channels, first_round);
+    for (int b = 0; b < 3; b++) begin
+      band_source[b].noise = 1;
+    end
+    foreach (correction_channels[i]) begin
+      int unsigned c = correction_channels[i];
+      int b = int'(slot_config[c].band);
+      if (c / 16 >= 3) continue;
+      band_source[b].add_path(slot_config[c], channel_code[c], 0, (c % 16 == 1) ? 1 : -2, 3, channel_carrier[c], 0);
+      band_source[b].add_path(slot_config[c], channel_code[c], 0, (c % 16 == 1) ? 6 : 4, 1, channel_carrier[c], 0);
+    end
+    start_all_bands(first_round);
+    record_hook = HOOK_CORRECTION;
+    end_m = (first_round + 130) * ROUND;
+    while (next_m() < end_m) begin
+      if (ring_jobs.size() > 0) begin
+        ring_job_t job = ring_jobs.pop_front();
+        if (job.kind == 0) begin
+          ring_write_retry(job.address, job.data);
+          queue_correction(job.channel, job.tag, job.offset, core_edge);
+          if (verbose) $display("correction m %0d round %0d phase %0d: channel %0d tag %0d offset %0d", core_edge - m_base,
+                                round_now(), (core_edge - m_base) % ROUND, job.channel, job.tag, $signed(job.offset));
+        end else begin
+          model_through(round_now());
+          set_correction(16'hFFFF, 16'hFFFF, 16'hFFFF, 1);
+          $display("bench: corrections from the detector from epoch %0d on", phase_epoch + 1);
+        end
+      end else begin
+        cycles(16);
+      end
+    end
+    record_hook = HOOK_NONE;
+    drain(8);
+    finish_checks(1);
+  endtask
+
+  // Updates racing the prefetch (R4): rate updates tagged with an epoch land at every cycle offset
+  // around the burst that ends it; late tags; two updates for one slot
+
+  int unsigned late_channels[$];
+  int unsigned double_channels[$];
+  int late_steps[6] = '{0, 1, 2, 5, 126, 127};
+  int late_count[CHANNELS];
+
+  // Epoch e of every channel in this test ends in this round.
+  function automatic longint epoch_end_round(int epoch);
+    return prefetch_first_round + 3 + 4 * longint'(epoch);
+  endfunction
+
+  function automatic bit is_member(int unsigned list[$], int unsigned c);
+    foreach (list[i]) if (list[i] == c) return 1;
+    return 0;
+  endfunction
+
+  function automatic rate_entry_t make_update(int unsigned c, int tag, int unsigned carrier, int kind, longint start_edge);
+    rate_entry_t e;
+    e.channel = c;
+    e.tag = 8'(tag);
+    e.carrier_rate = 24'(carrier);
+    e.code_rate = 25'(ONE_CHIP_PER_ROUND);
+    e.word = rate_word(c, e.tag, e.carrier_rate, e.code_rate);
+    e.kind = kind;
+    e.start_edge = start_edge;
+    e.group = 0;
+    e.offset = 0;
+    return e;
+  endfunction
+
+  function automatic void prefetch_record(int unsigned c, int epoch);
+    longint now_m = core_edge - m_base;
+    longint next_burst = epoch_end_round(epoch + 1) * ROUND + 32 * longint'(c % 16);
+    // late tags go out only well before the prefetch of the burst that ends the epoch in progress
+    if (is_member(late_channels, c) && next_burst - now_m > 400 && epoch < 40) begin
+      int d = late_steps[late_count[c] % 6];
+      rate_entry_t e;
+      late_count[c]++;
+      channel_carrier[c] = (channel_carrier[c] + 53) & 24'hFF_FFFF;
+      e = make_update(c, (epoch - d) & 255, channel_carrier[c], d == 127 ? RATE_ON_TIME : RATE_RESOLVE, 0);
+      e.group = 1;
+      e.offset = (epoch + 1) & 255;
+      push_rate(e);
+    end
+  endfunction
+
+  task automatic test_prefetch();
+    int unsigned chans[$];
+    int unsigned group_slots[2][8][3];
+    rate_entry_t plan[$];
+    longint first_round;
+    int violations = 0;
+    int threshold = 1000;
+    int highest_on_time = -1000;
+
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export(128'h0);
+    for (int p = 0; p < 8; p++) begin
+      int q = p % 4;
+      group_slots[0][p] = '{q, q + 6, q + 12};
+      group_slots[1][p] = '{q + 3, q + 9, (q + 15) % 16};
+      for (int g = 0; g < 2; g++) for (int k = 0; k < 3; k++) chans.push_back(16 * p + group_slots[g][p][k]);
+      late_channels.push_back(16 * p + (q + 1));
+      chans.push_back(16 * p + (q + 1));
+      if (p < 4) begin
+        double_channels.push_back(16 * p + (q + 2));
+        chans.push_back(16 * p + (q + 2));
+      end
+    end
+    foreach (chans[i]) begin
+      int unsigned c = chans[i];
+      slot_config[c] = generic_config(c % 3, c % 10 + 1, 2, 0);
+      channel_carrier[c] = doppler(c);
+      channel_code[c] = ONE_CHIP_PER_ROUND;
+      late_count[c] = 0;
+    end
+    start_quiet(chans, first_round);
+    prefetch_first_round = first_round;
+    add_satellites(chans, 0, 3, 3, 2);
+    start_all_bands(first_round);
+
+    // the sweep: epochs 1 to 8, every offset from -120 to 71 once
+    for (int j = 0; j < 8; j++) begin
+      int epoch = j + 1;
+      int offsets[$];
+      for (int o = -120; o <= 71; o++) if (((o + 120) % 8) == j) offsets.push_back(o);
+      for (int p = 0; p < 8; p++) begin
+        for (int k = 0; k < 3; k++) begin
+          int unsigned c = 16 * p + group_slots[j % 2][p][k];
+          int o = offsets[p + 8 * k];
+          longint when = m_base + epoch_end_round(epoch) * ROUND + 32 * longint'(c % 16) + longint'(o);
+          rate_entry_t e;
+          channel_carrier[c] = (channel_carrier[c] + 37 * (j + 1)) & 24'hFF_FFFF;
+          e = make_update(c, epoch, channel_carrier[c], RATE_RESOLVE, when);
+          e.group = 0;
+          plan.push_back(e);
+        end
+      end
+    end
+    // two updates for one slot: both well before the prefetch, and both inside the hold window
+    foreach (double_channels[i]) begin
+      int unsigned c = double_channels[i];
+      int epoch = 10;
+      int o = i < 2 ? -200 : 10;
+      longint when = m_base + epoch_end_round(epoch) * ROUND + 32 * longint'(c % 16) + longint'(o);
+      rate_entry_t first_update = make_update(c, epoch, channel_carrier[c] + 4000, RATE_NO_MODEL, when);
+      rate_entry_t second_update = make_update(c, epoch, channel_carrier[c] + 90, RATE_RESOLVE, when + 1);
+      second_update.group = 0;
+      plan.push_back(first_update);
+      plan.push_back(second_update);
+    end
+    plan.sort() with (item.start_edge);
+    foreach (plan[i]) push_rate(plan[i]);
+
+    record_hook = HOOK_PREFETCH;
+    wait_m(epoch_end_round(13) * ROUND);
+    record_hook = HOOK_NONE;
+    drain(8);
+
+    // On time before one offset, late from it on: the same for every slot and partition
+    foreach (sweep_offset[i]) begin
+      if (sweep_late[i] && sweep_offset[i] < threshold) threshold = sweep_offset[i];
+      if (!sweep_late[i] && sweep_offset[i] > highest_on_time) highest_on_time = sweep_offset[i];
+    end
+    foreach (sweep_offset[i]) if (sweep_late[i] != (sweep_offset[i] >= threshold)) violations++;
+    $display("bench: %0d swept updates, on time up to offset %0d, late from offset %0d, %0d out of order, %0d late tags checked",
+             sweep_offset.size(), highest_on_time, threshold, violations, late_tag_checked);
+    if (violations > 0) fail($sformatf("%0d swept updates break the on-time/late order at offset %0d", violations, threshold));
+    if (sweep_offset.size() < 190) fail($sformatf("only %0d of the swept updates were resolved", sweep_offset.size()));
+    if (threshold == 1000 || highest_on_time == -1000) fail("the sweep did not cross the prefetch window");
+    // The bench hands updates to the model by this margin; a later prefetch would make it wrong.
+    if (threshold > PREFETCH_MARGIN)
+      fail($sformatf("bench: updates still make the boundary %0d cycles after the burst start, beyond the bench's margin of %0d",
+                     threshold, PREFETCH_MARGIN));
+    if (late_tag_checked < 20) fail($sformatf("only %0d late-tag updates were checked", late_tag_checked));
+    finish_checks(1);
+  endtask
+
+  // Back-pressure (R5): trk_meas_ready held low for longer than an epoch, then released
+
+  task automatic test_backpressure();
+    int unsigned chans[$];
+    longint first_round;
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h7000, 16'hE000, 16'hB000, 1);
+    set_export(128'hF0F0_0000_0F0F_0000_00FF_0000_0000_FF00 & 128'h8888_8888_8888_8888_8888_8888_8888_8888);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        int unsigned c = 16 * p + 4 * k + (p % 4);
+        slot_config[c] = generic_config((p + k) % 3, c % 10 + 1, 2, 0);
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = ONE_CHIP_PER_ROUND + 5 * k;
+        chans.push_back(c);
+      end
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 3, 3, 2);
+    start_all_bands(first_round);
+    board.drops_allowed = 1;
+    rate_pause_percent = 0;
+
+    meas_ready_mode = 1;
+    meas_ready_percent = 50;
+    rate_bursts(chans, first_round, (first_round + 12) * ROUND);
+    meas_ready_mode = 2;
+    rate_bursts(chans, first_round, (first_round + 26) * ROUND + 77);
+    meas_ready_mode = 3;
+    rate_bursts(chans, first_round, (first_round + 34) * ROUND);
+    meas_ready_mode = 1;
+    meas_ready_percent = 20;
+    rate_bursts(chans, first_round, (first_round + 40) * ROUND);
+    meas_ready_mode = 0;
+    rate_bursts(chans, first_round, (first_round + 46) * ROUND);
+    drain(8);
+    finish_checks(1);
+    if (board.skipped == 0) fail("no record was dropped while trk_meas_ready was low");
+  endtask
+
+  // Every 300 cycles, eight rate words back to back, tagged two epochs after the one in progress.
+  // Every epoch of these slots is four rounds long, so the bench knows it without the records.
+  task automatic rate_bursts(input int unsigned chans[$], input longint first_round, input longint until_m);
+    while (next_m() < until_m) begin
+      longint epoch_now = (round_now() - first_round) / 4;
+      cycles(300);
+      if (epoch_now < 0) continue;
+      for (int k = 0; k < 8; k++) begin
+        int unsigned c = chans[random.below(chans.size())];
+        rate_entry_t e;
+        channel_carrier[c] = (channel_carrier[c] + random.below(41) - 20) & 24'hFF_FFFF;
+        e.channel = c;
+        e.tag = 8'(epoch_now + 2);
+        e.carrier_rate = 24'(channel_carrier[c]);
+        e.code_rate = 25'(channel_code[c]);
+        e.word = rate_word(c, e.tag, e.carrier_rate, e.code_rate);
+        e.kind = RATE_ON_TIME;
+        e.start_edge = 0;
+        e.group = 0;
+        e.offset = 0;
+        push_rate(e);
+      end
+    end
+  endtask
+
+  // Rounds with fewer or more than 32 samples (R6): late first strobes, missing strobes, fast strobes
+
+  task automatic test_samples();
+    int unsigned chans[$];
+    longint first_round;
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export(128'h0001_0000_0000_0002_0000_0004_0000_0001);
+    for (int p = 0; p < 8; p++) begin
+      for (int b = 0; b < 3; b++) begin
+        int unsigned c = 16 * p + 5 * b + 1;
+        slot_config[c] = generic_config(b, c % 10 + 1, 2, 1);
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = ONE_CHIP_PER_ROUND + 2000 * b + 13 * p;
+        chans.push_back(c);
+      end
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 3, 3, 2);
+
+    // late first strobes, different on each band
+    start_band(0, (first_round - 1) * ROUND + 100, 16);
+    start_band(1, (first_round - 1) * ROUND + 333, 16);
+    start_band(2, first_round * ROUND + 190, 16);
+    wait_m((first_round + 9) * ROUND + 40);
+
+    // a missing strobe on band 1, two on band 0
+    strobe_skip[1] = strobe_next[1] + 16;
+    wait_m((first_round + 11) * ROUND + 300);
+    strobe_skip[0] = strobe_next[0];
+    wait_m((first_round + 11) * ROUND + 340);
+    strobe_skip[0] = strobe_next[0];
+    wait_m((first_round + 14) * ROUND);
+
+    // strobes faster than one in 16 cycles without and with a buffer overrun
+    strobe_period[0] = 12;
+    wait_m((first_round + 15) * ROUND + 100);
+    strobe_period[0] = 16;
+    strobe_period[2] = 4;
+    wait_m((first_round + 17) * ROUND + 250);
+    strobe_period[2] = 16;
+    strobe_period[1] = 7;
+    wait_m((first_round + 18) * ROUND + 30);
+    strobe_period[1] = 16;
+    wait_m((first_round + 30) * ROUND);
+
+    // a band that stops and starts again
+    strobe_on[1] = 0;
+    wait_m((first_round + 33) * ROUND + 5);
+    start_band(1, next_m() + 3, 16);
+    wait_m((first_round + 42) * ROUND);
+    drain(8);
+    finish_checks(1);
+    if (board.overrun_records == 0) fail("no record carried the buffer-overrun flag");
+  endtask
+
+  // Full-scale input (R7): coherent and noncoherent saturation with and without shifts
+
+  task automatic test_clip();
+    int unsigned chans[$];
+    longint first_round;
+    slot_config_t base;
+    power_up();
+    cycles(64);
+    set_detector(8'd255, 3'd7);
+    set_correction(16'hFFFF, 16'hFFFF, 16'hFFFF, 1);
+    set_export(128'hFFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF);
+
+    // 167 chips at 1/8 chip per sample: 1336 samples an epoch, close to the coherent limit
+    base.band = 0;
+    base.coherent_shift = 0;
+    base.noncoherent_shift = 0;
+    base.epoch_length = 0;
+    base.integration_length = 2;
+    base.code_length = 167;
+    base.a_short_cycle = 0;
+    base.a_feedback = 14'h0048;
+    base.a_output = 6;
+    base.b_feedback = 14'h0;
+    base.b_initial = 14'h0;
+    base.b_output0 = 14;
+    base.b_output1 = 15;
+    // Band 0 carries a 167-chip code, whose sums reach about 30000 in an epoch: three epochs
+    // saturate the noncoherent sums. Band 1 carries the same code over 200 chips, which saturates
+    // the coherent sums within one epoch.
+    for (int p = 0; p < 8; p++) begin
+      int unsigned c = 16 * p + 2;
+      slot_config_t cfg = base;
+      case (p)
+        0: ;
+        1: cfg.coherent_shift = 2;
+        2: cfg.noncoherent_shift = 1;
+        3: begin cfg.coherent_shift = 4; cfg.noncoherent_shift = 7; cfg.integration_length = 0; end
+        4: begin cfg.band = 1; cfg.code_length = 200; cfg.integration_length = 0; end
+        5: begin cfg.band = 1; cfg.code_length = 200; cfg.integration_length = 0; cfg.coherent_shift = 1; end
+        6: begin cfg.band = 1; cfg.code_length = 200; cfg.integration_length = 1; end
+        default: cfg.integration_length = 1;
+      endcase
+      slot_config[c] = cfg;
+      channel_carrier[c] = 0;
+      channel_code[c] = 1 << 22;
+      chans.push_back(c);
+    end
+    start_quiet(chans, first_round);
+    band_source[0].noise = 0;
+    band_source[0].add_path(base, 1 << 22, 0, 2, 40, 0, 32'h20_0000);
+    // Band 1 at 225 degrees, so that its sums saturate at the negative limit.
+    base.code_length = 200;
+    band_source[1].noise = 0;
+    band_source[1].add_path(base, 1 << 22, 0, 2, 40, 0, 32'hA0_0000);
+    start_band(0, (first_round - 1) * ROUND + 3, 16);
+    start_band(1, (first_round - 1) * ROUND + 9, 16);
+    wait_m((first_round + 128) * ROUND);
+    drain(8);
+    finish_checks(1);
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random = new(32'(seed) * 32'h2545_F491);
+    model_h = new();
+    board = new(model_h);
+    for (int b = 0; b < 3; b++) begin
+      band_source[b] = new(32'(seed) * 3 + 32'(b));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_ever[c] = 0;
+      last_record_edge[c] = 0;
+      through_first_tag[c] = -1;
+      through_last_tag[c] = -1;
+      slot_config[c] = ca_config(1);
+    end
+    run_test();
+    finish_run();
+  end
+
+endmodule
