@@ -1,0 +1,152 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := help
+
+BUILD := $(CURDIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: help
+help:
+	@echo "Flow:   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL abstract-LEVEL"
+	@echo "        (LEVEL: corr_partition ndola_corr), make flow-ci, make check-floorplan, make check-floorplan-fails"
+
+# ==============================================================================
+# Implementation flow
+# ==============================================================================
+
+LEVELS := corr_partition ndola_corr
+THREADS := 4
+
+include flow/common/kit.mk
+
+# The platform's list bars the small delay cells and, until scan replacement, the scan flops
+# and clock gates. DFFHQx4 has no scan twin, so synthesis must never pick it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# Stage inputs, beyond the key of the stage before
+RTL_corr_partition = $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+RTL_ndola_corr = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+VIEWS_ndola_corr = $(wildcard $(BUILD)/corr_partition/views/*)
+INPUTS_synth = $(RTL_$(1)) $(VIEWS_$(1)) flow/common/kit.mk flow/common/settings.mk \
+  flow/common/synth.tcl flow/$(1)/config.mk $(wildcard constraints/$(1)/*.sdc)
+INPUTS_floorplan = flow/common/set_rc.tcl flow/common/scan_replace.tcl \
+  flow/$(1)/io.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+INPUTS_place = flow/common/scan_stitch.tcl flow/common/scan.tcl
+INPUTS_global_place = $(INPUTS_place)
+INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.tcl
+INPUTS_route = $(wildcard flow/$(1)/route.tcl)
+INPUTS_final = $(wildcard flow/$(1)/final.tcl)
+INPUTS_abstract = flow/common/abstract.tcl
+
+# ORFS steps of each stage
+STEPS_synth = do-yosys-canonicalize do-yosys do-1_synth
+STEPS_floorplan = do-floorplan
+STEPS_place = do-place
+STEPS_cts = do-cts
+STEPS_route = do-route
+STEPS_final = do-finish do-gds
+
+# What each stage hands on, under build/LEVEL: the netlist and layouts that signoff reads
+# and the partition's views for the top
+PUBLISH_synth = mkdir -p $(BUILD)/$(1)/synth && cp $(call RESULTS,$(1))/1_2_yosys.v $(BUILD)/$(1)/synth/synth.v
+PUBLISH_global_place = cp $(call RESULTS,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/placed.odb
+PUBLISH_place = cp $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+PUBLISH_final = mkdir -p $(BUILD)/$(1)/final && for kind in odb gds v def sdc spef; do \
+  cp $(call RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final/final.$$kind; done
+PUBLISH_abstract = mkdir -p $(BUILD)/$(1)/views && \
+  cp $(call RESULTS,$(1))/$(1).lef $(call RESULTS,$(1))/$(1)_*.lib $(BUILD)/$(1)/views/
+
+# A stage runs again when the content of its inputs or of the stage before, or its command,
+# has changed. Its key is a hash over all three, kept in build/LEVEL/keys once the stage has
+# passed.
+# $(1) level, $(2) stage, $(3) stage before, $(4) recipe
+define stage
+	@mkdir -p $(BUILD)/$(1)/keys
+	@key=$$({ sha256sum $(INPUTS_$(2)) $(if $(3),$(BUILD)/$(1)/keys/$(3)); echo '$(4)'; } | sha256sum | cut -c1-64); \
+	if [ "$$key" = "$$(cat $(BUILD)/$(1)/keys/$(2) 2>/dev/null)" ]; then \
+	  echo "$(1): $(2) is up to date"; \
+	else \
+	  rm -f $(BUILD)/$(1)/keys/$(2); \
+	  echo "$(1): $(2)"; \
+	  $(4); \
+	  echo $$key > $(BUILD)/$(1)/keys/$(2); \
+	fi
+endef
+
+# Stage targets, one set for each level (for example make place-corr_partition). They name no
+# file, and .SECONDARY keeps make from treating them as intermediates.
+.SECONDARY:
+synth-%: kit
+	$(call stage,$*,synth,,$(call ORFS,$*) $(STEPS_synth) && $(call PUBLISH_synth,$*))
+floorplan-%: synth-%
+	$(call stage,$*,floorplan,synth,$(call ORFS,$*) $(STEPS_floorplan))
+place-%: floorplan-%
+	$(call stage,$*,place,floorplan,$(call ORFS,$*) $(STEPS_place) && $(call PUBLISH_place,$*))
+cts-%: place-%
+	$(call stage,$*,cts,place,$(call ORFS,$*) $(STEPS_cts))
+route-%: cts-%
+	$(call stage,$*,route,cts,$(call ORFS,$*) $(STEPS_route))
+final-%: route-%
+	$(call stage,$*,final,route,$(call ORFS,$*) $(STEPS_final) && $(call PUBLISH_final,$*))
+abstract-%: final-%
+	$(call stage,$*,abstract,final,for corner in slow typ fast; do \
+	  $(call ORFS,$*) ABSTRACT_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run; done && $(call PUBLISH_abstract,$*))
+
+# Views from the clock tree database, estimates that let the top start before the level is
+# routed
+early-abstract-%: cts-%
+	for corner in slow typ fast; do \
+	  $(call ORFS,$*) ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=4_cts \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	done
+	$(call PUBLISH_abstract,$*)
+
+# The top reads the partition's abstract and timing models.
+synth-ndola_corr: abstract-corr_partition
+
+# Continuous integration: corr_partition through global placement, then the gates on its
+# placed database and the floorplan check.
+.PHONY: flow-ci
+flow-ci: floorplan-corr_partition
+	$(call stage,corr_partition,global_place,floorplan,$(call ORFS,corr_partition) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call PUBLISH_global_place,corr_partition))
+	$(call ORFS,corr_partition) RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks run
+	$(MAKE) --no-print-directory check-floorplan
+
+# Floorplan and scan targets of the placed partition
+PLACED_PARTITION := $(BUILD)/corr_partition/placed.odb
+FLOORPLAN_CHECK = CHECK_ODB=$(1) CHECK_SETTINGS=$(2) openroad -no_init -no_splash -exit \
+  -threads $(THREADS) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan:
+	$(call FLOORPLAN_CHECK,$(PLACED_PARTITION),$(CURDIR)/flow/corr_partition/config.mk)
+
+# The check must reject a settings file that routes the partition up to M7.
+check-floorplan-fails:
+	@if $(call FLOORPLAN_CHECK,$(PLACED_PARTITION),$(CURDIR)/tests/cases/partition_on_m7.mk) \
+	  >$(BUILD)/corr_partition/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a partition routed up to M7"; exit 1; \
+	elif grep "FAIL MAX_ROUTING_LAYER is 'M7'" $(BUILD)/corr_partition/check_floorplan_bad.log; then \
+	  echo "check_floorplan rejected the bad settings as expected"; \
+	else \
+	  echo "check_floorplan failed, but not on the routing layer"; exit 1; \
+	fi
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Landing checks, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,37 @@
+# Functional mode of ndola_corr
+
+# Core clock
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan enable held low in functional mode. The implementation flow sets ::scan_enable_free
+# to leave it switching, so that the flop-to-flop shift paths get their hold repair too.
+if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/ndola_corr/common.sdc
+
+# Scan ports
+# In functional mode the scan pins carry no data, but they stay timed within one cycle
+# of their chain's clock.
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[107]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[107]}]
+set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[107]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[107]}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 0 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [concat [get_ports scan_en] $core_scan_in]
+set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out

@@ -1,0 +1,61 @@
+# After the tree: SRAM clock pins onto the register tree, port budgets from the built
+# tree, scan chains in order of clock arrival, then timing repair
+
+set block [ord::get_db_block]
+
+# Each SRAM clock pin joins the leaf net of the nearest flop that shared its clock.
+foreach entry $::memory_clock_pins {
+  lassign $entry macro_name pin_name flops
+  set pin [[$block findInst $macro_name] findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  foreach flop_name $flops {
+    set flop [$block findInst $flop_name]
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  $pin connect [[$best findITerm CLK] getNet]
+}
+estimate_parasitics -placement
+repair_clock_nets
+
+# Port budgets against the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
+# Scan chains reordered by clock arrival at the fast corner, latest first
+# A chain stitched by location steps between branches of the tree that arrive up to 100 ps
+# apart, and each step to a later branch needs hold buffers on the bare QN to SI wire. In
+# order of falling arrival no step does, at the price of a few hops across the stripe.
+source [file join [file dirname [info script]] scan.tcl]
+set arrivals {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::get_full_name $pin] [dict get $corners fast]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set ranked {}
+  foreach flop [scan::chain_flops $chain] {
+    lappend ranked [list $flop [dict get $arrivals "[$flop getName]/CLK"]]
+  }
+  if {![llength $ranked]} continue
+  set order {}
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    lappend order [lindex $entry 0]
+  }
+  scan::connect_chain $chain [scan::safe_end $order $chain]
+}
+scan::remove_unloaded
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew

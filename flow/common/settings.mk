@@ -1,0 +1,56 @@
+# Settings shared by both levels, by stage of the flow. Each level's config.mk includes this
+# after its own names.
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD ?= $(PROJECT_ROOT)/build
+
+# Platform
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
+export NUM_CORES ?= 4
+export OR_SEED = 7
+
+# Memory views of the release, built by flow/common/kit.mk
+include $(BUILD)/kit/views.mk
+export ADDITIONAL_LEFS += $(KIT_MEMORY_LEFS)
+export ADDITIONAL_LIBS += $(KIT_MEMORY_WC_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis maps at WC, the later stages time slow and fast together
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT_MEMORY_WC_LIBS) $(LEVEL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT_MEMORY_BC_LIBS) $(LEVEL_FAST_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KIT_MEMORY_TC_LIBS) $(LEVEL_TYP_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan and placement
+export SCAN_CHAIN_MAX_FLOPS = 600
+export PLACE_SITE = asap7sc7p5t
+export MIN_ROUTING_LAYER = M2
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_CLK_ROUTING_LAYER = M4
+export DETAILED_ROUTE_END_ITERATION = 64

@@ -1,0 +1,46 @@
+# ndola_corr: the top, with eight corr_partition instances around a central spine
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/ndola_corr
+PARTITION := $(PROJECT_ROOT)/build/corr_partition/views
+
+export DESIGN_NAME = ndola_corr
+export DESIGN_NICKNAME = ndola_corr
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ndola_corr/flow.sdc
+
+# The hardened partition: its abstract and one timing model per corner
+export ADDITIONAL_LEFS = $(PARTITION)/corr_partition.lef
+export ADDITIONAL_LIBS = $(PARTITION)/corr_partition_slow.lib
+LEVEL_SLOW_LIBS = $(PARTITION)/corr_partition_slow.lib
+LEVEL_FAST_LIBS = $(PARTITION)/corr_partition_fast.lib
+LEVEL_TYP_LIBS = $(PARTITION)/corr_partition_typ.lib
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+# Floorplan
+# Two rows of four partitions (111 x 166.5 um) with 12 um channels between them and to the
+# die edge, facing a 40 um spine: 12 + 4 x 111 + 3 x 12 + 12 = 504 um wide and
+# 12 + 2 x 166.5 + 40 + 12 = 397 um tall.
+export PARTITION_CHANNEL = 12
+export SPINE_HEIGHT = 40
+export DIE_AREA = 0 0 504 397
+export CORE_AREA = 1.08 1.08 502.92 395.92
+export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.5
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_PLAN = core_clk 96 11 ring_clk 107 1
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Landing checks: each step runs even when an earlier one failed, and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+  grep -E '^SIGNOFF ' "$log" | tail -n 1 | sed 's/^/   /'
+}
+
+mkdir -p build/ci
+
+# Sources, bench and mutants at both levels
+step partition_function signoff run signoff/corr_partition.toml --only "${PARTITION_CHECKS:-lock,design,bench}" --out build/signoff/ci_corr_partition
+step top_function signoff run signoff/ndola_corr.toml --only "${TOP_CHECKS:-lock,design,bench}" --out build/signoff/ci_ndola_corr
+
+# The partition through global placement, its gates and the floorplan check
+step partition_flow make --no-print-directory flow-ci
+step floorplan_check_rejects_bad_input make --no-print-directory check-floorplan-fails
+
+# Constraints of every level against the limits
+step partition_early signoff run signoff/corr_partition.toml --early build/corr_partition/placed.odb
+step top_early signoff run signoff/ndola_corr.toml --early build/ndola_corr/synth/synth.v
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
