@@ -76,10 +76,12 @@ module carrier_nco (
   assign rotated_q = 7'(quadrature) * 7'(cosine) - 7'(in_phase) * 7'(sine);
 
   // Wiped-off sample copies
-  // Synthesis would merge the four equal registers, so they carry the keep attribute.
+  // Synthesis would merge the four equal registers, so they carry the keep attribute. Yosys
+  // takes it from the process, the declaration keeps the names.
   (* keep *) logic [3:0][6:0] copy_i;
   (* keep *) logic [3:0][6:0] copy_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     copy_i <= {4{sample_valid ? rotated_i : 7'sd0}};
     copy_q <= {4{sample_valid ? rotated_q : 7'sd0}};

@@ -16,6 +16,7 @@ module coherent_store
   input  logic                      end_running,
   input  logic [3:0]                end_slot,
   input  logic [2:0]                end_shift,
+  input  logic                      end_first,
   // verilator lint_off UNUSEDSIGNAL
   input  burst_end_t                burst_end,
   // verilator lint_on UNUSEDSIGNAL
@@ -23,7 +24,7 @@ module coherent_store
   input  logic [TAPS-1:0][11:0]     dump_q,
 
   output logic                      fold_valid,
-  output logic [63:0]               fold_word,
+  output logic [31:0]               fold_tap,
   output logic [3:0]                fold_slot,
   output logic [3:0]                fold_index,
   output logic                      fold_first,
@@ -138,8 +139,13 @@ module coherent_store
   end
 
   // Read data cycle
+  // Each lane has its own copy of the word select, the coherent shift and the first-burst
+  // flag, because each drives a lane's 48 partial-sum bits; the copies carry keep attributes.
+  (* keep *) logic [LANES-1:0][1:0] lane_add_word;
+  (* keep *) logic [LANES-1:0][2:0] lane_shift;
+  (* keep *) logic [LANES-1:0]      lane_first;
+
   logic       lane_add;
-  logic [1:0] lane_add_word;
   logic       fold_select;
   logic [1:0] fold_select_bank;
   logic [3:0] fold_select_index;
@@ -158,8 +164,14 @@ module coherent_store
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    lane_add_word <= lane_word;
+    lane_add_word <= {LANES{lane_word}};
+    lane_shift <= {LANES{(end_shift > 3'd4) ? 3'd4 : end_shift}};
+    lane_first <= {LANES{end_first}};
+  end
+
+  always_ff @(posedge clk) begin
     fold_select_bank <= fold_bank;
     fold_select_index <= fold_read_index;
     fold_select_slot <= fold_read_slot;
@@ -169,20 +181,16 @@ module coherent_store
   end
 
   // Coherent shift with rounding
-  // Shifts of 5 to 7 act as 4. The dump holds the raw sums, so only the 16 values that the
-  // lanes add in one cycle pass a shifter.
-  logic [2:0] shift;
+  // Shifts of 5 to 7 act as 4. (P + 2^(c-1)) >> c equals (P >>> c) plus bit c-1 of P, so the
+  // rounding becomes the lane adder's carry and only the 16 values added in one cycle pass a
+  // shifter.
 
-  assign shift = (end_shift > 3'd4) ? 3'd4 : end_shift;
+  function automatic logic [11:0] shifted(input logic [11:0] value, input logic [2:0] amount);
+    return $signed(value) >>> amount;
+  endfunction
 
-  function automatic logic [11:0] round_shift(input logic [11:0] value, input logic [2:0] amount);
-    logic signed [11:0] rounded;
-    if (amount == 3'd0) begin
-      rounded = $signed(value);
-    end else begin
-      rounded = ($signed(value) + (12'sd1 <<< (amount - 3'd1))) >>> amount;
-    end
-    return rounded;
+  function automatic logic round_bit(input logic [11:0] value, input logic [2:0] amount);
+    return (amount == 3'd0) ? 1'b0 : value[4'(amount) - 4'd1];
   endfunction
 
   // Lanes: add the dump's partial sums and saturate
@@ -191,15 +199,22 @@ module coherent_store
 
   for (genvar b = 0; b < LANES; b++) begin : lanes
     logic [63:0]      base;
+    logic [3:0][11:0] raw;
     logic [3:0][11:0] partial;
+    logic [3:0]       round;
     int               tap;
 
-    assign base = burst_end.first ? 64'd0 : read_data[b];
-    assign tap = 8 * int'(lane_add_word) + 2 * b;
-    assign partial[0] = round_shift(dump_i[tap], shift);
-    assign partial[1] = round_shift(dump_q[tap], shift);
-    assign partial[2] = round_shift(dump_i[tap + 1], shift);
-    assign partial[3] = round_shift(dump_q[tap + 1], shift);
+    assign base = lane_first[b] ? 64'd0 : read_data[b];
+    assign tap = 8 * int'(lane_add_word[b]) + 2 * b;
+    assign raw[0] = dump_i[tap];
+    assign raw[1] = dump_q[tap];
+    assign raw[2] = dump_i[tap + 1];
+    assign raw[3] = dump_q[tap + 1];
+
+    for (genvar h = 0; h < 4; h++) begin : values
+      assign partial[h] = shifted(raw[h], lane_shift[b]);
+      assign round[h] = round_bit(raw[h], lane_shift[b]);
+    end
 
     for (genvar h = 0; h < 4; h++) begin : halves
       saturating_add #(
@@ -208,6 +223,7 @@ module coherent_store
       ) adder (
         .sum_in    (base[16*h +: 16]),
         .addend    (partial[h]),
+        .carry     (round[h]),
         .sum_out   (lane_sum[b][16*h +: 16]),
         .saturated (lane_saturated[b][h])
       );
@@ -234,7 +250,7 @@ module coherent_store
   );
 
   always_ff @(posedge lane_clock) begin
-    write_address <= 6'(end_slot * BANK_WORDS + int'(lane_add_word));
+    write_address <= 6'(end_slot * BANK_WORDS + int'(lane_add_word[0]));
     write_data <= lane_sum;
   end
 
@@ -243,6 +259,7 @@ module coherent_store
   end
 
   // Fold bank select, registered at once behind the macro outputs
+  // One cycle later the word's high tap moves down, so the squarer always takes bits 31:0.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fold_valid <= 1'b0;
@@ -251,22 +268,37 @@ module coherent_store
     end
   end
 
-  logic select_clock;
+  logic [63:0] fold_word;
+  logic        select_clock;
+  logic        select_enable;
+
+  assign select_enable = fold_select || fold_valid;
 
   clock_gate select_gate (
     .clk         (clk),
-    .enable      (fold_select),
+    .enable      (select_enable),
     .test_enable (scan_en),
     .gated_clk   (select_clock)
   );
 
   always_ff @(posedge select_clock) begin
-    fold_word <= read_data[fold_select_bank];
-    fold_index <= fold_select_index;
-    fold_slot <= fold_select_slot;
-    fold_first <= fold_select_first;
-    fold_last <= fold_select_last;
-    fold_shift <= fold_select_shift;
+    if (fold_select) begin
+      fold_word <= read_data[fold_select_bank];
+    end else begin
+      fold_word[31:0] <= fold_word[63:32];
+    end
+  end
+
+  assign fold_tap = fold_word[31:0];
+
+  always_ff @(posedge select_clock) begin
+    if (fold_select) begin
+      fold_index <= fold_select_index;
+      fold_slot <= fold_select_slot;
+      fold_first <= fold_select_first;
+      fold_last <= fold_select_last;
+      fold_shift <= fold_select_shift;
+    end
   end
 
 endmodule

@@ -98,9 +98,12 @@ module corr_partition
   logic         end_running;
   logic [3:0]   end_slot;
   logic [2:0]   end_coherent_shift;
+  logic         end_first;
   burst_end_t   burst_end;
   logic         header_request;
   logic [3:0]   header_slot;
+  logic         header_reset;
+  logic         header_ready;
   logic [7:0]   header_epoch;
   logic         header_late;
   logic         header_overrun;
@@ -135,9 +138,12 @@ module corr_partition
     .end_running         (end_running),
     .end_slot            (end_slot),
     .end_coherent_shift  (end_coherent_shift),
+    .end_first           (end_first),
     .burst_end           (burst_end),
     .header_request      (header_request),
     .header_slot         (header_slot),
+    .header_reset        (header_reset),
+    .header_ready        (header_ready),
     .header_epoch        (header_epoch),
     .header_late         (header_late),
     .header_overrun      (header_overrun),
@@ -209,7 +215,7 @@ module corr_partition
 
   // Coherent and noncoherent sums
   logic        fold_valid;
-  logic [63:0] fold_word;
+  logic [31:0] fold_tap;
   logic [3:0]  fold_slot;
   logic [3:0]  fold_index;
   logic        fold_first;
@@ -228,11 +234,12 @@ module corr_partition
     .end_running (end_running),
     .end_slot    (end_slot),
     .end_shift   (end_coherent_shift),
+    .end_first   (end_first),
     .burst_end   (burst_end),
     .dump_i      (dump_i),
     .dump_q      (dump_q),
     .fold_valid  (fold_valid),
-    .fold_word   (fold_word),
+    .fold_tap    (fold_tap),
     .fold_slot   (fold_slot),
     .fold_index  (fold_index),
     .fold_first  (fold_first),
@@ -257,7 +264,7 @@ module corr_partition
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .fold_valid      (fold_valid),
-    .fold_word       (fold_word),
+    .fold_tap        (fold_tap),
     .fold_slot       (fold_slot),
     .fold_index      (fold_index),
     .fold_first      (fold_first),
@@ -290,6 +297,8 @@ module corr_partition
     .profile_slot           (profile_slot),
     .header_request         (header_request),
     .header_slot            (header_slot),
+    .header_reset           (header_reset),
+    .header_ready           (header_ready),
     .header_epoch           (header_epoch),
     .header_late            (header_late),
     .header_overrun         (header_overrun),

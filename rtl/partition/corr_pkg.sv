@@ -16,22 +16,23 @@ package corr_pkg;
   localparam logic [8:0] TICK_SETUP = 9'd507;
   localparam logic [8:0] TICK_TAG = 9'd16;
 
-  localparam logic [4:0] PHASE_LOAD = 5'd0;
-  localparam logic [4:0] PHASE_FETCH_CONFIG = 5'd30;
-  localparam logic [4:0] PHASE_FETCH_STATE = 5'd31;
-  localparam logic [4:0] PHASE_SHADOW = 5'd31;
-  localparam logic [4:0] PHASE_END_PENDING = 5'd1;
-  localparam logic [4:0] PHASE_DUMP = 5'd2;
+  // Slot-state port registers load at these phases, one edge ahead of the macro access.
+  localparam logic [4:0] PHASE_FETCH_CONFIG = 5'd29;
+  localparam logic [4:0] PHASE_FETCH_STATE = 5'd30;
+  localparam logic [4:0] PHASE_RUNNING = 5'd31;
+  localparam logic [4:0] PHASE_READ_PENDING = 5'd0;
+  localparam logic [4:0] PHASE_STATIC = 5'd1;
   localparam logic [4:0] PHASE_WRITE_STATE = 5'd2;
-  localparam logic [4:0] PHASE_CLEAR_PENDING = 5'd3;
-  localparam logic [4:0] PHASE_HELD_FIRST = 5'd4;
-  localparam logic [4:0] PHASE_HELD_SECOND = 5'd5;
+  localparam logic [4:0] PHASE_HELD_FIRST = 5'd3;
+  localparam logic [4:0] PHASE_HELD_SECOND = 5'd4;
+  localparam logic [4:0] PHASE_CLIP = 5'd10;
+
+  // Edges of the burst pipeline
+  localparam logic [4:0] PHASE_SHADOW = 5'd31;
+  localparam logic [4:0] PHASE_LOAD = 5'd0;
+  localparam logic [4:0] PHASE_DUMP = 5'd2;
   localparam logic [4:0] PHASE_HEADER = 5'd3;
   localparam logic [4:0] PHASE_FOLD_START = 5'd3;
-  localparam logic [4:0] PHASE_ENQUEUE = 5'd10;
-  localparam logic [4:0] PHASE_HEADER_STATE = 5'd12;
-  localparam logic [4:0] PHASE_HEADER_CONFIG = 5'd13;
-  localparam logic [4:0] PHASE_COPY = 5'd14;
 
   // Update words
   localparam logic [1:0] KIND_CONFIGURATION = 2'd0;

@@ -11,7 +11,7 @@ module noncoherent_store
   input  logic        scan_en,
 
   input  logic        fold_valid,
-  input  logic [63:0] fold_word,
+  input  logic [31:0] fold_tap,
   input  logic [3:0]  fold_slot,
   input  logic [3:0]  fold_index,
   input  logic        fold_first,
@@ -33,17 +33,16 @@ module noncoherent_store
   typedef struct packed {
     logic [3:0] slot;
     logic [3:0] index;
-    logic       first;
     logic       last;
-    logic [2:0] shift;
   } word_tag_t;
 
   word_tag_t fold_tag;
 
-  assign fold_tag = {fold_slot, fold_index, fold_first, fold_last, fold_shift};
+  assign fold_tag = {fold_slot, fold_index, fold_last};
 
-  // Tap select: the low tap of the word in its first cycle, the high tap in its second
-  logic       second_half;
+  // The folded word shows its low tap in bits 31:0 in its first cycle and its high tap in
+  // its second.
+  logic        second_half;
   logic [31:0] tap_value;
 
   always_ff @(posedge clk) begin
@@ -54,7 +53,7 @@ module noncoherent_store
     end
   end
 
-  assign tap_value = fold_valid ? fold_word[31:0] : fold_word[63:32];
+  assign tap_value = fold_tap;
 
   // Squarer step 1: 8-bit partial products of I and Q
   logic signed [7:0]  high_i;
@@ -70,6 +69,7 @@ module noncoherent_store
   logic               product_valid;
   logic               product_high;
   word_tag_t          product_tag;
+  logic [2:0]         product_shift;
   logic signed [15:0] high_square_i;
   logic signed [15:0] high_square_q;
   logic signed [16:0] cross_i;
@@ -88,6 +88,7 @@ module noncoherent_store
   always_ff @(posedge clk) begin
     product_high <= second_half;
     product_tag <= fold_tag;
+    product_shift <= fold_shift;
     high_square_i <= high_i * high_i;
     high_square_q <= high_q * high_q;
     cross_i <= high_i * $signed({1'b0, low_i});
@@ -118,10 +119,11 @@ module noncoherent_store
     end
   end
 
+  // The integration shift is applied here, so the add step below has only its adder.
   always_ff @(posedge clk) begin
     power_high <= product_high;
     power_tag <= product_tag;
-    power <= power_sum;
+    power <= power_sum >> product_shift;
     if (power_valid && !power_high) begin
       power_low <= power;
     end
@@ -135,13 +137,13 @@ module noncoherent_store
   logic [1:0]  saturated;
 
   assign add_now = power_valid && power_high;
-  assign base = power_tag.first ? 64'd0 : stored;
+  assign base = stored;
 
   always_comb begin
     logic [32:0] total_low;
     logic [32:0] total_high;
-    total_low = {1'b0, base[31:0]} + {1'b0, power_low >> power_tag.shift};
-    total_high = {1'b0, base[63:32]} + {1'b0, power >> power_tag.shift};
+    total_low = {1'b0, base[31:0]} + {1'b0, power_low};
+    total_high = {1'b0, base[63:32]} + {1'b0, power};
     saturated = {total_high[32], total_low[32]};
     sum[31:0] = total_low[32] ? 32'hffff_ffff : total_low[31:0];
     sum[63:32] = total_high[32] ? 32'hffff_ffff : total_high[31:0];
@@ -206,36 +208,45 @@ module noncoherent_store
     port_data <= sum;
   end
 
-  // Read data register, shared by the fold and the readout
-  logic read_done;
-  logic readout_done;
+  // Fold read data register
+  // The first epoch of an integration reads nothing and loads zeros here instead, so the add
+  // step needs no select in front of its adder. Readout data go straight to the link.
+  logic base_request;
+  logic base_zero_request;
+  logic base_load;
+  logic base_zero;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_done <= 1'b0;
-      readout_done <= 1'b0;
+      base_request <= 1'b0;
+      base_load <= 1'b0;
       readout_valid <= 1'b0;
     end else begin
-      read_done <= port_enable && !port_write;
-      readout_done <= port_enable && !port_write && read_for_readout;
-      readout_valid <= readout_done;
+      base_request <= fold_valid;
+      base_load <= base_request;
+      readout_valid <= port_enable && !port_write && read_for_readout;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    base_zero_request <= fold_first;
+    base_zero <= base_zero_request;
   end
 
   logic stored_clock;
 
   clock_gate stored_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (base_load),
     .test_enable (scan_en),
     .gated_clk   (stored_clock)
   );
 
   always_ff @(posedge stored_clock) begin
-    stored <= port_read_data;
+    stored <= base_zero ? 64'd0 : port_read_data;
   end
 
-  assign readout_data = stored;
+  assign readout_data = port_read_data;
 
   // Clip and profile completion
   logic last_written;

@@ -1,9 +1,9 @@
 // Profile time tags, the queue of finished profiles and the output link.
 // A profile is queued when its last fold has written the bank, and the queue keeps the order
 // in which profiles finished. The oldest is copied, header first, into a 17-word output
-// buffer through the bank's free read cycles, and only then offered on the link, so a
-// profile whose header has been offered always arrives whole. A queued profile whose slot
-// starts its next fold before the copy has begun is dropped.
+// buffer through the bank's free read cycles and offered on the link as it arrives; the
+// buffer holds a whole profile, so one whose header has been offered always arrives whole.
+// A queued profile whose slot starts its next fold before the copy has begun is dropped.
 module profile_link
   import corr_pkg::*;
 (
@@ -26,6 +26,8 @@ module profile_link
 
   output logic             header_request,
   output logic [3:0]       header_slot,
+  output logic             header_reset,
+  input  logic             header_ready,
   input  logic [7:0]       header_epoch,
   input  logic             header_late,
   input  logic             header_overrun,
@@ -123,7 +125,7 @@ module profile_link
   end
 
   // Finish-order queue
-  // Drops come at phase 3, completions at phase 10 and copies start at phase 14, so the
+  // Drops come at phase 3 and completions at phase 10, and a copy starts on neither, so the
   // queue sees one change per cycle.
   logic [15:0][3:0] order;
   logic [4:0]       count;
@@ -165,75 +167,71 @@ module profile_link
     end
   end
 
-  // Copy into the output buffer, then send
-  typedef enum logic [1:0] {
-    LINK_IDLE,
-    LINK_COPY,
-    LINK_SEND
-  } link_state_t;
-
-  link_state_t state;
+  // Copy into the output buffer and send
+  // The buffer is a 17-word queue with word 0 on the port. A copy starts once the header
+  // fields of the queue head have been fetched and the previous profile's header has been
+  // taken: from then on the previous profile drains one word per cycle, so the buffer never
+  // fills and the copy, which reads on the bank's free edges, stays ahead of any fold.
+  logic        copying;
+  logic        header_waiting;
   logic [4:0]  requested;
   logic [4:0]  received;
   logic [4:0]  position;
+  logic [4:0]  occupancy;
   logic [3:0]  copy_slot;
   logic        transfer;
+  logic        fill;
+  logic [4:0]  position_next;
+  logic [4:0]  occupancy_next;
 
-  // The header fields of the queue head are read at phases 12 and 13, so a copy starts at
-  // phase 14. The head does not change between those phases.
   assign header_request = (count != 5'd0);
   assign header_slot = head;
-  assign copy_start = (state == LINK_IDLE) && (count != 5'd0) && (phase == PHASE_COPY);
-  assign readout_request = (state == LINK_COPY) && (requested != 5'(WORDS));
+  assign header_reset = drop || enqueue || copy_start;
+  assign copy_start = !copying && (count != 5'd0) && header_ready && !header_waiting
+                   && (phase != PHASE_HEADER) && !enqueue;
+  assign readout_request = copying && (requested != 5'(WORDS));
   assign readout_address = {copy_slot, requested[3:0]};
 
   // The link advances in the cycle of the transfer, so prof_ready is used before a register
-  // here: it only enables the buffer's clock gate and the few link-state flops.
+  // here: it only enables the buffer's clock gates and the few link-state flops.
   assign transfer = prof_valid && prof_ready;
+  assign fill = copy_start || readout_valid;
+  assign position_next = !transfer ? position : (position == 5'(WORDS)) ? 5'd0 : position + 5'd1;
+  assign occupancy_next = occupancy + 5'(fill) - 5'(transfer);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state <= LINK_IDLE;
-      prof_valid <= 1'b0;
-      prof_last <= 1'b0;
+      copying <= 1'b0;
+      header_waiting <= 1'b0;
       requested <= '0;
       received <= '0;
       position <= '0;
+      occupancy <= '0;
+      prof_valid <= 1'b0;
+      prof_last <= 1'b0;
     end else begin
-      case (state)
-        LINK_IDLE: begin
-          if (copy_start) begin
-            state <= LINK_COPY;
-            requested <= '0;
-            received <= '0;
-          end
+      if (copy_start) begin
+        copying <= 1'b1;
+        requested <= '0;
+        received <= '0;
+      end else begin
+        if (readout_grant) begin
+          requested <= requested + 5'd1;
         end
-        LINK_COPY: begin
-          if (readout_grant) begin
-            requested <= requested + 5'd1;
-          end
-          if (readout_valid) begin
-            received <= received + 5'd1;
-            if (received == 5'(WORDS - 1)) begin
-              state <= LINK_SEND;
-              prof_valid <= 1'b1;
-              prof_last <= 1'b0;
-              position <= '0;
-            end
-          end
+        if (readout_valid) begin
+          received <= received + 5'd1;
+          copying <= (received != 5'(WORDS - 1));
         end
-        default: begin
-          if (transfer) begin
-            position <= position + 5'd1;
-            prof_last <= (position == 5'(BUFFER_WORDS - 2));
-            if (prof_last) begin
-              state <= LINK_IDLE;
-              prof_valid <= 1'b0;
-              prof_last <= 1'b0;
-            end
-          end
-        end
-      endcase
+      end
+      if (copy_start) begin
+        header_waiting <= 1'b1;
+      end else if (transfer && (position == 5'd0)) begin
+        header_waiting <= 1'b0;
+      end
+      position <= position_next;
+      occupancy <= occupancy_next;
+      prof_valid <= (occupancy_next != 5'd0);
+      prof_last <= (position_next == 5'(WORDS));
     end
   end
 
@@ -246,29 +244,38 @@ module profile_link
   // Output buffer, word 0 on the port
   logic [63:0] header_word;
   logic [63:0] fill_word;
+  logic [4:0]  fill_index;
 
   assign header_word = {head, header_clip, header_overrun, lost[head], header_late, header_epoch, header_tag[head]};
   assign fill_word = copy_start ? header_word : readout_data;
+  assign fill_index = occupancy - 5'(transfer);
 
-  logic [BUFFER_WORDS-1:0][63:0] buffer;
+  logic [BUFFER_WORDS:0][63:0] buffer;
 
-  logic buffer_clock;
-  logic buffer_enable;
+  assign buffer[BUFFER_WORDS] = fill_word;
 
-  assign buffer_enable = copy_start || readout_valid || transfer;
+  for (genvar k = 0; k < BUFFER_WORDS; k++) begin : stages
+    logic stage_clock;
+    logic stage_enable;
+    logic stage_fill;
 
-  clock_gate buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_enable),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clock)
-  );
+    assign stage_fill = fill && (fill_index == 5'(k));
+    assign stage_enable = transfer || stage_fill;
 
-  always_ff @(posedge buffer_clock) begin
-    for (int k = 0; k < BUFFER_WORDS - 1; k++) begin
-      buffer[k] <= buffer[k + 1];
+    clock_gate stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clock)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge stage_clock) begin
+      word <= stage_fill ? fill_word : buffer[k + 1];
     end
-    buffer[BUFFER_WORDS - 1] <= fill_word;
+
+    assign buffer[k] = word;
   end
 
   assign prof_data = buffer[0];

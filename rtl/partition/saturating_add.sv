@@ -1,17 +1,23 @@
-// Signed add of a narrower addend with saturation to the sum's range
+// Signed add of a narrower addend and a carry with saturation to the sum's range
 module saturating_add #(
   parameter int WIDTH = 16,
   parameter int ADDEND = 12
 ) (
   input  logic [WIDTH-1:0]  sum_in,
   input  logic [ADDEND-1:0] addend,
+  input  logic              carry,
   output logic [WIDTH-1:0]  sum_out,
   output logic              saturated
 );
 
-  logic signed [WIDTH:0] total;
+  logic signed [WIDTH:0]   total;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [WIDTH+1:0] padded;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign total = $signed({sum_in[WIDTH-1], sum_in}) + (WIDTH+1)'($signed(addend));
+  // The carry rides in an extra low bit, so synthesis sees one two-operand adder.
+  assign padded = $signed({sum_in[WIDTH-1], sum_in, 1'b1}) + $signed({(WIDTH+1)'($signed(addend)), carry});
+  assign total = padded[WIDTH+1:1];
 
   // Overflow shows as a difference between the two top bits
   always_comb begin

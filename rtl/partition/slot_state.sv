@@ -37,10 +37,13 @@ module slot_state
   output logic         end_running,
   output logic [3:0]   end_slot,
   output logic [2:0]   end_coherent_shift,
+  output logic         end_first,
   output burst_end_t   burst_end,
 
   input  logic         header_request,
   input  logic [3:0]   header_slot,
+  input  logic         header_reset,
+  output logic         header_ready,
   output logic [7:0]   header_epoch,
   output logic         header_late,
   output logic         header_overrun,
@@ -98,9 +101,10 @@ module slot_state
   } burst_fields_t;
 
   // Read schedule
-  // Configuration of the next slot at phase 30, its state at phase 31, and the pending
-  // updates of the slot that has just ended at phase 1. Phases 12 and 13 read the header
-  // fields of the oldest finished profile.
+  // The port registers load one edge ahead of the macro: configuration of the next slot at
+  // phase 29 (read at 30), its state at 30 (read at 31) and the pending updates of the slot
+  // that has just ended at 0 (read at 1). The header fields of the oldest finished profile
+  // are read on other edges that carry no scheduled write.
   logic [3:0]    fetch_slot;
   logic          fetch_restart;
   logic          shadow_running;
@@ -112,32 +116,28 @@ module slot_state
   logic          end_boundary;
   logic          end_overrun;
 
-  always_comb begin
-    read_enable = 1'b0;
-    read_address = {end_slot, 1'b1};
+  logic header_state_read;
+  logic header_config_read;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_FETCH_CONFIG: read_enable <= enabled[next_slot];
+        PHASE_FETCH_STATE:  read_enable <= fetch_running;
+        PHASE_READ_PENDING: read_enable <= active_running;
+        default:            read_enable <= header_state_read || header_config_read;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
     case (phase)
-      PHASE_FETCH_CONFIG: begin
-        read_enable = enabled[next_slot];
-        read_address = {next_slot, 1'b1};
-      end
-      PHASE_FETCH_STATE: begin
-        read_enable = fetch_running;
-        read_address = {fetch_slot, 1'b0};
-      end
-      PHASE_END_PENDING: begin
-        read_enable = end_running;
-      end
-      PHASE_HEADER_STATE: begin
-        read_enable = header_request;
-        read_address = {header_slot, 1'b0};
-      end
-      PHASE_HEADER_CONFIG: begin
-        read_enable = header_request;
-        read_address = {header_slot, 1'b1};
-      end
-      default: begin
-        read_enable = 1'b0;
-      end
+      PHASE_FETCH_CONFIG: read_address <= {next_slot, 1'b1};
+      PHASE_FETCH_STATE:  read_address <= {fetch_slot, 1'b0};
+      PHASE_READ_PENDING: read_address <= {active.slot, 1'b1};
+      default:            read_address <= {header_slot, header_config_read};
     endcase
   end
 
@@ -243,6 +243,7 @@ module slot_state
 
   assign end_slot = ending.slot;
   assign end_coherent_shift = ending.coherent_shift;
+  assign end_first = ending.first;
 
   // End-of-burst update, from the pending updates read at phase 1
   // An update is due at the end of epoch e when (e - tag) mod 256 lies in 0 to 127.
@@ -400,30 +401,49 @@ module slot_state
 
   // Hold window
   // Slot j's entries are read from L - 2 to L + 33 and written up to L + 35 (L its load edge),
-  // so words for j decided on edges L - 2 to L + 35 are held and written at L + 36.
+  // so words for j decided on edges L - 3 to L + 34 are held and written at L + 36.
   function automatic logic in_window(input logic [3:0] slot, input logic [3:0] current, input logic [4:0] burst_phase);
     return (slot == current)
-        || ((slot == current - 4'd1) && (burst_phase <= PHASE_CLEAR_PENDING))
+        || ((slot == current - 4'd1) && (burst_phase <= PHASE_WRITE_STATE))
         || ((slot == current + 4'd1) && (burst_phase >= PHASE_FETCH_CONFIG));
   endfunction
 
-  // Writes an update word asks for
+  // What an update word asks for, and the fields it writes
   typedef struct packed {
-    logic         write;
-    logic         second;
-    logic [4:0]   address;
-    logic [183:0] mask;
-    logic [183:0] data;
-    logic         set_enable;
-    logic         clear_enable;
+    logic       write;
+    logic       second;
+    logic [4:0] address;
+    logic       set_enable;
+    logic       clear_enable;
   } update_action_t;
 
-  function automatic update_action_t decode_update(input logic [63:0] update, input logic slot_enabled);
+  typedef struct packed {
+    logic [183:0] mask;
+    logic [183:0] data;
+  } update_fields_t;
+
+  // The head is bits 63:56 of the word: kind, slot and the lane or enable bits.
+  function automatic update_action_t decode_update(input logic [7:0] head, input logic slot_enabled);
     update_action_t action;
+    action = '0;
+    action.address = {head[5:2], 1'b1};
+    case (head[7:6])
+      KIND_CONFIGURATION: action.write = !slot_enabled && (head[1:0] != 2'd3);
+      KIND_ENABLE: begin
+        action.write = head[1];
+        action.second = head[1];
+        action.set_enable = head[1];
+        action.clear_enable = !head[1];
+      end
+      default: action.write = 1'b1;
+    endcase
+    return action;
+  endfunction
+
+  function automatic update_fields_t update_fields(input logic [1:0] kind, input logic [57:0] update);
+    update_fields_t fields;
     config_entry_t  pending_data;
     config_entry_t  pending_mask;
-    logic [3:0]     slot;
-    slot = update[61:58];
     pending_data = '0;
     pending_data.rate_pending = 1'b1;
     pending_data.rate_tag = update[57:50];
@@ -433,49 +453,41 @@ module slot_state
     pending_data.correction_tag = update[57:50];
     pending_data.correction_offset = update[15:0];
     pending_mask = '0;
-    action = '0;
-    action.address = {slot, 1'b1};
-    case (update[63:62])
+    fields = '0;
+    case (kind)
       KIND_CONFIGURATION: begin
-        action.write = !slot_enabled && (update[57:56] != 2'd3);
-        action.data = {4{update[45:0]}};
+        fields.data = {4{update[45:0]}};
         case (update[57:56])
-          2'd0:    action.mask[45:0] = '1;
-          2'd1:    action.mask[91:46] = '1;
-          default: action.mask[98:92] = '1;
+          2'd0:    fields.mask[45:0] = '1;
+          2'd1:    fields.mask[91:46] = '1;
+          default: fields.mask[98:92] = '1;
         endcase
       end
       KIND_ENABLE: begin
-        action.write = update[57];
-        action.second = update[57];
         pending_mask.rate_pending = 1'b1;
         pending_mask.correction_pending = 1'b1;
-        action.mask = pending_mask;
-        action.set_enable = update[57];
-        action.clear_enable = !update[57];
+        fields.mask = pending_mask;
       end
       KIND_RATE: begin
-        action.write = 1'b1;
-        action.data = pending_data;
+        fields.data = pending_data;
         pending_mask.rate_pending = 1'b1;
         pending_mask.rate_tag = '1;
         pending_mask.rate_carrier = '1;
         pending_mask.rate_code = '1;
-        action.mask = pending_mask;
+        fields.mask = pending_mask;
       end
       KIND_CORRECTION: begin
-        action.write = 1'b1;
-        action.data = pending_data;
+        fields.data = pending_data;
         pending_mask.correction_pending = 1'b1;
         pending_mask.correction_tag = '1;
         pending_mask.correction_offset = '1;
-        action.mask = pending_mask;
+        fields.mask = pending_mask;
       end
       default: begin
-        action.write = 1'b0;
+        fields = '0;
       end
     endcase
-    return action;
+    return fields;
   endfunction
 
   logic        hold_valid;
@@ -483,35 +495,161 @@ module slot_state
   logic        second_pending;
   logic        second_from_hold;
 
+  typedef enum logic [2:0] {
+    PORT_INIT,
+    PORT_RUNNING,
+    PORT_STATIC,
+    PORT_CLEAR,
+    PORT_CLIP,
+    PORT_FIRST,
+    PORT_SECOND
+  } port_kind_t;
+
   logic [3:0]     word_slot;
   logic [3:0]     hold_slot;
   logic           hold_due;
-  logic [63:0]    source_word;
-  logic [3:0]     source_slot;
+  logic [7:0]     source_head;
   update_action_t action;
+
+  assign word_slot = word[61:58];
+  assign hold_slot = hold_word[61:58];
+
+  // One decoder serves the held word at phase 3 and the taken word otherwise
+  assign hold_due = (phase == PHASE_HELD_FIRST) && hold_valid && (hold_slot == previous_slot);
+  assign source_head = hold_due ? hold_word[63:56] : word[63:56];
+  assign action = decode_update(source_head, enabled[source_head[5:2]]);
+
+  // Write decisions
+  // The port registers load one edge ahead of the macro write: running fields at phase 31
+  // (written at 0), epoch-end fields at 1, pending clear at 2, held word at 3 and 4, clip flag
+  // at 10. Words taken from the link decide on phases 0, 5 to 9 and 11 to 30, and an enable,
+  // which writes on two consecutive edges, decides first on 5 to 8 or 11 to 29.
+  logic       port_write;
+  logic [4:0] port_address;
+  port_kind_t port_kind;
+  logic       port_from_hold;
+
+  logic       decide_write;
+  logic [4:0] decide_address;
+  port_kind_t decide_kind;
+  logic       hold_load;
+  logic       hold_release;
+  logic       start_second;
+  logic       start_from_hold;
+  logic       flag_update;
+  logic [3:0] flag_slot;
+  logic       flag_set;
+  logic       flag_clear;
+  logic       single_free;
+  logic       double_free;
+
+  assign single_free = (phase == 5'd0) || ((phase > PHASE_HELD_SECOND) && (phase != PHASE_CLIP)
+                    && (phase != PHASE_RUNNING));
+  assign double_free = (phase > PHASE_HELD_SECOND) && (phase != 5'd9) && (phase != PHASE_CLIP) && (phase < 5'd30);
+
+  always_comb begin
+    decide_write = 1'b0;
+    decide_address = '0;
+    decide_kind = PORT_INIT;
+    word_done = 1'b0;
+    hold_load = 1'b0;
+    hold_release = 1'b0;
+    start_second = 1'b0;
+    start_from_hold = 1'b0;
+    flag_update = 1'b0;
+    flag_slot = word_slot;
+    flag_set = 1'b0;
+    flag_clear = 1'b0;
+    if (initializing) begin
+      decide_write = 1'b1;
+      decide_address = initial_entry;
+    end else if (second_pending) begin
+      // An enable's second write: the word stays where it is until this decision.
+      decide_write = 1'b1;
+      decide_address = {second_from_hold ? hold_slot : word_slot, 1'b0};
+      decide_kind = PORT_SECOND;
+      word_done = !second_from_hold;
+      hold_release = second_from_hold;
+    end else if (phase == PHASE_RUNNING) begin
+      decide_write = active_running;
+      decide_address = {active.slot, 1'b0};
+      decide_kind = PORT_RUNNING;
+    end else if (phase == PHASE_STATIC) begin
+      decide_write = end_running;
+      decide_address = {ending.slot, 1'b0};
+      decide_kind = PORT_STATIC;
+    end else if (phase == PHASE_WRITE_STATE) begin
+      decide_write = end_running && (apply_rate || apply_correction);
+      decide_address = {ending.slot, 1'b1};
+      decide_kind = PORT_CLEAR;
+    end else if (phase == PHASE_CLIP) begin
+      decide_write = clip_write;
+      decide_address = {clip_slot, 1'b1};
+      decide_kind = PORT_CLIP;
+    end else if (hold_due) begin
+      hold_release = !action.second;
+      decide_write = action.write;
+      decide_address = action.address;
+      decide_kind = PORT_FIRST;
+      start_second = action.second;
+      start_from_hold = 1'b1;
+      flag_update = 1'b1;
+      flag_slot = hold_slot;
+      flag_set = action.set_enable;
+      flag_clear = action.clear_enable;
+    end
+    if (!decide_write && !hold_due && !second_pending && !initializing && word_valid) begin
+      if (in_window(word_slot, burst_slot, phase)) begin
+        hold_load = !hold_valid;
+        word_done = !hold_valid;
+      end else if (!action.write) begin
+        word_done = 1'b1;
+        flag_update = 1'b1;
+        flag_clear = action.clear_enable;
+      end else if (action.second ? double_free : single_free) begin
+        word_done = !action.second;
+        decide_write = 1'b1;
+        decide_address = action.address;
+        decide_kind = PORT_FIRST;
+        start_second = action.second;
+        flag_update = 1'b1;
+        flag_set = action.set_enable;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_write <= 1'b0;
+    end else begin
+      port_write <= decide_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_address <= decide_address;
+    port_kind <= decide_kind;
+    port_from_hold <= start_from_hold || (second_pending && second_from_hold);
+  end
+
+  // Write data and masks, from the registered decision
   // verilator lint_off UNUSEDSIGNAL
-  logic [63:0]    second_word;
+  logic [63:0]    port_word;
   // verilator lint_on UNUSEDSIGNAL
+  update_fields_t port_fields;
   state_entry_t   rates_data;
   state_entry_t   rates_mask;
   config_entry_t  clear_mask;
   config_entry_t  clip_data;
   config_entry_t  clip_mask;
 
-  assign word_slot = word[61:58];
-  assign hold_slot = hold_word[61:58];
-
-  // One decoder serves the held word at phase 4 and the taken word otherwise
-  assign hold_due = (phase == PHASE_HELD_FIRST) && hold_valid && (hold_slot == previous_slot);
-  assign source_word = hold_due ? hold_word : word;
-  assign source_slot = source_word[61:58];
-  assign action = decode_update(source_word, enabled[source_slot]);
-  assign second_word = second_from_hold ? hold_word : word;
+  assign port_word = port_from_hold ? hold_word : word;
+  assign port_fields = update_fields(port_word[63:62], port_word[57:0]);
 
   always_comb begin
     rates_data = '0;
-    rates_data.carrier_rate = second_word[49:26];
-    rates_data.code_rate = second_word[24:0];
+    rates_data.carrier_rate = port_word[49:26];
+    rates_data.code_rate = port_word[24:0];
     rates_mask = '0;
     rates_mask.carrier_rate = '1;
     rates_mask.code_rate = '1;
@@ -524,100 +662,40 @@ module slot_state
     clip_mask.header_clip = 1'b1;
   end
 
-  // Write port schedule
-  // Phase 0 carries the running fields, 2 the epoch-end fields, 3 the pending clear, 4 and 5
-  // the held word and 10 the clip flag of a finished profile; 12 and 13 read its header
-  // fields. Direct words write on any other phase, and an enable, which writes on two
-  // consecutive edges, starts on phases 6 to 8 or 14 to 30.
-  logic hold_load;
-  logic hold_release;
-  logic start_second;
-  logic start_from_hold;
-  logic flag_update;
-  logic [3:0] flag_slot;
-  logic flag_set;
-  logic flag_clear;
-  logic single_free;
-  logic double_free;
-
-  assign single_free = (phase == 5'd1) || ((phase > PHASE_HELD_SECOND) && (phase != PHASE_ENQUEUE)
-                    && (phase != PHASE_HEADER_STATE) && (phase != PHASE_HEADER_CONFIG));
-  assign double_free = ((phase > PHASE_HELD_SECOND) && (phase < 5'd9)) || ((phase >= PHASE_COPY) && (phase != 5'd31));
+  assign write_enable = port_write;
+  assign write_address = port_address;
 
   always_comb begin
-    write_enable = 1'b0;
-    write_address = '0;
-    write_mask = '0;
-    write_data = '0;
-    word_done = 1'b0;
-    hold_load = 1'b0;
-    hold_release = 1'b0;
-    start_second = 1'b0;
-    start_from_hold = 1'b0;
-    flag_update = 1'b0;
-    flag_slot = word_slot;
-    flag_set = 1'b0;
-    flag_clear = 1'b0;
-    if (initializing) begin
-      write_enable = 1'b1;
-      write_address = initial_entry;
-      write_mask = '1;
-    end else if (second_pending) begin
-      write_enable = 1'b1;
-      write_address = {second_word[61:58], 1'b0};
-      write_mask = rates_mask;
-      write_data = rates_data;
-    end else if (phase == PHASE_LOAD) begin
-      write_enable = active_running;
-      write_address = {active.slot, 1'b0};
-      write_mask = running_mask;
-      write_data = running_data;
-    end else if (phase == PHASE_WRITE_STATE) begin
-      write_enable = end_running;
-      write_address = {ending.slot, 1'b0};
-      write_mask = static_mask;
-      write_data = static_data;
-    end else if (phase == PHASE_CLEAR_PENDING) begin
-      write_enable = clear_rate || clear_correction;
-      write_address = {ending.slot, 1'b1};
-      write_mask = clear_mask;
-    end else if (phase == PHASE_ENQUEUE) begin
-      write_enable = clip_write;
-      write_address = {clip_slot, 1'b1};
-      write_mask = clip_mask;
-      write_data = clip_data;
-    end else if (hold_due) begin
-      hold_release = 1'b1;
-      write_enable = action.write;
-      write_address = action.address;
-      write_mask = action.mask;
-      write_data = action.data;
-      start_second = action.second;
-      start_from_hold = 1'b1;
-      flag_update = 1'b1;
-      flag_slot = hold_slot;
-      flag_set = action.set_enable;
-      flag_clear = action.clear_enable;
-    end
-    if (!write_enable && !hold_release && !second_pending && word_valid) begin
-      if (in_window(word_slot, burst_slot, phase)) begin
-        hold_load = !hold_valid;
-        word_done = !hold_valid;
-      end else if (!action.write) begin
-        word_done = 1'b1;
-        flag_update = 1'b1;
-        flag_clear = action.clear_enable;
-      end else if (action.second ? double_free : single_free) begin
-        word_done = 1'b1;
-        write_enable = 1'b1;
-        write_address = action.address;
-        write_mask = action.mask;
-        write_data = action.data;
-        start_second = action.second;
-        flag_update = 1'b1;
-        flag_set = action.set_enable;
+    case (port_kind)
+      PORT_RUNNING: begin
+        write_mask = running_mask;
+        write_data = running_data;
       end
-    end
+      PORT_STATIC: begin
+        write_mask = static_mask;
+        write_data = static_data;
+      end
+      PORT_CLEAR: begin
+        write_mask = clear_mask;
+        write_data = '0;
+      end
+      PORT_CLIP: begin
+        write_mask = clip_mask;
+        write_data = clip_data;
+      end
+      PORT_FIRST: begin
+        write_mask = port_fields.mask;
+        write_data = port_fields.data;
+      end
+      PORT_SECOND: begin
+        write_mask = rates_mask;
+        write_data = rates_data;
+      end
+      default: begin
+        write_mask = '1;
+        write_data = '0;
+      end
+    endcase
   end
 
   // Slot flags, hold register and initialization
@@ -672,14 +750,60 @@ module slot_state
   end
 
   // Header fields of the oldest finished profile
+  // The state entry is read first (epoch, late and overrun flags), then the configuration
+  // entry (clip flag), on edges with no scheduled access and no write to the same slot. A
+  // change of the queue head starts over.
+  // Read data arrive in the cycle after the macro's read edge, two edges after the decision.
+  logic       header_read_free;
+  logic [1:0] header_step;
+  logic       header_state_capture;
+  logic       header_config_capture;
+  logic       header_state_data;
+  logic       header_config_data;
+
+  assign header_read_free = (phase > PHASE_HELD_SECOND) && (phase != PHASE_CLIP) && (phase < PHASE_FETCH_CONFIG)
+                         && !(decide_write && (decide_address[4:1] == header_slot));
+  assign header_state_read = header_read_free && header_request && !header_reset && (header_step == 2'd0);
+  assign header_config_read = header_read_free && header_request && !header_reset && (header_step == 2'd1);
+
   always_ff @(posedge clk) begin
-    if (phase == PHASE_HEADER_CONFIG) begin
+    if (!reset_n || header_reset) begin
+      header_step <= 2'd0;
+      header_state_capture <= 1'b0;
+      header_config_capture <= 1'b0;
+      header_ready <= 1'b0;
+    end else begin
+      if (header_state_read || header_config_read) begin
+        header_step <= header_step + 2'd1;
+      end
+      header_state_capture <= header_state_read;
+      header_config_capture <= header_config_read;
+      if (header_config_data) begin
+        header_ready <= 1'b1;
+      end
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || header_reset) begin
+      header_state_data <= 1'b0;
+      header_config_data <= 1'b0;
+    end else begin
+      header_state_data <= header_state_capture;
+      header_config_data <= header_config_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_state_data) begin
       header_epoch <= fetched.header_epoch;
       header_late <= fetched.header_late;
       header_overrun <= fetched.header_overrun;
     end
+    if (header_config_data) begin
+      header_clip <= fetched_config.header_clip;
+    end
   end
-
-  assign header_clip = fetched_config.header_clip;
 
 endmodule

@@ -24,6 +24,7 @@ module tap_array
   // Burst restart, one copy per group of taps beside the wiped-off sample copies
   (* keep *) logic [3:0] restart;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     restart <= {4{sample_first}};
   end
