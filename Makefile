@@ -9,7 +9,8 @@ export FLOW_HOME
 .PHONY: help
 help:
 	@echo "Flow:   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL abstract-LEVEL"
-	@echo "        (LEVEL: corr_partition ndola_corr), make flow-ci, make check-floorplan, make check-floorplan-fails"
+	@echo "        (LEVEL: corr_partition ndola_corr), make flow-ci, make check-floorplan,"
+	@echo "        make check-floorplan-fails, make ci-checks-fail"
 
 # ==============================================================================
 # Implementation flow
@@ -36,7 +37,7 @@ RTL_ndola_corr = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lib/*.sv
 VIEWS_ndola_corr = $(wildcard $(BUILD)/corr_partition/views/*)
 INPUTS_synth = $(RTL_$(1)) $(VIEWS_$(1)) flow/common/kit.mk flow/common/settings.mk \
   flow/common/synth.tcl flow/$(1)/config.mk $(wildcard constraints/$(1)/*.sdc)
-INPUTS_floorplan = flow/common/set_rc.tcl flow/common/scan_replace.tcl \
+INPUTS_floorplan = flow/common/set_rc.tcl flow/common/scan_replace.tcl flow/common/scan.tcl \
   flow/$(1)/io.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 INPUTS_place = flow/common/scan_stitch.tcl flow/common/scan.tcl
 INPUTS_global_place = $(INPUTS_place)
@@ -122,6 +123,19 @@ flow-ci: floorplan-corr_partition
 	  RUN_LOG_NAME_STEM=ci_checks run
 	$(MAKE) --no-print-directory check-floorplan
 
+# The CI gates must reject constraints that name a missing port.
+.PHONY: ci-checks-fail
+ci-checks-fail:
+	@if $(call ORFS,corr_partition) RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks_bad CI_CONSTRAINTS=tests/cases/partition_unmatched.sdc run \
+	  >$(BUILD)/corr_partition/ci_checks_bad.log 2>&1; then \
+	  echo "the CI gates passed constraints that name a missing port"; exit 1; \
+	elif grep "FAIL.*get_ports smp_strobe" $(BUILD)/corr_partition/ci_checks_bad.log; then \
+	  echo "the CI gates rejected the unmatched constraint as expected"; \
+	else \
+	  echo "the CI gates failed, but not on the unmatched constraint"; exit 1; \
+	fi
+
 # Floorplan and scan targets of the placed partition
 PLACED_PARTITION := $(BUILD)/corr_partition/placed.odb
 FLOORPLAN_CHECK = CHECK_ODB=$(1) CHECK_SETTINGS=$(2) openroad -no_init -no_splash -exit \
@@ -150,3 +164,54 @@ check-floorplan-fails:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ==============================================================================
+# Own checks
+# ==============================================================================
+
+# Targets that signoff does not measure: a four-state run of the top, the sample and coherent
+# store latencies, and the SLVT share. Each check-X-fails target gives X a bad input from
+# tests/cases and passes only when X rejects it for the expected reason.
+.PHONY: own-checks check-fourstate check-latency check-slvt
+.PHONY: check-fourstate-fails check-latency-fails check-slvt-fails
+
+own-checks:
+	@status=0; for check in fourstate latency slvt; do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+
+check-fourstate:
+	scripts/fourstate.sh
+
+check-latency:
+	scripts/latency.sh
+
+check-slvt:
+	scripts/slvt_share.sh
+
+# $(1) command on the bad input, $(2) its log, $(3) text of the expected failure
+EXPECT_FAILURE = if $(1) >$(2) 2>&1; then \
+	  echo "passed a bad input: $(1)"; exit 1; \
+	elif grep -F -- '$(3)' $(2); then \
+	  echo "rejected the bad input as expected"; \
+	else \
+	  echo "failed, but not for the expected reason, see $(2)"; exit 1; \
+	fi
+
+# An RTL copy with a patch from tests/cases, in build/NAME
+# $(1) name, $(2) patch
+PATCHED_COPY = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1) && cp -r rtl $(BUILD)/$(1)/ && \
+	patch -s -p1 -d $(BUILD)/$(1) < $(2)
+
+# The measurement FIFO's committed count without its reset leaves trk_meas_valid unknown.
+check-fourstate-fails:
+	@$(call PATCHED_COPY,fourstate_bad,tests/cases/fourstate_commit_without_reset.patch)
+	@$(call EXPECT_FAILURE,scripts/fourstate.sh $(BUILD)/fourstate_bad,$(BUILD)/fourstate_bad.log,first trk_meas_valid at edge 4)
+
+# A third spine stage in front of partition 5 makes its sample latency differ.
+check-latency-fails:
+	@$(call PATCHED_COPY,latency_bad,tests/cases/latency_extra_spine_stage.patch)
+	@$(call EXPECT_FAILURE,scripts/latency.sh --rtl-only $(BUILD)/latency_bad,$(BUILD)/latency_bad.log,stages differ between partitions (5 5 5 5 5 6 5 5))
+
+# A netlist with four of its six cells on SLVT
+check-slvt-fails:
+	@$(call EXPECT_FAILURE,scripts/slvt_share.sh tests/cases/slvt_heavy.v,$(BUILD)/slvt_bad.log,slvt_heavy.v 66.7%)

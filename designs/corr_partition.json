@@ -34,11 +34,7 @@
   "bench": {
     "top": "ndola_tb",
     "files": [
-      "rtl/lib/clock_gate.sv",
-      "rtl/lib/coherent_bank.sv",
-      "rtl/lib/noncoherent_bank.sv",
       "rtl/lib/reset_sync.sv",
-      "rtl/lib/slot_state_bank.sv",
       "rtl/lib/sync_cell.sv",
       "rtl/top/ndola_pkg.sv",
       "rtl/top/code_correction.sv",
@@ -53,24 +49,29 @@
       "rtl/top/sequential_divider.sv",
       "rtl/top/tracking_interface.sv",
       "rtl/top/update_dispatch.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeregfile_32x46.sv",
-      "tb/models/fakeregfile_64x64.sv",
       "model/ndola_model.sv",
       "tb/ndola_bench_pkg.sv",
-      "tb/meas_monitor.sv",
-      "tb/rate_driver.sv",
       "tb/ring_agent.sv",
       "tb/sample_driver.sv",
+      "tb/rate_driver.sv",
+      "tb/meas_monitor.sv",
       "tb/ndola_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=fold",
+      "+test=correction",
+      "+test=prefetch",
+      "+test=backpressure",
+      "+test=samples",
+      "+test=clip"
     ],
-    "instance": "dut.partitions[0].partition"
+    "instance": "dut.partitions[0].partition",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ndola_model.sv",

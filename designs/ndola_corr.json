@@ -61,23 +61,28 @@
   "bench": {
     "top": "ndola_tb",
     "files": [
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeregfile_32x46.sv",
-      "tb/models/fakeregfile_64x64.sv",
       "model/ndola_model.sv",
       "tb/ndola_bench_pkg.sv",
-      "tb/meas_monitor.sv",
-      "tb/rate_driver.sv",
       "tb/ring_agent.sv",
       "tb/sample_driver.sv",
+      "tb/rate_driver.sv",
+      "tb/meas_monitor.sv",
       "tb/ndola_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset",
+      "+test=reset +seed=2",
+      "+test=fold",
+      "+test=correction",
+      "+test=prefetch",
+      "+test=backpressure",
+      "+test=samples",
+      "+test=clip"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ndola_model.sv",

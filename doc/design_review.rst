@@ -51,7 +51,7 @@ names the bench run or flow run that shows the fixed behaviour. Bench runs are n
      - Every update carries an epoch tag. Updates to a slot are held from its prefetch to its
        write-back. The write-back clears only what it applied. A late update applies at the next
        boundary with a flag.
-     - ``test=updates`` (updates at every cycle of the prefetch window, late updates)
+     - ``test=prefetch`` (updates at every cycle of the prefetch window, late updates)
    * - R5
      - With ``trk_meas_ready`` low for an epoch, the collector stalls a profile mid-packet, the next
        fold overwrites its remaining words, and the resumed packet mixes two epochs.
@@ -66,7 +66,7 @@ names the bench run or flow run that shows the fixed behaviour. Bench runs are n
      - medium
      - A burst consumes exactly the samples received, at most 32. The NCOs advance only on real
        samples. More than 64 waiting sets the buffer-overrun flag.
-     - ``test=strobes`` (late first strobes per band, a missing strobe, strobes too fast)
+     - ``test=samples`` (late first strobes per band, a missing strobe, strobes too fast)
    * - R7
      - A near-full-scale input reaches the 16-bit coherent limit after about 7% of a 1 ms epoch, and
        the flat top of the clipped profile makes the first path appear up to 7 taps early.

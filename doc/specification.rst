@@ -58,7 +58,9 @@ with indices *R*\ :sub:`b`\ (*r*) to *R*\ :sub:`b`\ (*r*) + *n*\ :sub:`b`\ (*r*)
 (*W* − *R* > 64) at a round start, *R* is first set to *W* − 32 and every profile that uses the round
 carries the buffer-overrun flag. A burst that reads a sample after a newer sample has overwritten it
 in the 64-entry buffer sets the flag as well, and the power values of a flagged profile are
-undefined. With one sample every 16 cycles, as the front end delivers, at most
+undefined. Sample *i* of slot *k*'s burst in round *r* is read at partition edge 512\ *r* + 8 + 32\ *k* + *i*
+(partition edge *c* = *m* − 2). It has been overwritten if the band's sample *R* + *i* + 64 was captured by
+the pin register at an edge *m* ≤ 512\ *r* + 5 + 32\ *k* + *i*. With one sample every 16 cycles, as the front end delivers, at most
 32 samples wait and no overrun can happen.
 
 The round gives every slot one burst of 32 cycles, slot 0 first, so every slot of a band consumes the
@@ -294,6 +296,12 @@ Each partition has nine macros and no other memory. Each sits behind a wrapper.
      - integration index
    * - 173
      - first burst of an epoch
+   * - 181:174
+     - epoch number of the finished profile waiting for readout
+   * - 182
+     - late-update flag of the finished profile
+   * - 183
+     - buffer-overrun flag of the finished profile
 
 .. list-table:: Configuration and pending updates, entry 2\ *s*\ +1
    :header-rows: 1
@@ -317,9 +325,13 @@ Each partition has nine macros and no other memory. Each sits behind a wrapper.
      - correction tag
    * - 181:166
      - correction offset
+   * - 182
+     - clip flag of the finished profile
 
 The fractional fields are narrowed to fit 184 bits: the carrier phase and rate to 24 bits, the code
-phase and rate to 25. The epoch number is 8 bits, and tags compare modulo 256.
+phase and rate to 25. The epoch number is 8 bits, and tags compare modulo 256. The header fields of a
+finished profile use the spare bits, so that only its 48-bit time tag is kept in flops. That keeps the
+partition within twelve scan chains of 600 flops.
 
 Coherent store schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,6 +354,54 @@ Profile readout
 A finished profile is read out of the noncoherent bank in cycles when its port is free, in the order
 in which profiles finished. A profile whose readout has not started when the next fold of the same
 slot starts is dropped, and the slot's next header carries the profile-overrun flag.
+
+Partition schedule
+~~~~~~~~~~~~~~~~~~
+
+Partition edges are counted as *c* = *m* − 2. Slot *k*'s burst in round *r* loads its context at
+*L* = 512\ *r* + 8 + 32\ *k*, and its dump edge is *T* = *L* + 34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Action
+   * - 512\ *r* + 2
+     - Round snapshot of every band's write count
+   * - *L* − 3
+     - Enable and restart flags sampled for the burst
+   * - *L* − 2, *L* − 1
+     - Prefetch: configuration entry, then running-state entry
+   * - *L* + *i*
+     - Sample *i* in the sample register. It is wiped at *L* + *i* + 1 and accumulated at *L* + *i* + 2.
+   * - *L* + 32
+     - Running state written back
+   * - *L* + 33, *L* + 35
+     - Pending entry read again, then the applied pending bits cleared
+   * - *T* = *L* + 34
+     - Dump, epoch fields written. Coherent lanes read at *T*, *T* + 2, *T* + 4, *T* + 6.
+   * - *T* + 3 + 2\ *p*
+     - Fold read of coherent word *p*. Noncoherent read at *T* + 6 + 2\ *p*, write at *T* + 9 + 2\ *p*.
+   * - *T* + 40
+     - Finished profile queued for readout
+
+An update word accepted at edge *E* acts on the first burst with *L* ≥ *E* + 5. Words for a slot that
+arrive from *L* − 3 to *L* + 34 wait in the hold register and are written at *L* + 36. ``upd_ready`` is
+high at most every other cycle, and the first word after a reset is accepted at *c* = 34.
+
+Shortest epoch
+~~~~~~~~~~~~~~
+
+The worst case is every slot of the block ending an epoch in round *r*. The first profile is ready
+about 100 cycles into the round. The top's detector takes 29 cycles a profile, so the last of the 128
+corrections leaves the correction unit about 100 + 128 × 29 + 85 ≈ 3,900 cycles after the round
+starts. A partition reads out a profile every 17 to 20 cycles on free port edges and folds at most
+one slot per burst, so the top stays the bottleneck. With the dispatcher's few cycles and the five
+cycles of acceptance lead, the correction reaches its slot in time when the burst that ends the next
+epoch lies at least 8 rounds later. The shortest epoch for which every correction arrives in time is
+therefore 8 bursts of the slot (4,096 cycles). With fewer channels ending together, shorter epochs
+work, and a correction that misses its boundary applies one epoch later with the late-update flag.
 
 Latencies
 ---------

@@ -1,0 +1,46 @@
+# Ndola-CORR top level with eight hardened partitions
+include = "signoff/ndola_corr.limits.toml"
+design = "designs/ndola_corr.json"
+
+[files]
+synth = "build/ndola_corr/synth/synth.v"
+odb = "build/ndola_corr/final/final.odb"
+gds = "build/ndola_corr/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ndola_corr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ndola_corr/shift.sdc"]
+
+[[macro]]
+name = "corr_partition"
+lef = "build/corr_partition/views/corr_partition.lef"
+gds = "build/corr_partition/final/final.gds"
+lib = { slow = "build/corr_partition/views/corr_partition_slow.lib", typical = "build/corr_partition/views/corr_partition_typ.lib", fast = "build/corr_partition/views/corr_partition_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
+
+# Raw pin resets, each into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous pin resets, synchronized by reset_sync in their own domain"
