@@ -2,28 +2,26 @@
 # targets. Run in openroad with CHECK_ODB (the database) and CHECK_SETTINGS (the level's
 # config.mk, or another settings file to test). Prints PASS or each FAIL, and exits 1 on any.
 
-# Targets by level: routing layers, supply pin layer, pin sides and layers, and macro
-# orientations by master
+# Targets by level: routing layers, supply pin layer, starting utilization, pin sides and
+# layers, and macro orientations by master
 set targets {
   corr_partition {
-    routing M6 supply M6
+    routing M6 supply M6 utilization 46.0
     sides {north *}
     pin_layers {M5}
     orientations {fakeregfile_64x64 MY fakeregfile_32x46 R0 fakeram_256x64 R0}
   }
   ndola_corr {
-    routing M7 supply M9
+    routing M7 supply M9 utilization {}
     sides {west smp_* east trk_* south ring_* south core_* north scan_*}
     pin_layers {M6 M7}
     orientations {}
   }
 }
 
-# Utilization at the start: cells after scan replacement plus macros, over the core. The
-# partition is sized for 46%. We allow 2 points either way: the port and repair buffers of
-# global placement add under one point, and an RTL change that moves the cell area by more
-# than about 4% should resize the partition.
-set utilization_target 46.0
+# Utilization at the start: cells after scan replacement plus macros, over the core. We allow
+# 2 points either way: the port and repair buffers of global placement add under one point,
+# and an RTL change that moves the cell area by more than about 4% should resize the level.
 set utilization_tolerance 2.0
 
 set failures {}
@@ -173,27 +171,36 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
   [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {[$core dx] * double([$core dy]) / 1e6}]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+set utilization_target [dict get $target utilization]
+if {$utilization_target ne "" && abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization is %.1f%%, target %.0f%% within %.0f points" $utilization \
     $utilization_target $utilization_tolerance]
 }
 
-# Scan chains, traced from each scan_in through SI and QN, across any buffer, to scan_out
-proc next_flop {net} {
+# Scan chains, traced from each scan_in through SI and QN, across any buffer, to scan_out.
+# A top chain may instead pass straight into a partition's scan_in.
+proc loads {net} {
+  set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      return $inst
-    }
-    if {[regexp {^(BUF|HB)} $master]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          set found [next_flop [$output getNet]]
-          if {$found ne ""} { return $found }
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[loads [$output getNet]]
         }
       }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc next_flop {net} {
+  foreach iterm [loads $net] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
     }
   }
   return ""
@@ -217,7 +224,17 @@ foreach bterm [$block getBTerms] {
     set net [[$flop findITerm QN] getNet]
   }
   if {!$flops} {
-    fail "chain $chain is not stitched"
+    set through ""
+    foreach iterm [loads [$bterm getNet]] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        set through [[$iterm getInst] getName]
+      }
+    }
+    if {$through eq ""} {
+      fail "chain $chain is not stitched"
+    } else {
+      puts "chain $chain: through $through"
+    }
     continue
   }
   if {$flops > $max_flops} {

@@ -15,6 +15,32 @@ sdc = ["constraints/corr_partition/func.sdc"]
 name = "shift"
 sdc = ["constraints/corr_partition/shift.sdc"]
 
+# Port budgets, derived from the top: every spine port has a register on both sides, and the
+# top keeps 565 ps of each crossing (60% of the period), so the partition has the rest.
+[[timing.port]]
+name = ["smp_*", "upd_*", "prof_*", "core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+# Tester 4 ns outside the top, and 0.5 ns of top wiring
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]

@@ -89,7 +89,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 set ::clock_tree_built 0
-foreach sdc [glob constraints/$::env(DESIGN_NAME)/*.sdc] {
+set constraints [glob constraints/$::env(DESIGN_NAME)/*.sdc]
+if {[info exists ::env(CI_CONSTRAINTS)]} {
+  set constraints $::env(CI_CONSTRAINTS)
+}
+foreach sdc $constraints {
   set ::unmatched {}
   read_sdc $sdc
   foreach query $::unmatched {

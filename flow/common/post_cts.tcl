@@ -36,14 +36,14 @@ source [file join [file dirname [info script]] scan.tcl]
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
-    dict set arrivals [sta::get_full_name $pin] [dict get $corners fast]
+    dict set arrivals [string map {\\ {}} [sta::get_full_name $pin]] [dict get $corners fast]
   }
 }
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
   set ranked {}
   foreach flop [scan::chain_flops $chain] {
-    lappend ranked [list $flop [dict get $arrivals "[$flop getName]/CLK"]]
+    lappend ranked [list $flop [dict get $arrivals [string map {\\ {}} "[$flop getName]/CLK"]]]
   }
   if {![llength $ranked]} continue
   set order {}

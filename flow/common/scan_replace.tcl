@@ -61,17 +61,8 @@ foreach inst [$block getInsts] {
 }
 
 # Ties left without a load
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    }
-  }
-}
+source [file join [file dirname [info script]] scan.tcl]
+scan::remove_unloaded
 
 set left 0
 foreach inst [$block getInsts] {

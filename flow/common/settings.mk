@@ -28,29 +28,21 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(KIT_MEMORY_TC_LIBS) $(LEVEL_TYP_LI
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export CLOCK_GATE_MIN_FLOPS = 4
 
-# Floorplan and placement
+# Scan
 export SCAN_CHAIN_MAX_FLOPS = 600
-export PLACE_SITE = asap7sc7p5t
-export MIN_ROUTING_LAYER = M2
-export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
-# Routing
-export MIN_CLK_ROUTING_LAYER = M4
-export DETAILED_ROUTE_END_ITERATION = 64
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so the flow
+# repairs hold to 10 ps.
+export HOLD_SLACK_MARGIN = 10

@@ -4,10 +4,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Coarse synthesis with every module kept, so that cells keep their module's name
+# Coarse synthesis, with every module kept so that cells keep their module's name
 synth -run :fine
-keep_hierarchy
+if {$::env(SYNTH_HIERARCHICAL)} {
+  keep_hierarchy
+}
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
+
+# Inferred memories, held to SYNTH_MEMORY_MAX_BITS
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
@@ -16,8 +20,10 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
-yosys rename -wire -suffix _reg t:\$_*DFF*
 opt -purge
+
+# Registers named after the wires they drive. Tcl's own rename hides the Yosys command.
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Clock gating
 # Registers that share an enable get one ICG. Its test enable is tied low here and moved to

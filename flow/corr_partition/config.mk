@@ -13,11 +13,11 @@ include $(PROJECT_ROOT)/flow/common/settings.mk
 
 # Floorplan
 # A 1:1.5 rectangle whose short north edge faces the spine, sized for 46% utilization of
-# cells after scan replacement plus macros over the core. After scan replacement the first
-# synthesis has 6,125 um2 of cells (7,586 scan flops), and the macros take 2,047 um2. At
-# 46% that needs 17,760 um2 of core: 108.8 x 164.2 um inside a 1.08 um margin.
-export DIE_AREA = 0 0 111 166.5
-export CORE_AREA = 1.08 1.08 109.92 165.42
+# cells after scan replacement plus macros over the core. After scan replacement the netlist
+# has 5,751 um2 of cells (6,834 scan flops), and the macros take 2,047 um2. At 46% that
+# needs 16,950 um2 of core: 106.3 x 160.5 um inside a 1.08 um margin.
+export DIE_AREA = 0 0 108.5 162.75
+export CORE_AREA = 1.08 1.08 107.42 161.67
 export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

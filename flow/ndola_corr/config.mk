@@ -20,13 +20,13 @@ LEVEL_TYP_LIBS = $(PARTITION)/corr_partition_typ.lib
 include $(PROJECT_ROOT)/flow/common/settings.mk
 
 # Floorplan
-# Two rows of four partitions (111 x 166.5 um) with 12 um channels between them and to the
-# die edge, facing a 40 um spine: 12 + 4 x 111 + 3 x 12 + 12 = 504 um wide and
-# 12 + 2 x 166.5 + 40 + 12 = 397 um tall.
+# Two rows of four partitions (108.5 x 162.75 um) with 12 um channels between them and to the
+# die edge, facing a 40 um spine: 12 + 4 x 108.5 + 3 x 12 + 12 = 494 um wide and
+# 12 + 2 x 162.75 + 40 + 12 = 389.5 um tall.
 export PARTITION_CHANNEL = 12
 export SPINE_HEIGHT = 40
-export DIE_AREA = 0 0 504 397
-export CORE_AREA = 1.08 1.08 502.92 395.92
+export DIE_AREA = 0 0 494 389.5
+export CORE_AREA = 1.08 1.08 492.92 388.42
 export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

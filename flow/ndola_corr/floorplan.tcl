@@ -11,7 +11,7 @@ set channel $::env(PARTITION_CHANNEL)
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "corr_partition"} {
-    regexp {partitions\[([0-9]+)\]} [$inst getName] -> index
+    regexp {partitions\\?\[([0-9]+)\\?\]} [$inst getName] -> index
     lappend partitions [list $index $inst]
   }
 }
