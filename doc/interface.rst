@@ -65,11 +65,11 @@ Top-level ports
      - in
      - 
      - Scan shift enable. Low in functional mode.
-   * - ``scan_in[107:0]``, ``scan_out[107:0]``
+   * - ``scan_in[119:0]``, ``scan_out[119:0]``
      - in/out
      - 
-     - Scan chains. Chain ``12p+c`` is chain *c* of partition *p*; chains 96 to 106 are the top's
-       ``core_clk`` chains and chain 107 is its ``ring_clk`` chain. Outputs are low until the
+     - Scan chains. Chain ``12p+c`` is chain *c* of partition *p*; chains 96 to 118 are the top's
+       ``core_clk`` chains and chain 119 is its ``ring_clk`` chain. Outputs are low until the
        chains are stitched.
 
 Partition ports

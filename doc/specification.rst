@@ -489,6 +489,7 @@ Test
 ----
 
 Every flop is a scan flop, and no chain is longer than 600 flops. Chains stay within one clock domain
-and end on no synchronizer's first stage. Each partition has 12 chains and the top 12 of its own
-(11 on ``core_clk`` and one on ``ring_clk``), 108 in all. Clock gates take ``scan_en`` as their test
-enable.
+and end on no synchronizer's first stage. Each partition has 12 chains for its 6,930 flops. The top's
+own logic has about 10,200 flops on ``core_clk``, which need at least 18 chains of 600, so it has 23
+chains on ``core_clk`` and one on ``ring_clk``, 120 chains in all. Clock gates take ``scan_en`` as their
+test enable.

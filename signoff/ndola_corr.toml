@@ -15,6 +15,14 @@ sdc = ["constraints/ndola_corr/func.sdc"]
 name = "shift"
 sdc = ["constraints/ndola_corr/shift.sdc"]
 
+# Scan ports in functional mode, held still by the tester: a partition's 565 ps outside it,
+# less the 500 ps of top wiring that shift mode allows as well
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.065]
+output_ns = [0.0, 0.065]
+
 [[macro]]
 name = "corr_partition"
 lef = "build/corr_partition/views/corr_partition.lef"

@@ -35,8 +35,8 @@ module ndola_tb;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
   logic         scan_en = 0;
-  logic [107:0] scan_in = '0;
-  logic [107:0] scan_out;
+  logic [119:0] scan_in = '0;
+  logic [119:0] scan_out;
 
   ndola_corr dut (
     .core_clk       (core_clk),
@@ -420,6 +420,7 @@ module ndola_tb;
 
   // Strobes on band b start with the edge `first_m` and follow every `period` edges.
   task automatic start_band(input int b, input longint first_m, input int period);
+    if (first_m <= next_m() - 1) fail($sformatf("bench: strobes of band %0d planned from m %0d, in the past", b, first_m));
     strobe_period[b] = period;
     strobe_next[b] = m_base + first_m;
     strobe_on[b] = 1;
@@ -688,6 +689,8 @@ module ndola_tb;
       "prefetch": test_prefetch();
       "backpressure": test_backpressure();
       "samples": test_samples();
+      "buffer": test_buffer();
+      "slots": test_slots();
       "clip": test_clip();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -991,7 +994,7 @@ module ndola_tb;
     if (op != 3) fail("write to an unmapped address was not refused");
 
     // disable a slot, reconfigure it before it stops, and enable it again; restart a running slot
-    victim = reset_channels[5];
+    victim = reset_channels[1];
     wait_record(victim);
     disable_windowed(victim);
     slot_config[victim].coherent_shift = 2;
@@ -1001,8 +1004,8 @@ module ndola_tb;
     ring_write_retry(victim, config_word(victim % 16, 3, {46{1'b1}}));
     cycles(1200);
     enable_windowed(victim, 24'(channel_carrier[victim]), 25'(channel_code[victim] + 99));
-    wait_record(reset_channels[9]);
-    enable_windowed(reset_channels[9], 24'(channel_carrier[reset_channels[9]] + 5), 25'(channel_code[reset_channels[9]]));
+    wait_record(reset_channels[0]);
+    enable_windowed(reset_channels[0], 24'(channel_carrier[reset_channels[0]] + 5), 25'(channel_code[reset_channels[0]]));
     wait_m((round_now() + 12) * ROUND);
 
     // ring reset alone in mid-traffic: a refused write on its way, and a packet in the first
@@ -1043,54 +1046,87 @@ module ndola_tb;
     for (int b = 0; b < 3; b++) band_source[b].noise = 3;
   endfunction
 
-  // Folds (R2): all 16 slots of partition 3 end epochs in the same round, with one-round epochs back
-  // to back; six slots of partition 5 do the same with a longer pattern, and other partitions run
-  // lightly. The collector must take a partition's 16 profiles within the round without folds.
+  // Folds (R2): all 16 slots of partition 0 end epochs in the same round, with one-round epochs back
+  // to back; six slots of partition 5 do the same with a longer pattern, and two other partitions run
+  // lightly. The collector must take a partition's 16 profiles within the round without folds. Then
+  // three more partitions add a profile per slot and round, far more than the detector takes:
+  // profiles queue in every partition, many are dropped, and each drop shows as the profile-overrun
+  // flag of the slot's next record.
+
+  int unsigned overload_partitions[3] = '{3, 4, 6};
 
   task automatic test_fold();
     int unsigned chans[$];
     longint first_round;
+    longint dropped_first = 0;
+    longint dropped_other = 0;
     power_up();
     cycles(64);
     // threshold 0 acts as 256 and spacing 0 as 1
     set_detector(8'd0, 3'd0);
     set_correction(16'h0, 16'h0, 16'h0, 0);
-    set_export({64'h0000_0000_000F_0000, 64'h000F_0000_0000_0000});
+    set_export({64'h0000_0000_000F_0000, 64'h000F_0000_0000_000F});
     for (int s = 0; s < 16; s++) begin
       slot_config_t c = generic_config(1, s + 1, 1, 1);
       c.code_length = 3;
       c.coherent_shift = 0;
       c.noncoherent_shift = 0;
-      slot_config[48 + s] = c;
-      channel_carrier[48 + s] = doppler(48 + s);
-      channel_code[48 + s] = ONE_CHIP_PER_ROUND;
-      chans.push_back(48 + s);
+      slot_config[s] = c;
+      channel_carrier[s] = doppler(s);
+      channel_code[s] = ONE_CHIP_PER_ROUND;
+      chans.push_back(s);
+      // Partitions 3, 4 and 6 run on band 0, which starts late: a two-chip code at two chips a round
+      // ends an epoch, and an integration, in every round.
+      c.band = 0;
+      c.code_length = 2;
+      c.epoch_length = 0;
+      c.integration_length = 0;
+      foreach (overload_partitions[i]) begin
+        int unsigned o = 16 * overload_partitions[i] + s;
+        slot_config[o] = c;
+        channel_carrier[o] = doppler(o);
+        channel_code[o] = 2 * ONE_CHIP_PER_ROUND;
+        chans.push_back(o);
+      end
       // The 5-chip code ends epochs at chips 2, 4 and 5, so three-epoch integrations end just
       // before a round without folds.
       if (s < 6) begin
+        c = generic_config(2, s + 1, 1, 2);
         c.code_length = 5;
-        c.integration_length = 2;
-        c.band = 2;
+        c.coherent_shift = 0;
+        c.noncoherent_shift = 0;
         slot_config[80 + s] = c;
         channel_carrier[80 + s] = doppler(80 + s);
         channel_code[80 + s] = ONE_CHIP_PER_ROUND + 1024;
         chans.push_back(80 + s);
       end
     end
-    for (int p = 0; p < 8; p++) begin
-      if (p == 3 || p == 5) continue;
-      slot_config[16 * p + 7] = generic_config(0, p + 1, 2, 0);
+    for (int p = 1; p < 8; p++) begin
+      if (p != 2 && p != 7) continue;
+      slot_config[16 * p + 7] = generic_config(2, p + 1, 2, 0);
       channel_carrier[16 * p + 7] = doppler(p);
       channel_code[16 * p + 7] = ONE_CHIP_PER_ROUND + 777;
       chans.push_back(16 * p + 7);
     end
     start_quiet(chans, first_round);
     add_satellites(chans, 0, 2, 4, 2);
-    start_all_bands(first_round);
+    start_band(1, (first_round - 1) * ROUND + 6, 16);
+    start_band(2, (first_round - 1) * ROUND + 11, 16);
     meas_ready_mode = 0;
-    wait_m((first_round + 31) * ROUND);
+    wait_m((first_round + 14) * ROUND);
+
+    // overload
+    board.profile_drops_allowed = 1;
+    start_band(0, next_m() + 1, 16);
+    wait_m((first_round + 26) * ROUND);
     drain(6);
     finish_checks(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c < 16) dropped_first += longint'(board.profile_skipped[c]);
+      else dropped_other += longint'(board.profile_skipped[c]);
+    end
+    $display("bench: %0d profiles dropped in partition 0, %0d in the others", dropped_first, dropped_other);
+    if (dropped_first == 0) fail("no profile of partition 0 was dropped under overload");
   endtask
 
   // Corrections (R3): one- and two-tap corrections of either sign from the ring, applied as a rate
@@ -1480,6 +1516,132 @@ module ndola_tb;
     drain(8);
     finish_checks(1);
     if (board.overrun_records == 0) fail("no record carried the buffer-overrun flag");
+  endtask
+
+  // Slot control with the neighbours running: in partition 0, restarts of running slots, enables of
+  // idle ones, a disable that lasts longer than an integration, a reconfiguration before the slot has
+  // stopped, and a disable followed at once by an enable; partition 5 runs the same events a round
+  // apart from partition 0's, so that events of different partitions overlap.
+
+  task automatic slot_configure(input int unsigned c, input int unsigned band, input int unsigned variant);
+    slot_config[c] = generic_config(band, c % 10 + 1 + variant, 1, 1);
+    slot_config[c].coherent_shift = variant % 3;
+    slot_config[c].noncoherent_shift = 1 + variant % 2;
+    channel_carrier[c] = doppler(c + variant);
+    channel_code[c] = ONE_CHIP_PER_ROUND + 211 * (c % 7) + 97 * variant;
+  endtask
+
+  task automatic test_slots();
+    int unsigned chans[$];
+    int unsigned idle[$];
+    longint first_round;
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export(128'h0000_0000_0000_0000_0000_0000_0000_8421);
+    foreach (slots_partitions[i]) begin
+      for (int s = 0; s < 16; s++) begin
+        int unsigned c = 16 * slots_partitions[i] + s;
+        slot_configure(c, (s / 2) % 3, 0);
+        if (s < 14) chans.push_back(c);
+        else idle.push_back(c);
+      end
+    end
+    foreach (idle[i]) configure_channel(idle[i], slot_config[idle[i]]);
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 3, 3, 2);
+    start_all_bands(first_round);
+    wait_m((first_round + 3) * ROUND);
+
+    foreach (slots_partitions[i]) begin
+      int unsigned p = 16 * slots_partitions[i];
+      // restart of a running slot, and enable of an idle one
+      enable_windowed(p + 5, 24'(channel_carrier[p + 5] + 3), 25'(channel_code[p + 5] + 40));
+      enable_windowed(p + 14, 24'(channel_carrier[p + 14]), 25'(channel_code[p + 14]));
+      // a disable, then a new configuration before the slot has stopped
+      disable_windowed(p + 9);
+      slot_configure(p + 9, 2, 1);
+      configure_channel(p + 9, slot_config[p + 9]);
+      // disable and enable again at the next burst
+      disable_windowed(p);
+      enable_windowed(p, 24'(channel_carrier[p]), 25'(channel_code[p]));
+    end
+    // Slot 9 stays stopped for longer than an integration.
+    wait_m((round_now() + 8) * ROUND);
+    foreach (slots_partitions[i]) begin
+      int unsigned p = 16 * slots_partitions[i];
+      enable_windowed(p + 9, 24'(channel_carrier[p + 9]), 25'(channel_code[p + 9]));
+      enable_windowed(p + 15, 24'(channel_carrier[p + 15]), 25'(channel_code[p + 15]));
+      enable_windowed(p + 14, 24'(channel_carrier[p + 14] + 9), 25'(channel_code[p + 14]));
+      disable_windowed(p + 13);
+    end
+    wait_m((round_now() + 10) * ROUND);
+    drain(6);
+    finish_checks(1);
+  endtask
+
+  // A full sample buffer: at the start of every other round exactly 64 samples wait on each band,
+  // with no strobe until the bursts of the band's slots have read them, so the oldest waiting sample
+  // sits in the entry that the next sample will take, and the noise on smp_data between strobes must
+  // not reach it. Each round in between overruns, which moves the read position by an odd step, so
+  // the oldest sample of the full rounds visits every entry. At the end, band 0 has a strobe at every
+  // edge, so that 512 samples wait at each round start.
+
+  int unsigned slots_partitions[2] = '{0, 5};
+  int buffer_checks = 64;
+  int buffer_fill = 64;
+  int unsigned partitions_of_buffer[2] = '{0, 5};
+
+  task automatic test_buffer();
+    int unsigned chans[$];
+    longint first_round;
+    int step[3] = '{33, 35, 37};
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export(128'h0000_0000_0000_0000_0000_0000_0000_0007);
+    // Band b runs in slot b of partitions 0 and 5: a three-chip code at four chips a round ends an
+    // epoch, and an integration, in every burst of 32 samples.
+    foreach (partitions_of_buffer[i]) begin
+      for (int b = 0; b < 3; b++) begin
+        int unsigned c = 16 * partitions_of_buffer[i] + b;
+        slot_config_t cfg = generic_config(b, c % 10 + 1, 0, 0);
+        cfg.code_length = 3;
+        cfg.coherent_shift = 0;
+        cfg.noncoherent_shift = 0;
+        slot_config[c] = cfg;
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = 4 * ONE_CHIP_PER_ROUND;
+        chans.push_back(c);
+      end
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 1, 4, 2);
+
+    // The round before the first full one brings 64 samples, and each full round r brings `step`
+    // samples after the bursts (an overrun at r + 1) and r + 1 brings 64.
+    for (int b = 0; b < 3; b++) begin
+      plan_spread(b, (first_round - 1) * ROUND + b, buffer_fill, ROUND - 8);
+      for (int j = 0; j < buffer_checks; j++) begin
+        longint full = first_round + 2 * longint'(j);
+        int count = step[b];
+        // one step of 64 samples, so that 96 wait
+        if (b == 1 && j == 5) count = buffer_fill;
+        plan_spread(b, full * ROUND + 128 + b, count, 380);
+        plan_spread(b, (full + 1) * ROUND + b, buffer_fill, ROUND - 8);
+      end
+      plan_on[b] = 1;
+    end
+    wait_m((first_round + 2 * buffer_checks) * ROUND);
+
+    // a strobe at every edge
+    for (int b = 0; b < 3; b++) plan_on[b] = 0;
+    start_band(0, next_m() + 1, 1);
+    wait_m((first_round + 2 * buffer_checks + 3) * ROUND);
+    drain(6);
+    finish_checks(1);
   endtask
 
   // Full-scale input (R7): coherent and noncoherent saturation with and without shifts

@@ -13,7 +13,9 @@ module code_correction
   output logic                  discrimination_ready,
   input  discrimination_t       discrimination,
 
-  input  logic [2*CHANNELS-1:0] band_table,
+  input  logic                  band_write,
+  input  logic [6:0]            band_channel,
+  input  logic [1:0]            band_value,
   input  logic [47:0]           correction_scales,
   input  logic                  corrections_enabled,
 
@@ -54,7 +56,21 @@ module code_correction
     end
   end
 
+  // Band of every channel, as configuration words set it at the dispatcher
+  logic [2*CHANNELS-1:0] band_table;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      band_table <= '0;
+    end else if (band_write) begin
+      band_table[2 * band_channel +: 2] <= band_value;
+    end
+  end
+
   // Inputs and the band's scale
+  // The channel's band is looked up one cycle ahead of the hand-over, from the profile that
+  // the discriminator has held since it started, so the table read and the scale choice sit
+  // in separate cycles.
   discrimination_t held;
   logic [6:0]      channel;
   logic [1:0]      band;
@@ -62,7 +78,10 @@ module code_correction
   logic            enabled;
 
   assign channel = {discrimination.profile.link, discrimination.profile.header[63:60]};
-  assign band = band_table[2 * channel +: 2];
+
+  always_ff @(posedge core_clk) begin
+    band <= band_table[2 * channel +: 2];
+  end
 
   always_ff @(posedge core_clk) begin
     if (accepting) begin
@@ -94,12 +113,14 @@ module code_correction
   end
 
   // Scaled correction, the 16x16 product split into two halves
-  logic [24:0] product_low;
-  logic [24:0] product_high;
+  // The halves take epsilon's bit pattern as unsigned, and the sum takes scale * 2^16 off
+  // again for a negative epsilon.
+  logic [23:0] product_low;
+  logic [23:0] product_high;
 
   always_ff @(posedge core_clk) begin
-    product_low <= {{9{epsilon[15]}}, epsilon} * {17'd0, scale[7:0]};
-    product_high <= {{9{epsilon[15]}}, epsilon} * {17'd0, scale[15:8]};
+    product_low <= {8'd0, epsilon} * {16'd0, scale[7:0]};
+    product_high <= {8'd0, epsilon} * {16'd0, scale[15:8]};
   end
 
   logic [32:0] product;
@@ -107,7 +128,7 @@ module code_correction
   logic [17:0] negated;
   logic [15:0] offset;
 
-  assign product = {{8{product_low[24]}}, product_low} + {product_high, 8'd0};
+  assign product = {9'd0, product_low} + {1'b0, product_high, 8'd0} - (epsilon[15] ? {1'b0, scale, 16'd0} : 33'd0);
   assign product_shifted = 17'(product >> 16);
   assign negated = 18'd0 - {product_shifted[16], product_shifted};
 

@@ -1,11 +1,11 @@
 // Teager-Kaiser first-path detector on one buffered power profile at a time.
 // We normalize the profile to 16 bits with the shift that its largest power needs, then
-// read it two taps a cycle through four pipelined 16x16 multipliers and keep every
-// operator output. The threshold is taken from the largest output, all taps are compared
-// at once, and the early and late powers around the first path are read last. A profile
-// takes 29 cycles from start to hand-over, after which its buffer is released. The
-// record's word 0 and, for an exported channel, the words of the read pass also go to the
-// tracking interface.
+// read it two taps a cycle and form two operator outputs a cycle in three pipeline stages
+// (byte products, squares and cross products, difference), keeping every output. The
+// threshold is taken from the largest output, all taps are compared at once, and the early
+// and late powers around the first path are read last. A profile takes 29 cycles from start
+// to hand-over, after which its buffer is released. The record's word 0 and, for an exported
+// channel, the words of the read pass also go to the tracking interface.
 module first_path_detector
   import ndola_pkg::*;
 (
@@ -84,20 +84,32 @@ module first_path_detector
     end
   end
 
-  // Word reads: the pass over words 0 to 15, then the early and late words
-  logic [4:0]  early_tap;
+  // Word reads: the pass over words 0 to 15 from step 0, then the early word at step 26
+  // and the late word at step 27
+  // The address is a register that rests at word 0, so the first read of a profile needs
+  // no decode of the step.
+  logic [3:0]  read_address;
+  logic [3:0]  early_address;
   logic [4:0]  late_tap;
   logic [63:0] word;
 
-  always_comb begin
-    if (step < 5'd16) begin
-      read_word = 4'(step);
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      read_address <= '0;
+    end else if (starting) begin
+      read_address <= 4'd1;
+    end else if (active && step < 5'd15) begin
+      read_address <= 4'(step + 5'd1);
+    end else if (step == 5'd25) begin
+      read_address <= early_address;
     end else if (step == 5'd26) begin
-      read_word = 4'(early_tap >> 1);
-    end else begin
-      read_word = 4'(late_tap >> 1);
+      read_address <= late_tap[4:1];
+    end else if (handing_over) begin
+      read_address <= '0;
     end
   end
+
+  assign read_word = read_address;
 
   always_ff @(posedge core_clk) begin
     word <= read_data;
@@ -121,56 +133,86 @@ module first_path_detector
     stream_data <= starting ? {profile_context.link, profile_context.header[63:56], 5'd0, profile_context.header[47:0]} : word;
   end
 
-  // Normalization, one word behind the read
-  logic [1:0][15:0] q_current;
-  logic [1:0][15:0] q_previous;
+  // Normalization into the operand registers, one word behind the read
+  // With word r read, lane 1 forms the operator at k = 2r from taps 2r-1, 2r and 2r+1, and
+  // lane 0 the one at k = 2r-1 from taps 2r-2, 2r-1 and 2r. Each lane has its own copy of
+  // the taps it shares with the other, and a second copy of its center tap for the mixed
+  // byte product, so that no operand flop drives more than two byte products. The keep
+  // attribute stops synthesis from merging the copies.
   logic [15:0]      shifted_low;
   logic [15:0]      shifted_high;
+  logic [1:0][15:0] center;
+  logic [1:0][15:0] mixed;
+  logic [1:0][15:0] left;
+  logic [1:0][15:0] right;
 
   assign shifted_low = 16'(word[31:0] >> normal_shift);
   assign shifted_high = 16'(word[63:32] >> normal_shift);
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    q_current <= {shifted_high, shifted_low};
-    q_previous <= q_current;
+    center[1] <= shifted_low;
+    mixed[1] <= shifted_low;
+    right[1] <= shifted_high;
+    left[1] <= right[1];
+    center[0] <= right[1];
+    mixed[0] <= right[1];
+    right[0] <= shifted_low;
+    left[0] <= center[1];
   end
 
-  // Teager-Kaiser products
-  // With q_current holding taps 2r and 2r+1 and q_previous taps 2r-2 and 2r-1, this pair
-  // gives the operator at k = 2r-1 and k = 2r. Each 16x16 product is split into two 16x8
-  // halves here and summed in the next stage.
-  logic [23:0] odd_square_low;
-  logic [23:0] odd_square_high;
-  logic [23:0] odd_cross_low;
-  logic [23:0] odd_cross_high;
-  logic [23:0] even_square_low;
-  logic [23:0] even_square_high;
-  logic [23:0] even_cross_low;
-  logic [23:0] even_cross_high;
+  // Operator outputs, psi[k] = q[k]^2 - q[k-1] * q[k+1]
+  // Each 16x16 product is taken as byte products first. A square needs only three, since
+  // its two mixed byte products are equal, and the square of a byte uses each pair of bits
+  // once. The true difference lies within +-(2^32 - 1), so 33-bit arithmetic gives it exactly.
+  function automatic logic [15:0] byte_square(input logic [7:0] value);
+    byte_square = '0;
+    for (int i = 0; i < 8; i++) begin
+      byte_square = byte_square + ({16{value[i]}} & ((16'(value >> (i + 1)) << (2 * i + 2)) | (16'd1 << (2 * i))));
+    end
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    odd_square_low <= {8'd0, q_previous[1]} * {16'd0, q_previous[1][7:0]};
-    odd_square_high <= {8'd0, q_previous[1]} * {16'd0, q_previous[1][15:8]};
-    odd_cross_low <= {8'd0, q_previous[0]} * {16'd0, q_current[0][7:0]};
-    odd_cross_high <= {8'd0, q_previous[0]} * {16'd0, q_current[0][15:8]};
-    even_square_low <= {8'd0, q_current[0]} * {16'd0, q_current[0][7:0]};
-    even_square_high <= {8'd0, q_current[0]} * {16'd0, q_current[0][15:8]};
-    even_cross_low <= {8'd0, q_previous[1]} * {16'd0, q_current[1][7:0]};
-    even_cross_high <= {8'd0, q_previous[1]} * {16'd0, q_current[1][15:8]};
-  end
+  logic [1:0][32:0] lane_psi;
 
-  // Operator outputs of the pair, 33-bit signed
-  // The true difference lies within +-(2^32 - 1), so 33-bit arithmetic gives it exactly.
-  logic [32:0] odd_psi;
-  logic [32:0] even_psi;
+  for (genvar lane = 0; lane < 2; lane++) begin : lanes
+    logic [15:0] square_low;
+    logic [15:0] square_high;
+    logic [15:0] square_mixed;
+    logic [15:0] cross_low;
+    logic [15:0] cross_high;
+    logic [15:0] cross_left_high;
+    logic [15:0] cross_right_high;
+    logic [31:0] square;
+    logic [31:0] cross_product;
+    logic [32:0] psi;
 
-  always_ff @(posedge core_clk) begin
-    odd_psi <= {9'd0, odd_square_low} + {1'd0, odd_square_high, 8'd0} - {9'd0, odd_cross_low} - {1'd0, odd_cross_high, 8'd0};
-    even_psi <= {9'd0, even_square_low} + {1'd0, even_square_high, 8'd0} - {9'd0, even_cross_low} - {1'd0, even_cross_high, 8'd0};
+    // Byte products
+    always_ff @(posedge core_clk) begin
+      square_low <= byte_square(center[lane][7:0]);
+      square_high <= byte_square(center[lane][15:8]);
+      square_mixed <= {8'd0, mixed[lane][15:8]} * {8'd0, mixed[lane][7:0]};
+      cross_low <= {8'd0, left[lane][7:0]} * {8'd0, right[lane][7:0]};
+      cross_high <= {8'd0, left[lane][15:8]} * {8'd0, right[lane][15:8]};
+      cross_left_high <= {8'd0, left[lane][15:8]} * {8'd0, right[lane][7:0]};
+      cross_right_high <= {8'd0, left[lane][7:0]} * {8'd0, right[lane][15:8]};
+    end
+
+    // Square and cross product
+    always_ff @(posedge core_clk) begin
+      square <= {square_high, square_low} + {7'd0, square_mixed, 9'd0};
+      cross_product <= {cross_high, cross_low} + {8'd0, cross_left_high, 8'd0} + {8'd0, cross_right_high, 8'd0};
+    end
+
+    // Difference
+    always_ff @(posedge core_clk) begin
+      psi <= {1'b0, square} - {1'b0, cross_product};
+    end
+
+    assign lane_psi[lane] = psi;
   end
 
   // Operator store, one clock gate per pair
-  // Pair r (1 to 15) reaches the store at step r + 4.
+  // Pair r (1 to 15) comes from word r and reaches the store at step r + 5.
   logic [TAPS-2:1][32:0] psi;
 
   for (genvar r = 1; r < POWER_WORDS; r++) begin : pairs
@@ -179,7 +221,7 @@ module first_path_detector
     logic [32:0] odd_stored;
     logic [32:0] even_stored;
 
-    assign pair_write = active && (step == 5'(r + 4));
+    assign pair_write = active && (step == 5'(r + 5));
 
     clock_gate pair_gate (
       .clk         (core_clk),
@@ -189,61 +231,71 @@ module first_path_detector
     );
 
     always_ff @(posedge pair_clock) begin
-      odd_stored <= odd_psi;
-      even_stored <= even_psi;
+      odd_stored <= lane_psi[0];
+      even_stored <= lane_psi[1];
     end
 
     assign psi[2 * r - 1] = odd_stored;
     assign psi[2 * r] = even_stored;
   end
 
-  // Largest operator output
+  // Largest operator output, final from step 22
   logic [32:0] pair_maximum;
   logic [32:0] psi_maximum;
 
   always_ff @(posedge core_clk) begin
-    pair_maximum <= ($signed(even_psi) > $signed(odd_psi)) ? even_psi : odd_psi;
-    if (step == 5'd6) begin
+    pair_maximum <= ($signed(lane_psi[1]) > $signed(lane_psi[0])) ? lane_psi[1] : lane_psi[0];
+    if (step == 5'd7) begin
       psi_maximum <= pair_maximum;
-    end else if (step > 5'd6 && step <= 5'd20 && $signed(pair_maximum) > $signed(psi_maximum)) begin
+    end else if (step > 5'd7 && step <= 5'd21 && $signed(pair_maximum) > $signed(psi_maximum)) begin
       psi_maximum <= pair_maximum;
     end
   end
 
-  // Threshold, 256 * psi >= F * psi_max taken as psi >= ceil(F * psi_max / 256)
-  logic [39:0] threshold_product;
-  logic [32:0] threshold;
-  logic        positive_maximum;
+  // Threshold, 256 * psi >= F * psi_max
+  // The product is taken as three 32x3 parts at step 22 and summed at step 23. With
+  // P = F * psi_max, we keep P >> 8 and whether P has a remainder, since then
+  // 256 * psi >= P exactly when 2 * psi >= 2 * (P >> 8) + remainder.
+  logic [2:0][34:0] threshold_parts;
+  logic [40:0]      threshold_product;
+  logic [33:0]      threshold;
+  logic             positive_maximum;
 
   assign positive_maximum = !psi_maximum[32] && (psi_maximum[31:0] != 32'd0);
 
   always_ff @(posedge core_clk) begin
-    if (fraction[8]) begin
-      threshold_product <= {psi_maximum[31:0], 8'd0};
-    end else begin
-      threshold_product <= {8'd0, psi_maximum[31:0]} * {32'd0, fraction[7:0]};
+    for (int j = 0; j < 3; j++) begin
+      threshold_parts[j] <= {3'd0, psi_maximum[31:0]} * {32'd0, fraction[3 * j +: 3]};
     end
   end
 
+  assign threshold_product = {6'd0, threshold_parts[0]} + {3'd0, threshold_parts[1], 3'd0} + {threshold_parts[2], 6'd0};
+
   always_ff @(posedge core_clk) begin
-    threshold <= 33'(({1'b0, threshold_product} + 41'd255) >> 8);
+    threshold <= {threshold_product[40:8], |threshold_product[7:0]};
   end
 
-  // Compare every tap, then take the earliest
+  // Compare every tap at step 24
+  // Only a positive largest output can give a first path, and then a negative output never
+  // reaches the threshold.
   logic [TAPS-2:1] reached;
   logic [TAPS-2:1] hits;
-  logic [4:0]      first_tap;
-  logic            first_found;
 
   for (genvar k = 1; k <= TAPS - 2; k++) begin : compares
-    assign reached[k] = $signed({psi[k][32], psi[k]}) >= $signed({1'b0, threshold});
+    assign reached[k] = !psi[k][32] && ({1'b0, psi[k][31:0], 1'b0} >= threshold);
   end
 
   always_ff @(posedge core_clk) begin
     hits <= reached;
   end
 
+  // First path, then the early and late taps clamped to the profile, at step 25
   logic [4:0] earliest;
+  logic [4:0] early_tap;
+  logic [5:0] late_sum;
+  logic [4:0] first_tap;
+  logic       first_found;
+  logic       early_odd;
 
   always_comb begin
     earliest = '0;
@@ -254,21 +306,15 @@ module first_path_detector
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (step == 5'd24) begin
-      first_found <= positive_maximum && (|hits) && !profile_context.header[59];
-      first_tap <= earliest;
-    end
-  end
-
-  // Early and late taps, clamped to the profile
-  logic [5:0] late_sum;
-
-  assign late_sum = {1'b0, first_tap} + {3'd0, spacing};
+  assign early_tap = (earliest >= {2'd0, spacing}) ? earliest - {2'd0, spacing} : 5'd0;
+  assign late_sum = {1'b0, earliest} + {3'd0, spacing};
+  assign early_address = early_tap[4:1];
 
   always_ff @(posedge core_clk) begin
     if (step == 5'd25) begin
-      early_tap <= (first_tap >= {2'd0, spacing}) ? first_tap - {2'd0, spacing} : 5'd0;
+      first_found <= positive_maximum && (|hits) && !profile_context.header[59];
+      first_tap <= earliest;
+      early_odd <= early_tap[0];
       late_tap <= (late_sum > 6'(TAPS - 1)) ? 5'(TAPS - 1) : 5'(late_sum);
     end
   end
@@ -280,7 +326,7 @@ module first_path_detector
 
   always_ff @(posedge core_clk) begin
     if (step == 5'd27) begin
-      early_power <= early_tap[0] ? word[63:32] : word[31:0];
+      early_power <= early_odd ? word[63:32] : word[31:0];
     end
   end
 

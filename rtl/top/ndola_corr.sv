@@ -20,8 +20,8 @@ module ndola_corr
   output logic         ring_out_valid,
   output logic [15:0]  ring_out_data,
   input  logic         scan_en,
-  input  logic [107:0] scan_in,
-  output logic [107:0] scan_out
+  input  logic [119:0] scan_in,
+  output logic [119:0] scan_out
 );
 
   // Resets
@@ -81,14 +81,15 @@ module ndola_corr
     );
   end
 
-  // Top chains stay open until stitching.
-  assign scan_out[107:96] = '0;
+  // The top's own chains, 23 on core_clk from chain 96 and one on ring_clk, stay open
+  // until stitching.
+  assign scan_out[119:96] = '0;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic [11:0] top_scan_in;
+  logic [23:0] top_scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign top_scan_in = scan_in[107:96];
+  assign top_scan_in = scan_in[119:96];
 
   // Registers written over the ring
   logic [CHANNELS-1:0] profile_export;
@@ -174,7 +175,9 @@ module ndola_corr
     .discrimination       (discrimination)
   );
 
-  logic [2*CHANNELS-1:0] band_table;
+  logic                  band_write;
+  logic [6:0]            band_channel;
+  logic [1:0]            band_value;
   logic                  correction_valid;
   logic                  correction_ready;
   logic [63:0]           correction_word;
@@ -189,7 +192,9 @@ module ndola_corr
     .discrimination_valid (discrimination_valid),
     .discrimination_ready (discrimination_ready),
     .discrimination       (discrimination),
-    .band_table           (band_table),
+    .band_write           (band_write),
+    .band_channel         (band_channel),
+    .band_value           (band_value),
     .correction_scales    (correction_scales),
     .corrections_enabled  (corrections_enabled),
     .correction_valid     (correction_valid),
@@ -285,7 +290,9 @@ module ndola_corr
     .upd_valid            (upd_valid),
     .upd_ready            (upd_ready),
     .upd_data             (upd_data),
-    .band_table           (band_table),
+    .band_write           (band_write),
+    .band_channel         (band_channel),
+    .band_value           (band_value),
     .refused_count        (refused_count)
   );
 

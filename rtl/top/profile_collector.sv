@@ -223,9 +223,16 @@ module profile_collector
     pair_first <= (word_count == 5'd1);
   end
 
+  // One comparison serves both buffers, against the maximum of the one being filled.
+  logic [31:0] fill_maximum;
+  logic        larger;
+
+  assign fill_maximum = fill_select ? maximum[1] : maximum[0];
+  assign larger = pair_first || (pair_maximum > fill_maximum);
+
   for (genvar b = 0; b < 2; b++) begin : maxima
     always_ff @(posedge core_clk) begin
-      if (pair_valid && fill_select == 1'(b) && (pair_first || pair_maximum > maximum[b])) begin
+      if (pair_valid && fill_select == 1'(b) && larger) begin
         maximum[b] <= pair_maximum;
       end
     end
@@ -266,6 +273,23 @@ module profile_collector
   assign profile_valid = detect_select ? full[1] : full[0];
   assign profile_context = detect_select ? context_store[1] : context_store[0];
   assign profile_maximum = detect_select ? maximum[1] : maximum[0];
-  assign read_data = detect_select ? buffer_one[read_word] : buffer_zero[read_word];
+
+  // Read port, an AND-OR over both buffers with one decoded select per stored word
+  // It needs about half the cells of a multiplexer tree of the same depth.
+  logic [1:0][POWER_WORDS-1:0] read_select;
+
+  always_comb begin
+    for (int w = 0; w < POWER_WORDS; w++) begin
+      read_select[0][w] = !detect_select && (read_word == 4'(w));
+      read_select[1][w] = detect_select && (read_word == 4'(w));
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    for (int w = 0; w < POWER_WORDS; w++) begin
+      read_data = read_data | ({64{read_select[0][w]}} & buffer_zero[w]) | ({64{read_select[1][w]}} & buffer_one[w]);
+    end
+  end
 
 endmodule

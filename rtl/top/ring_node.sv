@@ -310,26 +310,28 @@ module ring_node
   end
 
   // Core side: registers written over the ring
+  // The core reset acts as one more write of zeros, so every register has a plain enable
+  // and its clock can be gated.
+  logic [3:0] register_load;
+
+  for (genvar n = 0; n < 4; n++) begin : loads
+    assign register_load[n] = !core_reset_n || (register_write && core_channel[1:0] == 2'(n));
+  end
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      profile_export <= '0;
-      threshold_fraction <= '0;
-      discriminator_spacing <= '0;
-      correction_scales <= '0;
-      corrections_enabled <= 1'b0;
-    end else if (register_write) begin
-      case (core_channel[1:0])
-        2'd0: profile_export[63:0] <= core_data;
-        2'd1: profile_export[127:64] <= core_data;
-        2'd2: begin
-          threshold_fraction <= core_data[7:0];
-          discriminator_spacing <= core_data[10:8];
-        end
-        default: begin
-          correction_scales <= core_data[47:0];
-          corrections_enabled <= core_data[48];
-        end
-      endcase
+    if (register_load[0]) begin
+      profile_export[63:0] <= core_reset_n ? core_data : '0;
+    end
+    if (register_load[1]) begin
+      profile_export[127:64] <= core_reset_n ? core_data : '0;
+    end
+    if (register_load[2]) begin
+      threshold_fraction <= core_reset_n ? core_data[7:0] : '0;
+      discriminator_spacing <= core_reset_n ? core_data[10:8] : '0;
+    end
+    if (register_load[3]) begin
+      correction_scales <= core_reset_n ? core_data[47:0] : '0;
+      corrections_enabled <= core_reset_n && core_data[48];
     end
   end
 

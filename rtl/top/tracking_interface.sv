@@ -2,8 +2,9 @@
 // Word 0 and any exported power words are written into the 40-word measurement FIFO
 // while the detector reads the profile, and word 1 is written last through the same write
 // port, which commits the record to the reader. Each word must find room for the record
-// so far, word 1's place included, or the record is dropped and counted. The trk_* inputs
-// go straight into flops, and the outputs come straight from flops.
+// so far, word 1's place included, or the record is dropped and counted. The outputs come
+// straight from flops. trk_meas_ready only selects whether the pin register and its skid
+// register load, and the other trk_* inputs go straight into flops.
 module tracking_interface
   import ndola_pkg::*;
 (
@@ -42,11 +43,20 @@ module tracking_interface
 
   localparam int DEPTH = MEASUREMENT_WORDS;
 
+  function automatic logic [5:0] wrap(input logic [6:0] position);
+    wrap = (position >= 7'(DEPTH)) ? 6'(position - 7'(DEPTH)) : position[5:0];
+  endfunction
+
+  logic [5:0] reserve_pointer;
+
   // Input registers from the spine
   logic        in_valid;
   logic        in_first;
-  logic        in_exported;
-  logic [4:0]  in_index;
+  logic        in_final;
+  logic        in_closing;
+  logic [5:0]  in_words;
+  logic [5:0]  in_limit;
+  logic [5:0]  in_address;
   logic [63:0] in_data;
   logic        last_valid;
   logic        last_exported;
@@ -70,10 +80,20 @@ module tracking_interface
     end
   end
 
+  // Record words so far (word 1's place included), the room limit for them and the word's
+  // address, taken one stage ahead of the write. The reserve pointer moves only with a
+  // record's last word, and the next record starts at least 29 cycles later.
+  logic [5:0] stream_words;
+
+  assign stream_words = stream_first ? 6'd2 : 6'(stream_index) + 6'd1;
+
   always_ff @(posedge core_clk) begin
     in_first <= stream_first;
-    in_exported <= stream_exported;
-    in_index <= stream_index;
+    in_final <= (stream_index == 5'(1 + POWER_WORDS));
+    in_closing <= stream_first ? !stream_exported : (stream_index == 5'(1 + POWER_WORDS));
+    in_words <= stream_words;
+    in_limit <= 6'(DEPTH) - stream_words;
+    in_address <= wrap({1'b0, reserve_pointer} + {2'd0, stream_index});
     in_data <= stream_data;
     if (finish_valid) begin
       last_exported <= finish_exported;
@@ -86,27 +106,18 @@ module tracking_interface
   // word by word and the record is taken only with its last word. Checking its whole
   // length at word 0 would drop records while trk_meas_ready is high.
   logic [5:0]  used;
-  logic [5:0]  reserve_pointer;
   logic        stream_fits;
   logic [7:0]  drops_since_sent;
-  logic [5:0]  record_words;
   logic        taking;
-  logic        closing;
   logic        room;
   logic        accepting;
   logic        dropping;
   logic        sent;
 
-  assign record_words = in_first ? 6'd2 : 6'(in_index) + 6'd1;
-  assign room = ({1'b0, used} + {1'b0, record_words}) <= 7'(DEPTH);
+  assign room = used <= in_limit;
   assign taking = in_valid && (in_first || stream_fits);
-  assign closing = in_first ? !in_exported : (in_index == 5'(1 + POWER_WORDS));
-  assign accepting = taking && closing && room;
+  assign accepting = taking && in_closing && room;
   assign dropping = taking && !room;
-
-  function automatic logic [5:0] wrap(input logic [6:0] position);
-    wrap = (position >= 7'(DEPTH)) ? 6'(position - 7'(DEPTH)) : position[5:0];
-  endfunction
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -117,13 +128,13 @@ module tracking_interface
       dropped_count <= '0;
       reply_valid <= 1'b0;
     end else begin
-      used <= used + (accepting ? record_words : 6'd0) - {5'd0, sent};
+      used <= used + (accepting ? in_words : 6'd0) - {5'd0, sent};
       reply_valid <= accepting || dropping;
       if (taking) begin
         stream_fits <= room;
       end
       if (accepting) begin
-        reserve_pointer <= wrap({1'b0, reserve_pointer} + {1'b0, record_words});
+        reserve_pointer <= wrap({1'b0, reserve_pointer} + {1'b0, in_words});
         drops_since_sent <= '0;
       end
       if (dropping && drops_since_sent != 8'hff) begin
@@ -163,16 +174,14 @@ module tracking_interface
   end
 
   // Storage write port, the stream first
-  logic [5:0]  stream_address;
   logic        stream_write;
   logic [5:0]  write_address;
   logic [64:0] write_data;
 
-  assign stream_address = wrap({1'b0, reserve_pointer} + {2'd0, in_index});
   assign stream_write = taking && room;
   assign last_write = last_valid && !stream_write;
-  assign write_address = stream_write ? stream_address : wrap({1'b0, commit_pointer} + 7'd1);
-  assign write_data = stream_write ? {in_index == 5'(1 + POWER_WORDS), in_data} : {!last_exported, last_word};
+  assign write_address = stream_write ? in_address : wrap({1'b0, commit_pointer} + 7'd1);
+  assign write_data = stream_write ? {in_final, in_data} : {!last_exported, last_word};
 
   logic [64:0] storage [DEPTH];
 
@@ -194,38 +203,60 @@ module tracking_interface
     assign storage[i] = stored;
   end
 
-  // Output register at the pins
-  // The pin ready only selects whether the output register loads the next word.
+  // Head of the FIFO, an AND-OR over the entries with one decoded select each
   logic [5:0]  read_pointer;
-  logic        loading;
   logic [64:0] head;
 
-  assign head = storage[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({65{read_pointer == 6'(i)}} & storage[i]);
+    end
+  end
 
-  assign loading = trk_meas_ready || !trk_meas_valid;
-  assign reading = loading && (committed != 6'd0);
+  // Pin register and skid register
+  // A word leaves the FIFO whenever the skid register is empty, so nothing on the FIFO
+  // side waits for the pins. The pin register takes the skid word first. trk_meas_ready
+  // reaches only the two load decisions, which keeps its path inside the pin budget.
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+  logic        moving;
+  logic        loading;
+
+  assign reading = !skid_valid && (committed != 6'd0);
+  assign moving = trk_meas_ready || !trk_meas_valid;
+  assign loading = moving && (skid_valid || reading);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       trk_meas_valid <= 1'b0;
       trk_meas_last <= 1'b0;
+      skid_valid <= 1'b0;
       read_pointer <= '0;
       sent <= 1'b0;
     end else begin
       sent <= trk_meas_valid && trk_meas_ready;
-      if (loading) begin
-        trk_meas_valid <= (committed != 6'd0);
+      if (moving) begin
+        trk_meas_valid <= skid_valid || reading;
       end
+      if (loading) begin
+        trk_meas_last <= skid_valid ? skid_last : head[64];
+      end
+      skid_valid <= (skid_valid || reading) && !moving;
       if (reading) begin
-        trk_meas_last <= head[64];
         read_pointer <= wrap({1'b0, read_pointer} + 7'd1);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
+    if (loading) begin
+      trk_meas_data <= skid_valid ? skid_data : head[63:0];
+    end
     if (reading) begin
-      trk_meas_data <= head[63:0];
+      skid_last <= head[64];
+      skid_data <= head[63:0];
     end
   end
 

@@ -1,8 +1,9 @@
 // Update dispatch to the eight partition update links.
 // Ring words come first, then corrections, then rate updates. The chosen word passes one
 // issue register and then its partition's register slice; a word for a busy link waits
-// there and holds up the words behind it. We keep every channel's enable and band as the
-// words pass, refuse configuration words to enabled channels and count them.
+// there and holds up the words behind it. We keep every channel's enable as the words
+// pass, refuse configuration words to enabled channels and count them, and hand each band
+// that a configuration word sets to the correction unit.
 module update_dispatch
   import ndola_pkg::*;
 (
@@ -28,7 +29,9 @@ module update_dispatch
   input  logic [7:0]            upd_ready,
   output logic [7:0][63:0]      upd_data,
 
-  output logic [2*CHANNELS-1:0] band_table,
+  output logic                  band_write,
+  output logic [6:0]            band_channel,
+  output logic [1:0]            band_value,
   output logic [15:0]           refused_count
 );
 
@@ -60,31 +63,47 @@ module update_dispatch
   end
 
   // Channel shadow and refusal
+  // Corrections and rate updates have kinds of their own, so only a ring word can enable a
+  // channel or configure it. The shadows and the refusal therefore follow the ring word
+  // alone, which is taken whenever the issue register is empty.
   logic [CHANNELS-1:0] enabled;
   logic [6:0]          channel;
   logic [1:0]          kind;
+  logic                ring_take;
   logic                refuse;
 
-  assign channel = {chosen_partition, chosen_word[61:58]};
-  assign kind = chosen_word[63:62];
-  assign refuse = (kind == KIND_CONFIGURATION) && enabled[channel];
+  assign channel = {ring_partition, ring_word[61:58]};
+  assign kind = ring_word[63:62];
+  assign ring_take = !issue_valid && ring_valid;
+  assign refuse = ring_valid && (kind == KIND_CONFIGURATION) && enabled[channel];
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       enabled <= '0;
-      band_table <= '0;
       refused_count <= '0;
-    end else if (take) begin
+    end else if (ring_take) begin
       if (kind == KIND_ENABLE) begin
-        enabled[channel] <= chosen_word[57];
+        enabled[channel] <= ring_word[57];
       end
       if (refuse && refused_count != 16'hffff) begin
         refused_count <= refused_count + 16'd1;
       end
-      if (!refuse && kind == KIND_CONFIGURATION && chosen_word[57:56] == 2'd0) begin
-        band_table[2 * channel +: 2] <= chosen_word[1:0];
-      end
     end
+  end
+
+  // Band of a configuration word to lane 0 that passes, registered on its way to the
+  // correction unit
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      band_write <= 1'b0;
+    end else begin
+      band_write <= ring_take && !refuse && (kind == KIND_CONFIGURATION) && (ring_word[57:56] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    band_channel <= channel;
+    band_value <= ring_word[1:0];
   end
 
   // Issue register

@@ -20,7 +20,7 @@ module latency_tb;
   logic [15:0]  ring_in_data = '0;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
-  logic [107:0] scan_out;
+  logic [119:0] scan_out;
 
   ndola_corr dut (
     .core_clk       (core_clk),
