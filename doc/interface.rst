@@ -76,9 +76,9 @@ Partition ports
 ---------------
 
 Every partition port lies on the spine edge. Every output comes straight from a register, and
-every input except ``prof_ready`` is registered right inside the partition. ``prof_ready`` enables the
-profile output register directly, as a valid/ready sender must advance in the cycle of the transfer.
-The top drives it from a register of its own.
+every input except ``prof_ready`` is registered right inside the partition. ``prof_ready`` selects the
+next state of the profile output registers through one multiplexer, as a valid/ready sender must
+advance in the cycle of the transfer. The top drives it from a register of its own.
 
 .. list-table::
    :header-rows: 1

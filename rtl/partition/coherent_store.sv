@@ -230,13 +230,18 @@ module coherent_store
     end
   end
 
+  // Saturation is registered per lane beside the write data and collected one cycle later,
+  // off the adders' path. The clip flags reach the link at T + 3 to T + 9, after the restart
+  // of an integration's flags at T + 1 and long before the profile is queued at T + 40.
+  logic [LANES-1:0] lane_clip;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_enable <= 1'b0;
       clip_valid <= 1'b0;
     end else begin
       write_enable <= lane_add;
-      clip_valid <= lane_add && (|lane_saturated);
+      clip_valid <= write_enable && (|lane_clip);
     end
   end
 
@@ -252,6 +257,9 @@ module coherent_store
   always_ff @(posedge lane_clock) begin
     write_address <= 6'(end_slot * BANK_WORDS + int'(lane_add_word[0]));
     write_data <= lane_sum;
+    for (int b = 0; b < LANES; b++) begin
+      lane_clip[b] <= |lane_saturated[b];
+    end
   end
 
   always_ff @(posedge clk) begin

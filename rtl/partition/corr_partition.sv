@@ -282,6 +282,16 @@ module corr_partition
   );
 
   // Profile link
+  // prof_ready, the one input without a port register, arrives late in the cycle. It only
+  // selects here between the two next states that the link prepares. Synthesis maps each
+  // module on its own, so this keeps a single multiplexer between the port and the link's
+  // registers.
+  link_state_t link_kept;
+  link_state_t link_sent;
+  link_state_t link_next;
+
+  assign link_next = prof_ready ? link_sent : link_kept;
+
   profile_link link (
     .clk                    (core_clk),
     .reset_n                (reset_n),
@@ -312,9 +322,11 @@ module corr_partition
     .readout_valid          (readout_valid),
     .readout_data           (readout_data),
     .prof_valid             (prof_valid),
-    .prof_ready             (prof_ready),
     .prof_last              (prof_last),
-    .prof_data              (prof_data)
+    .prof_data              (prof_data),
+    .link_kept              (link_kept),
+    .link_sent              (link_sent),
+    .link_next              (link_next)
   );
 
 endmodule

@@ -106,4 +106,14 @@ package corr_pkg;
     logic [1:0]  band;
   } burst_end_t;
 
+  // Next state of the profile link's port registers
+  typedef struct packed {
+    logic [63:0] data;
+    logic [4:0]  position;
+    logic [4:0]  occupancy;
+    logic        valid;
+    logic        last;
+    logic        waiting;
+  } link_state_t;
+
 endpackage

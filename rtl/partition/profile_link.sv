@@ -43,9 +43,11 @@ module profile_link
   input  logic [63:0]      readout_data,
 
   output logic             prof_valid,
-  input  logic             prof_ready,
   output logic             prof_last,
-  output logic [63:0]      prof_data
+  output logic [63:0]      prof_data,
+  output link_state_t      link_kept,
+  output link_state_t      link_sent,
+  input  link_state_t      link_next
 );
 
   localparam int BUFFER_WORDS = WORDS + 1;
@@ -126,7 +128,9 @@ module profile_link
 
   // Finish-order queue
   // Drops come at phase 3 and completions at phase 10, and a copy starts on neither, so the
-  // queue sees one change per cycle.
+  // queue sees one change per cycle. The queue entries take a synchronous reset, so that
+  // synthesis keeps their enables as multiplexers: as a clock-gate enable, the drop search
+  // would be due about a quarter cycle earlier.
   logic [15:0][3:0] order;
   logic [4:0]       count;
 
@@ -149,7 +153,9 @@ module profile_link
   end
 
   always_ff @(posedge clk) begin
-    if (drop) begin
+    if (!reset_n) begin
+      order <= '0;
+    end else if (drop) begin
       logic found;
       found = 1'b0;
       for (int k = 0; k < 16; k++) begin
@@ -167,22 +173,18 @@ module profile_link
     end
   end
 
-  // Copy into the output buffer and send
-  // The buffer is a 17-word queue with word 0 on the port. A copy starts once the header
-  // fields of the queue head have been fetched and the previous profile's header has been
-  // taken: from then on the previous profile drains one word per cycle, so the buffer never
-  // fills and the copy, which reads on the bank's free edges, stays ahead of any fold.
+  // Copy into the output buffer
+  // The buffer keeps word p of a profile in entry p, the header in entry 0. A copy starts once
+  // the header fields of the queue head have been fetched and the previous profile's header
+  // has been taken: from then on the previous profile drains one word per cycle, so the
+  // buffer never holds more than 17 words and the copy, which reads on the bank's free
+  // edges, stays ahead of any fold.
   logic        copying;
   logic        header_waiting;
   logic [4:0]  requested;
   logic [4:0]  received;
-  logic [4:0]  position;
-  logic [4:0]  occupancy;
   logic [3:0]  copy_slot;
-  logic        transfer;
   logic        fill;
-  logic [4:0]  position_next;
-  logic [4:0]  occupancy_next;
 
   assign header_request = (count != 5'd0);
   assign header_slot = head;
@@ -191,47 +193,25 @@ module profile_link
                    && (phase != PHASE_HEADER) && !enqueue;
   assign readout_request = copying && (requested != 5'(WORDS));
   assign readout_address = {copy_slot, requested[3:0]};
-
-  // The link advances in the cycle of the transfer, so prof_ready is used before a register
-  // here: it only enables the buffer's clock gates and the few link-state flops.
-  assign transfer = prof_valid && prof_ready;
   assign fill = copy_start || readout_valid;
-  assign position_next = !transfer ? position : (position == 5'(WORDS)) ? 5'd0 : position + 5'd1;
-  assign occupancy_next = occupancy + 5'(fill) - 5'(transfer);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       copying <= 1'b0;
-      header_waiting <= 1'b0;
       requested <= '0;
       received <= '0;
-      position <= '0;
-      occupancy <= '0;
-      prof_valid <= 1'b0;
-      prof_last <= 1'b0;
+    end else if (copy_start) begin
+      copying <= 1'b1;
+      requested <= '0;
+      received <= '0;
     end else begin
-      if (copy_start) begin
-        copying <= 1'b1;
-        requested <= '0;
-        received <= '0;
-      end else begin
-        if (readout_grant) begin
-          requested <= requested + 5'd1;
-        end
-        if (readout_valid) begin
-          received <= received + 5'd1;
-          copying <= (received != 5'(WORDS - 1));
-        end
+      if (readout_grant) begin
+        requested <= requested + 5'd1;
       end
-      if (copy_start) begin
-        header_waiting <= 1'b1;
-      end else if (transfer && (position == 5'd0)) begin
-        header_waiting <= 1'b0;
+      if (readout_valid) begin
+        received <= received + 5'd1;
+        copying <= (received != 5'(WORDS - 1));
       end
-      position <= position_next;
-      occupancy <= occupancy_next;
-      prof_valid <= (occupancy_next != 5'd0);
-      prof_last <= (position_next == 5'(WORDS));
     end
   end
 
@@ -241,43 +221,109 @@ module profile_link
     end
   end
 
-  // Output buffer, word 0 on the port
   logic [63:0] header_word;
   logic [63:0] fill_word;
-  logic [4:0]  fill_index;
 
   assign header_word = {head, header_clip, header_overrun, lost[head], header_late, header_epoch, header_tag[head]};
-  assign fill_word = copy_start ? header_word : readout_data;
-  assign fill_index = occupancy - 5'(transfer);
 
-  logic [BUFFER_WORDS:0][63:0] buffer;
+  // A copy's first word is its header, and the bank gives the others while it is copying.
+  assign fill_word = copying ? readout_data : header_word;
 
-  assign buffer[BUFFER_WORDS] = fill_word;
+  logic [BUFFER_WORDS-1:0][63:0] buffer;
 
-  for (genvar k = 0; k < BUFFER_WORDS; k++) begin : stages
-    logic stage_clock;
-    logic stage_enable;
-    logic stage_fill;
-
-    assign stage_fill = fill && (fill_index == 5'(k));
-    assign stage_enable = transfer || stage_fill;
-
-    clock_gate stage_gate (
-      .clk         (clk),
-      .enable      (stage_enable),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clock)
-    );
-
+  for (genvar k = 0; k < BUFFER_WORDS; k++) begin : entries
+    logic        entry_clock;
+    logic        entry_enable;
     logic [63:0] word;
 
-    always_ff @(posedge stage_clock) begin
-      word <= stage_fill ? fill_word : buffer[k + 1];
+    if (k == 0) begin : header_entry
+      assign entry_enable = copy_start;
+    end else begin : power_entry
+      assign entry_enable = readout_valid && (received == 5'(k - 1));
+    end
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= (k == 0) ? header_word : readout_data;
     end
 
     assign buffer[k] = word;
   end
 
-  assign prof_data = buffer[0];
+  // Send
+  // prof_ready is the one input without a port register and arrives late in the cycle. The
+  // link prepares its next state for either value of it, the partition selects one with
+  // prof_ready, and the registers here take the choice, so prof_ready meets one multiplexer
+  // and no clock gate. Both prepared states carry the reset. The word on the port stays in
+  // its entry until taken, and prof_data reloads every cycle: from that entry while the word
+  // waits, from the next entry or the incoming word on a transfer.
+  link_state_t port_state;
+
+  always_ff @(posedge clk) begin
+    port_state <= link_next;
+  end
+
+  logic [4:0]  position;
+  logic [4:0]  occupancy;
+  logic [4:0]  following;
+  logic [4:0]  position_sent;
+  logic [4:0]  occupancy_kept;
+  logic [4:0]  occupancy_sent;
+  logic [63:0] entry_kept;
+  logic [63:0] entry_sent;
+
+  assign position = port_state.position;
+  assign occupancy = port_state.occupancy;
+  assign header_waiting = port_state.waiting;
+  assign following = (position == 5'(WORDS)) ? 5'd0 : position + 5'd1;
+  assign position_sent = prof_valid ? following : position;
+  assign occupancy_kept = occupancy + 5'(fill);
+  assign occupancy_sent = occupancy_kept - 5'(prof_valid);
+
+  always_comb begin
+    entry_kept = '0;
+    entry_sent = '0;
+    for (int k = 0; k < BUFFER_WORDS; k++) begin
+      entry_kept = entry_kept | ({64{position == 5'(k)}} & buffer[k]);
+      entry_sent = entry_sent | ({64{following == 5'(k)}} & buffer[k]);
+    end
+  end
+
+  always_comb begin
+    link_kept.data = prof_valid ? entry_kept : fill_word;
+    link_kept.position = position;
+    link_kept.occupancy = occupancy_kept;
+    link_kept.valid = (occupancy_kept != 5'd0);
+    link_kept.last = (position == 5'(WORDS));
+    link_kept.waiting = copy_start || header_waiting;
+    link_sent.data = (occupancy > 5'd1) ? entry_sent : fill_word;
+    link_sent.position = position_sent;
+    link_sent.occupancy = occupancy_sent;
+    link_sent.valid = (occupancy_sent != 5'd0);
+    link_sent.last = (position_sent == 5'(WORDS));
+    link_sent.waiting = copy_start || (header_waiting && !(prof_valid && (position == 5'd0)));
+    if (!reset_n) begin
+      link_kept.position = '0;
+      link_kept.occupancy = '0;
+      link_kept.valid = 1'b0;
+      link_kept.last = 1'b0;
+      link_kept.waiting = 1'b0;
+      link_sent.position = '0;
+      link_sent.occupancy = '0;
+      link_sent.valid = 1'b0;
+      link_sent.last = 1'b0;
+      link_sent.waiting = 1'b0;
+    end
+  end
+
+  assign prof_valid = port_state.valid;
+  assign prof_last = port_state.last;
+  assign prof_data = port_state.data;
 
 endmodule

@@ -149,7 +149,6 @@ module slot_state
   assign fetched_config = read_data;
   assign fetched = read_data;
   assign fetch_band = fetched_config.configuration.band;
-  assign context_load = (phase == PHASE_LOAD) && shadow_running;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -216,11 +215,24 @@ module slot_state
     end
   end
 
+  // Load and save strobes, decided one cycle ahead of the load edge
+  // Both enable clock gates, whose enables are due about a quarter cycle before a flop's
+  // data, so they come straight from registers. The running flags they take at the shadow
+  // phase keep their values until the load edge.
   logic save_enable;
   logic stage_enable;
   logic stage_clock;
 
-  assign save_enable = (phase == PHASE_LOAD) && active_running;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      context_load <= 1'b0;
+      save_enable <= 1'b0;
+    end else begin
+      context_load <= (phase == PHASE_SHADOW) && fetch_running;
+      save_enable <= (phase == PHASE_SHADOW) && active_running;
+    end
+  end
+
   assign stage_enable = context_load || save_enable;
 
   clock_gate stage_gate (
@@ -736,11 +748,18 @@ module slot_state
     end
   end
 
+  // The hold register follows the taken word while it is empty, so its gate takes none of
+  // the write decision. A held word is read while the register is full and, in the cycle
+  // after the decision that empties it, by its macro write, which happens at the same edge
+  // as the register first follows again.
   logic hold_clock;
+  logic hold_empty;
+
+  assign hold_empty = !hold_valid;
 
   clock_gate hold_gate (
     .clk         (clk),
-    .enable      (hold_load),
+    .enable      (hold_empty),
     .test_enable (scan_en),
     .gated_clk   (hold_clock)
   );
