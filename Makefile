@@ -9,8 +9,10 @@ export FLOW_HOME
 .PHONY: help
 help:
 	@echo "Flow:   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL abstract-LEVEL"
-	@echo "        (LEVEL: corr_partition ndola_corr), make flow-ci, make check-floorplan,"
+	@echo "        (LEVEL: corr_partition ndola_corr), make early-abstract-corr_partition,"
+	@echo "        make synth-ndola_corr-early, make picture-LEVEL, make flow-ci, make check-floorplan,"
 	@echo "        make check-floorplan-fails, make ci-checks-fail"
+	@echo "        (PARTITION_VIEWS=early: the top on the partition's views from its clock tree)"
 
 # ==============================================================================
 # Implementation flow
@@ -45,6 +47,7 @@ INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.t
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
 INPUTS_abstract = flow/common/abstract.tcl
+INPUTS_early_abstract = $(INPUTS_abstract)
 
 # ORFS steps of each stage
 STEPS_synth = do-yosys-canonicalize do-yosys do-1_synth
@@ -104,14 +107,32 @@ abstract-%: final-%
 # Views from the clock tree database, estimates that let the top start before the level is
 # routed
 early-abstract-%: cts-%
-	for corner in slow typ fast; do \
+	$(call stage,$*,early_abstract,cts,for corner in slow typ fast; do \
 	  $(call ORFS,$*) ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=4_cts \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
-	done
-	$(call PUBLISH_abstract,$*)
+	done && $(call PUBLISH_abstract,$*))
 
-# The top reads the partition's abstract and timing models.
-synth-ndola_corr: abstract-corr_partition
+# The top reads the partition's abstract and timing models, by default from the routed
+# partition. PARTITION_VIEWS=early takes them from its clock tree database instead, so that
+# the top can be placed while the partition is still being routed.
+PARTITION_VIEWS ?= final
+VIEWS_STAGE_final = abstract-corr_partition
+VIEWS_STAGE_early = early-abstract-corr_partition
+synth-ndola_corr: $(VIEWS_STAGE_$(PARTITION_VIEWS))
+
+# The top's netlist with the partition a black box, for sign-off's early check in CI, where
+# the partition is built no further than global placement. Without the partition's LEF the
+# netlist can't be loaded into a database, so the flow stops after Yosys.
+INPUTS_synth_early = $(RTL_corr_partition) $(RTL_ndola_corr) flow/common/kit.mk \
+  flow/common/settings.mk flow/common/synth.tcl flow/ndola_corr/config.mk \
+  $(wildcard constraints/ndola_corr/*.sdc)
+EARLY_NETLIST := $(BUILD)/ndola_corr/early/synth.v
+
+.PHONY: synth-ndola_corr-early
+synth-ndola_corr-early: kit
+	$(call stage,ndola_corr,synth_early,,$(call ORFS,ndola_corr) PARTITION_VIEWS=none \
+	  FLOW_VARIANT=early do-yosys-canonicalize do-yosys && mkdir -p $(dir $(EARLY_NETLIST)) && \
+	  cp $(BUILD)/ndola_corr/results/asap7/ndola_corr/early/1_2_yosys.v $(EARLY_NETLIST))
 
 # Continuous integration: corr_partition through global placement, then the gates on its
 # placed database and the floorplan check.
@@ -135,6 +156,12 @@ ci-checks-fail:
 	else \
 	  echo "the CI gates failed, but not on the unmatched constraint"; exit 1; \
 	fi
+
+# Pictures of the placed levels, rendered without a display
+picture-%:
+	PICTURE_ODB=$(BUILD)/$*/placed.odb PICTURE_PNG=$(BUILD)/pictures/$*_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/layout_picture.tcl
 
 # Floorplan and scan targets of the placed partition
 PLACED_PARTITION := $(BUILD)/corr_partition/placed.odb

@@ -10,12 +10,14 @@ set targets {
     sides {north *}
     pin_layers {M5}
     orientations {fakeregfile_64x64 MY fakeregfile_32x46 R0 fakeram_256x64 R0}
+    channel {}
   }
   ndola_corr {
     routing M7 supply M9 utilization {}
     sides {west smp_* east trk_* south ring_* south core_* north scan_*}
     pin_layers {M6 M7}
     orientations {}
+    channel 12.0
   }
 }
 
@@ -157,6 +159,46 @@ foreach inst [$block getInsts] {
         [$row_box yMin] < [$box yMax] + $halo_y && [$row_box yMax] > [$box yMin] - $halo_y} {
       fail "row [$row getName] reaches into the keep-out of macro [$inst getName]"
       break
+    }
+  }
+}
+
+# Channels: no gap wider than the target between partitions, or between a partition and the
+# die edge, along the partition's row
+set channel_limit [dict get $target channel]
+if {$channel_limit ne ""} {
+  set die [$block getDieArea]
+  set limit [ord::microns_to_dbu $channel_limit]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "corr_partition"} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach box $boxes {
+    set west [$die xMin]
+    set east [$die xMax]
+    set south [$die yMin]
+    set north [$die yMax]
+    foreach other $boxes {
+      if {$other eq $box} continue
+      set same_row [expr {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]}]
+      set same_column [expr {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]}]
+      if {$same_row && [$other xMax] <= [$box xMin]} { set west [expr {max($west, [$other xMax])}] }
+      if {$same_row && [$other xMin] >= [$box xMax]} { set east [expr {min($east, [$other xMin])}] }
+      if {$same_column && [$other yMax] <= [$box yMin]} { set south [expr {max($south, [$other yMax])}] }
+      if {$same_column && [$other yMin] >= [$box yMax]} { set north [expr {min($north, [$other yMin])}] }
+    }
+    # The spine between the rows is sized by its wiring, so only the outer edge of each row counts
+    set gaps [list [expr {[$box xMin] - $west}] [expr {$east - [$box xMax]}]]
+    if {$south == [$die yMin]} { lappend gaps [expr {[$box yMin] - $south}] }
+    if {$north == [$die yMax]} { lappend gaps [expr {$north - [$box yMax]}] }
+    foreach gap $gaps {
+      if {$gap > $limit} {
+        fail [format "a channel beside partition at (%.3f, %.3f) is %.3f um wide, more than %.1f um" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns $gap] $channel_limit]
+      }
     }
   }
 }

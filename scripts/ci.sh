@@ -35,9 +35,11 @@ step top_function signoff run signoff/ndola_corr.toml --only "${TOP_CHECKS:-lock
 step partition_flow make --no-print-directory flow-ci
 step floorplan_check_rejects_bad_input make --no-print-directory check-floorplan-fails
 
-# Constraints of every level against the limits
+# Constraints of every level against the limits, the top on its netlist with the partition a
+# black box
 step partition_early signoff run signoff/corr_partition.toml --early build/corr_partition/placed.odb
-step top_early signoff run signoff/ndola_corr.toml --early build/ndola_corr/synth/synth.v
+step top_synth make --no-print-directory synth-ndola_corr-early
+step top_early signoff run signoff/ndola_corr.toml --early build/ndola_corr/early/synth.v
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

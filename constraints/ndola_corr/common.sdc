@@ -54,11 +54,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Scan chains by clock
-# Chains 0 to 95 pass through the partitions, 96 to 106 are the top's core_clk chains and
-# chain 107 is its ring_clk chain.
+# Chains 0 to 95 pass through the partitions, 96 to 118 are the top's core_clk chains and
+# chain 119 is its ring_clk chain.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 107} {incr chain} {
+for {set chain 0} {$chain < 119} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }

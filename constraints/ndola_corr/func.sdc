@@ -23,15 +23,17 @@ if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
 source constraints/ndola_corr/common.sdc
 
 # Scan ports
-# In functional mode the scan pins carry no data, but they stay timed within one cycle
-# of their chain's clock.
+# In functional mode the tester holds the scan pins still, but they stay timed within one
+# cycle of their chain's clock. A partition's scan ports have 565 ps outside it, and the
+# top's wiring from the north pins to a partition takes up to 500 ps of that, as in shift.
+# That leaves 65 ps outside the top, which we give to the top's own chains as well.
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[107]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[107]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[107]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[107]}]
+set_input_delay {*}$ring_outside -max 65 [get_ports {scan_in[119]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[119]}]
+set_output_delay {*}$ring_outside -max 65 [get_ports {scan_out[119]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[119]}]
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 0 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$core_outside -max 65 [concat [get_ports scan_en] $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [concat [get_ports scan_en] $core_scan_in]
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 65 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out

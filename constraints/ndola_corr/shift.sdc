@@ -20,12 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/ndola_corr/common.sdc
 
 # Scan ports
-# Chain 107 runs on ring_clk and every other chain on core_clk.
+# Chain 119 runs on ring_clk and every other chain on core_clk.
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[107]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[107]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[107]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[107]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[119]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[119]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[119]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[119]}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 4000 [concat [get_ports scan_en] $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [concat [get_ports scan_en] $core_scan_in]

@@ -1,7 +1,7 @@
 # Scan stitching by location, after global placement
 #
 # SCAN_CHAIN_PLAN lists, for each clock port, the first scan port index and the number of
-# chains, e.g. "core_clk 96 11 ring_clk 107 1". The flops of one clock domain are cut into
+# chains, e.g. "core_clk 96 23 ring_clk 119 1". The flops of one clock domain are cut into
 # vertical stripes of equal count, one chain each. A chain runs from its scan_in pin on
 # the north edge down the west half of its stripe and back up the east half to scan_out.
 # post_cts.tcl later reorders each chain by clock arrival.

@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Black boxes
+# The front end records a black box's default parameters on each of its instances, and
+# OpenSTA reads no parameters in a netlist, so we take them off.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set listing [tee -q -s result.string dump =$module]
+  foreach {line parameter} [regexp -all -inline -line {^ *parameter \\(\S+)$} $listing] {
+    setparam -unset $parameter t:$module
+  }
+}
+
 # Coarse synthesis, with every module kept so that cells keep their module's name
 synth -run :fine
 if {$::env(SYNTH_HIERARCHICAL)} {

@@ -11,22 +11,34 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ndola_corr/flow.sdc
 
 # The hardened partition: its abstract and one timing model per corner
+ifneq ($(PARTITION_VIEWS),none)
 export ADDITIONAL_LEFS = $(PARTITION)/corr_partition.lef
 export ADDITIONAL_LIBS = $(PARTITION)/corr_partition_slow.lib
 LEVEL_SLOW_LIBS = $(PARTITION)/corr_partition_slow.lib
 LEVEL_FAST_LIBS = $(PARTITION)/corr_partition_fast.lib
 LEVEL_TYP_LIBS = $(PARTITION)/corr_partition_typ.lib
+endif
+
+# Without views (PARTITION_VIEWS = none) the partition is a black box with its RTL's ports.
+# That netlist serves sign-off's early check before the partition is built, and goes no
+# further than synthesis.
+ifeq ($(PARTITION_VIEWS),none)
+export VERILOG_FILES += $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*.sv))
+export SYNTH_BLACKBOXES = corr_partition
+endif
 
 include $(PROJECT_ROOT)/flow/common/settings.mk
 
 # Floorplan
 # Two rows of four partitions (108.5 x 162.75 um) with 12 um channels between them and to the
 # die edge, facing a 40 um spine: 12 + 4 x 108.5 + 3 x 12 + 12 = 494 um wide and
-# 12 + 2 x 162.75 + 40 + 12 = 389.5 um tall.
+# 12 + 2 x 162.75 + 40 + 12 = 389.5 um tall. The partitions' origins sit on the 0.048 um track
+# grid, so the inner channels come out at 11.98 um and the die is 493.92 um wide, which leaves
+# 11.98 um at the east edge too.
 export PARTITION_CHANNEL = 12
 export SPINE_HEIGHT = 40
-export DIE_AREA = 0 0 494 389.5
-export CORE_AREA = 1.08 1.08 492.92 388.42
+export DIE_AREA = 0 0 493.92 389.5
+export CORE_AREA = 1.08 1.08 492.84 388.42
 export FOOTPRINT_TCL = $(LEVEL_DIR)/io.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -37,7 +49,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CHAIN_PLAN = core_clk 96 11 ring_clk 107 1
+export SCAN_CHAIN_PLAN = core_clk 96 23 ring_clk 119 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -26,10 +26,15 @@ set height [ord::dbu_to_microns [$master getHeight]]
 set lower_y [expr {[ord::dbu_to_microns [$die yMin]] + $channel}]
 set upper_y [expr {$lower_y + $height + $::env(SPINE_HEIGHT)}]
 
+# place_macro puts a macro's origin on the 0.048 um track grid, so the column pitch is rounded
+# down to that grid. Rounding up would widen every channel past the limit.
+set grid 0.048
+set pitch [expr {floor(($width + $channel) / $grid + 1e-6) * $grid}]
+
 foreach entry $partitions {
   lassign $entry index inst
   set column [expr {$index % 4}]
-  set x [expr {[ord::dbu_to_microns [$die xMin]] + $channel + $column * ($width + $channel)}]
+  set x [expr {[ord::dbu_to_microns [$die xMin]] + $channel + $column * $pitch}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $lower_y] -orientation R0
   } else {

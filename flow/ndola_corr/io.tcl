@@ -58,8 +58,9 @@ spread {core_rst_n core_clk} south M7 [expr {$centre - 2}] $centre
 spread [concat ring_clk ring_rst_n ring_in_valid [bus_pins ring_in_data 16] ring_out_valid \
   [bus_pins ring_out_data 16]] south M7 [expr {$die_width - $channel - 20}] [expr {$die_width - 2}]
 
-# Scan, north edge
-spread [concat scan_en [bus_pins scan_in 108] [bus_pins scan_out 108]] north M7 \
+# Scan, north edge, one scan_in and one scan_out for every chain of the partitions and the top
+set scan_chains [llength [get_ports {scan_in[*]}]]
+spread [concat scan_en [bus_pins scan_in $scan_chains] [bus_pins scan_out $scan_chains]] north M7 \
   [expr {$channel}] [expr {$die_width - $channel}]
 
 set placed 0
