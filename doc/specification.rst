@@ -449,9 +449,11 @@ for hold.
        data that a synchronized request qualifies
 
 Every partition port is registered right inside the partition, so a path that crosses the partition
-edge has one register at each end, one in the top and one in the partition. The spine carries such a
-path across at most half the top's width, and the partition's budget is set so that the two sides
-share one cycle.
+edge has one register at each end, one in the top and one in the partition. Of the 913 ps the top
+keeps 565 ps (60% of the period) for its register, the spine wiring and its buffers, and the
+partition has the remaining 348 ps from its pin to its register or from its register to its pin.
+The partition's ports therefore carry 565 ps of input and output delay. In ``shift`` the scan ports
+of the partition carry 4.5 ns, the tester's 4 ns plus 0.5 ns of top wiring.
 
 Power and IR drop
 -----------------
@@ -466,24 +468,33 @@ pins on M6, which the top reaches through M7.
 Floorplan
 ---------
 
-The partition is a 1:1.5 rectangle whose short edge faces the spine. At 46% starting utilization,
-with 3,300 um² of standard cells after scan replacement and 2,050 um² of macros
-(4 × 234 + 702 + 4 × 102 um²), the core needs 5,350 / 0.46 = 11,630 um², so it is about 88 um wide and
-132 um deep. All ports lie on the spine edge on M5, in the order samples, updates, clock and reset,
-profiles, scan. The four coherent banks stand in a column along one long edge with their pins facing
-inward, each with its lane beside it. The noncoherent bank and the four slot-state macros stand along
-the other long edge, the slot-state macros nearest the spine. The sample buffer, the NCO and the code
-generator sit near the spine edge, the tap array in the middle, and the dump register between the tap
-array and the coherent column.
+The partition is a 1:1.5 rectangle whose short edge faces the spine. The plan's first estimate was
+88 um by 132 um, from 3,300 um² of cells. The first synthesis gave about 40,000 cells and 5,300 um² of
+standard cells after scan replacement, with 2,047 um² of macros (4 × 234 + 702 + 4 × 102 um²). At 46%
+starting utilization the core needs (5,300 + 2,047) / 0.46 ≈ 16,000 um², so the partition is
+108.5 um wide and 162.75 um deep, with a core 1.08 um inside the die. All ports lie on the spine edge
+on M5, in the order samples, updates, clock and reset, profiles, scan, with ``core_clk`` near the
+middle. The four coherent banks stand in a column along the west edge, mirrored so that their pins
+face the tap array. The four slot-state macros stand along the east edge nearest the spine, and the
+noncoherent bank at the south end of the same edge, their pins facing inward too. Rows stop 1.08 um
+short of every macro.
 
 The top is two rows of four partitions facing a central spine. The lower row is placed R0 with its
-spine edge up, and the upper row is mirrored (MX) so that its spine edge faces down. Channels between
-partitions and to the die edge are at most 12 um. The spine's height comes from its wiring, since the
-top cannot cross a partition horizontally: partitions use M1 to M6, and the top's own M7 is vertical.
-The top is 12 + 4 × 88 + 3 × 12 + 12 = 412 um wide and about 2 × 132 + 40 = 304 um tall. Samples enter
-on the west edge, the tracking interface sits on the east edge, the ring and ``core_clk`` on the south
-edge, and scan on the north edge. ``core_clk`` enters at the middle of the south edge, climbs the
-middle channel to the spine centre and spreads along the spine.
+spine edge up, and the upper row is mirrored (MX) so that its spine edge faces down. Channels
+between partitions and to the die edge are at most 12 um. The partitions' origins sit on the
+0.048 um track grid, so the inner channels and the east channel are 11.98 um and the others 12 um.
+The spine's height comes from its wiring, since the top cannot cross a partition horizontally:
+partitions use M1 to M6, and the top's own M7 is vertical. We start with a 40 um spine, so the top
+is 12 + 4 × 108.5 + 3 × 11.98 + 11.98 = 493.92 um wide and 12 + 2 × 162.75 + 40 + 12 = 389.5 um tall.
+Samples enter on the west edge, the tracking interface sits on the east edge, the ring and
+``core_clk`` on the south edge, and scan on the north edge. ``core_clk`` enters at the middle of the
+south edge, climbs the middle channel to the spine centre and spreads along the spine.
+
+Both levels are about twice the plan's cell estimates: the partition has about 40,000 cells against
+21,000, and the top's own logic about 37,400 against 17,000. ``TAPS`` stays at 32, the top of its
+range, because the throughput of 8 × ``TAPS`` correlations per cycle must reach 256, and 32 is also
+the most that the noncoherent memory map holds. A smaller ``TAPS`` would come nearer the cell
+estimates only by missing the throughput.
 
 Test
 ----
