@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one flow run that decided something. The RTL column names the commit, or the time of the working
+tree where a run was made on RTL that was not committed as it stood. Slack is at the SS
+corner with 5% on-chip variation and 28 ps uncertainty, in ps. A record of each run's cause and fix
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 14 9 9 9 8 8 6 9 14
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold buffers
+     - Overflow
+     - DRC
+     - Cell area um²
+     - Record
+   * - P1
+     - tree at 22:55
+     - synthesis
+     - 48,885
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,215
+     - ``p1_p2_first_netlists.rst``
+   * - P2
+     - tree at 23:07
+     - clock tree
+     - 40,903
+     - −156 (GP), −56 (CTS)
+     - −2,689 (GP)
+     - 7,984
+     - 
+     - 
+     - 5,271
+     - ``p1_p2_first_netlists.rst``
+   * - P4b
+     - tree at 00:10
+     - clock tree
+     - 
+     - −103
+     - 
+     - 4,429
+     - 
+     - 
+     - 
+     - ``p4_p5_clock_gate_enables.rst``
+   * - P5
+     - tree at 00:45
+     - clock tree
+     - 40,286
+     - +41 (GP), −108 (CTS)
+     - −34,300 (CTS)
+     - 4,056
+     - 
+     - 
+     - 5,264
+     - ``p4_p5_clock_gate_enables.rst``
+   * - P6
+     - ``ecc9d83``
+     - clock tree
+     - 39,971
+     - +68 (GP), +65 (DP), +1.6 (CTS)
+     - 0
+     - 4,563
+     - 
+     - 
+     - 5,301
+     - ``p6_t3_placed_levels.rst``
+   * - T2
+     - ``ecc9d83``, partition views from P6
+     - detailed placement
+     - 37,385
+     - −206 (GP), +32 (DP)
+     - 0 (DP)
+     - 
+     - 
+     - 
+     - 6,792
+     - ``p6_t3_placed_levels.rst``
+   * - T3
+     - ``ecc9d83``, partition views from P6
+     - detailed placement
+     - 37,385
+     - +4.3 (DP)
+     - 0
+     - 
+     - 
+     - 
+     - 6,785
+     - ``p6_t3_placed_levels.rst``
+   * - T1
+     - tree at 00:45, partition views from P5
+     - global placement
+     - 44,636
+     - −354
+     - 
+     - 
+     - 
+     - 
+     - 6,272
+     - ``t1_top_trial.rst``
+
+GP is global placement, DP detailed placement after the resizer's repair, CTS the clock tree with
+repair. Slack before the clock tree uses ideal clocks and placement parasitics. Empty cells were not measured in that run.
