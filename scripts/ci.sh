@@ -28,18 +28,22 @@ step() {
 mkdir -p build/ci
 
 # Sources, bench and mutants at both levels
-step partition_function signoff run signoff/corr_partition.toml --only "${PARTITION_CHECKS:-lock,design,bench}" --out build/signoff/ci_corr_partition
-step top_function signoff run signoff/ndola_corr.toml --only "${TOP_CHECKS:-lock,design,bench}" --out build/signoff/ci_ndola_corr
+cores=${SIGNOFF_CORES:-12}
+step partition_function signoff run signoff/corr_partition.toml -j "$cores" \
+  --only "${PARTITION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_corr_partition
+step top_function signoff run signoff/ndola_corr.toml -j "$cores" \
+  --only "${TOP_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_ndola_corr
 
 # The partition through global placement, its gates and the floorplan check
 step partition_flow make --no-print-directory flow-ci
 step floorplan_check_rejects_bad_input make --no-print-directory check-floorplan-fails
+step flow_gates_reject_bad_input make --no-print-directory ci-checks-fail
 
 # Constraints of every level against the limits, the top on its netlist with the partition a
 # black box
-step partition_early signoff run signoff/corr_partition.toml --early build/corr_partition/placed.odb
+step partition_early signoff run signoff/corr_partition.toml -j "$cores" --early build/corr_partition/placed.odb
 step top_synth make --no-print-directory synth-ndola_corr-early
-step top_early signoff run signoff/ndola_corr.toml --early build/ndola_corr/early/synth.v
+step top_early signoff run signoff/ndola_corr.toml -j "$cores" --early build/ndola_corr/early/synth.v
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
