@@ -76,6 +76,17 @@ is in the file named in the last column.
      - 
      - 5,301
      - ``p6_t3_placed_levels.rst``
+   * - P7
+     - ``ecc9d83``
+     - global route (detailed route not finished)
+     - 
+     - +0.01 (GRT)
+     - 0
+     - 4,563 + 75
+     - 0
+     - 
+     - 
+     - ``p7_global_route.rst``
    * - T2
      - ``ecc9d83``, partition views from P6
      - detailed placement
@@ -111,4 +122,4 @@ is in the file named in the last column.
      - ``t1_top_trial.rst``
 
 GP is global placement, DP detailed placement after the resizer's repair, CTS the clock tree with
-repair. Slack before the clock tree uses ideal clocks and placement parasitics. Empty cells were not measured in that run.
+repair, GRT global route with repair. Slack before the clock tree uses ideal clocks and placement parasitics. Empty cells were not measured in that run.
