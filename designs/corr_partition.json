@@ -62,13 +62,15 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=reset +seed=2",
+      "+test=reset +seed=2 +pulse",
       "+test=fold",
       "+test=correction",
       "+test=prefetch",
       "+test=backpressure",
       "+test=samples",
-      "+test=clip"
+      "+test=clip",
+      "+test=buffer",
+      "+test=slots"
     ],
     "instance": "dut.partitions[0].partition",
     "timescale": "1ns/1ps"

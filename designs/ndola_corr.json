@@ -74,13 +74,15 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=reset +seed=2",
+      "+test=reset +seed=2 +pulse",
       "+test=fold",
       "+test=correction",
       "+test=prefetch",
       "+test=backpressure",
       "+test=samples",
-      "+test=clip"
+      "+test=clip",
+      "+test=buffer",
+      "+test=slots"
     ],
     "timescale": "1ns/1ps"
   },

@@ -301,6 +301,31 @@ package ndola_bench_pkg;
   longint strobe_next[3] = '{0, 0, 0};
   int strobe_period[3] = '{16, 16, 16};
   longint strobe_skip[3] = '{-1, -1, -1};
+  // Strobes at listed edges m per band, in place of the periodic ones while plan_on is set
+  localparam int PLAN_LOG = 16384;
+  longint plan_m[3][PLAN_LOG];
+  int plan_size[3] = '{0, 0, 0};
+  int plan_next[3] = '{0, 0, 0};
+  bit plan_on[3] = '{0, 0, 0};
+
+  function automatic void plan_add(int b, longint m);
+    if (plan_size[b] > 0 && plan_m[b][plan_size[b] - 1] >= m) begin
+      fail($sformatf("bench: strobe plan of band %0d out of order at m %0d", b, m));
+      return;
+    end
+    if (plan_size[b] >= PLAN_LOG) begin
+      fail($sformatf("bench: strobe plan of band %0d is full", b));
+      return;
+    end
+    plan_m[b][plan_size[b]] = m;
+    plan_size[b]++;
+  endfunction
+
+  // `count` strobes on band b spread over the edges from `first` to `first` + `span` - 1
+  function automatic void plan_spread(int b, longint first, int count, int span);
+    for (int i = 0; i < count; i++) plan_add(b, first + longint'((i * span) / count));
+  endfunction
+
   // Edge m of every sample per band since the core reset. Fixed arrays, because Verilator 5.046
   // pushes onto every queue of an array of queues in a small unrolled loop.
   localparam int SAMPLE_LOG = 65536;
@@ -308,15 +333,12 @@ package ndola_bench_pkg;
   int sample_total[3] = '{0, 0, 0};
 
   // Rounds per band as the specification defines them, from the capture edges, and the slots whose
-  // burst may read a sample after a newer one overwrote it in the 64-entry buffer. The burst of slot s
-  // reads the j-th sample of round r at most READ_DELAY cycles after edge 512 r + 32 s + j: with one
-  // sample every 16 cycles, which never overruns, any later read would meet an overwritten sample.
+  // burst reads a sample after a newer one overwrote it in the 64-entry buffer: sample j of slot s's
+  // burst in round r is overwritten when the sample 64 places later was captured at m <= 512 r + 5 + 32 s + j.
   localparam int ROUND_LOG = 4096;
-  localparam int READ_DELAY = 35;
   longint band_read[3][ROUND_LOG];
   int band_count[3][ROUND_LOG];
-  bit [15:0] overwrite_possible[3][ROUND_LOG];
-  bit [15:0] overwrite_certain[3][ROUND_LOG];
+  bit [15:0] overwritten[3][ROUND_LOG];
   int band_rounds[3] = '{0, 0, 0};
   longint band_snapshot[3] = '{0, 0, 0};
 
@@ -334,8 +356,7 @@ package ndola_bench_pkg;
       longint read = r == 0 ? 0 : band_read[b][r - 1] + longint'(band_count[b][r - 1]);
       longint written = band_snapshot[b];
       int count;
-      bit [15:0] possible = '0;
-      bit [15:0] certain = '0;
+      bit [15:0] late = '0;
       while (written < longint'(sample_total[b]) && sample_m[b][written] < longint'(ROUND) * r) written++;
       band_snapshot[b] = written;
       if (written - read > 64) read = written - 32;
@@ -343,18 +364,14 @@ package ndola_bench_pkg;
       for (int j = 0; j < count; j++) begin
         longint newer = read + longint'(j) + 64;
         if (newer < longint'(sample_total[b])) begin
-          longint write_edge = sample_m[b][newer] + 4;
           for (int slot = 0; slot < 16; slot++) begin
-            longint first_read = longint'(ROUND) * r + longint'(32 * slot + j);
-            if (write_edge <= first_read + READ_DELAY) possible[slot] = 1;
-            if (write_edge <= first_read) certain[slot] = 1;
+            if (sample_m[b][newer] <= longint'(ROUND) * r + longint'(5 + 32 * slot + j)) late[slot] = 1;
           end
         end
       end
       band_read[b][r] = read;
       band_count[b][r] = count;
-      overwrite_possible[b][r] = possible;
-      overwrite_certain[b][r] = certain;
+      overwritten[b][r] = late;
       band_rounds[b]++;
     end
   endfunction
@@ -435,37 +452,60 @@ package ndola_bench_pkg;
     longint unsigned reset_discarded = 0;
     longint unsigned overrun_records = 0;
     bit drops_allowed = 0;
+    // Profiles dropped in the partition: the slot's next record carries the profile-overrun flag.
+    bit profile_drops_allowed = 0;
+    bit profile_dropped[CHANNELS];
+    longint unsigned profile_skipped[CHANNELS];
     longint unsigned overwrite_records = 0;
 
-    // rounds of each channel's integration in progress, for the overwrite rule
+    // rounds of each channel's integration in progress, for the overwrite rule, and a start still
+    // ahead of the records that are due
     int first_round[CHANNELS];
     int unsigned slot_band[CHANNELS];
+    int next_start[CHANNELS];
+    int unsigned next_band[CHANNELS];
 
     function new(ndola_model model_handle);
       model = model_handle;
       for (int c = 0; c < CHANNELS; c++) begin
         channel_errors[c] = 0;
+        profile_dropped[c] = 0;
+        profile_skipped[c] = 0;
         first_round[c] = 0;
         slot_band[c] = 0;
+        next_start[c] = -1;
+        next_band[c] = 0;
       end
     endfunction
 
     // A channel starts, or restarts, consuming at `round`.
+    // A restart takes effect for the first record whose last round is at or after it; records of the
+    // run before it may still be due.
     function void channel_start(int unsigned c, int unsigned band, longint round);
-      first_round[c] = int'(round);
-      slot_band[c] = band == 3 ? 2 : band;
+      next_start[c] = int'(round);
+      next_band[c] = band == 3 ? 2 : band;
     endfunction
 
-    // 0: no sample of the record's rounds can have been overwritten, 1: maybe, 2: certainly, -1: not known yet
+    function void apply_start(int unsigned c, longint tag);
+      if (next_start[c] < 0) return;
+      if (consumed_round(int'(next_band[c]), tag) < next_start[c]) return;
+      first_round[c] = next_start[c];
+      slot_band[c] = next_band[c];
+      next_start[c] = -1;
+    endfunction
+
+    // 1: a burst of the record's rounds read an overwritten sample, 0: none did, -1: not known yet
     function int overwrite_class(int unsigned c, longint tag);
-      int b = int'(slot_band[c]);
-      int last = consumed_round(b, tag);
+      int b;
+      int last;
       int verdict = 0;
+      apply_start(c, tag);
+      b = int'(slot_band[c]);
+      last = consumed_round(b, tag);
       if (last < 0) return -1;
       for (int r = first_round[c]; r <= last; r++) begin
         if (r < 0 || r >= band_rounds[b]) continue;
-        if (overwrite_certain[b][r][c % 16]) verdict = 2;
-        else if (overwrite_possible[b][r][c % 16] && verdict == 0) verdict = 1;
+        if (overwritten[b][r][c % 16]) verdict = 1;
       end
       return verdict;
     endfunction
@@ -506,6 +546,12 @@ package ndola_bench_pkg;
             void'(model_queue[c].pop_front());
             continue;
           end
+          if (profile_drops_allowed) begin
+            profile_dropped[c] = 1;
+            profile_skipped[c]++;
+            void'(model_queue[c].pop_front());
+            continue;
+          end
           channel_fail(c, $sformatf("record missing: expected %s, got %s next (drops reported %0d, skipped %0d)",
                                     describe_record(m.words[0], m.words[1]), describe_record(d.words[0], d.words[1]),
                                     reported_drops, skipped));
@@ -533,9 +579,8 @@ package ndola_bench_pkg;
       logic [63:0] mw0 = m.words[0];
       logic [63:0] mw1 = m.words[1];
       int overwrite = overwrite_class(c, longint'(dw0[47:0]));
-      bit flag_expected = mw0[55] || overwrite == 2;
-      bit flag_free = !mw0[55] && overwrite == 1;
-      bit undefined_powers = flag_expected || (flag_free && dw0[55]);
+      bit flag_expected = mw0[55] || overwrite == 1;
+      bit undefined_powers = flag_expected;
       string diff = "";
       int length_expected = m.words.size();
       int length_got = d.words.size();
@@ -546,8 +591,10 @@ package ndola_bench_pkg;
       if (dw0[63:57] != mw0[63:57]) diff = {diff, $sformatf(" channel %0d/%0d", dw0[63:57], mw0[63:57])};
       if (dw0[47:0] != mw0[47:0]) diff = {diff, $sformatf(" time tag got %0d expected %0d", dw0[47:0], mw0[47:0])};
       if (dw0[56] != mw0[56]) diff = {diff, $sformatf(" clip got %0b expected %0b", dw0[56], mw0[56])};
-      if (!flag_free && dw0[55] != flag_expected) diff = {diff, $sformatf(" buffer-overrun got %0b expected %0b", dw0[55], flag_expected)};
-      if (dw0[54] != mw0[54]) diff = {diff, $sformatf(" profile-overrun got %0b expected %0b", dw0[54], mw0[54])};
+      if (dw0[55] != flag_expected) diff = {diff, $sformatf(" buffer-overrun got %0b expected %0b", dw0[55], flag_expected)};
+      if (dw0[54] != (mw0[54] || profile_dropped[c]))
+        diff = {diff, $sformatf(" profile-overrun got %0b expected %0b", dw0[54], mw0[54] || profile_dropped[c])};
+      profile_dropped[c] = 0;
       if (dw0[53] != mw0[53]) diff = {diff, $sformatf(" late got %0b expected %0b", dw0[53], mw0[53])};
       if (dw0[52:48] != 5'd0) diff = {diff, $sformatf(" word0 bits 52:48 = %0h", dw0[52:48])};
       if (dw1[63:56] != mw1[63:56]) diff = {diff, $sformatf(" epoch got %0d expected %0d", dw1[63:56], mw1[63:56])};
@@ -603,6 +650,11 @@ package ndola_bench_pkg;
         if (dut_queue[c].size() > 0)
           channel_fail(c, $sformatf("%0d records were not expected, first %s", dut_queue[c].size(),
                                     describe_record(dut_queue[c][0].words[0], dut_queue[c][0].words[1])));
+        // A profile dropped at the end of a run leaves no later header to carry the flag.
+        if (profile_drops_allowed) begin
+          profile_skipped[c] += 64'(model_queue[c].size());
+          model_queue[c].delete();
+        end
         missing += 64'(model_queue[c].size());
         if (model_queue[c].size() > 0 && !drops_allowed)
           channel_fail(c, $sformatf("%0d expected records never came, first %s", model_queue[c].size(),

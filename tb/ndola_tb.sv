@@ -203,8 +203,11 @@ module ndola_tb;
     core_fall_edge = fall;
     core_rise_edge = -1;
     while (core_edge < fall + 2) @(negedge core_clk);
+    reset_bookkeeping();
+  endtask
 
-    // Everything the DUT sent before its reset acted is in; the rest is dropped.
+  // Everything the DUT sent before its reset acted is in; the rest is dropped.
+  task automatic reset_bookkeeping();
     model_feed = 0;
     consume_outputs();
     model_through(round_now());
@@ -222,6 +225,29 @@ module ndola_tb;
     end
     model_updates.delete();
     core_resets++;
+    slots_cleared();
+  endtask
+
+  // A core reset of one edge: the pin is low for one cycle, so the core logic is in reset at
+  // the single edge F + 2 and m = 0 is edge F + 3. Strobes pause around it, so that no sample
+  // meets the bookkeeping, and resume at m = 2.
+  task automatic core_pulse();
+    longint fall;
+    stop_samples();
+    cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    fall = core_edge + 1;
+    core_fall_edge = fall;
+    core_rise_edge = -1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_rise_edge = fall + 1;
+    while (core_edge < fall + 2) @(negedge core_clk);
+    reset_bookkeeping();
+    m_base = fall + 3;
+    model_feed = 1;
+    for (int b = 0; b < 3; b++) start_band(b, 2 + b, 16);
   endtask
 
   // The pin rises in the negative half cycle before edge E; m = 0 is edge E + 2.
@@ -256,6 +282,7 @@ module ndola_tb;
     ring_reset_release();
     core_reset_release();
     run_start_edge = core_edge;
+    slots_cleared();
   endtask
 
   // Ring access
@@ -307,12 +334,29 @@ module ndola_tb;
     for (int c = 0; c < CHANNELS; c++) model_h.set_export(c, mask[c]);
   endtask
 
+  // Configuration lanes as the slot holds them: a core reset clears them, and a lane that would not
+  // change is not written again, which saves ring time.
+  logic [98:0] slot_written[CHANNELS];
+  bit slot_enabled[CHANNELS];
+
+  function automatic void slots_cleared();
+    for (int c = 0; c < CHANNELS; c++) begin
+      slot_written[c] = '0;
+      slot_enabled[c] = 0;
+    end
+  endfunction
+
   task automatic configure_channel(input int unsigned channel, input slot_config_t c);
     logic [98:0] word = pack_config(c);
+    logic [98:0] held = slot_written[channel];
     slot_config[channel] = c;
-    ring_write_retry(channel, config_word(channel % 16, 0, word[45:0]));
-    ring_write_retry(channel, config_word(channel % 16, 1, word[91:46]));
-    ring_write_retry(channel, config_word(channel % 16, 2, 46'(word[98:92])));
+    if (slot_enabled[channel] || word[45:0] != held[45:0])
+      ring_write_retry(channel, config_word(channel % 16, 0, word[45:0]));
+    if (slot_enabled[channel] || word[91:46] != held[91:46])
+      ring_write_retry(channel, config_word(channel % 16, 1, word[91:46]));
+    if (slot_enabled[channel] || word[98:92] != held[98:92])
+      ring_write_retry(channel, config_word(channel % 16, 2, 46'(word[98:92])));
+    if (!slot_enabled[channel]) slot_written[channel] = word;
     model_h.configure(channel, word);
   endtask
 
@@ -320,6 +364,7 @@ module ndola_tb;
   // resume gives the same result.
   task automatic enable_quiet(input int unsigned channel, input logic [23:0] carrier, input logic [24:0] code);
     ring_write_retry(channel, enable_word(channel % 16, 1, carrier, code));
+    slot_enabled[channel] = 1;
     model_h.enable(channel, carrier, code, 32'(round_now() + 1));
     board.channel_start(channel, slot_config[channel].band, round_now() + 1);
     channel_ever[channel] = 1;
@@ -343,6 +388,7 @@ module ndola_tb;
   task automatic enable_windowed(input int unsigned channel, input logic [23:0] carrier, input logic [24:0] code);
     longint start_round;
     slot_event_windowed(channel, enable_word(channel % 16, 1, carrier, code), start_round);
+    slot_enabled[channel] = 1;
     model_h.enable(channel, carrier, code, 32'(start_round));
     board.channel_start(channel, slot_config[channel].band, start_round);
     channel_ever[channel] = 1;
@@ -351,6 +397,7 @@ module ndola_tb;
   task automatic disable_windowed(input int unsigned channel);
     longint stop_round;
     slot_event_windowed(channel, enable_word(channel % 16, 0, '0, '0), stop_round);
+    slot_enabled[channel] = 0;
     model_h.disable_slot(channel, 32'(stop_round));
   endtask
 
@@ -871,7 +918,39 @@ module ndola_tb;
     if (op != 3) fail($sformatf("ring write %s answered with op %0d, expected an error", context_text, op));
   endtask
 
+  // The rest of a core reset held for thousands of cycles: writes refused and the status read as in
+  // reset while it lasts, then the release with accesses in its first cycles
+  task automatic long_reset_rest();
+    bit ok;
+    cycles(150);
+    begin
+      rate_entry_t e;
+      e.channel = 3;
+      e.tag = 1;
+      e.carrier_rate = 24'h000777;
+      e.code_rate = 25'(ONE_CHIP_PER_ROUND);
+      e.word = rate_word(3, 1, e.carrier_rate, e.code_rate);
+      e.kind = RATE_NO_MODEL;
+      e.start_edge = 0;
+      e.group = 0;
+      e.offset = 0;
+      push_rate(e);
+    end
+    ring_write(3, enable_word(3, 1, 24'h0, 25'h1), ok);
+    if (ok) fail("ring write accepted during a core reset");
+    cycles(2500);
+    check_status(0, 0, 0);
+    cycles(300);
+    core_release_with_accesses(1);
+    @(negedge ring_clk);
+    ring_write_expect_error('h102, 64'h0000_0000_0000_0280, "in the first ring cycle after a core reset");
+    cycles(2400);
+    // The core reset cleared the counters and the ring registers.
+    check_status(1, 0, 0);
+  endtask
+
   task automatic test_reset();
+    bit pulse = $test$plusargs("pulse");
     int op;
     logic [63:0] back;
     bit ok;
@@ -915,7 +994,7 @@ module ndola_tb;
     set_export({64'h0000_1000_0000_0008, 64'h0000_0000_1000_0008});
     enable_reset_channels();
     // The seed moves the core reset within the round.
-    wait_m((round_now() + 18) * ROUND + 200 + longint'(random.below(300)));
+    wait_m((round_now() + 12) * ROUND + 200 + longint'(random.below(300)));
 
     // core reset alone in mid-integration, with traffic on every port: records stalled by ready, and
     // rate words in the FIFO and on the pins with tags too far ahead to apply before the reset
@@ -934,33 +1013,27 @@ module ndola_tb;
       push_rate(e);
     end
     cycles(4);
-    core_reset_assert();
-    meas_ready_mode = 0;
-    cycles(150);
-    begin
-      rate_entry_t e;
-      e.channel = 3;
-      e.tag = 1;
-      e.carrier_rate = 24'h000777;
-      e.code_rate = 25'(ONE_CHIP_PER_ROUND);
-      e.word = rate_word(3, 1, e.carrier_rate, e.code_rate);
-      e.kind = RATE_NO_MODEL;
-      e.start_edge = 0;
-      e.group = 0;
-      e.offset = 0;
-      push_rate(e);
+    if (pulse) begin
+      core_pulse();
+      meas_ready_mode = 0;
+      cycles(2400);
+      check_status(1, 0, 0);
+    end else begin
+      core_reset_assert();
+      meas_ready_mode = 0;
+      long_reset_rest();
     end
-    ring_write(3, enable_word(3, 1, 24'h0, 25'h1), ok);
-    if (ok) fail("ring write accepted during a core reset");
-    cycles(2500);
-    check_status(0, 0, 0);
-    cycles(300);
-    core_release_with_accesses(1);
-    @(negedge ring_clk);
-    ring_write_expect_error('h102, 64'h0000_0000_0000_0280, "in the first ring cycle after a core reset");
-    cycles(2400);
-    // The core reset cleared the counters and the ring registers.
-    check_status(1, 0, 0);
+    // The core reset cleared every configuration lane, so lanes that are now zero are not written:
+    // lane 2 of one slot and lanes 1 and 2 of another.
+    slot_config[reset_channels[6]].b_output0 = 1;
+    slot_config[reset_channels[6]].b_output1 = 0;
+    slot_config[reset_channels[7]].a_feedback = 1;
+    slot_config[reset_channels[7]].a_output = 0;
+    slot_config[reset_channels[7]].a_short_cycle = 5;
+    slot_config[reset_channels[7]].b_feedback = 0;
+    slot_config[reset_channels[7]].b_initial = 0;
+    slot_config[reset_channels[7]].b_output0 = 0;
+    slot_config[reset_channels[7]].b_output1 = 0;
     set_detector(8'd96, 3'd3);
     set_correction(16'h6000, 16'h9000, 16'hF000, 1);
     set_export({64'h0000_0000_0000_1000, 64'h0000_1000_0000_0008});
@@ -1006,7 +1079,7 @@ module ndola_tb;
     enable_windowed(victim, 24'(channel_carrier[victim]), 25'(channel_code[victim] + 99));
     wait_record(reset_channels[0]);
     enable_windowed(reset_channels[0], 24'(channel_carrier[reset_channels[0]] + 5), 25'(channel_code[reset_channels[0]]));
-    wait_m((round_now() + 12) * ROUND);
+    wait_m((round_now() + 9) * ROUND);
 
     // ring reset alone in mid-traffic: a refused write on its way, and a packet in the first
     // ring cycle after the ring reset ends; each write is performed once or not at all
@@ -1029,9 +1102,21 @@ module ndola_tb;
     ring_write_retry(reset_channels[4], refused_word(reset_channels[4]));
     refused_low++;
     refused_high++;
-    wait_m((round_now() + 10) * ROUND);
 
-    drain(8);
+    // The status that a read returns is at most 2 us old, also right after a ring reset.
+    cycles(2200);
+    begin
+      longint unsigned drops;
+      longint unsigned refused;
+      bit up;
+      ring_status(drops, refused, up);
+      if (!up || drops != 0 || refused < refused_low || refused > refused_high)
+        fail($sformatf("status 2 us after a ring reset: core up %0b, %0d dropped, %0d refused (expected %0d to %0d)",
+                       up, drops, refused, refused_low, refused_high));
+    end
+    wait_m((round_now() + 7) * ROUND);
+
+    drain(6);
     finish_checks(1);
   endtask
 
@@ -1076,11 +1161,17 @@ module ndola_tb;
       channel_code[s] = ONE_CHIP_PER_ROUND;
       chans.push_back(s);
       // Partitions 3, 4 and 6 run on band 0, which starts late: a two-chip code at two chips a round
-      // ends an epoch, and an integration, in every round.
-      c.band = 0;
+      // ends an epoch, and an integration, in every round. Register A alone gives the chips, so that
+      // only lane 0 of the configuration needs writing.
+      c = generic_config(0, 1, 0, 0);
       c.code_length = 2;
-      c.epoch_length = 0;
-      c.integration_length = 0;
+      c.a_short_cycle = 1;
+      c.a_feedback = 1;
+      c.a_output = 0;
+      c.b_feedback = 0;
+      c.b_initial = 0;
+      c.b_output0 = 0;
+      c.b_output1 = 0;
       foreach (overload_partitions[i]) begin
         int unsigned o = 16 * overload_partitions[i] + s;
         slot_config[o] = c;
@@ -1118,7 +1209,7 @@ module ndola_tb;
     // overload
     board.profile_drops_allowed = 1;
     start_band(0, next_m() + 1, 16);
-    wait_m((first_round + 26) * ROUND);
+    wait_m((first_round + 22) * ROUND);
     drain(6);
     finish_checks(1);
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1227,7 +1318,7 @@ module ndola_tb;
     end
     start_all_bands(first_round);
     record_hook = HOOK_CORRECTION;
-    end_m = (first_round + 130) * ROUND;
+    end_m = (first_round + 100) * ROUND;
     while (next_m() < end_m) begin
       if (ring_jobs.size() > 0) begin
         ring_job_t job = ring_jobs.pop_front();
@@ -1690,6 +1781,21 @@ module ndola_tb;
       channel_carrier[c] = 0;
       channel_code[c] = 1 << 22;
       chans.push_back(c);
+    end
+    // Register B held at all ones inverts every chip, so that the 200-chip signal saturates this
+    // slot's coherent sums at the positive limit.
+    begin
+      slot_config_t cfg = base;
+      cfg.band = 1;
+      cfg.code_length = 200;
+      cfg.integration_length = 0;
+      cfg.b_feedback = 1;
+      cfg.b_initial = 14'h3FFF;
+      cfg.b_output0 = 0;
+      slot_config[3] = cfg;
+      channel_carrier[3] = 0;
+      channel_code[3] = 1 << 22;
+      chans.push_back(3);
     end
     start_quiet(chans, first_round);
     band_source[0].noise = 0;

@@ -23,6 +23,14 @@ module sample_driver (
     // Data of a band without a strobe is noise, which the DUT must ignore.
     data = 24'(filler.next());
     for (int b = 0; b < 3; b++) begin
+      if (plan_on[b]) begin
+        if (plan_next[b] < plan_size[b] && plan_m[b][plan_next[b]] == next_m()) begin
+          plan_next[b]++;
+          valid[b] = 1;
+          data[8 * b +: 8] = band_source[b].next();
+        end
+        continue;
+      end
       if (strobe_on[b] && edge_next >= strobe_next[b]) begin
         strobe_next[b] += longint'(strobe_period[b]);
         if (edge_next == strobe_skip[b]) continue;

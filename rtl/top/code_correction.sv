@@ -63,7 +63,11 @@ module code_correction
     if (!core_reset_n) begin
       band_table <= '0;
     end else if (band_write) begin
-      band_table[2 * band_channel +: 2] <= band_value;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (band_channel == 7'(c)) begin
+          band_table[2 * c +: 2] <= band_value;
+        end
+      end
     end
   end
 

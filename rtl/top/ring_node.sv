@@ -200,7 +200,11 @@ module ring_node
       write_channel <= address[6:0];
     end
     if (!header && ring_in_valid && write_packet) begin
-      write_data[16 * data_index +: 16] <= ring_in_data;
+      for (int i = 0; i < 4; i++) begin
+        if (data_index == 2'(i)) begin
+          write_data[16 * i +: 16] <= ring_in_data;
+        end
+      end
     end
   end
 
