@@ -19,7 +19,7 @@ made by `make picture-LEVEL` (`scripts/layout_picture.tcl`).
 The trial netlist is complete: the specification, reference model, RTL and testbench, constraints by
 mode, and both levels placed at 941 ps. Neither level has been routed through the flow's make
 targets or signed off yet, so nothing is signed off. `signoff` has been run with
-`--only lock,design,bench,mutants` and `--early` on both levels. The figures below come from RTL
+`--only lock,design,bench,mutants` and `--early` on both levels, and passes them. The figures below come from RTL
 commit `ecc9d83` (unchanged since) and the runs named in the last column, which are recorded in
 `runs/`.
 
@@ -51,6 +51,14 @@ measurement FIFO, two profile buffers and the per-channel tables.
   the top's clock tree with the partition's insertion delay, IR drop, DRC and LVS, and a full
   `signoff run` at both levels (the next issue). The items are listed in `signoff/pending`.
 - Coverage is not yet held in CI; it joins at RTL freeze.
+- Mutants pass their bars at both levels, but survivors remain and need better tests: in the
+  partition (28 of 30 and 15 of 20 caught) the sample buffer's start index and round tag, the
+  slot state's restart shadow, context load and header capture reset, the profile order queue and
+  the fold's bank-select enable; in the top (28 of 30 and 16 of 20, with one proved equivalent) the
+  status-acknowledge synchronizer's reset value, a slot-state macro's write clock, the header step,
+  the profile order queue, the correction unit's band decode and the update write decision.
+- The bench's eleven runs take about 80 s together on a loaded machine, over the 40 s that
+  `signoff` advises for gate simulation and mutants.
 - The top drops 104 flops that drive nothing (bits of the detector's and discriminator's result
   registers); synthesis removes them, and the RTL should not have them.
 - Scan chain ends drive their `scan_out` pins unbuffered, which shows as large slews at placement.
