@@ -87,7 +87,9 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
 
 ## Commands
 
-- Test (what CI runs): `make ci`. It runs `signoff run --only lock,design,bench,mutants` at both
+- Test (what CI runs): `make ci`. On commit `413e3e2` it printed `8 passed, 0 failed` after 1,802 s
+  on a clean clone, with other jobs loading the machine; the partition's global placement in it
+  repeated run P6 exactly (+68.4 ps). It runs `signoff run --only lock,design,bench,mutants` at both
   levels, the partition's flow through global placement with its gates, the floorplan check and its
   bad input, and `signoff run --early` on the placed partition and on the top's netlist.
 - Flow: `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `abstract-` for
