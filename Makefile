@@ -242,9 +242,9 @@ EXPECT_FAILURE = if $(1) >$(2) 2>&1; then \
 PATCHED_COPY = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1) && cp -r rtl $(BUILD)/$(1)/ && \
 	patch -s -p1 -d $(BUILD)/$(1) < $(2)
 
-# The measurement FIFO's committed count without its reset leaves trk_meas_valid unknown.
+# The measurement FIFO's head register without its reset leaves trk_meas_valid unknown.
 check-fourstate-fails:
-	@$(call PATCHED_COPY,fourstate_bad,tests/cases/fourstate_commit_without_reset.patch)
+	@$(call PATCHED_COPY,fourstate_bad,tests/cases/fourstate_head_without_reset.patch)
 	@$(call EXPECT_FAILURE,scripts/fourstate.sh $(BUILD)/fourstate_bad,$(BUILD)/fourstate_bad.log,first trk_meas_valid at edge 4)
 
 # A third spine stage in front of partition 5 makes its sample latency differ.

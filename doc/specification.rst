@@ -248,7 +248,9 @@ Tracking interface
 ~~~~~~~~~~~~~~~~~~
 
 Every profile gives a measurement record. The measurement FIFO holds 40 words. When it lacks room for
-a whole record, the record is dropped and counted, and the detector never waits for it. Rate updates
+a whole record, the record is dropped and counted, and the detector never waits for it. A word counts
+against the 40 until it has left on ``trk_meas``, so the head, skid and pin registers between the
+FIFO and the pins take no extra room. Rate updates
 from ``trk_rate`` go through a 4-word FIFO to the dispatcher.
 
 Dispatcher
@@ -474,12 +476,17 @@ for hold.
      - Bounded by a maximum delay of one ``core_clk`` period on every synchronized bit and on the
        data that a synchronized request qualifies
 
-The tracking interface's 301 ps must also hold the clock's insertion delay to its port registers,
-their clock-to-output and the output buffer. With the tree balanced to the partitions' insertion
-delay (about 250 ps) only about 50 ps would be left. ``core_clk`` therefore enters on the east edge
-beside the tracking pins, and the tracking port registers take an early branch of the tree, with at
-most 150 ps of insertion delay at SS. The paths between those registers and the rest of the top are
-timed normally and carry the difference in clock arrival.
+The tracking interface's 612 ps count from the clock's edge at the ``core_clk`` pin, where the
+baseband processor's clock is aligned, not from the mean arrival of the top's registers. An
+output's 301 ps must therefore also hold the clock's insertion delay to its register, the
+clock-to-output and the output buffer. With the tree balanced to the partitions' insertion delay
+only about 50 ps would be left. ``core_clk`` therefore enters on the east edge between the
+measurement and the rate pins, and the registers that drive ``trk_`` outputs take an early branch
+of the tree, with at most 150 ps of insertion delay at SS. Every path from the rest of the top into
+them starts at a register: the measurement FIFO's head is registered before the pin and skid
+registers take it. The registers of the ``trk_`` inputs stay on the main tree, where an input has
+the cycle less 612 ps plus their insertion delay, and its hold is padded to that insertion delay,
+since the processor may change an input right after the pin's edge.
 
 Every partition port is registered right inside the partition, so a path that crosses the partition
 edge has one register at each end, one in the top and one in the partition. Of the 913 ps the top
@@ -521,7 +528,7 @@ partitions use M1 to M6, and the top's own M7 is vertical. We start with a 40 um
 is 12 + 4 × 108.5 + 3 × 11.98 + 11.98 = 493.92 um wide and 12 + 2 × 162.75 + 40 + 12 = 389.5 um tall.
 Samples enter on the west edge, the tracking interface and ``core_clk`` sit on the east edge, the
 ring on the south edge, and scan on the north edge. ``core_clk`` enters at the spine's east end,
-next to the tracking pins, feeds their port registers first and runs west along the spine.
+among the tracking pins, feeds the tracking output registers first and runs west along the spine.
 
 Both levels are about twice the plan's cell estimates: the partition has about 40,000 cells against
 21,000, and the top's own logic about 37,400 against 17,000. ``TAPS`` stays at 32, the top of its

@@ -5,6 +5,11 @@
 // so far, word 1's place included, or the record is dropped and counted. The outputs come
 // straight from flops. trk_meas_ready only selects whether the pin register and its skid
 // register load, and the other trk_* inputs go straight into flops.
+//
+// Clock arrival: the registers that drive trk_* outputs sit on an early branch of the clock
+// tree near the east pins, the rest of the block on the main tree. Every path from the main
+// tree into them starts at a register: the FIFO's head is registered (the head register)
+// before the pin and skid registers take it.
 module tracking_interface
   import ndola_pkg::*;
 (
@@ -216,36 +221,49 @@ module tracking_interface
     end
   end
 
-  // Pin register and skid register
-  // A word leaves the FIFO whenever the skid register is empty, so nothing on the FIFO
-  // side waits for the pins. The pin register takes the skid word first. trk_meas_ready
-  // reaches only the two load decisions, which keeps its path inside the pin budget.
+  // Head register, pin register and skid register
+  // A word leaves the FIFO for the head register whenever the head register is empty or
+  // hands its word on in the same cycle, so nothing on the FIFO side waits for the pins. The
+  // head register hands its word on whenever the skid register is empty. The pin register
+  // takes the skid word first. trk_meas_ready reaches only the two load decisions, which
+  // keeps its path inside the pin budget.
+  logic        head_valid;
+  logic        head_last;
+  logic [63:0] head_data;
+  logic        taking_head;
   logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
   logic        moving;
   logic        loading;
 
-  assign reading = !skid_valid && (committed != 6'd0);
+  assign taking_head = !skid_valid && head_valid;
+  assign reading = (committed != 6'd0) && (!head_valid || taking_head);
   assign moving = trk_meas_ready || !trk_meas_valid;
-  assign loading = moving && (skid_valid || reading);
+  assign loading = moving && (skid_valid || taking_head);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       trk_meas_valid <= 1'b0;
       trk_meas_last <= 1'b0;
+      head_valid <= 1'b0;
       skid_valid <= 1'b0;
       read_pointer <= '0;
       sent <= 1'b0;
     end else begin
       sent <= trk_meas_valid && trk_meas_ready;
       if (moving) begin
-        trk_meas_valid <= skid_valid || reading;
+        trk_meas_valid <= skid_valid || taking_head;
       end
       if (loading) begin
-        trk_meas_last <= skid_valid ? skid_last : head[64];
+        trk_meas_last <= skid_valid ? skid_last : head_last;
       end
-      skid_valid <= (skid_valid || reading) && !moving;
+      if (reading) begin
+        head_valid <= 1'b1;
+      end else if (taking_head) begin
+        head_valid <= 1'b0;
+      end
+      skid_valid <= (skid_valid || taking_head) && !moving;
       if (reading) begin
         read_pointer <= wrap({1'b0, read_pointer} + 7'd1);
       end
@@ -254,11 +272,15 @@ module tracking_interface
 
   always_ff @(posedge core_clk) begin
     if (loading) begin
-      trk_meas_data <= skid_valid ? skid_data : head[63:0];
+      trk_meas_data <= skid_valid ? skid_data : head_data;
     end
     if (reading) begin
-      skid_last <= head[64];
-      skid_data <= head[63:0];
+      head_last <= head[64];
+      head_data <= head[63:0];
+    end
+    if (taking_head) begin
+      skid_last <= head_last;
+      skid_data <= head_data;
     end
   end
 
