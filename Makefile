@@ -45,7 +45,7 @@ INPUTS_floorplan = flow/common/set_rc.tcl flow/common/scan_replace.tcl flow/comm
 INPUTS_place = flow/common/scan_stitch.tcl flow/common/scan.tcl
 INPUTS_global_place = $(INPUTS_place)
 INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.tcl \
-  $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
+  $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
 INPUTS_abstract = flow/common/abstract.tcl
@@ -71,11 +71,14 @@ PUBLISH_abstract = mkdir -p $(BUILD)/$(1)/views && \
 
 # A stage runs again when the content of its inputs or of the stage before, or its command,
 # has changed. Its key is a hash over all three, kept in build/LEVEL/keys once the stage has
-# passed.
+# passed. The command enters the key without the checkout's and the build folder's paths, so
+# that a stage built in another checkout or folder from the same content stays up to date.
 # $(1) level, $(2) stage, $(3) stage before, $(4) recipe
+STAGE_COMMAND = $(subst $(CURDIR)/,,$(subst $(BUILD)/,BUILD/,$(1)))
 define stage
 	@mkdir -p $(BUILD)/$(1)/keys
-	@key=$$({ sha256sum $(INPUTS_$(2)) $(if $(3),$(BUILD)/$(1)/keys/$(3)); echo '$(4)'; } | sha256sum | cut -c1-64); \
+	@key=$$({ sha256sum $(INPUTS_$(2)) $(if $(3),$(BUILD)/$(1)/keys/$(3)) | sed 's|  $(BUILD)/|  BUILD/|; s|  $(CURDIR)/|  |'; \
+	  echo '$(call STAGE_COMMAND,$(4))'; } | sha256sum | cut -c1-64); \
 	if [ "$$key" = "$$(cat $(BUILD)/$(1)/keys/$(2) 2>/dev/null)" ]; then \
 	  echo "$(1): $(2) is up to date"; \
 	else \
@@ -170,6 +173,12 @@ picture-final-%:
 	PICTURE_ODB=$(BUILD)/$*/final/final.odb PICTURE_PNG=$(BUILD)/pictures/$*_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/layout_picture.tcl
+
+# The top's bump feed points for the sign-off IR analysis, from its floorplan's power grid
+.PHONY: bump-sources
+bump-sources: floorplan-ndola_corr
+	BUMP_ODB=$(call RESULTS,ndola_corr)/2_floorplan.odb BUMP_TOML=$(CURDIR)/signoff/ndola_corr.power.toml \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/bump_sources.tcl
 
 # Floorplan and scan targets of the placed partition
 PLACED_PARTITION := $(BUILD)/corr_partition/placed.odb

@@ -1,5 +1,5 @@
 # Ndola-CORR top level with eight hardened partitions
-include = "signoff/ndola_corr.limits.toml"
+include = ["signoff/ndola_corr.limits.toml", "signoff/ndola_corr.power.toml"]
 design = "designs/ndola_corr.json"
 
 [files]
@@ -22,6 +22,19 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.065]
 output_ns = [0.0, 0.065]
+
+# Tracking interface: the specification counts its 612 ps from the clock's edge at the core_clk
+# pin, where the baseband processor's clock is aligned, so that an output has 301 ps from that
+# edge with the clock's insertion delay included
+[[timing.port]]
+name = ["trk_*"]
+against = "pin"
+
+# The registers that drive trk_ outputs and the measurement skid register, on an early branch
+# of the tree for that pin timing
+[[timing.offset]]
+name = ["*trk_meas_data*_reg", "*trk_meas_last_reg", "*trk_meas_valid_reg", "*trk_rate_ready_reg", "*skid_*_reg"]
+reason = "trk_ outputs are timed from the core_clk pin; their registers take an early branch of the tree (specification, Timing budgets)"
 
 [[macro]]
 name = "corr_partition"

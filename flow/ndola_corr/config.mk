@@ -2,7 +2,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_DIR := $(PROJECT_ROOT)/flow/ndola_corr
-PARTITION := $(PROJECT_ROOT)/build/corr_partition/views
+PARTITION := $(abspath $(WORK_HOME)/../corr_partition/views)
 
 export DESIGN_NAME = ndola_corr
 export DESIGN_NICKNAME = ndola_corr

@@ -44,15 +44,13 @@ proc spread {pins edge layer start end} {
 spread [concat [bus_pins smp_valid 3] [bus_pins smp_data 24]] west M6 \
   [expr {$spine_bottom + 2}] [expr {$spine_top - 2}]
 
-# Tracking interface, east edge, along the spine
+# Tracking interface, core_clk and core_rst_n, east edge, along the spine
+# core_clk enters between the measurement pins and the rate pins. The registers of the
+# tracking outputs take the first branch of the tree there, since their 301 ps from the
+# clock pin's edge must hold their clock's insertion delay as well.
 spread [concat trk_meas_valid trk_meas_ready trk_meas_last [bus_pins trk_meas_data 64] \
-  trk_rate_valid trk_rate_ready [bus_pins trk_rate_data 64]] east M6 \
+  core_clk core_rst_n trk_rate_valid trk_rate_ready [bus_pins trk_rate_data 64]] east M6 \
   [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]
-
-# Clock and reset, east edge, just above the tracking pins
-# The tracking port registers take the first branch of the tree, since their 301 ps inside the
-# block must hold their clock's insertion delay as well.
-spread {core_clk core_rst_n} east M6 [expr {$spine_top + 0.5}] [expr {$spine_top + 1.5}]
 
 # Ring, south edge, in the east channel
 spread [concat ring_clk ring_rst_n ring_in_valid [bus_pins ring_in_data 16] ring_out_valid \
