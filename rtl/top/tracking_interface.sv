@@ -6,10 +6,12 @@
 // straight from flops. trk_meas_ready only selects whether the pin register and its skid
 // register load, and the other trk_* inputs go straight into flops.
 //
-// Clock arrival: the registers that drive trk_* outputs sit on an early branch of the clock
-// tree near the east pins, the rest of the block on the main tree. Every path from the main
-// tree into them starts at a register: the FIFO's head is registered (the head register)
-// before the pin and skid registers take it.
+// Clock arrival: the pin registers of the trk_* outputs and the skid register sit on an early
+// branch of the clock tree near the east pins, the rest of the block on the main tree. Every
+// path from the main tree into them starts at a register and passes little logic: the FIFO's
+// head is registered before the pin and skid registers take it. Every path from them back to
+// the main tree leaves on a net of its own, which the flow can delay for hold: the skid
+// register's state reaches the main tree only through its copy skid_empty.
 module tracking_interface
   import ndola_pkg::*;
 (
@@ -225,22 +227,28 @@ module tracking_interface
   // A word leaves the FIFO for the head register whenever the head register is empty or
   // hands its word on in the same cycle, so nothing on the FIFO side waits for the pins. The
   // head register hands its word on whenever the skid register is empty. The pin register
-  // takes the skid word first. trk_meas_ready reaches only the two load decisions, which
-  // keeps its path inside the pin budget.
+  // takes the skid word first. trk_meas_ready reaches only the load decisions of the early
+  // registers and sent, which keeps its path inside the pin budget. skid_empty is the
+  // inverse of skid_valid, kept in a register of its own for the main tree's side.
   logic        head_valid;
   logic        head_last;
   logic [63:0] head_data;
   logic        taking_head;
+  logic        head_taken;
   logic        skid_valid;
+  (* keep *) logic skid_empty;
+  logic        skid_next;
   logic        skid_last;
   logic [63:0] skid_data;
   logic        moving;
   logic        loading;
 
   assign taking_head = !skid_valid && head_valid;
-  assign reading = (committed != 6'd0) && (!head_valid || taking_head);
+  assign head_taken = skid_empty && head_valid;
+  assign reading = (committed != 6'd0) && (!head_valid || head_taken);
   assign moving = trk_meas_ready || !trk_meas_valid;
   assign loading = moving && (skid_valid || taking_head);
+  assign skid_next = (skid_valid || taking_head) && !moving;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -248,6 +256,7 @@ module tracking_interface
       trk_meas_last <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_empty <= 1'b1;
       read_pointer <= '0;
       sent <= 1'b0;
     end else begin
@@ -260,10 +269,11 @@ module tracking_interface
       end
       if (reading) begin
         head_valid <= 1'b1;
-      end else if (taking_head) begin
+      end else if (head_taken) begin
         head_valid <= 1'b0;
       end
-      skid_valid <= (skid_valid || taking_head) && !moving;
+      skid_valid <= skid_next;
+      skid_empty <= !skid_next;
       if (reading) begin
         read_pointer <= wrap({1'b0, read_pointer} + 7'd1);
       end
@@ -286,7 +296,9 @@ module tracking_interface
 
   // Rate updates: pin register, then a FIFO
   // Ready is registered, so it counts the word that may arrive at the pins in the current
-  // cycle as if it had, and the pin register and FIFO together never hold more than four.
+  // cycle as if it had, and the pin register and FIFO together never hold more than four. It
+  // leaves out a word that the dispatcher takes in the same cycle: the ready register sits on
+  // the early branch, and the take is too deep a path to reach it from the main tree.
   logic        rate_in_valid;
   logic [63:0] rate_in_data;
   logic        rate_in_clock;
@@ -324,7 +336,7 @@ module tracking_interface
   assign rate_valid = rate_waiting && !rate_discarded[rate_read_pointer];
   assign rate_skip = rate_waiting && rate_discarded[rate_read_pointer];
   assign rate_pop = (rate_valid && rate_ready) || rate_skip;
-  assign rate_held = {1'b0, rate_count} + {3'd0, rate_in_valid} - {3'd0, rate_pop} + {3'd0, trk_rate_ready};
+  assign rate_held = {1'b0, rate_count} + {3'd0, rate_in_valid} + {3'd0, trk_rate_ready};
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
