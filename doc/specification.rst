@@ -481,11 +481,14 @@ baseband processor's clock is aligned, not from the mean arrival of the top's re
 output's 301 ps must therefore also hold the clock's insertion delay to its register, the
 clock-to-output and the output buffer. With the tree balanced to the partitions' insertion delay
 only about 50 ps would be left. ``core_clk`` therefore enters on the east edge between the
-measurement and the rate pins, and the registers that drive ``trk_`` outputs take an early branch
-of the tree, with at most 150 ps of insertion delay at SS. Every path from the rest of the top into
-them starts at a register: the measurement FIFO's head is registered before the pin and skid
-registers take it. The registers of the ``trk_`` inputs stay on the main tree, where an input has
-the cycle less 612 ps plus their insertion delay, and its hold is padded to that insertion delay,
+measurement and the rate pins, and the registers that drive ``trk_`` outputs and the measurement
+skid register take an early branch of the tree, with at most 150 ps of insertion delay at SS. Every
+path from the rest of the top into them starts at a register and passes little logic: the
+measurement FIFO's head is registered before the pin and skid registers take it, and the rate
+FIFO's ready leaves out a word that the dispatcher takes in the same cycle. Every path back to the
+main tree leaves on a net of its own (the skid register's state through a copy), which the flow
+delays for hold. The registers of the ``trk_`` inputs stay on the main tree, where an input has the
+cycle less 612 ps plus their insertion delay, and its hold is padded to that insertion delay,
 since the processor may change an input right after the pin's edge.
 
 Every partition port is registered right inside the partition, so a path that crosses the partition
