@@ -108,11 +108,6 @@ foreach bterm [$block getBTerms] {
 scan::remove_unloaded
 estimate_parasitics -placement
 
-# A level's own step ahead of repair, where it defines one
-if {[info commands ::level_before_repair] ne ""} {
-  ::level_before_repair
-}
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

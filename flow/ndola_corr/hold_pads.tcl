@@ -6,8 +6,8 @@
 # delay of about the whole insertion delay, which the resizer's hold repair did not reach (run
 # T6: it undid its 4,463 buffers with the worst endpoint unchanged at -772 ps). Here every
 # endpoint that misses hold by more than a repair bridges gets a chain of delay cells right in
-# front of its pin, sized at each corner and kept within its setup slack. The resizer then
-# repairs the rest.
+# front of its pin, sized at each corner and kept within its setup slack. The resizer's next
+# repair takes the rest.
 
 proc ::pad_chain {iterm stages name} {
   set block [ord::get_db_block]
@@ -54,7 +54,7 @@ proc ::hold_misses {threshold} {
   return $misses
 }
 
-proc ::level_before_repair {} {
+proc ::hold_pads {} {
   set ::hold_pad_cell HB4xp67_ASAP7_75t_L
   set ::hold_pad_cells {}
   # Delay of one pad stage at each corner, in ps, and the margin that each pad aims past zero

@@ -322,8 +322,14 @@ for {set round 0} {$round < 5} {incr round} {
 utl::report "Clock delay stages: $added_registers at the register root, partitions $added_partitions"
 report_latencies $insertion
 
-source [file join [file dirname [info script]] hold_pads.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# Hold pads where the clock arrival gap is beyond the resizer, then its repair again
+source [file join [file dirname [info script]] hold_pads.tcl]
+::hold_pads
+repair_timing_helper
+detailed_placement
+check_placement -verbose
 
 # Latencies after repair and legalisation
 report_latencies $insertion
