@@ -449,3 +449,23 @@ Where requests meet
      - When more than 64 samples are waiting at a round start, the oldest are skipped and the
        buffer-overrun flag is set. A burst that reads a sample after a newer one has overwritten it
        sets the flag too. Profiles with that flag carry undefined power values.
+
+Chip integration
+----------------
+
+These are the assumptions about the chip around ``ndola_corr`` that its timing and power analysis
+rest on.
+
+- ``core_clk`` reaches the baseband processor's registers and the ``core_clk`` pin with the same
+  edge. The tracking interface's 612 ps each way count from that edge at the pin, so the
+  interface needs no clock latency from the chip's tree. The registers behind the ``trk_`` outputs
+  are clocked within 150 ps of the pin at SS; the rest of the block about 700 ps after it.
+- The sample bus, the ring and the scan ports are timed against the block's mean clock arrival:
+  the chip's tree delivers ``core_clk`` and ``ring_clk`` to their sources with the block's
+  insertion delay.
+- Power comes from bump sites on a 40 um pitch for each rail, the two rails offset by half a pitch
+  in both directions, with pads of 16 um over the block's M9 straps. The IR-drop analysis feeds
+  each bump at the straps under its pad. A coarser bump pitch or smaller pads need the analysis
+  again.
+- The SRAM power in the analysis is the specification's estimate for each macro, since the
+  memories have typical views only.
