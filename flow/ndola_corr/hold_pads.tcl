@@ -101,7 +101,6 @@ proc ::hold_pads {} {
   }
   global_connect
   estimate_parasitics -placement
-  set_dont_touch [get_cells $::hold_pad_cells]
   utl::report "Hold pads: $padded cells of $::hold_pad_cell in front of the tracking interface's endpoints"
   foreach entry $capped {
     utl::report "Hold pad held to the setup slack: $entry"
