@@ -1,107 +1,166 @@
 # Hold pads across the clock arrival gap of the tracking interface
 #
-# The tracking ports are timed from the clock pin, and their inputs may change right after the
-# pin's edge, while the input registers sit on the main tree some 700 ps later at SS. Registers
-# on the early branch feed a few registers of the main tree as well. Each such endpoint needs a
-# delay of about the whole insertion delay, which the resizer's hold repair did not reach (run
-# T6: it undid its 4,463 buffers with the worst endpoint unchanged at -772 ps). Here every
-# endpoint that misses hold by more than a repair bridges gets a chain of delay cells right in
-# front of its pin, sized at each corner and kept within its setup slack. The resizer's next
-# repair takes the rest.
+# The tracking port registers sit on an early branch of the tree, the rest of the top some
+# 600 ps later at SS. Every path from them into the main tree needs about that much delay for
+# hold, which the resizer's hold repair did not reach (run T6: it undid its 4,463 buffers with
+# the worst endpoint unchanged at -772 ps). Here each such path gets a chain of delay cells,
+# sized at each corner within the setup slack through it. The chain goes right after the
+# startpoint's output where every load of that net misses hold by as much, else in front of the
+# path's first load pin, so that other paths through the same gate keep their timing. The
+# resizer's next repair takes the rest.
+#
+# A unit is two delay cells with an inverter after each: every cell then passes one rise and one
+# fall, whose delays differ by half (T7), so that setup and hold see the same unit delay.
 
-proc ::pad_chain {iterm stages name} {
+set ::hold_pad_cell HB4xp67_ASAP7_75t_L
+set ::hold_pad_inverter INVx1_ASAP7_75t_L
+
+proc ::pad_chain {site units name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::hold_pad_cell]
-  lassign [$iterm getAvgXY] found x y
-  set input [$iterm getNet]
-  $iterm disconnect
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set inst [odb::dbInst_create $block $master ${name}_$stage]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set input [odb::dbNet_create $block ${name}_${stage}_net]
-    [$inst findITerm Y] connect $input
-    lappend ::hold_pad_cells ${name}_$stage
+  set cell [[ord::get_db] findMaster $::hold_pad_cell]
+  set inverter [[ord::get_db] findMaster $::hold_pad_inverter]
+  lassign [$site getAvgXY] found x y
+  set net [$site getNet]
+  if {[$site isOutputSignal]} {
+    # After a driver: the chain takes over the driver's loads
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { error "hold pad after [[$site getInst] getName]: its net drives a port" }
+    set input $net
+    foreach iterm $loads { $iterm disconnect }
+  } else {
+    set loads [list $site]
+    set input $net
+    $site disconnect
   }
-  $iterm connect $input
-}
-
-# The register or buffer input in front of an endpoint: the pin itself, or for an output port
-# the input of the buffer that drives it
-proc ::pad_site {pin} {
-  set site [sta::sta_to_db_pin $pin]
-  if {$site ne "NULL" && $site ne ""} { return $site }
-  set bterm [sta::sta_to_db_port [sta::pin_port $pin]]
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  return [[$driver getInst] findITerm A]
-}
-
-proc ::hold_misses {threshold} {
-  set misses {}
-  foreach corner {slow fast} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max $threshold] {
-      set pin [$path_end pin]
-      set name [get_full_name $pin]
-      set slack [sta::time_sta_ui [$path_end slack]]
-      if {![dict exists $misses $name $corner] || $slack < [dict get $misses $name $corner]} {
-        dict set misses $name $corner $slack
-      }
+  set count 0
+  for {set unit 1} {$unit <= $units} {incr unit} {
+    foreach master [list $cell $inverter $cell $inverter] {
+      incr count
+      set inst [odb::dbInst_create $block $master ${name}_$count]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      set input [odb::dbNet_create $block ${name}_${count}_net]
+      [$inst findITerm Y] connect $input
     }
   }
-  return $misses
+  foreach iterm $loads { $iterm connect $input }
+  return $count
+}
+
+# Worst hold slack through a pin at each corner, in ps
+proc ::hold_through {pin} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set path_end [find_timing_paths -path_delay min -corner $corner -through $pin]
+    if {[llength $path_end]} {
+      dict set slacks $corner [sta::time_sta_ui [[lindex $path_end 0] slack]]
+    }
+  }
+  return $slacks
+}
+
+# Worst setup slack through a pin at each corner, in ps
+proc ::setup_through {pin} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set path_end [find_timing_paths -path_delay max -corner $corner -through $pin]
+    if {[llength $path_end]} {
+      dict set slacks $corner [sta::time_sta_ui [[lindex $path_end 0] slack]]
+    }
+  }
+  return $slacks
+}
+
+proc ::pin_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports $name] }
+  return $pin
+}
+
+# The pad site of a hold path, given by its pins' names: the startpoint's output where all its
+# loads miss by more than the threshold, else the path's first load pin
+proc ::pad_site {names threshold} {
+  set pins [lmap name $names { ::pin_of $name }]
+  set start [lindex $pins 0]
+  set driver ""
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [$pin is_driver]} { set driver $pin; break }
+  }
+  if {$driver ne "" && ![$start is_top_level_port]} {
+    set all_miss 1
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set worst 0
+      dict for {corner slack} [::hold_through $load] { set worst [expr {min($worst, $slack)}] }
+      if {$worst > $threshold} { set all_miss 0; break }
+    }
+    if {$all_miss} { return $driver }
+  }
+  foreach pin [lrange $pins 1 end] {
+    if {![$pin is_top_level_port] && [$pin is_load]} { return $pin }
+  }
+  return ""
 }
 
 proc ::hold_pads {} {
-  set ::hold_pad_cell HB4xp67_ASAP7_75t_L
-  set ::hold_pad_cells {}
-  # Delay of one pad stage at each corner, in ps, and the margin that each pad aims past zero
-  set stage_delay [dict create slow 62.0 fast 34.0]
+  # Delay of one unit at each corner, in ps (two delay cells and two inverters), and the
+  # margin that each pad keeps from both limits
+  set unit_delay [dict create slow 160.0 fast 88.0]
   set margin 40.0
-  set padded 0
+  set threshold -150.0
+  set total 0
+  set sites {}
   set capped {}
-  set endpoints {}
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set misses [::hold_misses [expr {$round == 0 ? -150 : -$margin}]]
-    set count 0
-    dict for {name corners} $misses {
-      # Later rounds top up the pads of the first
-      if {$round > 0 && $name ni $endpoints} continue
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} { set pin [get_ports $name] }
-      set stages 0
-      dict for {corner slack} $corners {
-        set stages [expr {max($stages, int(ceil(($margin - $slack) / [dict get $stage_delay $corner])))}]
+    # The plan first, from the timing as it stands, then the edits
+    # A search invalidates the paths of the one before, so each path is kept by its pins' names.
+    set paths {}
+    foreach corner {slow fast} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
+          -endpoint_path_count 1 -slack_max [expr {$round == 0 ? $threshold : -$margin}]] {
+        lappend paths [lmap pin [[$path_end path] pins] { get_full_name $pin }]
       }
-      set room 1000
-      foreach corner {slow fast} {
-        set path_end [find_timing_paths -path_delay max -corner $corner -to $pin]
-        if {![llength $path_end]} continue
-        set setup [sta::time_sta_ui [[lindex $path_end 0] slack]]
-        set room [expr {min($room, int(floor(($setup - $margin) / [dict get $stage_delay $corner])))}]
-      }
-      if {$room < $stages} {
-        lappend capped "$name ($stages stages wanted, room for $room)"
-        set stages $room
-      }
-      if {$stages <= 0} continue
-      set site [::pad_site $pin]
-      if {$site eq ""} continue
-      regsub -all {[^A-Za-z0-9]+} $name _ label
-      ::pad_chain $site $stages hold_pad_${round}_$label
-      lappend endpoints $name
-      incr padded $stages
-      incr count
     }
-    utl::report "Hold pads, round $round: $count endpoints padded"
-    if {!$count} break
+    set plan {}
+    foreach names $paths {
+      if {1} {
+        set pin [::pad_site $names $threshold]
+        if {$pin eq ""} continue
+        set name [get_full_name $pin]
+        # Later rounds top up the sites of the first
+        if {($round > 0 && $name ni $sites) || [dict exists $plan $name]} continue
+        set units 0
+        dict for {c slack} [::hold_through $pin] {
+          set units [expr {max($units, int(ceil(($margin - $slack) / [dict get $unit_delay $c])))}]
+        }
+        set room 1000
+        dict for {c slack} [::setup_through $pin] {
+          set room [expr {min($room, int(floor(($slack - $margin) / [dict get $unit_delay $c])))}]
+        }
+        if {$room < $units} {
+          lappend capped "$name ($units units wanted, room for $room)"
+          set units $room
+        }
+        if {$units > 0} { dict set plan $name [list [sta::sta_to_db_pin $pin] $units] }
+      }
+    }
+    dict for {name entry} $plan {
+      lassign $entry site units
+      regsub -all {[^A-Za-z0-9]+} $name _ label
+      incr total [::pad_chain $site $units hold_pad_${round}_$label]
+      if {$name ni $sites} { lappend sites $name }
+    }
+    utl::report "Hold pads, round $round: [dict size $plan] sites padded"
+    if {![dict size $plan]} break
   }
   global_connect
   estimate_parasitics -placement
-  utl::report "Hold pads: $padded cells of $::hold_pad_cell in front of the tracking interface's endpoints"
+  utl::report "Hold pads: $total cells at [llength $sites] sites"
   foreach entry $capped {
     utl::report "Hold pad held to the setup slack: $entry"
   }

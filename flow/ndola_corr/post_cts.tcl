@@ -1,4 +1,4 @@
-# Clock structure of the top: a root buffer at the east pin, the tracking output registers on
+# Clock structure of the top: a root buffer at the east pin, the tracking port registers on
 # its first branch, a balanced trunk along the spine to the partitions' clock pins, and a delay at
 # the root of the register tree, so that the partitions' registers and the top's arrive together
 
@@ -50,7 +50,7 @@ proc net_loads {net} {
   return $loads
 }
 
-# Tracking output registers on the first branch
+# Tracking port registers on the first branch
 # The tree builder treats the tracking buffer as a clock gate. It builds a small tree under it
 # and pads it to the register tree's latency. Its few sinks stand together at the east pins,
 # so those buffers are taken out, and the port's net drives the tracking buffer directly.
@@ -265,7 +265,7 @@ proc report_latencies {insertion} {
   foreach corner {slow fast} {
     set times [dict get $registers $corner]
     set early [dict get $tracking $corner]
-    utl::report [format "Clock at %s: tracking output registers %.0f to %.0f ps, top registers %.0f / %.0f / %.0f ps (min / mean / max)" \
+    utl::report [format "Clock at %s: tracking port registers %.0f to %.0f ps, top registers %.0f / %.0f / %.0f ps (min / mean / max)" \
       $corner [expr {[tcl::mathfunc::min {*}$early] * 1e12}] [expr {[tcl::mathfunc::max {*}$early] * 1e12}] \
       [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[mean $times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
     dict for {index corners} $partitions {

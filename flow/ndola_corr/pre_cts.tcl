@@ -2,8 +2,8 @@
 #
 # The stock tree builder balanced the partitions' clock pins against the top's registers as one
 # macro tree and left the registers 640 ps after the pins. Here it builds the register tree
-# alone. The partitions' pins leave the clock net, and the registers that drive the tracking
-# outputs move behind a buffer of their own. post_cts.tcl then feeds both from a root buffer at the east pin, the
+# alone. The partitions' pins leave the clock net, and the tracking port registers move behind
+# a buffer of their own. post_cts.tcl then feeds both from a root buffer at the east pin, the
 # partitions through a trunk along the spine.
 
 source [file join [file dirname [info script]] .. common pre_cts.tcl]
@@ -21,13 +21,15 @@ foreach inst [$block getInsts] {
 }
 utl::report "Clock pins of [llength $::partition_clock_pins] partitions held out of the tree"
 
-# Tracking output registers
-# A register counts when it drives a trk_ output without another register between. Where such
-# a register is gated, its clock gate moves with it. The specification times the tracking ports
-# from the clock pin: an output has 301 ps from the pin's edge, clock insertion included, so its
-# register takes the early branch. The registers of the trk_ inputs stay on the main tree,
-# where an input has the cycle less 612 ps plus their insertion delay, and hold repair pads the
-# input paths to that insertion delay.
+# Tracking port registers
+# A register counts when a trk_ input reaches it or it drives a trk_ output without another
+# register between. Where such a register is gated, its clock gate moves with it. The
+# specification times the tracking ports from the clock pin: an output has 301 ps from the pin's
+# edge, clock insertion included, so its register takes the early branch. An input may change
+# right after the pin's edge, so a register of the main tree, some 700 ps later at SS, would need
+# that much delay in front of it within the 329 ps that the input's window leaves (run T7: the
+# rate inputs missed hold by 100 ps with 13 delay cells and no setup slack left). On the early
+# branch the delay moves to the paths into the main tree, which have a whole cycle.
 proc port_registers {net direction} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -51,8 +53,9 @@ proc port_registers {net direction} {
 
 set port_cells {}
 foreach bterm [$block getBTerms] {
-  if {![string match trk_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  set port_cells [concat $port_cells [port_registers [$bterm getNet] out]]
+  if {![string match trk_* [$bterm getName]]} continue
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set port_cells [concat $port_cells [port_registers [$bterm getNet] $direction]]
 }
 
 # The skid register of the measurement pins and its copy for the main tree go with them, so
@@ -72,7 +75,7 @@ foreach inst $port_cells {
     set clock_pin [[$driver getInst] findITerm CLK]
   }
   if {[[$clock_pin getNet] getName] ne [$clock_net getName]} {
-    error "tracking output register [$inst getName] is clocked from [[$clock_pin getNet] getName]"
+    error "tracking port register [$inst getName] is clocked from [[$clock_pin getNet] getName]"
   }
   dict set tracking_sinks [[$clock_pin getInst] getName] $clock_pin
 }
@@ -96,4 +99,4 @@ $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $clock_net
 [$buffer findITerm Y] connect $tracking_net
-utl::report "Tracking output registers: $count clock pins behind clock_tracking_root"
+utl::report "Tracking port registers: $count clock pins behind clock_tracking_root"
