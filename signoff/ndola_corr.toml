@@ -30,10 +30,10 @@ output_ns = [0.0, 0.065]
 name = ["trk_*"]
 against = "pin"
 
-# The registers that drive trk_ outputs and the measurement skid register, on an early branch
-# of the tree for that pin timing
+# The tracking port registers, the measurement skid register and the core reset's synchronizer,
+# on an early branch of the tree for that pin timing
 [[timing.offset]]
-name = ["*trk_meas_data*_reg", "*trk_meas_last_reg", "*trk_meas_valid_reg", "*trk_rate_ready_reg", "*skid_*_reg"]
+name = ["*trk_meas_data*_reg", "*trk_meas_last_reg", "*trk_meas_valid_reg", "*trk_rate_ready_reg", "*skid_*_reg", "*rate_in_valid_reg", "*rate_in_data*_reg", "*sent_reg", "*core_sync*_reg"]
 reason = "trk_ outputs are timed from the core_clk pin; their registers take an early branch of the tree (specification, Timing budgets)"
 
 [[macro]]

@@ -59,9 +59,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # The skid register of the measurement pins and its copy for the main tree go with them, so
-# that the pin registers' load decisions stay on the early branch.
+# that the pin registers' load decisions stay on the early branch. So does the core reset's
+# synchronizer, whose output resets them: from the main tree its fanout took 247 ps of the
+# 296 ps that a path into the early branch has (run T8, -100 ps). On the early branch the
+# reset reaches the main tree with a whole cycle to spare, and core_rst_n enters beside it.
 foreach inst [$block getInsts] {
-  if {[string match tracking/skid_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {![string match tracking/skid_* [$inst getName]] && ![string match resets/core_sync/* [$inst getName]]} continue
+  if {[$inst findITerm CLK] ne "NULL"} {
     lappend port_cells $inst
   }
 }
