@@ -33,6 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+ECO_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/eco
 
 # Stage inputs, beyond the key of the stage before
 RTL_corr_partition = $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
@@ -48,6 +49,7 @@ INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.t
   $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
+INPUTS_eco = flow/common/eco.tcl
 INPUTS_abstract = flow/common/abstract.tcl
 INPUTS_early_abstract = $(INPUTS_abstract)
 
@@ -66,8 +68,10 @@ PUBLISH_global_place = cp $(call RESULTS,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/pl
 PUBLISH_place = cp $(call RESULTS,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
 PUBLISH_final = mkdir -p $(BUILD)/$(1)/final && for kind in odb gds v def sdc spef; do \
   cp $(call RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final/final.$$kind; done
+PUBLISH_eco = for kind in odb gds v def sdc spef; do \
+  cp $(call ECO_RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final/final.$$kind; done
 PUBLISH_abstract = mkdir -p $(BUILD)/$(1)/views && \
-  cp $(call RESULTS,$(1))/$(1).lef $(call RESULTS,$(1))/$(1)_*.lib $(BUILD)/$(1)/views/
+  cp $(2)/$(1).lef $(2)/$(1)_*.lib $(BUILD)/$(1)/views/
 
 # A stage runs again when the content of its inputs or of the stage before, or its command,
 # has changed. Its key is a hash over all three, kept in build/LEVEL/keys once the stage has
@@ -104,10 +108,17 @@ route-%: cts-%
 	$(call stage,$*,route,cts,$(call ORFS,$*) $(STEPS_route))
 final-%: route-%
 	$(call stage,$*,final,route,$(call ORFS,$*) $(STEPS_final) && $(call PUBLISH_final,$*))
-abstract-%: final-%
-	$(call stage,$*,abstract,final,for corner in slow typ fast; do \
-	  $(call ORFS,$*) ABSTRACT_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner run; done && $(call PUBLISH_abstract,$*))
+# ECO on the finished database, in the variant eco: its script writes that variant's
+# 6_1_fill from the base variant, and the finishing steps make its final files and GDS, which
+# replace the level's published ones
+eco-%: final-%
+	$(call stage,$*,eco,final,$(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
+	  $(call ORFS,$*) FLOW_VARIANT=eco do-6_report do-gds && $(call PUBLISH_eco,$*))
+abstract-%: eco-%
+	$(call stage,$*,abstract,eco,for corner in slow typ fast; do \
+	  $(call ORFS,$*) FLOW_VARIANT=eco ABSTRACT_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run; done && $(call PUBLISH_abstract,$*,$(call ECO_RESULTS,$*)))
 
 # Views from the clock tree database, estimates that let the top start before the level is
 # routed
@@ -115,7 +126,7 @@ early-abstract-%: cts-%
 	$(call stage,$*,early_abstract,cts,for corner in slow typ fast; do \
 	  $(call ORFS,$*) ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=4_cts \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
-	done && $(call PUBLISH_abstract,$*))
+	done && $(call PUBLISH_abstract,$*,$(call RESULTS,$*)))
 
 # The top reads the partition's abstract and timing models, by default from the routed
 # partition. PARTITION_VIEWS=early takes them from its clock tree database instead, so that

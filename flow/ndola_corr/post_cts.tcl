@@ -322,6 +322,74 @@ for {set round 0} {$round < 5} {incr round} {
 utl::report "Clock delay stages: $added_registers at the register root, partitions $added_partitions"
 report_latencies $insertion
 
+# Head register of the measurement FIFO on an earlier tap of the register tree
+# It passes the FIFO's word to the early pin and skid registers, so a path from it has the cycle
+# less the gap between the trees, and its load decisions reach a clock gate with 63 ps of setup.
+# On a late leaf of the register tree (821 ps at SS in run T9) it missed by 65 ps. The storage's
+# 40-way multiplexer in front of it needs it no earlier than about 560 ps, the early registers no
+# later than about 730 ps, so it gets a buffer of its own on the tree's net that arrives nearest
+# 615 ps, about 650 ps at its clock pins.
+# A gated register's sink is its clock gate, found above the buffers of the gate's own tree.
+proc register_sink {clock_pin} {
+  set pin $clock_pin
+  while 1 {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return $clock_pin }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} { return [[$driver getInst] findITerm CLK] }
+    if {![string match BUF* $master] || [string match *core_clk* [[$driver getInst] getName]]} {
+      return $clock_pin
+    }
+    set pin [[$driver getInst] findITerm A]
+  }
+}
+
+set head_pins {}
+foreach inst [$block getInsts] {
+  if {![string match tracking/head_* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set sink [register_sink $clock_pin]
+  dict set head_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $sink
+}
+if {![dict size $head_pins]} {
+  error "no head register of the measurement FIFO found"
+}
+
+# Latest rising clock arrival at a pin, in ps: the slow corner's
+proc slow_arrival {iterm} {
+  set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  return [get_property $pin arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set tap_net [[lindex [dict values $head_pins] 0] getNet]
+set head_target 615
+while 1 {
+  set driver [$tap_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set input [[$driver getInst] findITerm A]
+  set tap_net [$input getNet]
+  if {[slow_arrival $input] <= $head_target} break
+}
+set sum_x 0
+set sum_y 0
+dict for {name pin} $head_pins {
+  lassign [$pin getAvgXY] found x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set count [dict size $head_pins]
+set head_net [clock_buffer clock_head BUFx8_ASAP7_75t_L [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+  [ord::dbu_to_microns [expr {$sum_y / $count}]] $tap_net]
+dict for {name pin} $head_pins {
+  $pin disconnect
+  $pin connect $head_net
+}
+estimate_parasitics -placement
+utl::report [format "Head register: %d clock pins on %s, %.0f ps at SS" $count [$tap_net getName] \
+  [slow_arrival [lindex [dict values $head_pins] 0]]]
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # Hold pads where the clock arrival gap is beyond the resizer, then its repair again

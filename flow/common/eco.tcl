@@ -1,0 +1,252 @@
+# ECO on the finished database of the base variant, written as this variant's 6_1_fill
+
+set source_dir $::env(ECO_SOURCE_DIR)
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_1_fill.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Parasitics of the finishing report, for both corners
+# Extraction rewrites every wire of the database in its own order and drops the router's
+# min-area patches. Written after it, P11's database had 21,273 routing violations in sign-off
+# (15,495 of them min-area), its GDS lost five M2 shapes, and the router started from 787,381.
+# The report's SPEF of the same wires is read instead, and extraction comes only after the
+# database is written.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+
+# Port budgets against the mean clock arrival of the extracted tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Worst slacks in ps, and the pins over their slew limit at the slow corner
+proc worst {min_max} {
+  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+proc summary {label} {
+  utl::report [format "ECO: %s, setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
+    $label [worst max] [worst min] [llength [slew_violators]]]
+}
+
+summary before
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_check_types -max_slew -violators -corner slow
+
+# On P11 these parasitics read within 0.2 ps of sign-off's (setup -1.32 against -1.13 ps, hold
+# 1.10 against 1.24 ps), so a few ps of margin are enough. Hold keeps the flow's 10 ps, since
+# flat timing reads hold inside a partition worse than alone.
+set setup_margin 3.0
+set hold_margin 10.0
+set hold_before [worst min]
+
+# Threshold-voltage swaps
+# The kit's three flavours of a cell differ only in their implant layers (all 212 cells of its
+# LEFs), so a swap needs no placement and no new wires. A swap is kept only when hold through
+# the cell stays above the margin or no worse than before.
+proc faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor]} {
+    return ""
+  }
+  set next [dict get {R L L SL} $flavor]
+  return [expr {[[ord::get_db] findMaster $stem$next] eq "NULL" ? "" : "$stem$next"}]
+}
+
+proc hold_through {inst} {
+  set slack Inf
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set pin_slack [get_property $pin slack_min]
+    if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
+proc swap {inst hold_margin} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set master [[$db_inst getMaster] getName]
+  set next [faster $master]
+  if {$next eq ""} {
+    return 0
+  }
+  set hold [hold_through $inst]
+  set setup [worst max]
+  $db_inst swapMaster [[ord::get_db] findMaster $next]
+  set new_hold [hold_through $inst]
+  if {($new_hold < $hold_margin && $new_hold < $hold) || [worst max] < $setup - 0.5} {
+    $db_inst swapMaster [[ord::get_db] findMaster $master]
+    return 0
+  }
+  utl::report [format "ECO: %s %s to %s, hold through it %.1f to %.1f ps" \
+    [get_full_name $inst] $master $next $hold $new_hold]
+  return 1
+}
+
+set swapped 0
+
+# Drivers of the nets over the slew limit, each as far as SLVT
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  while {[lsearch -exact [slew_violators] $pin] >= 0 && [swap $driver $hold_margin]} {
+    incr swapped
+  }
+}
+
+# Cells on the worst path, the slowest stage first, until it meets the margin
+set tried {}
+while {[worst max] < $setup_margin} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
+  set stages {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+      if {[lsearch -exact $tried $name] < 0} {
+        lappend stages [list $name $delay]
+      }
+    }
+    set previous $point
+  }
+  if {$stages eq {}} {
+    break
+  }
+  set name [lindex [lsort -real -decreasing -index 1 $stages] 0 0]
+  if {[swap [get_cells $name] $hold_margin]} {
+    incr swapped
+  } else {
+    lappend tried $name
+  }
+}
+summary "after $swapped swaps"
+
+# Repair of what the swaps left
+# Only the cells that repair adds or resizes are legalized, and only the nets whose pins
+# changed are routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set repaired [expr {[worst max] < 0 || [worst min] < min($hold_before, 0) ||
+  [slew_violators] ne {}}]
+if {$repaired} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Repair aims only just inside the limits. With the flow's margins (20% and 10 ps) and no
+  # swaps, it changed 233 cells of P11, most of them hold buffers for endpoints that passed.
+  set_dont_use $::env(DONT_USE_CELLS)
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin 0
+
+  # Only new and resized cells move: the others are locked around legalization
+  set changed {}
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {![$inst isFixed]} {
+        dict set statuses $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $name
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+
+  # Nets whose pins changed or moved lose their wires, so that the router connects them afresh
+  set moved {}
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set moved [$net getName] 1
+      }
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $moved $name] || ![dict exists $pins_before $name]} {
+      lappend nets $net
+    } elseif {[dict get $pins_before $name] ne [net_pins $net]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "ECO: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+}
+
+# Results under the names that the finishing steps read
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Timing of the new wires
+if {$repaired} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_after.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+  }
+  summary "after repair"
+}
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_check_types -max_slew -violators -corner slow
