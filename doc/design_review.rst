@@ -108,10 +108,13 @@ design did when the case was first run or read, and what changed.
      - The tracking outputs have 301 ps from the clock pin. A tree balanced to the partitions'
        insertion delay (about 250 ps) leaves about 50 ps for clock-to-output and the output buffer.
      - high
-     - ``core_clk`` enters on the east edge beside the tracking pins, and their port registers take
-       an early branch of at most 150 ps.
-     - Top clock tree and sign-off timing of the ``trk_`` ports. The structure is built (run T5:
-       tracking registers at 60 to 153 ps); the ports' timing is not closed yet.
+     - ``core_clk`` enters on the east edge between the tracking pins, and the tracking port
+       registers, the measurement skid register and the core reset's synchronizer take an early
+       branch of at most 150 ps. The ``trk_`` ports are timed from the clock pin. Paths from the
+       main tree into the early branch start at registers (the FIFO's head register, on a tap of
+       the tree near its mean); paths back have a whole cycle and get hold delay.
+     - Top clock tree and sign-off timing of the ``trk_`` ports. Built in runs T6 to T10 (run
+       record ``t6_t8_tracking_timing.rst``; T9: early registers at 40 to 133 ps at SS).
    * - R11
      - A header leaves just before the next fold of its slot, and the fold overwrites the words
        still to be read, so new powers go out under the old header.
