@@ -27,12 +27,16 @@ step() {
 
 mkdir -p build/ci
 
-# Sources, bench and mutants at both levels
+# Sources, bench, mutants and coverage at both levels
 cores=${SIGNOFF_CORES:-12}
 step partition_function signoff run signoff/corr_partition.toml -j "$cores" \
-  --only "${PARTITION_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_corr_partition
+  --only "${PARTITION_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_corr_partition
 step top_function signoff run signoff/ndola_corr.toml -j "$cores" \
-  --only "${TOP_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_ndola_corr
+  --only "${TOP_CHECKS:-lock,design,bench,mutants,coverage}" --out build/signoff/ci_ndola_corr
+
+# Four-state reset simulation of the top, and its bad input
+step fourstate make --no-print-directory check-fourstate
+step fourstate_rejects_bad_input make --no-print-directory check-fourstate-fails
 
 # The partition through global placement, its gates and the floorplan check
 step partition_flow make --no-print-directory flow-ci

@@ -23,13 +23,6 @@ modes = ["func"]
 input_ns = [0.0, 0.065]
 output_ns = [0.0, 0.065]
 
-# Tracking interface: the specification counts its 612 ps from the clock's edge at the core_clk
-# pin, where the baseband processor's clock is aligned, so that an output has 301 ps from that
-# edge with the clock's insertion delay included
-[[timing.port]]
-name = ["trk_*"]
-against = "pin"
-
 # The tracking port registers, the measurement skid register and the core reset's synchronizer,
 # on an early branch of the tree for that pin timing
 [[timing.offset]]
