@@ -1,6 +1,8 @@
 # Ndola-CORR top level with eight hardened partitions
 include = ["signoff/ndola_corr.limits.toml", "signoff/ndola_corr.power.toml"]
 design = "designs/ndola_corr.json"
+# The top holds eight partitions flat in its GDS, so its decks and simulations take longer
+patience = 3
 
 [files]
 synth = "build/ndola_corr/synth/synth.v"
