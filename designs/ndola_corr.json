@@ -82,7 +82,7 @@
       "+test=samples,slots",
       "+test=clip",
       "+test=buffer",
-      "+test=generation",
+      "+test=generation,readout_queue",
       "+test=ring_hold,rate_twice"
     ],
     "timescale": "1ns/1ps"

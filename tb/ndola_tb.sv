@@ -808,6 +808,21 @@ module ndola_tb;
     return c;
   endfunction
 
+  // A two-chip code from register A alone, with one epoch to an integration. Only lane 0 of
+  // its configuration differs from zero, so a slot takes one configuration write.
+  function automatic slot_config_t two_chip_config(int unsigned band);
+    slot_config_t c = generic_config(band, 1, 0, 0);
+    c.code_length = 2;
+    c.a_short_cycle = 1;
+    c.a_feedback = 1;
+    c.a_output = 0;
+    c.b_feedback = 0;
+    c.b_initial = 0;
+    c.b_output0 = 0;
+    c.b_output1 = 0;
+    return c;
+  endfunction
+
   // Doppler of a few kHz, on an intermediate frequency of 1/113 cycle per sample for every fourth
   // channel, so that the carrier phase walks through the whole wipeoff table
   function automatic int unsigned doppler(int unsigned channel);
@@ -911,6 +926,7 @@ module ndola_tb;
       "clip": test_clip();
       "generation": test_generation();
       "readout_fold": test_readout_fold();
+      "readout_queue": test_readout_queue();
       "ring_hold": test_ring_hold();
       "rate_twice": test_rate_twice();
       default: fail($sformatf("unknown test %s", name));
@@ -1367,17 +1383,8 @@ module ndola_tb;
       channel_code[s] = ONE_CHIP_PER_ROUND;
       chans.push_back(s);
       // Partitions 3, 4 and 6 run on band 0, which starts late: a two-chip code at two chips a round
-      // ends an epoch, and an integration, in every round. Register A alone gives the chips, so that
-      // only lane 0 of the configuration needs writing.
-      c = generic_config(0, 1, 0, 0);
-      c.code_length = 2;
-      c.a_short_cycle = 1;
-      c.a_feedback = 1;
-      c.a_output = 0;
-      c.b_feedback = 0;
-      c.b_initial = 0;
-      c.b_output0 = 0;
-      c.b_output1 = 0;
+      // ends an epoch, and an integration, in every round.
+      c = two_chip_config(0);
       foreach (overload_partitions[i]) begin
         int unsigned o = 16 * overload_partitions[i] + s;
         slot_config[o] = c;
@@ -2238,20 +2245,11 @@ module ndola_tb;
     cycles(64);
     set_detector(8'd128, 3'd2);
     set_correction(16'h0, 16'h0, 16'h0, 0);
-    // A two-chip code at two chips a round, from register A alone, so that only lane 0 of the
-    // 64 configurations needs writing
+    // a two-chip code at two chips a round
     foreach (readout_partitions[i]) begin
       for (int s = 0; s < 16; s++) begin
         int unsigned c = 16 * readout_partitions[i] + s;
-        slot_config_t cfg = generic_config(1, 1, 0, 0);
-        cfg.code_length = 2;
-        cfg.a_short_cycle = 1;
-        cfg.a_feedback = 1;
-        cfg.a_output = 0;
-        cfg.b_feedback = 0;
-        cfg.b_initial = 0;
-        cfg.b_output0 = 0;
-        cfg.b_output1 = 0;
+        slot_config_t cfg = two_chip_config(1);
         cfg.noncoherent_shift = s % 4;
         slot_config[c] = cfg;
         channel_carrier[c] = doppler(c);
@@ -2294,6 +2292,107 @@ module ndola_tb;
              readout_log.size(), dropped, close, slack_least, latency);
     if (dropped == 0) fail("no profile was dropped, so the readout never met the fold");
     if (close < 8) fail($sformatf("only %0d headers left within 32 cycles of the next fold of their slot", close));
+  endtask
+
+  // A restart in the middle of a full readout queue. The 16 slots of partition 7 end an
+  // integration of one epoch in the same round, every fourth round, while three slots in each of
+  // five other partitions end one every round. The collector serves the six links in turn, so
+  // partition 7 gets every sixth profile slot of the detector, its first batch is still draining
+  // when the second begins, and in the second batch all 16 slots have a profile queued before
+  // the next one is copied. A restart of slot 6 lands then and takes its profile out of the
+  // middle of the full queue. The other partitions stop a little later, and partition 7 drains
+  // every other profile before its slots' next fold: the run allows no dropped profile.
+
+  localparam int unsigned QUEUE_PARTITION = 7;
+  localparam int unsigned QUEUE_SLOT = 6;
+
+  // The restart's write goes out QUEUE_LEAD edges before it is to land at round phase
+  // QUEUE_LANDING, in the middle of the time the queue is full. In run
+  // test=generation,readout_queue that is phase 51 to 151, and the write lands at phase 94.
+  localparam int QUEUE_LEAD = 69;
+  localparam int QUEUE_LANDING = 100;
+
+  int unsigned queue_others[5] = '{1, 2, 3, 4, 5};
+
+  task automatic test_readout_queue();
+    int unsigned chans[$];
+    int unsigned restarted = 16 * QUEUE_PARTITION + QUEUE_SLOT;
+    longint first_round;
+    longint batch_round;
+    longint issued;
+    longint latency = FAR;
+    longint ahead_edge = 0;
+    bit ahead_found = 0;
+    longint landing;
+    longint full_from;
+    bit ok;
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h0, 16'h0, 16'h0, 0);
+    set_export(128'hFFFF << (16 * QUEUE_PARTITION));
+    // Two-chip codes: at half a chip a round an epoch takes four rounds, at two chips one round.
+    for (int s = 0; s < 16; s++) begin
+      int unsigned c = 16 * QUEUE_PARTITION + s;
+      slot_config[c] = two_chip_config(1);
+      channel_carrier[c] = doppler(c);
+      channel_code[c] = ONE_CHIP_PER_ROUND / 2 + 13 * s;
+      chans.push_back(c);
+    end
+    foreach (queue_others[i]) begin
+      for (int s = 0; s < 3; s++) begin
+        int unsigned c = 16 * queue_others[i] + s;
+        slot_config[c] = two_chip_config(2);
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = 2 * ONE_CHIP_PER_ROUND + 13 * s;
+        chans.push_back(c);
+      end
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 3, 3, 2);
+    start_all_bands(first_round);
+
+    // the restart, before the slot's prefetch in the round after the second batch
+    readout_log.delete();
+    record_hook = HOOK_READOUT;
+    batch_round = first_round + 7;
+    wait_m((batch_round + 1) * ROUND + QUEUE_LANDING - QUEUE_LEAD);
+    issued = next_m();
+    ring_write(restarted, enable_word(QUEUE_SLOT, 1, 24'(channel_carrier[restarted]), 25'(channel_code[restarted])), ok);
+    if (!ok) fail("bench: the restart's ring write was refused");
+    model_h.enable(restarted, 24'(channel_carrier[restarted]), 25'(channel_code[restarted]), 32'(batch_round + 1),
+                   issued - header_wait);
+    board.channel_start(restarted, slot_config[restarted].band, batch_round + 1);
+
+    // The other partitions stop after their bursts of the next round.
+    wait_m((batch_round + 2) * ROUND);
+    strobe_on[2] = 0;
+    wait_m((batch_round + 4) * ROUND);
+    drain(1);
+    record_hook = HOOK_NONE;
+    finish_checks(1);
+    if (board.optional_dropped != 1 || board.optional_sent != 0)
+      fail($sformatf("the restart met %0d queued profiles of its slot, expected 1", board.optional_dropped));
+
+    // The shortest time from a profile's queueing to its record bounds the time from a header's
+    // transfer to its record. The batch's first profile was copied once the header of the
+    // profile ahead of it had been taken, and the restart must land before, once the batch's
+    // last profile is queued.
+    foreach (readout_log[i]) begin
+      int unsigned c = readout_log[i].channel;
+      int r = consumed_round(int'(slot_config[c].band), readout_log[i].tag);
+      if (c / 16 != QUEUE_PARTITION || r < 0) continue;
+      if (readout_log[i].first_edge - m_base - model_h.finish_edge(c, r) < latency)
+        latency = readout_log[i].first_edge - m_base - model_h.finish_edge(c, r);
+      if (c % 16 == 0 && r == batch_round) ahead_found = 1;
+      if (!ahead_found) ahead_edge = readout_log[i].first_edge - m_base;
+    end
+    landing = issued + QUEUE_LEAD;
+    full_from = model_h.finish_edge(16 * QUEUE_PARTITION + 15, batch_round);
+    $display("bench: readout queue: full from m %0d, restart landing near m %0d, first profile copied after m %0d",
+             full_from, landing, ahead_edge - latency);
+    if (landing <= full_from || ahead_edge - latency <= landing)
+      fail("the restart did not land while the queue of partition 7 was full");
   endtask
 
   // Ring writes against a held update link. A slot of partition 3 takes four rate words inside
