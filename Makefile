@@ -281,3 +281,12 @@ check-scan-fails:
 # A netlist with four of its six cells on SLVT
 check-slvt-fails:
 	@$(call EXPECT_FAILURE,scripts/slvt_share.sh tests/cases/slvt_heavy.v,$(BUILD)/slvt_bad.log,slvt_heavy.v 66.7%)
+
+# Flat timing of both finished levels, every mode and corner
+.PHONY: check-flat-timing check-flat-timing-fails
+check-flat-timing:
+	scripts/flat_timing.sh
+
+# The functional mode with core_clk at 700 ps, timed at the slow corner only
+check-flat-timing-fails:
+	@$(call EXPECT_FAILURE,scripts/flat_timing.sh --out $(BUILD)/flat_bad --corners slow --mode short=tests/cases/flat_short_period.sdc,$(BUILD)/flat_bad.log,setup short/slow)
