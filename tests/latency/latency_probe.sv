@@ -1,4 +1,4 @@
-// Sample buffer writes and coherent bank accesses of one partition, seen at its wrappers
+// Sample buffer writes and coherent bank accesses of one partition, seen at the cells' pins
 module latency_probe #(
   parameter string NAME = ""
 ) (
