@@ -108,6 +108,12 @@ route-%: cts-%
 	$(call stage,$*,route,cts,$(call ORFS,$*) $(STEPS_route))
 final-%: route-%
 	$(call stage,$*,final,route,$(call ORFS,$*) $(STEPS_final) && $(call PUBLISH_final,$*))
+
+# The top's GDS takes in the partition's
+final-ndola_corr: route-ndola_corr
+	$(call stage,ndola_corr,final,route,$(call ORFS,ndola_corr) \
+	  ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds $(STEPS_final) && \
+	  $(call PUBLISH_final,ndola_corr))
 # ECO on the finished database, in the variant eco: its script writes that variant's
 # 6_1_fill from the base variant, and the finishing steps make its final files and GDS, which
 # replace the level's published ones
