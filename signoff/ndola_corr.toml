@@ -60,3 +60,18 @@ reason = "scan chains are stitched after placement; the ports stand in the RTL w
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous pin resets, synchronized by reset_sync in their own domain"
+
+# Ring node: the ring and core sides exchange a four-phase request and acknowledge for writes,
+# another for the status snapshot, and the core's active level, each bit into a two-flop
+# synchronizer of its own
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.acknowledge_reg", "ring.request_reg", "ring.status_acknowledge_reg", "ring.status_request_reg", "ring.core_active_reg"]
+reason = "handshake bits and the core's active level, each into a sync_cell"
+
+# The words behind the handshakes stay still from the request until its acknowledge, and the
+# receiving side loads them on its synchronized copy of the request
+[[crossing]]
+scheme = "qualified"
+from = ["ring.write_channel[*]_reg", "ring.write_data[*]_reg", "ring.write_register_reg", "ring.status_snapshot[*]_reg"]
+reason = "ring writes and the status snapshot, held under the four-phase handshake and taken on the synchronized request"
