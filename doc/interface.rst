@@ -458,8 +458,9 @@ rest on.
 
 - ``core_clk`` reaches the baseband processor's registers and the ``core_clk`` pin with the same
   edge. The tracking interface's 612 ps each way count from that edge at the pin, so the
-  interface needs no clock latency from the chip's tree. The registers behind the ``trk_`` outputs
-  are clocked within 150 ps of the pin at SS; the rest of the block about 700 ps after it.
+  interface needs no clock latency from the chip's tree. The tracking port registers are clocked
+  within 150 ps of the pin at SS (40 to 133 ps in run T10); the rest of the top 578 to 820 ps
+  after it, and the partitions' registers with them.
 - The sample bus, the ring and the scan ports are timed against the block's mean clock arrival:
   the chip's tree delivers ``core_clk`` and ``ring_clk`` to their sources with the block's
   insertion delay.

@@ -120,6 +120,72 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T10
+     - ``5ab7be2``, flow ``0b6c0c0``, partition views from P12
+     - GDS, full sign-off
+     - 48,856
+     - −8.8 (CTS), −25.8 (GRT), −36.0 (sign-off)
+     - −70.7 (sign-off)
+     - 398 (CTS) + 841 (GRT)
+     - 0
+     - 0 (router); sign-off drc unfinished
+     - 7,850
+     - ``t6_t8_tracking_timing.rst``
+   * - T9
+     - ``5ab7be2``, flow ``c11fb5f``, partition views from P11
+     - detailed route (stopped)
+     - 47,960 placed
+     - −65.3 (CTS), −90.2 (GRT)
+     - −489.9 (GRT)
+     - 819 (CTS) + 1,112 (GRT)
+     - 0
+     - 
+     - 
+     - ``t6_t8_tracking_timing.rst``
+   * - T8
+     - ``5ab7be2``, flow ``a2abfc7``, partition views from P11
+     - clock tree
+     - 
+     - −100.6 (CTS)
+     - −449.0 (CTS)
+     - 6,933
+     - 
+     - 
+     - 
+     - ``t6_t8_tracking_timing.rst``
+   * - T7
+     - ``5ab7be2``, flow ``28dadfe``
+     - global route (stopped)
+     - 
+     - −345.8 (CTS)
+     - 
+     - 857 pad cells + 27
+     - 
+     - 
+     - 
+     - ``t6_t8_tracking_timing.rst``
+   * - T6
+     - ``3c8618c``, flow ``93a9244`` without pads
+     - global route (stopped)
+     - 
+     - −138.5 (CTS)
+     - 
+     - 106 (−772 left)
+     - 
+     - 
+     - 
+     - ``t6_t8_tracking_timing.rst``
+   * - P12
+     - ``8da9885``, flow ``0b6c0c0`` (P11 with the ECO stage)
+     - GDS, full sign-off
+     - 40,677
+     - +8.9 (sign-off)
+     - 0
+     - as P11
+     - 0
+     - 0
+     - 6,499
+     - ``p9_p11_partition_fixes.rst``
    * - P11
      - ``8da9885``, flow ``042c9dc``
      - GDS, full sign-off

@@ -100,3 +100,31 @@ The M6 pitch took the drop from 1.07% to 0.84%. The remaining drop sits at the s
 whose analysed power is about 7.8 mW each where the specification assumes 2 mW (the command adds
 the estimate to the macros' Liberty power). Setup lost 22 ps from global route to the extracted
 run, on the profile port paths. Both stay in ``signoff/pending``.
+
+P12: the ECO stage on P11
+-------------------------
+
+``make THREADS=8 abstract-corr_partition`` with the flow of ``0b6c0c0`` ran the new ``eco``
+stage on P11's finished database (variant ``eco``), finished it again and wrote the views from
+it. ``flow/common/eco.tcl`` reported::
+
+   ECO: before, setup -1.32 ps, hold 1.10 ps, 12 pins over the slew limit
+   ECO: link/entries[9].word[17]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, hold through it 79.6 to 70.3 ps
+   ECO: place3307 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, hold through it 164.5 to 160.4 ps
+   ECO: link/entries[6].word[12]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, hold through it 71.9 to 62.6 ps
+   ECO: place3724 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL, hold through it 64.3 to 61.6 ps
+   ECO: after 4 swaps, setup 8.69 ps, hold 1.10 ps, 0 pins over the slew limit
+
+The swaps need no placement or wiring change, since the kit's three flavours of a cell differ
+only in their implant layers. The full sign-off run on the result (``signoff run
+signoff/corr_partition.toml -j 4 --record``, commit ``2c703b3``) printed::
+
+   OPEN  ir           0 of 2 items passed, 2949 s
+   SIGNOFF OPEN corr_partition (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: ... setup_slack_ns=0.008884 hold_slack_ns=0.001235 ...
+
+The earlier ECO attempts (P8 record) failed because extraction inside the ECO session rewrites
+every wire and drops the router's min-area patches; the stage now reads the finishing report's
+SPEF instead. Its repair branch (repair, legalization of the changed cells, incremental route)
+was run once on a copy with the swaps cut out: 9 cells and 18 nets changed, detailed route from
+376 violations to 0 in 26 minutes, setup +5.3 ps in the session. It is not needed for P12.

@@ -97,3 +97,65 @@ spare. The clock tree stage reported::
    Hold pads: 60 cells at 3 sites
    final |       0 |      40 |        5 |      0 |     5 |    +0.0% |  -65.346 |      -72.1 |     -313.8 |      7 | tracking/_10553_/ENA
    final |       0 |     331 |            0 |    +0.0% |  10.000 |   0.000 | collector/buffers[0].words[0].stored[57]_reg/SI
+
+T9 met hold after the second repair and kept -65.3 ps of setup: the measurement FIFO's head
+register, on a late leaf of the register tree (821 ps at SS), fed the early registers' clock
+gate, which has 63 ps of setup. Global route left -90.2 ps on 7 endpoints with 0 overflow. T9 was
+stopped in detailed routing once T10 had passed its clock tree stage.
+
+T10: the head register on an earlier tap, the partition after its ECO
+---------------------------------------------------------------------
+
+Flow of ``0b6c0c0``: the head register hangs on a buffer of its own from the register tree's
+net at or before 615 ps, and the partition's views come from its ECO stage (run P12), which made
+the top's synthesis and everything after it run again. ``make BUILD=... THREADS=8
+final-ndola_corr`` reported, at the clock tree stage::
+
+   Clock at slow: tracking port registers 40 to 133 ps, top registers 578 / 673 / 820 ps (min / mean / max)
+   Clock at fast: tracking port registers 23 to 77 ps, top registers 363 / 412 / 534 ps (min / mean / max)
+   Clock at slow: partition 0 pin 306 ps, with its view's 379 ps 685 ps
+   Head register: 2 clock pins on clknet_leaf_30_core_clk, 617 ps at SS
+   final |       0 |       6 |        2 |      0 |     0 |    +0.0% |   -8.782 |       -8.8 |       -8.8 |      1 | tracking/trk_rate_ready_reg/D
+   final |       0 |     324 |            0 |    +0.0% |  10.000 |   0.000 | collector/buffers[0].words[0].stored[57]_reg/SI
+
+and at global route (0 overflow, 661,581 um of wire)::
+
+   final |       0 |      47 |       44 |      0 |     1 |    +0.0% |  -25.846 |      -31.6 |      -25.8 |      1 | tracking/trk_rate_ready_reg/D
+   final |       0 |     841 |            0 |    +0.0% |  10.014 |   0.000 | detector/fraction[4]_reg/SI
+
+Detailed routing ended with 0 violations. The first GDS merge stopped on "LEF Cell
+'corr_partition' has no matching GDS/OAS cell": the top's final stage now passes the partition's
+GDS (``7e4bf5e``). The finished top has 48,856 standard cells (7,850 um²) besides its eight
+partitions, which cover 74% of the core.
+
+Its full sign-off run (``signoff run signoff/ndola_corr.toml -j 12 --record``, the tree of
+``d94a822`` with the top's pending rows taken out) had not finished when the session stopped:
+its ``drc`` had checked 77 of 390 windows in 40 minutes. Every other check had printed its line,
+among them::
+
+   FAIL  electrical   7 of 13 items passed, 189 s
+           fail slew/func/SS: 15 pins over; worst wire2139/A 0.4144 ns (at most 0.32), wire2158/A 0.4081 ns (at most 0.32)
+   FAIL  slack        23 of 30 items passed, 192 s
+           fail setup/func/SS: -0.035995 ns (at least 0), tracking/rate_count[0]_reg/QN to tracking/trk_rate_ready_reg/D; 4 of 22153 endpoints miss, by 0.0707 ns in all
+           fail hold/func/FF: -0.03587 ns (at least 0), samples/pin_data[2]_reg/QN to collector/links[0].held_data[50]_reg/SI; 69 of 22079 endpoints miss, by 0.7843 ns in all
+   FAIL  crossings    2 of 3 items passed, 302 s
+           fail unlisted/func: 109 crossings with no [[crossing]] entry: ring.acknowledge_reg (core_clk) to ring.acknowledge_sync.first_stage_reg (ring_clk), ...
+   PASS  clocks       16 of 16 items passed, 608 s
+           note: 202 listed registers are not held to the mean arrival
+   FAIL  sdc          17 of 21 items passed, 610 s
+           fail input_delay/func: trk_meas_ready, trk_rate_data[0], trk_rate_data[10] and 63 more: [-0.6799, -0.06789] ns against the mean clock arrival at SS (min at most 0, max at least 0.612)
+           fail output_delay/func: trk_meas_data[0], trk_meas_data[10], trk_meas_data[11] and 64 more: [0.6799, 1.292] ns against the mean clock arrival at SS (min at most 0, max at least 0.612)
+   PASS  ir           2 of 2 items passed, 973 s
+           note: static, with ideal supplies: VSS at the 216 points of power.sources; VDD at the 240 points of power.sources
+
+The IR analysis read 2.13% on each rail (``ir/VDD.log``: "Worstcase IR drop: 1.49e-02 V").
+The crossings were listed afterwards (``13ce2ce``) and ``--only crossings`` then passed 5 of 5
+items. ``make check-flat-timing`` on T10 with P12 printed::
+
+   flat_timing FAIL: setup func/slow -36.0 ps on 6 endpoints; hold func/slow -19.5 ps on 16 endpoints; hold func/fast -35.9 ps on 89 endpoints; hold func/typical -12.9 ps on 11 endpoints; hold shift/slow -19.5 ps on 16 endpoints; hold shift/fast -35.9 ps on 89 endpoints; hold shift/typical -12.9 ps on 11 endpoints
+   func/fast hold across -22.1 48 partitions[0].partition/link/prof_data[17]_reg/QN collector/links[0].held_data[17]_reg/D
+   func/slow setup across -26.7 2 scan_in[28] partitions[2].partition/samples/time_tag[21]_reg/SI
+
+``scripts/scan_shift.sh ndola_corr`` passed (120 chains of 172 to 584 flops, 66,600 flops), and
+``scripts/latency.sh`` on the final netlists of both levels passed (5 stages in all eight
+partitions, 2 cycles from read to write-back).
