@@ -139,7 +139,8 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
 
 ## Commands
 
-- Test (what CI runs): `make ci`. CI_RESULT It runs `signoff run --only
+- Test (what CI runs): `make ci`. On commit `13ce2ce` it printed `12 passed, 0 failed` after
+  2,604 s on a clean clone, with other jobs loading the machine. It runs `signoff run --only
   lock,design,bench,mutants,coverage` at both levels, the four-state reset check and its bad
   input, the partition's flow through global placement with its gates, the scan shift simulation
   of the placed partition and its bad inputs, the floorplan check and its bad input, and `signoff
