@@ -128,7 +128,7 @@ is in the file named in the last column.
      - −70.7 (sign-off)
      - 398 (CTS) + 841 (GRT)
      - 0
-     - 0 (router); sign-off drc unfinished
+     - 0 (router), 40 (sign-off)
      - 7,850
      - ``t6_t8_tracking_timing.rst``
    * - T9

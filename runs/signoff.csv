@@ -13,3 +13,18 @@ corr_partition,setup_slack_ns,0.008884
 corr_partition,synth_cells,40677
 corr_partition,timed_endpoints,30266
 corr_partition,wire_length_um,396676
+ndola_corr,bench_correlations_per_cycle,256
+ndola_corr,bench_cycles,86496
+ndola_corr,cell_area_um2,7850.28
+ndola_corr,core_area_um2,190386
+ndola_corr,die_area_um2,192382
+ndola_corr,excepted_endpoints,444
+ndola_corr,exceptions,8
+ndola_corr,hold_slack_ns,-0.03587
+ndola_corr,max_delays_ns,0.941
+ndola_corr,period_ns,0.941
+ndola_corr,power_mw,718.576
+ndola_corr,setup_slack_ns,-0.035995
+ndola_corr,synth_cells,37109
+ndola_corr,timed_endpoints,44714
+ndola_corr,wire_length_um,571904

@@ -129,9 +129,8 @@ GDS (``7e4bf5e``). The finished top has 48,856 standard cells (7,850 um²) besid
 partitions, which cover 74% of the core.
 
 Its full sign-off run (``signoff run signoff/ndola_corr.toml -j 12 --record``, the tree of
-``d94a822`` with the top's pending rows taken out) had not finished when the session stopped:
-its ``drc`` had checked 77 of 390 windows in 40 minutes. Every other check had printed its line,
-among them::
+``d94a822`` with the top's pending rows taken out) took 67 minutes, most of it the DRC's 390
+windows, and printed, among others::
 
    FAIL  electrical   7 of 13 items passed, 189 s
            fail slew/func/SS: 15 pins over; worst wire2139/A 0.4144 ns (at most 0.32), wire2158/A 0.4081 ns (at most 0.32)
@@ -147,6 +146,11 @@ among them::
            fail output_delay/func: trk_meas_data[0], trk_meas_data[10], trk_meas_data[11] and 64 more: [0.6799, 1.292] ns against the mean clock arrival at SS (min at most 0, max at least 0.612)
    PASS  ir           2 of 2 items passed, 973 s
            note: static, with ideal supplies: VSS at the 216 points of power.sources; VDD at the 240 points of power.sources
+
+   FAIL  drc          3 of 4 items passed, 4037 s
+           fail rule/M4.S.2: 40 of 'Min. horizontal spacing between M4 : 40nm' at (464.14, 13.16) in ndola_corr, (464.17, 13.16) in ndola_corr, (464.14, 15.46) in ndola_corr and 37 more; stock blocks have none
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ndola_corr (not signed off): 23 passed; failed: crossings, drc, slack, electrical, sdc; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The IR analysis read 2.13% on each rail (``ir/VDD.log``: "Worstcase IR drop: 1.49e-02 V").
 The crossings were listed afterwards (``13ce2ce``) and ``--only crossings`` then passed 5 of 5

@@ -21,10 +21,10 @@ macros and the noncoherent bank on its east edge, and its ports on the spine edg
 
 Both levels have been taken to GDS. The partition is through a full `signoff run` after its ECO
 stage (run P12, `SIGNOFF OPEN`: the IR drop is its one open item). The top (run T10) is routed
-and finished; its full sign-off run (`signoff run signoff/ndola_corr.toml -j 12 --record`) had
-printed every check but `drc` and the checks after it when this commit was made: the top's DRC
-went through 77 of its 390 windows in 40 minutes and could not finish before the stop, so the
-top has no complete sign-off run and no record in `runs/signoff.csv` yet. Nothing is signed off.
+and finished; its full sign-off run (`signoff run signoff/ndola_corr.toml -j 12 --record`,
+recorded in `runs/signoff.csv`) printed `SIGNOFF FAIL`: failed crossings (listed since),
+drc, slack, electrical and sdc, all in `signoff/pending` with their figures; open: levels (the
+partition's run is OPEN). Nothing is signed off.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` (the tracking interface's skid register on the
 early branch with its copy for the main tree, and the rate ready without the same-cycle take).
@@ -50,7 +50,7 @@ P12's views.
 | Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized; top 37,109 synthesized and 48,856 finished (see below) | P12, T10 |
 | Static IR drop, 0.5% partition, 2.5% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros (see below); top 2.13% on both rails, fed at the bumps (240 VDD and 216 VSS points) | P12, T10 sign-off |
 | Coverage, 90% of lines and branches | both levels pass sign-off's coverage (the partition's run gave 100%) | P12, T10 sign-off |
-| Sign-off at both levels | partition `SIGNOFF OPEN`, the IR drop its one open item; top (run unfinished, `drc` running): failed `electrical`, `slack`, `sdc` (pending rows) and `crossings` (listed since); passed lock, placement, size, structure, design, equiv, parasitics, corners, grid, bench, macros, power, coverage, exceptions, constrained, clocks, gatesim, ir, lvs, routing, rtl and mutants | P12, T10 |
+| Sign-off at both levels | partition `SIGNOFF OPEN`, the IR drop its one open item; top `SIGNOFF FAIL`: failed `electrical`, `slack`, `sdc`, `drc` (pending rows) and `crossings` (listed since); open `levels`; 23 checks passed, among them equiv, rtl, gatesim, bench, mutants, coverage, clocks, ir, lvs and routing | P12, T10 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -90,9 +90,8 @@ items that this splits are listed in `signoff/pending` with both readings.
   `signoff/pending` give both readings.
 - The partition's IR drop, 0.84% against 0.5%, analysed at 78.7 mW of SRAM power where the
   specification assumes 29 mW (see above).
-- The top's sign-off run is not complete: its `drc` (390 windows of the whole GDS, partitions
-  included) needs about 100 minutes on this loaded machine, and the session's stop came first.
-  The router reported 0 violations.
+- The top's DRC: 40 markers of the M4 spacing rule (M4.S.2) at the south edge near the ring
+  pins (x = 464 um, y = 13 to 15 um), where the router reported none. Not investigated yet.
 - The top's full sign-off run (T10) failed `crossings` on the ring node's 109 unlisted crossings;
   the configuration now lists them and `signoff run --only crossings` passes (5 of 5 items), but
   the recorded full run predates that.
