@@ -13,6 +13,13 @@ set block [ord::get_db_block]
 # (15,495 of them min-area), its GDS lost five M2 shapes, and the router started from 787,381.
 # The report's SPEF of the same wires is read instead, and extraction comes only after the
 # database is written.
+#
+# The resizer estimates the wires of every net that it changes, and with no estimate set up it
+# takes them as bare (EST-0027). T12's repair then read setup +76 ps on the core reset's
+# shared buffer chain while it put 190 ps of hold buffers on it, and the routed result missed
+# by 117 ps. Placement estimates are set up first, so that changed nets get those, and the
+# report's SPEF then replaces them on every net.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
@@ -59,6 +66,9 @@ proc setting {name default} {
 set setup_margin [setting ECO_SETUP_MARGIN 3.0]
 set hold_margin 10.0
 set hold_repair_margin [setting ECO_HOLD_MARGIN 0]
+# Hold buffers keep 25 ps of setup room, since the nets they split are timed on placement
+# estimates until they are routed again.
+set hold_setup_margin [setting ECO_HOLD_SETUP_MARGIN 25]
 set hold_before [worst min]
 
 # Threshold-voltage swaps
@@ -176,7 +186,8 @@ if {$repaired} {
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_repair_margin
+  repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $hold_setup_margin
+  summary "repaired, on estimates for the changed nets"
 
   # Only new and resized cells move: the others are locked around legalization
   set changed {}

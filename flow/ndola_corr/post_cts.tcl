@@ -406,6 +406,69 @@ proc early_tap {pattern target buffer at} {
 
 early_tap tracking/head_* 615 clock_head sinks
 
+# Leaf buffers of the delayed tap, each for a group of nearby clock pins
+# In T12 one four-drive buffer at the end of the chain drove all 51 pins over the tracking area,
+# and sign-off read 395 ps of clock slew at TT against 60 ps. The pins are split into groups of
+# at most 12 by a few rounds of k-means on their positions, and a BUFx12 after the chain feeds
+# one BUFx8 at the middle of each group.
+proc pin_groups {sinks size} {
+  set points {}
+  foreach pin $sinks {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set count [expr {int(ceil([llength $points] / double($size)))}]
+  set ordered [lsort -integer -index 1 $points]
+  set centres {}
+  for {set group 0} {$group < $count} {incr group} {
+    set point [lindex $ordered [expr {int(($group + 0.5) * [llength $ordered] / $count)}]]
+    lappend centres [lrange $point 1 2]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point pin x y
+      set best 0
+      for {set group 1} {$group < $count} {incr group} {
+        lassign [lindex $centres $group] cx cy
+        lassign [lindex $centres $best] bx by
+        if {abs($x - $cx) + abs($y - $cy) < abs($x - $bx) + abs($y - $by)} { set best $group }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centres [lmap group $members {
+      if {![llength $group]} { continue }
+      list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+    }]
+    set count [llength $centres]
+  }
+  # k-means bounds no group's size: a large group is halved along its longer side
+  set pending [lmap group $members { if {![llength $group]} { continue } ; set group }]
+  set members {}
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    if {[llength $group] <= $size} {
+      lappend members $group
+      continue
+    }
+    set xs [lmap point $group { lindex $point 1 }]
+    set ys [lmap point $group { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  set groups {}
+  foreach group $members {
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]]
+    lappend groups [list $centre [lmap point $group { lindex $point 0 }]]
+  }
+  return $groups
+}
+
 proc delayed_tap {sinks target name} {
   set block [ord::get_db_block]
   set sum_x 0
@@ -418,10 +481,19 @@ proc delayed_tap {sinks target name} {
   set x [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]]
   set y [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]
   set root_net [[[$block findInst clock_register_root] findITerm Y] getNet]
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $root_net
+  set drive_net [clock_buffer ${name}_drive BUFx12_ASAP7_75t_L $x $y $root_net]
+  set leaves 0
+  foreach group [pin_groups $sinks 12] {
+    lassign $group centre pins
+    lassign $centre leaf_x leaf_y
+    set leaf_net [clock_buffer ${name}_leaf[incr leaves] BUFx8_ASAP7_75t_L \
+      [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y] $drive_net]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
   }
+  set drive_input [[$block findInst ${name}_drive] findITerm A]
 
   # Stages from the delay seen per stage, in up to five rounds. The first round adds half the
   # guess, since a chain can't be shortened: 20 ps a stage overshot to 788 ps on T10's tree.
@@ -436,13 +508,14 @@ proc delayed_tap {sinks target name} {
     set stages [expr {int(round(($target - $arrival) / $stage_delay))}]
     if {$round == 0} { set stages [expr {$stages / 2}] }
     if {$stages <= 0} break
-    delay_chain $name $sinks $stages $x $y
+    delay_chain $name [list $drive_input] $stages $x $y
     incr added $stages
     set previous $arrival
   }
   estimate_parasitics -placement
-  utl::report [format "%s: %d clock pins behind %d delay stages from the register root, %.0f ps at SS" \
-    $name [llength $sinks] $added [slow_arrival [lindex $sinks 0]]]
+  set arrivals [lmap pin $sinks { slow_arrival $pin }]
+  utl::report [format "%s: %d clock pins on %d leaf buffers behind %d delay stages from the register root, %.0f to %.0f ps at SS" \
+    $name [llength $sinks] $leaves $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # The same tap takes the tracking interface's registers at the register tree's latest leaves,
@@ -452,7 +525,13 @@ proc delayed_tap {sinks target name} {
 # about 650 ps they need some 175 ps less. Gated registers stay, since their gate moves a whole
 # group, and so do other units' registers: taken from the whole top, 324 of them spread the
 # tap too far to reach 650 ps.
-proc early_readers {latest worst} {
+#
+# A register whose inputs also come from the main tree loses setup room by as much as it moves.
+# In T12 the rate FIFO's discard marks, which the dispatcher's enable compare feeds, moved with
+# the rest and missed setup by 37.7 ps after routing. A register moves only when its setup slack
+# at placement, less the move, keeps the room that routing took there (about 40 ps) twice over;
+# the others stay on the main tree, and hold repair pads their paths from the early branch.
+proc early_readers {latest worst target room} {
   estimate_parasitics -placement
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -463,14 +542,18 @@ proc early_readers {latest worst} {
     set name [string map {\\ {}} [$inst getName]]
     if {![string match tracking/* $name] || "$name/CLK" in $::tracking_pins} continue
     if {[slow_arrival $clock_pin] < $latest} continue
-    if {[get_property [get_pins $name/D] slack_min] < $worst} {
-      lappend found $clock_pin
+    if {[get_property [get_pins $name/D] slack_min] >= $worst} continue
+    set setup [expr {[get_property [get_pins $name/D] slack_max] - ([slow_arrival $clock_pin] - $target)}]
+    if {$setup < $room} {
+      utl::report [format "%s stays on the main tree: %.0f ps of setup slack after the move" $name $setup]
+      continue
     }
+    lappend found $clock_pin
   }
   return $found
 }
 
-set delayed [early_readers 760 -300]
+set delayed [early_readers 760 -300 650 80]
 foreach inst [$block getInsts] {
   if {[string match tracking/rate_count* [$inst getName]]} {
     set clock_pin [$inst findITerm CLK]
