@@ -11,7 +11,7 @@ help:
 	@echo "Flow:   make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL abstract-LEVEL"
 	@echo "        (LEVEL: corr_partition ndola_corr), make early-abstract-corr_partition,"
 	@echo "        make synth-ndola_corr-early, make picture-LEVEL, make picture-final-LEVEL, make flow-ci,"
-	@echo "        make check-floorplan,"
+	@echo "        make check-floorplan, make handoff, make handoff-fails,"
 	@echo "        make check-floorplan-fails, make ci-checks-fail"
 	@echo "        (PARTITION_VIEWS=early: the top on the partition's views from its clock tree)"
 
@@ -71,7 +71,7 @@ PUBLISH_final = mkdir -p $(BUILD)/$(1)/final && for kind in odb gds v def sdc sp
 PUBLISH_eco = for kind in odb gds v def sdc spef; do \
   cp $(call ECO_RESULTS,$(1))/6_final.$$kind $(BUILD)/$(1)/final/final.$$kind; done
 PUBLISH_abstract = mkdir -p $(BUILD)/$(1)/views && \
-  cp $(2)/$(1).lef $(2)/$(1)_*.lib $(BUILD)/$(1)/views/
+  cp $(2)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(2)/$(1)_$(corner).lib) $(BUILD)/$(1)/views/
 
 # A stage runs again when the content of its inputs or of the stage before, or its command,
 # has changed. Its key is a hash over all three, kept in build/LEVEL/keys once the stage has
@@ -127,8 +127,12 @@ eco-%: final-%
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
 	  test -f $(call ECO_RESULTS,$*)/6_1_fill.odb && \
 	  $(call ORFS,$*) FLOW_VARIANT=eco do-6_report do-gds && $(call PUBLISH_eco,$*))
+# ORFS's run target doesn't pass on the script's exit status either, so the views of an
+# earlier run are removed first, and a session that fails leaves its view missing.
+ABSTRACT_CORNERS = slow typ fast
 abstract-%: eco-%
-	$(call stage,$*,abstract,eco,for corner in slow typ fast; do \
+	$(call stage,$*,abstract,eco,rm -f $(call ECO_RESULTS,$*)/$*.lef $(call ECO_RESULTS,$*)/$*_*.lib && \
+	  for corner in $(ABSTRACT_CORNERS); do \
 	  $(call ORFS,$*) FLOW_VARIANT=eco ABSTRACT_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner run; done && $(call PUBLISH_abstract,$*,$(call ECO_RESULTS,$*)))
 
@@ -147,6 +151,19 @@ PARTITION_VIEWS ?= final
 VIEWS_STAGE_final = abstract-corr_partition
 VIEWS_STAGE_early = early-abstract-corr_partition
 synth-ndola_corr: $(VIEWS_STAGE_$(PARTITION_VIEWS))
+
+# Hand-off views of both finished levels, one folder each in build/handoff
+.PHONY: handoff handoff-fails
+handoff: $(addprefix abstract-,$(LEVELS))
+	scripts/handoff.sh $(BUILD) $(LEVELS)
+
+# A partition whose fast timing model is missing
+HANDOFF_BAD := $(BUILD)/handoff_bad/corr_partition
+handoff-fails:
+	@rm -rf $(dir $(HANDOFF_BAD)) && mkdir -p $(HANDOFF_BAD)/views && \
+	  ln -s $(BUILD)/corr_partition/final $(HANDOFF_BAD)/final && \
+	  ln -s $(BUILD)/corr_partition/views/corr_partition{.lef,_slow.lib,_typ.lib} $(HANDOFF_BAD)/views/
+	@$(call EXPECT_FAILURE,scripts/handoff.sh $(BUILD)/handoff_bad corr_partition,$(BUILD)/handoff_bad.log,corr_partition/views/corr_partition_fast.lib)
 
 # The top's netlist with the partition a black box, for sign-off's early check in CI, where
 # the partition is built no further than global placement. Without the partition's LEF the

@@ -48,14 +48,31 @@ set_clock_latency -source 0 [all_clocks]
 # Margins and arrivals are in the library's unit (ps). Ports are measured one bit at a time,
 # with a zero input or output delay from the clock's ideal edge and no uncertainty, which the
 # top applies itself.
-set clock [lindex [all_clocks] 0]
-set clock_name [get_name $clock]
-set period [get_property $clock period]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
+
+# Each port is measured against its own clock: that of its input delay in the constraints, or
+# that of the registers that launch an output. The top's ring ports are on ring_clk, with
+# delays that have a reference pin, and OpenSTA can't move those to another clock. A port
+# without a clock (a constant, such as scan_en in functional mode) takes the first one.
+# All ports are looked up before any delay is set, since every new delay clears the arrivals.
+set first_clock [get_name [lindex [all_clocks] 0]]
+set port_clock [dict create]
+foreach port [concat $inputs $outputs] {
+  set domains [get_property [sta::get_port_pin $port] clock_domains]
+  dict set port_clock $port [expr {[llength $domains] ? [get_name [lindex $domains 0]] : $first_clock}]
+}
+
 set_clock_uncertainty 0 [all_clocks]
-set_input_delay 0 -clock $clock_name $inputs
-set_output_delay 0 -clock $clock_name $outputs
+set period [dict create]
+dict for {port clock} $port_clock {
+  if {$port in $inputs} {
+    set_input_delay 0 -clock $clock $port
+  } else {
+    set_output_delay 0 -clock $clock $port
+  }
+  dict set period [get_full_name $port] [get_property [get_clocks $clock] period]
+}
 set_load 0 $outputs
 
 proc measured {port property} {
@@ -72,7 +89,7 @@ foreach port $inputs {
   foreach edge {rise fall} {
     set setup_slack [measured $port slack_max_$edge]
     set hold_slack [measured $port slack_min_$edge]
-    if {$setup_slack ne ""} { dict set margins $name setup $edge [expr {$period - $setup_slack}] }
+    if {$setup_slack ne ""} { dict set margins $name setup $edge [expr {[dict get $period $name] - $setup_slack}] }
     if {$hold_slack ne ""} { dict set margins $name hold $edge [expr {-$hold_slack}] }
   }
 }
@@ -88,7 +105,7 @@ foreach port $outputs {
     set late [measured $port slack_max_$edge]
     set early [measured $port slack_min_$edge]
     if {$late ne "" && $early ne ""} {
-      dict set arrivals $name $edge [expr {($period - $late) - $early}]
+      dict set arrivals $name $edge [expr {([dict get $period $name] - $late) - $early}]
     }
   }
 }

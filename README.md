@@ -181,6 +181,14 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   key holds neither the checkout's or build folder's path nor the thread count. `make BUILD=DIR
   ...` runs the flow in another folder. `make bump-sources` writes `signoff/ndola_corr.power.toml`,
   the IR analysis's bump feed points, from the top's floorplan.
+- Hand-off: `make handoff` builds both levels through their abstract stages and collects each
+  level's views in `build/handoff/LEVEL/`: the GDS (the top's with the partition merged in), the
+  LEF abstract, Liberty timing models at slow, typical and fast, the final netlist, the SPEF, the
+  SDC of each sign-off mode and a short README.txt. It fails when a view is missing, as `make
+  handoff-fails` shows. The PDK has one extraction rules file with a single process corner, so
+  one SPEF serves all three corners. Its fakeram and fakeregfile memories have one typical
+  Liberty view, so the partition's slow and fast models, and the top's, which are built on them,
+  carry typical memory timing and are estimates.
 - Own checks: `make own-checks` (four-state reset simulation, latencies, SLVT share, scan shift
   through every chain), `make check-flat-timing` (flat timing of both levels' final netlists and
   parasitics, every mode and corner), `make check-floorplan-levels` (outline, channels, pins,
