@@ -342,3 +342,15 @@ check-clock-arrivals-fails:
 # The functional mode with core_clk at 700 ps, timed at the slow corner only
 check-flat-timing-fails:
 	@$(call EXPECT_FAILURE,scripts/flat_timing.sh --out $(BUILD)/flat_bad --corners slow --mode short=tests/cases/flat_short_period.sdc,$(BUILD)/flat_bad.log,setup short/slow)
+
+# Cells, flops and area by unit of both levels into doc/units.rst, with RUNS naming the
+# partition's and the top's run (make unit-table RUNS="P13 T12")
+.PHONY: unit-table unit-table-fails
+unit-table:
+	scripts/unit_table.sh --build $(BUILD) --runs "$(RUNS)"
+
+# A build folder whose top has no finished database
+unit-table-fails:
+	@rm -rf $(BUILD)/unit_table_bad && mkdir -p $(BUILD)/unit_table_bad/ndola_corr/final && \
+	  for item in kit corr_partition ndola_corr/synth; do ln -s $(BUILD)/$$item $(BUILD)/unit_table_bad/$$item; done
+	@$(call EXPECT_FAILURE,scripts/unit_table.sh --build $(BUILD)/unit_table_bad --runs "P0 T0" --out $(BUILD)/unit_table_bad/units.rst,$(BUILD)/unit_table_bad.log,unit_table_bad/ndola_corr/final/final.odb)

@@ -540,7 +540,10 @@ Both levels are about twice the plan's cell estimates: the partition has about 4
 21,000, and the top's own logic about 37,400 against 17,000. ``TAPS`` stays at 32, the top of its
 range, because the throughput of 8 × ``TAPS`` correlations per cycle must reach 256, and 32 is also
 the most that the noncoherent memory map holds. A smaller ``TAPS`` would come nearer the cell
-estimates only by missing the throughput.
+estimates only by missing the throughput. The tables in Cells by unit give these counts unit by
+unit for the synthesized netlist and the finished database of both levels.
+
+.. include:: units.rst
 
 Test
 ----
