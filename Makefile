@@ -324,6 +324,32 @@ check-scan-fails:
 check-slvt-fails:
 	@$(call EXPECT_FAILURE,scripts/slvt_share.sh tests/cases/slvt_heavy.v,$(BUILD)/slvt_bad.log,slvt_heavy.v 66.7%)
 
+# Coherent bank coverage: the RTL bench with tb/bank_coverage.sv bound in runs every program in
+# one chain and must write, and read by the lanes and by the fold, every address of every bank.
+# The netlists lack the names that it reads, so signoff's runs never compile it.
+BANK_PROGRAMS := workload,reset,fold,readout_fold,correction,prefetch,backpressure,samples,slots,clip,buffer,generation,readout_queue,ring_hold,rate_twice
+BANK_WORK := $(BUILD)/bank_coverage
+# The design's file list is read only when a bank target is asked for.
+BANK_SOURCES := $(if $(filter check-banks%,$(MAKECMDGOALS)),tests/scan/scan_cells.sv $(wildcard tb/models/*.sv) \
+  $(shell jq -r '.files[], .bench.files[]' designs/ndola_corr.json) tb/bank_coverage.sv)
+# $(1) programs, $(2) log
+BANK_CHECK = ( $(BANK_WORK)/obj/bench +test=$(1) +period_ns=0.941 +watchdog_us=2000 >$(2) 2>&1 && \
+  grep '^BENCH' $(2) && sed -n '/^bench: coherent banks over/,/^BANK COVERAGE/p' $(2) && \
+  grep -qx 'BENCH PASS' $(2) && grep -qx 'BANK COVERAGE PASS' $(2) )
+
+.PHONY: check-banks check-banks-fails
+$(BANK_WORK)/obj/bench: $(BANK_SOURCES)
+	@mkdir -p $(BANK_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ndola_tb \
+	  --Mdir $(BANK_WORK)/obj -o bench --build-jobs $(THREADS) -j $(THREADS) $(BANK_SOURCES) >$(BANK_WORK)/build.log 2>&1
+
+check-banks: $(BANK_WORK)/obj/bench
+	@$(call BANK_CHECK,$(BANK_PROGRAMS),$(BANK_WORK)/all.log)
+
+# Without the workload, slots 13 and 15 of partition 2 are never used.
+check-banks-fails: $(BANK_WORK)/obj/bench
+	@$(call EXPECT_FAILURE,$(call BANK_CHECK,$$(cat tests/cases/bank_programs_without_workload.txt),$(BANK_WORK)/partial_run.log),$(BANK_WORK)/partial.log,BANK COVERAGE FAIL: 96 bank addresses never exercised)
+
 # Flat timing of both finished levels, every mode and corner
 .PHONY: check-flat-timing check-flat-timing-fails
 check-flat-timing:

@@ -553,3 +553,148 @@ and end on no synchronizer's first stage. Each partition has 12 chains for its 7
 own logic has about 10,200 flops on ``core_clk``, which need at least 18 chains of 600, so it has 23
 chains on ``core_clk`` and one on ``ring_clk``, 120 chains in all. Clock gates take ``scan_en`` as their
 test enable.
+
+Rebank evidence
+---------------
+
+The rebank is finished when the final netlists of both levels match the bank-independent reference
+model (``model/ndola_model.sv``) bit for bit on profiles and time tags. The testbench pairs every
+measurement record with the model's record of the same channel. In every record it compares the
+header with its 46-bit time tag, and where the channel's configuration exports the profile it also
+compares the ``TAPS``/2 power words. A record whose powers are undefined (buffer-overrun flag) counts
+as a time tag but not as a profile. Each program ends with a line such as ``bench: test workload
+compared 39 profiles and 466 time tags with the model``.
+
+Sign-off's ``gatesim`` check (``signoff run signoff/corr_partition.toml --only gatesim``, and the same
+with ``signoff/ndola_corr.toml``) runs the testbench's twelve runs on the synthesized and on the final
+netlist of a level, each from three random starts and from all ones, and a run passes only when all
+four pass. The partition's runs place the P13 netlist in all eight partitions under the RTL top. The
+top's runs take the T12 netlist with its partitions from RTL, so no run holds both netlists at once.
+The partition's set runs ``generation`` alone where the top's chains ``generation,readout_queue``.
+The table gives the counts on the final netlists. Every run passed, and the counts were the same from
+every start, on the synthesized netlists and in RTL simulation. The T12 figures are those of the top
+run at hand, and a later top run replaces them.
+
+Each coherent bank has 64 slot addresses (four for each of the 16 slots), so the eight partitions
+have 32 banks and 2048 addresses.
+The last column gives the addresses that each run wrote when we repeated it in RTL simulation with
+the coverage module of ``make check-banks``. In every run the lanes and the fold read exactly the
+addresses that were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 10 10 10 12
+
+   * - Run
+     - Programs
+     - Profiles, P13
+     - Time tags, P13
+     - Profiles, T12
+     - Time tags, T12
+     - Bank addresses (RTL)
+   * - ``test=workload``
+     - workload
+     - 39
+     - 466
+     - 39
+     - 466
+     - 2048, all 32 banks
+   * - ``test=reset``
+     - reset
+     - 26
+     - 123
+     - 26
+     - 123
+     - 256
+   * - ``test=reset,seed=2,pulse``
+     - reset
+     - 26
+     - 123
+     - 26
+     - 123
+     - 256
+   * - ``test=fold,readout_fold``
+     - fold, readout_fold
+     - 363
+     - 585
+     - 363
+     - 585
+     - 1808, 28 banks
+   * - ``test=correction``
+     - correction
+     - 40
+     - 128
+     - 40
+     - 128
+     - 256
+   * - ``test=prefetch``
+     - prefetch
+     - 0
+     - 780
+     - 0
+     - 780
+     - 960
+   * - ``test=backpressure``
+     - backpressure
+     - 30
+     - 256
+     - 30
+     - 256
+     - 512
+   * - ``test=samples,slots``
+     - samples, slots
+     - 33
+     - 348
+     - 33
+     - 348
+     - 800, 8 banks
+   * - ``test=clip``
+     - clip
+     - 14
+     - 14
+     - 14
+     - 14
+     - 144
+   * - ``test=buffer``
+     - buffer
+     - 196
+     - 784
+     - 196
+     - 784
+     - 96
+   * - ``test=generation``
+     - generation
+     - 20
+     - 64
+     - not run
+     - not run
+     - 48
+   * - ``test=generation,readout_queue``
+     - generation, readout_queue
+     - not run
+     - not run
+     - 67
+     - 261
+     - 544, 4 banks
+   * - ``test=ring_hold,rate_twice``
+     - ring_hold, rate_twice
+     - 50
+     - 451
+     - 50
+     - 451
+     - 320, 4 banks
+   * - All runs
+     - 15 program runs (P13), 16 (T12)
+     - 837
+     - 4122
+     - 884
+     - 4319
+     - 2048, all 32 banks
+
+The workload alone reaches every address of every bank. ``make check-banks`` binds a coverage module
+into the RTL testbench, since the netlists lack the names that it reads, and chains all fifteen
+programs in one run. After each program it prints how many addresses were written, read by the lanes
+and read by the fold, with a mask of the addresses of each partition that missed one, and the run
+fails unless all 2048 addresses were reached in all three ways. Without the workload, slots 13 and 15
+of partition 2 are never used (96 addresses), and ``make check-banks-fails`` shows the check rejecting
+that set.

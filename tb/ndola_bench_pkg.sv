@@ -452,6 +452,8 @@ package ndola_bench_pkg;
     int unsigned channel_errors[CHANNELS];
     longint unsigned matched = 0;
     longint unsigned compared_words = 0;
+    longint unsigned compared_tags = 0;
+    longint unsigned compared_profiles = 0;
     longint unsigned skipped = 0;
     longint unsigned reported_drops = 0;
     longint unsigned reset_discarded = 0;
@@ -645,6 +647,8 @@ package ndola_bench_pkg;
       end
       if (length_got != length_expected)
         diff = {diff, $sformatf(" length got %0d expected %0d", length_got, length_expected)};
+      compared_tags++;
+      if (!undefined_powers && length_got == length_expected && length_got > 2) compared_profiles++;
       if (!undefined_powers && length_got == length_expected) begin
         int first_bad = -1;
         int bad = 0;

@@ -761,6 +761,7 @@ module ndola_tb;
   function automatic void report_program(string name);
     $display("bench: test %s seed %0d, %0d core cycles, %0d records matched, %0d words compared, %0d skipped as dropped, %0d with undefined powers (%0d from overwritten samples)",
              name, seed, core_edge - run_start_edge, board.matched, board.compared_words, board.skipped, board.overrun_records, board.overwrite_records);
+    $display("bench: test %s compared %0d profiles and %0d time tags with the model", name, board.compared_profiles, board.compared_tags);
     $display("bench: ring packets %0d (ok %0d, error %0d, retries %0d), trk_meas words %0d, %0d expected records dropped by core resets",
              ring.packets, ring.ok_count, ring.error_count, ring_retries, meas_words, board.reset_discarded);
     $display("bench: records around enables: %0d sent, %0d dropped, %0d dropped as the model predicts",
