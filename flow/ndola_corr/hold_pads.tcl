@@ -70,6 +70,8 @@ proc ::hold_through {pin} {
 
 # Worst setup slack through a pin at each corner, in ps
 proc ::setup_through {pin} {
+  set key [get_full_name $pin]
+  if {[dict exists $::setup_known $key]} { return [dict get $::setup_known $key] }
   set slacks {}
   foreach corner {slow fast} {
     set path_end [find_timing_paths -path_delay max -corner $corner -through $pin]
@@ -77,6 +79,7 @@ proc ::setup_through {pin} {
       dict set slacks $corner [sta::time_sta_ui [[lindex $path_end 0] slack]]
     }
   }
+  dict set ::setup_known $key $slacks
   return $slacks
 }
 
@@ -86,8 +89,31 @@ proc ::pin_of {name} {
   return $pin
 }
 
+# Units that a pin needs for hold at its worst corner, and the units that its setup slack
+# leaves room for, both with the margin
+proc ::pad_units {pin} {
+  set units 0
+  dict for {corner slack} [::hold_through $pin] {
+    set units [expr {max($units, int(ceil(($::hold_pad_margin - $slack) / [dict get $::hold_pad_unit_delay $corner])))}]
+  }
+  return $units
+}
+
+proc ::pad_room {pin} {
+  set room 1000
+  dict for {corner slack} [::setup_through $pin] {
+    set room [expr {min($room, int(floor(($slack - $::hold_pad_margin) / [dict get $::hold_pad_unit_delay $corner])))}]
+  }
+  return $room
+}
+
 # The pad site of a hold path, given by its pins' names: the startpoint's output where all its
-# loads miss by more than the threshold, else the path's first load pin
+# loads miss by more than the threshold, else the load pin nearest the start whose setup slack
+# leaves room for the pad, else the one with the most room.
+# The core reset's paths share their first nets with paths into the early branch, which leave
+# no setup room there, and end in gates that the functional paths share (T12 and T13 padded
+# the band table's gate outputs, capped at a fifth of the need). The pin in between, where
+# only reset paths into the main tree pass, takes the whole pad.
 proc ::pad_site {names threshold} {
   set pins [lmap name $names { ::pin_of $name }]
   set start [lindex $pins 0]
@@ -102,32 +128,44 @@ proc ::pad_site {names threshold} {
       dict for {corner slack} [::hold_through $load] { set worst [expr {min($worst, $slack)}] }
       if {$worst > $threshold} { set all_miss 0; break }
     }
-    if {$all_miss} { return $driver }
+    if {$all_miss && [::pad_room $driver] >= [::pad_units $driver]} { return $driver }
   }
+  set best ""
+  set best_room -1
   foreach pin [lrange $pins 1 end] {
-    if {![$pin is_top_level_port] && [$pin is_load]} { return $pin }
+    if {[$pin is_top_level_port] || ![$pin is_load]} continue
+    set room [::pad_room $pin]
+    if {$room >= [::pad_units $pin]} { return $pin }
+    if {$room > $best_room} {
+      set best $pin
+      set best_room $room
+    }
   }
-  return ""
+  return $best
 }
 
 proc ::hold_pads {{threshold -150.0} {data_only 0}} {
   # Delay of one unit at each corner, in ps (two delay cells and two inverters), and the
   # margin that each pad keeps from both limits
-  set unit_delay [dict create slow 160.0 fast 88.0]
-  set margin 40.0
+  set ::hold_pad_unit_delay [dict create slow 160.0 fast 88.0]
+  set ::hold_pad_margin 40.0
+  set margin $::hold_pad_margin
   set total 0
   set sites {}
   set capped {}
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set ::hold_known [dict create]
+    set ::setup_known [dict create]
     # The plan first, from the timing as it stands, then the edits
     # A search invalidates the paths of the one before, so each path is kept by its pins' names.
     set paths {}
     foreach corner {slow fast} {
       foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
           -endpoint_path_count 1 -slack_max [expr {$round == 0 ? $threshold : -$margin}]] {
-        set names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+        # The path's pins come from the endpoint back through the launching clock's tree
+        set names [lreverse [lmap pin [[$path_end path] pins] { get_full_name $pin }]]
+        set names [lrange $names [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]] end]
         if {$data_only && [string match */SI [lindex $names end]]} continue
         lappend paths $names
       }
@@ -140,14 +178,8 @@ proc ::hold_pads {{threshold -150.0} {data_only 0}} {
         set name [get_full_name $pin]
         # Later rounds top up the sites of the first
         if {($round > 0 && $name ni $sites) || [dict exists $plan $name]} continue
-        set units 0
-        dict for {c slack} [::hold_through $pin] {
-          set units [expr {max($units, int(ceil(($margin - $slack) / [dict get $unit_delay $c])))}]
-        }
-        set room 1000
-        dict for {c slack} [::setup_through $pin] {
-          set room [expr {min($room, int(floor(($slack - $margin) / [dict get $unit_delay $c])))}]
-        }
+        set units [::pad_units $pin]
+        set room [::pad_room $pin]
         if {$room < $units} {
           lappend capped "$name ($units units wanted, room for $room)"
           set units $room

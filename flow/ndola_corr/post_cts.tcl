@@ -563,6 +563,22 @@ foreach inst [$block getInsts] {
 utl::report "Registers on the delayed tap: [join [lmap pin $delayed { [$pin getInst] getName }] { }]"
 delayed_tap $delayed 650 clock_delayed_tap
 
+# Core reset synchronizer on a tap of about 450 ps at SS
+# Its output resets the early branch's registers and the whole main tree. On the early branch
+# (T8 to T13) a path into the main tree had to be held back some 540 ps at FF and still fit
+# the cycle at SS, where the same buffers are 2.5 times slower: hold repair ran out of setup
+# room on the correction unit's band table (T12 -24 ps after routing, T13's first clock tree
+# stage -222 ps). From the main tree the reset's fanout took 247 ps of the 296 ps that a path
+# into the early branch has (T8, -100 ps). At about 450 ps the early branch has some 480 ps,
+# and the main tree (570 to 850 ps) is held back at most about 280 ps at FF.
+set reset_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match resets/core_sync/* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} { lappend reset_sinks $clock_pin }
+}
+delayed_tap $reset_sinks 450 clock_reset_tap
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 
 # Hold pads where the clock arrival gap is beyond the resizer, then its repair again

@@ -59,12 +59,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # The skid register of the measurement pins and its copy for the main tree go with them, so
-# that the pin registers' load decisions stay on the early branch. So does the core reset's
-# synchronizer, whose output resets them: from the main tree its fanout took 247 ps of the
-# 296 ps that a path into the early branch has (run T8, -100 ps). On the early branch the
-# reset reaches the main tree with a whole cycle to spare, and core_rst_n enters beside it.
+# that the pin registers' load decisions stay on the early branch. The core reset's
+# synchronizer, whose output resets them too, gets a tap of its own after the tree
+# (post_cts.tcl).
 foreach inst [$block getInsts] {
-  if {![string match tracking/skid_* [$inst getName]] && ![string match resets/core_sync/* [$inst getName]]} continue
+  if {![string match tracking/skid_* [$inst getName]]} continue
   if {[$inst findITerm CLK] ne "NULL"} {
     lappend port_cells $inst
   }
