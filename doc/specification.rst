@@ -288,6 +288,9 @@ Each partition has nine macros and no other memory. Each sits behind a wrapper.
      - Entry 2\ *s* is slot *s*'s running state, entry 2\ *s*\ +1 its configuration and pending updates.
        Macro *n* holds bits 46\ *n*\ +45:46\ *n* of each 184-bit entry.
 
+The partition memory map gives every field of the nine macros and the edges at which each is read
+and written.
+
 .. list-table:: Running state, entry 2\ *s*
    :header-rows: 1
    :widths: 20 80
