@@ -25,11 +25,12 @@ modes = ["func"]
 input_ns = [0.0, 0.065]
 output_ns = [0.0, 0.065]
 
-# The tracking port registers, the measurement skid register and the core reset's synchronizer,
-# on an early branch of the tree for that pin timing
+# The tracking port registers and the measurement skid register on an early branch of the tree
+# for that pin timing, and the core reset's synchronizer on a tap between that branch and the
+# main tree, since its output resets both
 [[timing.offset]]
 name = ["*trk_meas_data*_reg", "*trk_meas_last_reg", "*trk_meas_valid_reg", "*trk_rate_ready_reg", "*skid_*_reg", "*rate_in_valid_reg", "*rate_in_data*_reg", "*sent_reg", "*core_sync*_reg"]
-reason = "trk_ outputs are timed from the core_clk pin; their registers take an early branch of the tree (specification, Timing budgets)"
+reason = "trk_ outputs are timed from the core_clk pin; their registers take an early branch of the tree (specification, Timing budgets); the core reset's synchronizer resets the early branch and the main tree and sits on a tap between them"
 
 [[macro]]
 name = "corr_partition"

@@ -585,8 +585,11 @@ source [file join [file dirname [info script]] .. common post_cts.tcl]
 # Pads before the resizer's first repair were tried in T12: planned on unchanged timing, two
 # sites on one path each took the whole setup room, and 674 sites (7,016 cells) left setup at
 # -733 ps on the sample pin registers. They stay after it, as in T10.
+# The resizer weighs a hold buffer against the setup slack at the driver, so it pads no path
+# whose driver also feeds the early branch: the core reset into rate_count and the dispatcher's
+# issue_valid kept -93 and -75 ps in T13's clock tree stage. Pads take every path below -60 ps.
 source [file join [file dirname [info script]] hold_pads.tcl]
-::hold_pads
+::hold_pads -60.0
 repair_timing_helper
 detailed_placement
 check_placement -verbose
