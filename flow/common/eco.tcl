@@ -154,6 +154,16 @@ while {[worst max] < $setup_margin} {
 }
 summary "after $swapped swaps"
 
+# The swaps leave the nets of the swapped cells marked for new estimates, which stops the
+# resizer (EST-0104), and the worst slack read after them stood at -907 ps on T12 against
+# -117 ps after extraction. The estimates are made again to clear the marks, and the SPEF,
+# whose wires the swaps left as they were, replaces them once more.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+summary "after $swapped swaps, on the SPEF again"
+
 # Repair of what the swaps left
 # Only the cells that repair adds or resizes are legalized, and only the nets whose pins
 # changed are routed again.
