@@ -418,7 +418,8 @@ Partition edges are counted as *c* = *m* − 2. Slot *k*'s burst in round *r* lo
      - Finished profile queued for readout
 
 An update word accepted at edge *E* acts on the first burst with *L* ≥ *E* + 5. Words for a slot that
-arrive from *L* − 3 to *L* + 34 wait in the hold register and are written at *L* + 36. ``upd_ready`` is
+are accepted from *L* − 4 to *L* + 33, and so decided at *L* − 3 to *L* + 34, wait in the hold
+register and are written at *L* + 36. ``upd_ready`` is
 high at most every other cycle, and the first word after a reset is accepted at *c* = 34.
 
 Shortest epoch
