@@ -83,16 +83,30 @@ proc measured {port property} {
   return $value
 }
 
+# Margins by input transition
+# Setup is measured at each transition below, up to the kit's 320 ps slew limit, and written
+# as a table over the pin's transition. A margin taken with the port switching in zero time
+# is optimistic behind a slow edge from the top (52 ps on a scan input of P13 driven at
+# 220 ps). Hold keeps the margin at no transition, where the data arrives earliest.
+set transitions {0 40 80 160 320}
 set margins [dict create]
-foreach port $inputs {
-  set name [get_full_name $port]
-  foreach edge {rise fall} {
-    set setup_slack [measured $port slack_max_$edge]
-    set hold_slack [measured $port slack_min_$edge]
-    if {$setup_slack ne ""} { dict set margins $name setup $edge [expr {[dict get $period $name] - $setup_slack}] }
-    if {$hold_slack ne ""} { dict set margins $name hold $edge [expr {-$hold_slack}] }
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set setup_slack [measured $port slack_max_$edge]
+      if {$setup_slack ne ""} {
+        dict set margins $name setup $edge $transition [expr {[dict get $period $name] - $setup_slack}]
+      }
+      if {$transition == 0} {
+        set hold_slack [measured $port slack_min_$edge]
+        if {$hold_slack ne ""} { dict set margins $name hold $edge [expr {-$hold_slack}] }
+      }
+    }
   }
 }
+set_input_transition 0 $inputs
 
 # The model carries nominal delays: the top applies its own derates to it, and the source
 # latency of the top's tree is the top's.
@@ -116,7 +130,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model
 # Rewrite the model's arcs pin by pin
 # The writer puts each bit's arcs in a pin("NAME") group: a setup_rising or hold_rising timing
 # group with scalar rise_constraint and fall_constraint values, or a rising_edge group whose
-# cell_rise and cell_fall tables are indexed by load.
+# cell_rise and cell_fall tables are indexed by load. A setup check becomes a table over the
+# transition at the pin, each entry the larger of the writer's value and the derated margin.
 set earliest [expr {$corner in {typ fast}}]
 set channel [open $model]
 set lines [split [read $channel] \n]
@@ -129,16 +144,41 @@ set arcs 0
 set largest_shift 0
 set largest_raise 0
 set output {}
+set template_written 0
 foreach line $lines {
+  if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+    lappend output "${indent}lu_table_template(pin_transition) \{" \
+      "$indent  variable_1 : constrained_pin_transition;" \
+      "$indent  index_1(\"[join $transitions {, }]\");" "$indent\}"
+    set template_written 1
+  }
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set kind ""
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     set kind $type
-  } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {[regexp {^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(([^)]*)\)} $line -> indent table template]} {
+    set edge [expr {[string match rise* $table] ? "rise" : "fall"}]
+    if {$kind eq "setup_rising" && $template eq "scalar" && [dict exists $margins $pin setup $edge]} {
+      set line "$indent${table}(pin_transition) \{"
+    }
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
     set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
-    if {$kind in {setup_rising hold_rising} && [string match *_constraint $table]} {
-      set check [expr {$kind eq "setup_rising" ? "setup" : "hold"}]
+    if {$kind eq "setup_rising" && [string match *_constraint $table] && [dict exists $margins $pin setup $edge]} {
+      set row {}
+      foreach transition $transitions {
+        set value $values
+        if {[dict exists $margins $pin setup $edge $transition]} {
+          set value [expr {max($values, [dict get $margins $pin setup $edge $transition])}]
+          set largest_raise [expr {max($largest_raise, $value - $values)}]
+        }
+        lappend row [format %.5f $value]
+      }
+      regexp {^\s*} $head indent
+      lappend output "${indent}index_1(\"[join $transitions {, }]\");"
+      set line "$head[join $row {, }]$tail"
+      incr checks
+    } elseif {$kind eq "hold_rising" && [string match *_constraint $table]} {
+      set check hold
       if {[dict exists $margins $pin $check $edge]} {
         set derated [dict get $margins $pin $check $edge]
         if {$derated > $values} {
@@ -164,8 +204,11 @@ foreach line $lines {
 set channel [open $model w]
 puts -nonewline $channel [join $output \n]
 close $channel
-utl::report [format "Model %s: %d check values raised to the derated margin (at most %.1f ps), %d clock-to-output tables moved to the earliest arrival (at most %.1f ps)" \
+utl::report [format "Model %s: %d check values raised to the derated margin or written as transition tables (at most %.1f ps over the writer's), %d clock-to-output tables moved to the earliest arrival (at most %.1f ps)" \
   [file tail $model] $checks $largest_raise $arcs $largest_shift]
+if {!$template_written} {
+  error "no table template in the model of $design"
+}
 if {![dict size $margins] || ![dict size $arrivals]} {
   error "no margins or arrivals measured for the model of $design"
 }
