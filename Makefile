@@ -49,7 +49,7 @@ INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.t
   $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
-INPUTS_eco = flow/common/eco.tcl
+INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl
 INPUTS_abstract = flow/common/abstract.tcl
 INPUTS_early_abstract = $(INPUTS_abstract)
 
@@ -116,6 +116,7 @@ final-ndola_corr: route-ndola_corr
 	$(call stage,ndola_corr,final,route,$(call ORFS,ndola_corr) \
 	  ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds $(STEPS_final) && \
 	  $(call PUBLISH_final,ndola_corr))
+GDS_EXTRA_ndola_corr = ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds
 # ECO on the finished database, in the variant eco: its script writes that variant's
 # 6_1_fill from the base variant, and the finishing steps make its final files and GDS, which
 # replace the level's published ones
@@ -126,7 +127,7 @@ eco-%: final-%
 	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
 	  test -f $(call ECO_RESULTS,$*)/6_1_fill.odb && \
-	  $(call ORFS,$*) FLOW_VARIANT=eco do-6_report do-gds && $(call PUBLISH_eco,$*))
+	  $(call ORFS,$*) FLOW_VARIANT=eco $(GDS_EXTRA_$*) do-6_report do-gds && $(call PUBLISH_eco,$*))
 # ORFS's run target doesn't pass on the script's exit status either, so the views of an
 # earlier run are removed first, and a session that fails leaves its view missing.
 ABSTRACT_CORNERS = slow typ fast

@@ -248,30 +248,8 @@ if {$repaired} {
 
   global_route -end_incremental
 
-  # The router can stop on a pin without an access point (DRT-1231) on a net that kept its
-  # wires, beside a new cell (P13: link/headers[14].tag[20]_reg/D). Those nets lose their wires
-  # too, and the router runs again. The pins are read from the router's messages.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-      -or_seed $::env(OR_SEED) -verbose 1} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 4} {
-      error "ECO: detailed routing stopped ($message)"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        utl::report "ECO: wires of [$net getName] removed for the pin access at $pin"
-      }
-    }
-  }
+  source [file join [file dirname [info script]] eco_route.tcl]
+  ::eco_route $::env(REPORTS_DIR)/eco_drc.rpt
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
