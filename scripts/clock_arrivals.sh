@@ -3,7 +3,8 @@
 # Usage: scripts/clock_arrivals.sh [--level LEVEL] [--build DIR] [--sdc FILE]
 #          [--corners slow,fast,typical] [--max-spread PS] [--jobs N] [--out DIR]
 # The build folder defaults to $BUILD, else build, and the constraints to the level's func.sdc.
-# --max-spread bounds the level's own core_clk registers off the early branch at the slow corner.
+# --max-spread bounds the level's own core_clk registers of the main tree, off the early branch
+# and the taps, at the slow corner.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -181,7 +182,7 @@ awk -F'\t' '
 ' "$out/groups.tsv" "$out/partitions.tsv" | tee "$out/table.txt"
 [[ ${PIPESTATUS[0]} -eq 0 ]] || fail "unparsed lines in $out/groups.tsv or $out/partitions.tsv"
 
-# Spread of the top's own registers off the early branch, at the slow corner
+# Spread of the top's own registers of the main tree, at the slow corner
 if [[ -n $max_spread ]]; then
   read -r count low high < <(awk -F'\t' '$1 == "overall" && $2 == "slow" && $3 == "core_clk" &&
     $4 == "registers" && $5 == "main" { print $7, $8, $10 }' "$out/groups.tsv")

@@ -150,14 +150,15 @@ proc rise_latency {pin} {
   return {}
 }
 
-# Clock source of a net: {gate early_branch}
+# Clock source of a net: {gate branch}
 # The gate is the first clock gate above the net, or ungated. The early branch is reached
-# through the buffer named clock_tracking_root anywhere above it.
+# through the buffer named clock_tracking_root anywhere above it, a tap of the top's own
+# (the head register's, the delayed one and the reset synchronizer's) through its drive buffer.
 proc net_source {net} {
   if {[info exists ::net_sources($net)]} {
     return $::net_sources($net)
   }
-  set source {ungated 0}
+  set source {ungated main}
   set pins [$net pin_iterator]
   while {[$pins has_next]} {
     set pin [$pins next]
@@ -180,14 +181,16 @@ proc net_source {net} {
     if {$input eq "NULL" || [$input net] eq "NULL"} {
       error "[name $instance] ($cell_name) on the clock tree has no connected input"
     }
-    lassign [net_source [$input net]] gate early
+    lassign [net_source [$input net]] gate branch
     if {[string match ICG* $cell_name]} {
       set gate [name $instance]
     }
     if {[name $instance] eq "clock_tracking_root"} {
-      set early 1
+      set branch early
+    } elseif {[regexp {^clock_(head|[a-z_]*tap_drive)$} [name $instance]]} {
+      set branch tap
     }
-    set source [list $gate $early]
+    set source [list $gate $branch]
     break
   }
   $pins finish
@@ -239,7 +242,6 @@ foreach pin [all_registers -clock_pins] {
   lassign [net_source [$pin net]] gate branch
   set arrival [expr {($early + $late) / 2}]
   set group [group_of [name $instance]]
-  set branch [expr {$branch ? "early" : "main"}]
   dict lappend samples [list group $clock_name $group $branch $gate] [list $arrival $early $late]
   dict lappend samples [list overall $clock_name registers $branch -] [list $arrival $early $late]
   lappend pin_lines [join [list $corner $clock_name $group $gate $branch [name $pin] [ps $early] \
