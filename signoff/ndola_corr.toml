@@ -56,6 +56,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the ports stand in the RTL with outputs tied low"
 
+# Scan inputs in functional mode: the constraints drop setup from them (func.sdc), so the check
+# takes them as asynchronous
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in functional mode the tester holds the scan inputs still, and with scan_en held low every scan flop loads D, so no scan input reaches a register (specification, Test)"
+
 # Raw pin resets, each into its own two-flop synchronizer
 [[crossing]]
 scheme = "reset"
