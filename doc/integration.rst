@@ -8,21 +8,24 @@ um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about
 214.75 um, so that every partition's pin edge faces the spine. Signals are routed on M1 to M7, and
 M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
-These notes describe commit ``13ff9fe``, with the partition of run P13, which prints ``SIGNOFF PASS``,
-and the top of run T12 on P13's views, which is routed and finished but not signed off. Every figure
-names the run that made it. Figures marked *measured* were taken for these notes from the finished
-files of P13 and T12, with the command given beside them. All others are copied from the run records
-and the README, and the text says which.
+These notes describe commit ``01eff25``, with the partition of run P13, which prints
+``SIGNOFF PASS``, and the top of run T13 on P13's views. T13 kept T12's placement and was built
+again from the clock tree on. It is routed, and the figures here are those of its routed database
+before its ECO. It is not signed off. Where T13 has not been measured yet, the figures of T12 stand
+and are named so. Every figure names the run that made it. Figures marked *measured* were taken for
+these notes from the finished files of P13, T12 or T13, with the command given beside them. All
+others are copied from the run records, the commit messages and the README, and the text says which.
 
 Pins
 ----
 
-The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from T12's
-routed DEF. West and east pins are 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by
-0.192 um on M7, all on the track grid of their layer. Buses run with bit 0 first in the order given,
-that is at the lowest coordinate.
+The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from T13's
+routed DEF, whose pin section is identical to T12's, since T13 kept T12's placement. West and east
+pins are 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the
+track grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
+coordinate.
 
-.. list-table:: Pins of ``ndola_corr`` (T12)
+.. list-table:: Pins of ``ndola_corr`` (T13)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -104,11 +107,30 @@ Clocks
 drives two buffers, which feed three parts of the tree:
 
 * The early branch, from its own buffer between the pin and its registers, clocks the registers of
-  the ``trk_`` outputs and inputs, the measurement skid register and the core reset's synchronizer.
+  the ``trk_`` outputs and inputs and the measurement skid register.
 * A root buffer 3 um inside the pin feeds the register tree of the top's own logic, behind a chain
   of delay buffers that lines its mean arrival up with the partitions' registers.
 * The same root buffer feeds a balanced H-tree of buffers along the spine's centre line, which ends
   in one buffer beside each partition's clock pin.
+
+Three taps of the register tree clock registers that must arrive earlier than its leaves, and
+``scripts/clock_arrivals.sh`` counts them as a branch of their own:
+
+* The head register of the measurement FIFO (``tracking/head_*``) has its own buffer on the tree's
+  net that arrives nearest 615 ps at SS, because it feeds the early pin and skid registers.
+* The delayed tap takes the tracking registers at the tree's latest leaves that the early branch
+  reads, such as ``rate_count``, so that they arrive at about 650 ps at SS. It hangs on a chain of
+  delay buffers from the register tree's root, which ends in a ``BUFx12`` drive and one ``BUFx8``
+  leaf for each group of at most 12 nearby clock pins. A register joins only if it keeps 80 ps of
+  setup after the move, because its other inputs come from the main tree. ``rate_count`` always
+  joins.
+* The core reset's synchronizer has a tap of the same kind at about 450 ps at SS (see Resets).
+
+In T12 the delayed tap held 51 registers on one four-drive buffer, which gave 395 ps of clock slew
+at TT and missed setup on ``rate_marks`` from the dispatcher. In T13 it holds 25: ``rate_count``,
+``rate_marks``, ``committed``, ``rate_write_pointer``, ``read_pointer`` and ``used``, on three
+leaf buffers behind 15 delay stages (from T13's run record). ``tracking/dropped_count`` kept
+too little setup room and stayed on the main tree.
 
 The tree is built by the stock tree builder for the register tree alone, and by
 ``flow/ndola_corr/pre_cts.tcl`` and ``post_cts.tcl`` for the rest. Since run T8 the registers that
@@ -203,16 +225,17 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at each register group's clock pins, midway between the early and
-the late arrival under 5% OCV, in ps. It was measured on T12 with P13's views by::
+the late arrival under 5% OCV, in ps. It was measured on T13's routed database before its ECO, with
+P13's views as T13 used them from its final report on (see Abstracts and timing models), by this
+commit's script::
 
-   scripts/clock_arrivals.sh --build /var/cache/ndola/build_p13 --out /var/cache/ndola/h2/arrivals --jobs 2
+   scripts/clock_arrivals.sh --build build --max-spread 300
 
-which printed ``clock_arrivals PASS`` after 51 s. The table is replaced whole with the same command
-on each new top run. The groups are the top's units. The delayed tap holds 51 tracking registers
-(``rate_count``, ``rate_marks``, ``committed``, ``dropped_count`` and the FIFO pointers), which hang
-on a chain of buffers from the register tree's root.
+which printed ``clock_arrivals PASS`` after 90 s on a build folder that held T13's routed files
+and those views. The table is replaced whole with the same command on each new top run. The groups
+are the top's units, and the early branch, the taps and the main tree are counted apart.
 
-.. list-table:: Clock arrival by register group, T12 on P13 (measured)
+.. list-table:: Clock arrival by register group, T13, routed database before its ECO (measured)
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -221,74 +244,87 @@ on a chain of buffers from the register tree's root.
      - SS min / mean / max
      - FF min / mean / max
    * - Early branch, ungated (``trk_meas_valid``, ``trk_meas_last``, ``trk_rate_ready``,
-       ``rate_in_valid``, skid state, ``sent``, reset synchronizer)
-     - 9
-     - 41.9 / 43.1 / 44.0
-     - 26.1 / 27.4 / 28.4
+       ``rate_in_valid``, skid state, ``sent``)
+     - 7
+     - 42.5 / 43.3 / 44.1
+     - 26.3 / 27.2 / 28.0
    * - Early branch, behind its three clock gates (``trk_meas_data``, skid data, ``rate_in_data``)
      - 193
-     - 119.2 / 123.4 / 126.5
-     - 68.7 / 72.2 / 75.7
+     - 117.3 / 121.4 / 125.3
+     - 67.0 / 70.7 / 74.4
+   * - Tap of the core reset's synchronizer (``resets/core_sync``)
+     - 2
+     - 425.5 / 425.5 / 425.5
+     - 248.1 / 248.1 / 248.1
+   * - Tap of the head register (``tracking/head_valid``, and ``head_data`` and ``head_last`` behind
+       their clock gate)
+     - 66
+     - 593.6 / 691.6 / 698.7
+     - 375.3 / 430.0 / 434.6
    * - Delayed tap (tracking)
-     - 51
-     - 570.3 / 593.8 / 627.5
-     - 346.4 / 369.0 / 401.6
+     - 25
+     - 643.6 / 645.4 / 648.9
+     - 379.8 / 381.0 / 385.5
    * - samples
      - 351
-     - 682.1 / 707.3 / 796.4
-     - 426.8 / 450.4 / 516.4
+     - 679.0 / 706.5 / 825.9
+     - 426.1 / 451.3 / 547.5
    * - collector
      - 2,933
-     - 666.9 / 742.5 / 797.3
-     - 411.4 / 450.2 / 488.1
+     - 665.3 / 742.3 / 813.3
+     - 411.5 / 449.8 / 489.9
    * - detector
      - 2,071
-     - 661.8 / 728.9 / 809.2
-     - 408.8 / 447.4 / 483.5
+     - 677.6 / 729.5 / 808.1
+     - 421.0 / 448.8 / 483.1
    * - discriminator
      - 148
-     - 683.6 / 743.1 / 776.5
-     - 428.3 / 451.6 / 466.5
+     - 679.6 / 759.1 / 793.4
+     - 426.7 / 460.7 / 476.0
    * - correction
      - 505
-     - 666.9 / 788.5 / 894.2
-     - 405.9 / 506.1 / 603.2
+     - 664.9 / 779.2 / 854.1
+     - 406.3 / 500.2 / 569.8
    * - dispatch
      - 743
-     - 676.0 / 728.7 / 876.0
-     - 414.2 / 447.6 / 589.8
+     - 678.4 / 728.0 / 866.3
+     - 415.1 / 448.6 / 582.1
    * - tracking, other registers
-     - 3,097
-     - 599.0 / 742.0 / 800.2
-     - 378.7 / 450.9 / 521.3
+     - 3,057
+     - 688.8 / 737.8 / 908.8
+     - 417.5 / 449.8 / 612.0
    * - resets (spine stage and the eight partition copies)
      - 9
-     - 684.7 / 712.0 / 810.8
-     - 429.8 / 453.3 / 529.6
+     - 683.8 / 713.9 / 839.4
+     - 430.9 / 456.8 / 559.3
    * - ring, ``core_clk`` side
      - 302
-     - 626.2 / 732.3 / 922.9
-     - 381.5 / 447.9 / 624.7
+     - 625.8 / 729.1 / 908.3
+     - 383.3 / 447.6 / 611.5
    * - Main tree, all of the above from samples on
-     - 10,159
-     - 599.0 / 739.3 / 922.9
-     - 378.7 / 452.4 / 624.7
+     - 10,119
+     - 625.8 / 737.7 / 908.8
+     - 383.3 / 452.2 / 612.0
    * - Partition clock pins
      - 8
-     - 305.7 / 312.6 / 319.1
-     - 205.8 / 211.3 / 217.0
+     - 311.3 / 315.1 / 319.6
+     - 210.6 / 212.7 / 217.7
    * - Partition pins plus the view's mean insertion
      - 8
-     - 713.9 / 720.7 / 727.3
-     - 450.6 / 456.1 / 461.8
+     - 719.5 / 723.3 / 727.7
+     - 455.4 / 457.5 / 462.5
    * - ``ring_clk`` registers (from the south pin)
      - 172
-     - 296.1 / 313.8 / 388.1
-     - 170.9 / 184.8 / 233.5
+     - 298.8 / 317.2 / 414.2
+     - 172.8 / 186.7 / 251.1
 
-The early branch meets the specification's 150 ps at SS. The top's own registers, delayed tap
-included, spread from 570 to 923 ps at SS, which is over the 300 ps bound of
-``make check-clock-arrivals``. The latest register is ``ring/core_active_reg``.
+The early branch meets the specification's 150 ps at SS. The main tree spreads 283.0 ps at SS, from
+``ring/update_word[25]_reg`` at 625.8 ps to ``tracking/dropped_count[0]_reg`` at 908.8 ps, within
+the 300 ps bound of ``make check-clock-arrivals``, which covers the main tree only. Before commit
+``b1b6f77`` the script counted the taps with the main tree. On that count the top's own registers
+off the early branch spread 483.3 ps (425.5 to 908.8 ps), and the same command with the script of
+``aea9e73`` failed its bound. In T12 the top's own registers, delayed tap included, spread from 570
+to 923 ps at SS.
 
 Inside a partition, the clock takes its view's clock tree path from the partition pin to the
 registers. P13's views give it as follows (read from the Liberty files).
@@ -322,12 +358,28 @@ synchronizer of its own clock, so assertion and release take effect two edges af
 are undefined until the reset has reached them, three ``core_clk`` edges after it is asserted at
 power-up (*Ndola-CORR interfaces*, Top-level ports).
 
-``core_rst_n`` enters on the east edge beside ``core_clk``, and its synchronizer sits on the early
-branch at 42 ps at SS (T12, measured above). From there it reaches the early port registers within
-their short window and the main tree with a whole cycle to spare. Towards the partitions the reset
-passes one spine stage and one copy per partition, so every partition leaves reset on the same edge,
-two edges after the top's logic. ``ring_rst_n`` enters on the south edge beside ``ring_clk``. Both
-pins have a maximum delay of 941 ps to the first stage and no hold check.
+``core_rst_n`` enters on the east edge beside ``core_clk``. Its synchronizer resets both the early
+branch and the main tree, so since T13 it sits on a tap of its own between them, at 425.5 ps at SS
+and 248.1 ps at FF (T13, measured above). Up to T12, and in T13's first clock tree start, it sat on
+the early branch (42 ps at SS in T12). From there the reset's paths into the main tree needed some
+540 ps of delay at FF and still had to fit the cycle at SS, where the same buffers are about 2.5
+times slower. Hold repair ran out of setup room on the correction unit's band table (−24 ps after
+routing in T12, from the comment in ``post_cts.tcl``, and −222.8 ps at the clock tree stage of
+T13's first start, from T13's run record). From the tap the main tree's registers follow 135 to 364 ps later at FF, and the early
+registers have the rest of the cycle.
+
+Hold pads on the reset's paths go on the pin nearest the start whose setup slack leaves room
+(``flow/ndola_corr/hold_pads.tcl``). The reset's first nets are shared with its paths into the early
+branch, which have no room to give, and its last gates with the functional paths, so the pads go on
+the pins in between, where only the paths into the main tree pass. All of T13's hold pads at the
+clock tree stage came to 356 cells at 25 sites (from T13's run record). The sign-off configuration
+lists the synchronizer's registers with the early registers among the clock offsets, with that
+reason.
+
+Towards the partitions the reset passes one spine stage and one copy per partition, so every
+partition leaves reset on the same edge, two edges after the top's logic. ``ring_rst_n`` enters on
+the south edge beside ``ring_clk``. Both pins have a maximum delay of 941 ps to the first stage and
+no hold check.
 
 After a core reset each partition writes the 32 entries of its slot-state memory, which holds
 ``upd_ready`` low for 32 cycles. A ring reset restarts only the ring node. While the core logic is
@@ -380,6 +432,20 @@ pins 260 to 704 ps after the top pin and the latest scan enable of the top's own
 ps (T12). Inside a partition the latest scan enable follows 1,027 ps after its pin (P13). The whole
 block has therefore settled about 1.7 ns after the pin changes, and a test protocol that leaves a 10
 ns cycle between a ``scan_en`` change and the next test clock edge covers it.
+
+In functional mode the tester holds the scan inputs still, and with ``scan_en`` low every scan flop
+loads D, so no scan input reaches a register. OpenSTA still checks setup at the first flop of each
+chain, since the kit's setup group on the scan input has no ``when`` condition and stays on under
+case analysis. Flat timing of T12 with P13 read −28.4 ps on such a path, from ``scan_in[28]`` into a
+partition. ``constraints/ndola_corr/func.sdc`` therefore drops setup from all 120 scan inputs in
+functional mode and keeps hold, so that their endpoints stay constrained. Sign-off's crossings check
+takes an input without setup as asynchronous, so ``signoff/ndola_corr.toml`` lists the scan inputs
+as static in functional mode. With that entry ``signoff --only crossings`` on T13 passed 6 of 6
+checks, where T13's recorded run had failed on 96 unlisted crossings (both copied from the commit
+message). The implementation constraints leave ``scan_en`` switching and keep the setup check, and
+shift mode times the same wires, so T13's routed database still reports −27.7 ps of setup at SS from
+scan inputs into partition 2 (from T13's run record). A chip-level timing run in functional mode can
+take the same exception only where ``scan_en`` is held low and the scan inputs are held still.
 
 Power
 -----
@@ -586,14 +652,24 @@ insertion. They carry nominal delays and no uncertainty and no driving cell, so 
 own 5% derate to their delay arcs, its own uncertainty and its real drivers. What they carry beyond
 what ``write_timing_model`` gives:
 
-* Every setup and hold check value is raised to the partition's margin measured with its 5% derates
-  in place, where that is larger, since the top derates a model's delay arcs but not its check arcs.
+* Every setup check is a table over the transition at the partition pin, at 0, 40, 80, 160 and
+  320 ps (the kit's slew limit). Each entry is the larger of the writer's value and the partition's
+  margin measured at that transition with its 5% derates in place. A margin measured with the pin
+  switching in zero time is optimistic behind a slow edge from the top, by 52 ps on a scan input
+  of P13 driven at 220 ps.
+* Every hold check value is raised to the derated margin measured at no transition, where the data
+  arrives earliest, if that is larger. The top derates a model's delay arcs but not its check arcs.
 * At typ and fast, where hold decides, the clock-to-output arcs start from the earliest arrival at
   the output. The slow model keeps the latest arrival for setup. Setup through the clocked outputs
   at typ and fast is therefore read early by up to the shift below, and flat timing covers those
   corners.
 
-.. list-table:: P13 views (read from the views and the abstract logs)
+The setup tables came in with commit ``aea9e73``. The views were written again with them from P13's
+ECO database, and T13's routed figures use them (from T13's run record). Their first entries equal
+the scalar checks of P13's earlier views, and the hold checks and clock-to-output arcs are
+unchanged (measured by comparing the Liberty files of both).
+
+.. list-table:: P13 views as T13 used them (measured from the Liberty files and abstract logs)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -601,10 +677,18 @@ what ``write_timing_model`` gives:
      - slow
      - typ
      - fast
-   * - Setup checks (ps)
+   * - Setup checks at 0 ps transition (ps)
      - −249.1 to 657.5
      - −193.4 to 495.2
      - −158.5 to 415.9
+   * - Setup checks at 320 ps transition (ps)
+     - −206.1 to 657.5
+     - −159.3 to 495.2
+     - −131.4 to 415.9
+   * - Largest rise of a setup table from 0 to 320 ps
+     - 66.8 ps (``scan_in[4]``)
+     - 58.5 ps (``scan_in[2]``)
+     - 45.6 ps (``scan_in[4]``)
    * - Hold checks (ps)
      - 263.3 to 331.0
      - 206.7 to 250.2
@@ -613,24 +697,28 @@ what ``write_timing_model`` gives:
      - 550.4 to 725.0
      - 388.4 to 529.3
      - 303.7 to 432.6
-   * - Check values raised, largest rise
-     - 426, 30.9 ps
-     - 426, 24.2 ps
-     - 426, 20.4 ps
+   * - Check values raised or written as tables, largest over the writer's value
+     - 428, 92.6 ps
+     - 428, 77.3 ps
+     - 428, 60.3 ps
    * - Clock-to-output tables moved, largest shift
      - 0
      - 158, 18.9 ps
      - 158, 14.0 ps
 
-The largest setup check is on ``scan_en``. Even with these corrections the views read hold across
-the partition edge about 4 ps better than flat timing (T10 with P12's views, from the closure
-record), and the top's ECO repairs hold to 8 ps for that reason. Flat timing of T12 with P13
-(``make check-flat-timing``, copied from the closure record) reads hold −14.1 ps across the edge at
-FF on 10 endpoints and setup −28.4 ps from ``scan_in[28]`` into a partition. A chip-level timing run
-on the views should keep at least 4 ps of extra hold margin at the partition pins, or time the
-partitions flat.
+The largest setup check is on ``scan_en``, whose two tables are flat, since the writer's value
+exceeds the measured margin at every transition. The other 212 setup tables rise with the
+transition. Even with these corrections the views read hold across the partition edge about 4 ps
+better than flat timing (T10 with P12's views, from the closure record), and the top's ECO repairs
+hold to 8 ps for that reason. Flat timing of T12 with P13 (``make check-flat-timing``, copied from
+the closure record) reads hold −14.1 ps across the edge at FF on 10 endpoints and setup −28.4 ps
+from ``scan_in[28]`` into a partition, where the top on P13's earlier views read +6.0 ps (from T13's
+run record). That path is now false in functional mode (see Scan), and with that exception flat
+timing on T12 shows no setup path from a scan input (copied from the commit message of ``aea9e73``).
+A chip-level timing run on the views should keep at least 4 ps of extra hold margin at the partition
+pins, or time the partitions flat.
 
-No abstract or timing model of ``ndola_corr`` itself has been written for T12.
+No abstract or timing model of ``ndola_corr`` itself has been written for T12 or T13.
 
 Where the views are estimates
 -----------------------------
@@ -652,13 +740,15 @@ corner lists of the flow therefore point at the typical view, and
 * The bench's SRAM models, which are written from the Liberty views.
 
 The partition's early views (``make early-abstract-corr_partition``, from the clock tree stage on
-estimated parasitics) are estimates as well. T12 used the final views of P13.
+estimated parasitics) are estimates as well. T12 used the final views of P13, and T13 the same views
+written again with setup tables.
 
 Open items
 ----------
 
-This is the state at commit ``13ff9fe`` with runs P13 and T12, taken from the README's Open section
-and ``signoff/pending``. Nothing of the top is signed off.
+This is the state at commit ``01eff25``, taken from the README's Open section and
+``signoff/pending`` as they stand there. Both still describe runs P13 and T12. Nothing of the top is
+signed off.
 
 * Top setup −37.7 ps at SS on ``tracking/rate_marks[*].discarded`` from the dispatcher's
   ``passed_channel``, since these registers moved onto the delayed tap (T12).
@@ -670,15 +760,22 @@ and ``signoff/pending``. Nothing of the top is signed off.
 * Flat timing across the partition edge reads setup −28.4 ps from ``scan_in[28]`` and hold −14.1 ps
   at FF on 10 endpoints (T12 with P13).
 * The top's registers spread from 570 to 923 ps at SS, over the 300 ps bound of
-  ``make check-clock-arrivals`` (T12, also measured above).
-* The top's ECO reached hold −8.2 ps and 54 slew pins but setup −116.8 ps, and was not taken.
-* T12's recorded sign-off run had not finished at that commit, so ``runs/signoff.csv`` still holds
-  T10's top figures, and its ``slack``, ``electrical``, ``mutants`` and ``drc`` had no result.
+  ``make check-clock-arrivals`` (T12).
+* The top's ECO reached hold −8.2 ps and 54 slew pins but setup −116.8 ps, and was not taken (T12).
+* T12's recorded sign-off run had not finished when the README was last updated, so
+  ``runs/signoff.csv`` still holds T10's top figures, and its ``slack``, ``electrical``, ``mutants``
+  and ``drc`` had no result.
 * ``make signoff`` has not been run from a clean checkout in one piece.
 * Sign-off's DRC samples windows of the layout. The M4.S.2 cause of T10 was found by reading the
   merged GDS at every spot.
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
+* The flat timing script reads copies of the clock gates' Liberty without the condition on their
+  clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift
+  mode.
 
 The README also lists CI's run time, the bench's run time and the surviving mutants, which do not
-bear on integration. A new top run is being built on P13's views. Its figures replace T12's in this
-note, the clock arrival table first.
+bear on integration. Neither list has taken in T13 yet. For T13's routed database before its ECO,
+the run record gives setup −27.7 ps at SS (scan inputs into partition 2, under the flow's
+constraints, which keep the check that functional mode drops), hold −23.8 ps at FF
+(``samples/partition_data[89]``) and 12 pins over the slew limit. Its main tree meets the clock
+arrival bound (measured above). T13's ECO and its sign-off have no figures in these notes.
