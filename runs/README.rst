@@ -120,6 +120,50 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T13
+     - ``5ab7be2``, T12's placement, flow ``88c632a`` from the clock tree, ECO ``0c9a318`` and ``2397336``, partition views from P13 (setup tables from the final report on)
+     - GDS after its ECO; full sign-off run recorded
+     - 37,109 synthesized, 49,781 finished
+     - +20.6 (CTS), +20.1 (GRT), −27.7 (routed), +1.3 after the ECO beside the scan inputs
+     - 
+     - 1 (CTS) + 19 (CTS second repair) + 3 (GRT), 356 pad cells, and the ECO's
+     - 0
+     - 0 (router, after the ECO's second pass)
+     - 
+     - ``t13_top_closure.rst``
+   * - T13c
+     - ``5ab7be2``, T12's placement, flow ``ebc6bf2``
+     - detailed route (stopped)
+     - 
+     - 
+     - 
+     - 324 pad cells; hold −146.9 (CTS)
+     - 
+     - 
+     - 
+     - ``t13_top_closure.rst``
+   * - T13b
+     - ``5ab7be2``, T12's placement, reset synchronizer tap (uncommitted tree at 01:55)
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - hold −171.3 (CTS)
+     - 
+     - 
+     - 
+     - ``t13_top_closure.rst``
+   * - T13a
+     - ``5ab7be2``, T12's placement, flow ``248a240``
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - hold −222.8 (CTS)
+     - 
+     - 
+     - 
+     - ``t13_top_closure.rst``
    * - T12
      - ``5ab7be2``, flow ``3de70c1``, partition views from P13
      - GDS (ECO tried, not taken); sign-off run unfinished at the stop
