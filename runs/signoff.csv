@@ -15,16 +15,16 @@ corr_partition,timed_endpoints,30266
 corr_partition,wire_length_um,410099
 ndola_corr,bench_correlations_per_cycle,256
 ndola_corr,bench_cycles,86496
-ndola_corr,cell_area_um2,7850.28
+ndola_corr,cell_area_um2,7924.52
 ndola_corr,core_area_um2,190386
 ndola_corr,die_area_um2,192382
-ndola_corr,excepted_endpoints,444
-ndola_corr,exceptions,8
-ndola_corr,hold_slack_ns,-0.03587
+ndola_corr,excepted_endpoints,564
+ndola_corr,exceptions,9
+ndola_corr,hold_slack_ns,-0.003687
 ndola_corr,max_delays_ns,0.941
 ndola_corr,period_ns,0.941
-ndola_corr,power_mw,718.576
-ndola_corr,setup_slack_ns,-0.035995
+ndola_corr,power_mw,719.479
+ndola_corr,setup_slack_ns,0.001334
 ndola_corr,synth_cells,37109
-ndola_corr,timed_endpoints,44714
-ndola_corr,wire_length_um,571904
+ndola_corr,timed_endpoints,44594
+ndola_corr,wire_length_um,568934

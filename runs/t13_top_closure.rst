@@ -194,6 +194,42 @@ On T13's files after its ECO, with P13:
   levels), the SLVT share (9.9% of the finished top) and ``check-floorplan-levels`` pass;
 * ``make unit-table RUNS="P13 T13"`` wrote ``doc/units.rst`` again.
 
+Sign-off
+--------
+
+``signoff run signoff/ndola_corr.toml --record -j 8`` on T13 after its ECO (``01eff25`` with the
+pending rows of the hold and slew misses), 60 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst ring/wire8936/A 0.3976 ns (at most 0.32), wire8676/A 0.3251 ns
+   OPEN  slack        26 of 30 items passed
+           fail hold/func/SS: -0.001749 ns (at least 0), collector/word_data[15]_reg/QN to collector/buffers[0].words[5].stored[15]_reg/D; 1 of 22079 endpoints
+           fail hold/func/FF: -0.003687 ns (at least 0), tracking/reserve_pointer[5]_reg/QN to tracking/in_address[3]_reg/D; 1 of 22079 endpoints
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN ndola_corr (not signed off): 27 passed; open: slack, electrical
+
+Setup met in every mode and corner (+1.3 ps, ``dispatch/issue_valid``). The clock slew read
+59.1 ps at TT against 60 ps (T12 395 ps), the port skew 42.3 ps against 47.1 ps. IR drop 1.30% on
+VDD and 1.86% on VSS at partition 0 against 2.0%, at 719 mW. DRC found no marker in the 390
+windows that the deck drew (T10's M4.S.2 markers came from the partition's bank, moved in P13).
+Crossings passed 6 of 6 with the scan inputs listed as static in functional mode; coverage
+99.7% of lines and 99.5% of branches; mutants, bench, gatesim, equivalence and LVS passed. The
+figures went to ``runs/signoff.csv``.
+
+Hold pads on the finished database (trial)
+------------------------------------------
+
+After the sign-off run, a scratch script put the top's hold pads (``flow/ndola_corr/hold_pads.tcl``
+with its placement estimates left out, so that the SPEF stays) on T13's finished database, with
+the ECO's legalisation and routing procedure: 2 sites, 8 cells, 12 nets rerouted, no routing
+violation. Extracted, hold read +0.58 ps and setup was unchanged (−30.2 ps only on the scan
+input that functional sign-off drops). The result was neither published nor signed off, and the
+step is not yet part of the ECO stage.
+
 Not run or not checked
 ----------------------
 

@@ -9,7 +9,7 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T12 before its ECO, `make
+The picture shows the top `ndola_corr` routed and finished (run T13 after its ECO, `make
 picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
 logic on the spine between them and along the east channel, samples entering on the west edge,
 the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
@@ -19,36 +19,43 @@ macros and the noncoherent bank on its east edge, and its ports on the spine edg
 
 ## State
 
-Both levels have been taken to GDS again after the first full pass. The partition (run P13, the bank
-moved off the M5 strap that caused the top's M4.S.2 markers) prints `SIGNOFF PASS` with the limits
-locked at RTL freeze. The top (run T12 on P13's views) is routed with 0 router violations and finished, but misses timing: setup −37.7 ps, hold −29.3 ps and 64 slew pins on the routed database (the flow's report on extracted parasitics). Its ECO made setup worse and was not taken, and its full recorded sign-off run on the finished database was still running at this stop (see below). Nothing of the top is signed
-off.
+The partition (run P13) prints `SIGNOFF PASS` with the limits locked at RTL freeze. The top (run
+T13 on P13's partition) is routed, finished and repaired by its ECO with 0 router violations, and
+its full recorded sign-off run printed `SIGNOFF OPEN`: 27 checks passed, and `slack` (hold on two
+endpoints) and `electrical` (two pins over the slew limit) are open. Nothing of the top is signed off. Its
+remaining misses are in "Open" below and in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded in `runs/` and, for
 sign-off, in `runs/signoff.csv`. P13 is the partition of RTL `8da9885` (unchanged since) with the
-flow of `a80e07e`. T12 is the top of RTL `5ab7be2` with the flow of `3de70c1` on P13's views.
-Every flow run used `THREADS=8`.
+flow of `a80e07e`. T13 is the top of RTL `5ab7be2` on T12's synthesis, floorplan and placement
+(flow `3de70c1`), with the flow of `88c632a` from the clock tree on and the ECO of `0c9a318`,
+whose second routing pass was run by hand with the procedure of `2397336`
+(`runs/t13_top_closure.rst`). Every flow run used `THREADS=8`. Since P13, the ECO script and the
+views' script have changed (`eco.tcl`, `eco_route.tcl`, `abstract.tcl`); P13's views were written
+again from P13's own ECO database with the new `abstract.tcl`, and T13 and its sign-off use them,
+but P13's layout was not rebuilt with the new ECO script. A build from a clean checkout would run
+the partition's ECO again; that run has not been made.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps (sign-off, extracted); top −37.7 ps on the routed database with its extracted parasitics (`tracking/rate_marks[*].discarded`, moved with the tracking registers onto the delayed tap, from the dispatcher), +3.3 ps at global route | P13, T12 |
-| Hold at FF, 8 ps uncertainty | partition +0.8 ps; top −29.3 ps on the routed database, +10.0 ps at global route | P13, T12 |
-| Flat timing across both levels | fails: setup −37.7 ps in the top and −28.4 ps across the edge (`scan_in[28]` into a partition's SI), hold −29.3 ps in the top and −14.1 ps across the edge at FF (10 endpoints, T10 −22.1 ps on 48); inside the partitions +1.1 ps hold at FF and +17.7 ps setup | `make check-flat-timing` on T12 with P13 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps (sign-off); top +1.3 ps (sign-off, every mode and corner; `dispatch/issue_valid`) | P13, T13 |
+| Hold at FF, 8 ps uncertainty | partition +0.8 ps; top −3.7 ps at FF on `tracking/in_address[3]` and −1.7 ps at SS on `collector/buffers[0].words[5].stored[15]`, 1 of 22,079 endpoints at each corner (sign-off) | P13, T13 |
+| Flat timing across both levels | setup met everywhere (top +1.3 ps, inside the partitions +17.7 ps, across the edge +160.2 ps at SS); hold −3.7 ps at FF (`tracking/in_address[3]`) and −1.7 ps at SS (`collector/buffers[0].words[5].stored[15]`) in the top, +1.1 ps inside the partitions and +3.9 ps across the edge at FF | `make check-flat-timing` on T13 with P13 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
 | Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` |
 | Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 9.8% finished | `scripts/slvt_share.sh` on P13, T12 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 9.9% finished | `scripts/slvt_share.sh` on P13, T13 |
 | Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P13, `check_floorplan`, sign-off `goals` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T12, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 43 to 131 ps at SS; the top's other registers 568 / 712 / 849 ps (min / mean / max) at the clock tree stage and 570 to 923 ps on the finished database (`scripts/clock_arrivals.sh`, over its 300 ps bound) | T12 clock tree stage |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P13, T12 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,469 finished; top 37,109 synthesized, 49,807 finished | P13, T12 |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0's centre, at 719 mW with the partitions' power, fed at the bumps (`signoff run --only ir` on T12; T10 2.13% on the old grid) | P13, T12 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top passes sign-off's bar | P13, T12 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top T12's full run had not finished at this stop; finished then: `clocks` FAILED (clock slew 395 ps on the delayed tap's 51 pins), and lock, size, placement, structure, design, equiv, grid, parasitics, corners, crossings, macros, power, bench, constrained, sdc, coverage, lvs, gatesim, routing and rtl passed | P13, T12 |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T13, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 43 to 125 ps at SS; the top's main tree 626 / 738 / 909 ps (min / mean / max), 283 ps of spread against the script's 300 ps; its taps (head register, delayed tap, reset synchronizer) 426 to 699 ps | T13 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P13, T13 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,469 finished; top 37,109 synthesized, 49,781 finished; by unit in the specification (Cells by unit) | P13, T13 |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P13, T13 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top passes sign-off's bar | P13, T13 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top `SIGNOFF OPEN` (27 passed; open: `slack` hold on two endpoints, `electrical` two slew pins) | P13, T13 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -66,49 +73,43 @@ partition against the 29 mW that the specification assumes, and the drop still p
 
 | Class (T10 / P12) | Cause found | Fix | Result |
 |---|---|---|---|
-| Top setup −36.0 ps, `rate_count` into the early `trk_rate_ready` | `rate_count` sat on the register tree's latest east leaf, 847 ps at SS | `rate_count` and the tracking registers at those leaves that the early branch drives hang on a chain of buffers from the register tree's root, 30 um away, at about 650 ps | `rate_count` at 657 ps at SS in T12; the path passes, but the `rate_marks` registers that moved with it miss setup by up to 37.7 ps from the dispatcher (open) |
-| Top hold −35.9 ps at FF on scan steps | the collector's link gates were clocked 94 ps later once global route's repair buffered their long clock net (`scripts/clock_arrivals.sh`); the chains were ordered by the clock tree stage's arrivals | ECO stage at the top on the routed database, hold repaired to 8 ps with the extracted parasitics | T12's ECO repaired hold from −29.3 to −8.2 ps but left setup at −116.8 ps after rerouting 835 nets over 64 router iterations, so it was not taken (open) |
-| Top slew, 15 pins | long-wire buffers of global route's repair | ECO stage at the top (`repair_design` and Vt swaps) | 64 pins in T12 before the ECO, 54 after it (open) |
-| Top DRC, 40 lines of M4.S.2 | inside every partition: the grid's V4 pads onto the noncoherent bank's supply pins, cut down to the macro under an M5 strap, 36 nm from signal wire ends on the same tracks | the bank stands 0.384 um in from the core edge (P13) | P13 signed off; T12's recorded run had not reached `drc` at this stop |
-| Top IR 2.13% against the new 2.0% | the analysis draws each partition's power at its centre, through M7 to M9 | M7 straps 0.608 um (the widest its rules allow), M8 and M9 straps 1.9 um every 8 um, bump model unchanged | VDD 1.30%, VSS 1.86% against 2.0% (T12, `--only ir`) |
-| Flat hold −22.1 ps across the edge, setup −26.7 ps from `scan_in[28]` | OpenSTA's timing model writes clock-to-output from the latest arrival and sets derates aside inside its check arcs | the views' check values carry the partition's derated margins, and at TT and FF their clocked outputs the earliest arrival (`flow/common/abstract.tcl`); no exception was added | flat hold across the edge −14.1 ps at FF on 10 endpoints (T10 −22.1 on 48); the `scan_in[28]` setup across the edge is still −28.4 ps (open) |
+| Top setup −36.0 ps, `rate_count` into the early `trk_rate_ready` | `rate_count` sat on the register tree's latest east leaf, 847 ps at SS | `rate_count` and the tracking registers at those leaves that the early branch drives hang on a chain of buffers from the register tree's root, now with a BUFx12 drive and a BUFx8 leaf for every 12 clock pins, and only registers that keep 80 ps of setup after the move | the delayed tap at 644 to 649 ps at SS on the finished T13 (T12 drifted from 657 to 543 ps); setup met at both levels in flat timing (T12 −37.7 ps on `rate_marks`) |
+| Top hold −35.9 ps at FF on scan steps | the collector's link gates were clocked 94 ps later once global route's repair buffered their long clock net; the core reset's synchronizer on the early branch fed the whole main tree, some 540 ps later at FF, through buffers 2.5 times slower at SS (T12's band-table misses); the resizer weighs a hold buffer against the setup slack at the driver, so it padded no path whose driver also feeds the early branch; the ECO timed the nets it changed with no wires | the reset synchronizer on a tap of its own at 445 ps; the top's hold pads on the pin nearest the start that leaves setup room, for every path below −60 ps; the ECO reads the SPEF over placement estimates and routes until no violation is left | T13: +10.0 ps at the clock tree stage, +4.6 ps at global route, −23.8 ps routed, −3.7 ps on one endpoint after the ECO (open) |
+| Top slew, 15 pins | long-wire buffers of global route's repair | ECO stage at the top (`repair_design` and Vt swaps) | 12 pins routed, 2 after the ECO (open) |
+| Top DRC, 40 lines of M4.S.2 | inside every partition: the grid's V4 pads onto the noncoherent bank's supply pins, cut down to the macro under an M5 strap, 36 nm from signal wire ends on the same tracks | the bank stands 0.384 um in from the core edge (P13) | T13: sign-off's `drc` passes (0 markers in the 390 windows it drew) |
+| Top IR 2.13% against the new 2.0% | the analysis draws each partition's power at its centre, through M7 to M9 | M7 straps 0.608 um (the widest its rules allow), M8 and M9 straps 1.9 um every 8 um, bump model unchanged | VDD 1.30%, VSS 1.86% against 2.0% (T13 sign-off) |
+| Flat hold −22.1 ps across the edge, setup −26.7 ps from `scan_in[28]` | OpenSTA's timing model writes clock-to-output from the latest arrival, sets derates aside inside its check arcs, and takes every input margin at an instant edge (52 ps optimistic behind the top's 220 ps scan wire); in functional mode the scan input path is also false, with `scan_en` low every scan flop loads D | the views carry derated check margins, the earliest clock-to-output at TT and FF, and setup tables over the input transition (`flow/common/abstract.tcl`); functional mode drops setup from the 120 scan inputs and keeps hold, and sign-off lists them as static | T13 with P13: across the edge setup +160.2 ps, hold +3.9 ps at FF |
 | Partition IR 0.84% against 0.5% | the limit moved to 1.0% | none needed | passes (P13) |
 | `trk_` sdc rows | the locked budgets now count from the `core_clk` pin | none needed | sign-off's `sdc` passes |
+| Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um | drive and leaf buffers (above) | T13: sign-off's `clocks` passes (clock slew 59.1 ps at TT against 60 ps) |
 
 The attempts behind each fix, including the ones that failed, are in
-`runs/p13_t11_t12_closure.rst`.
+`runs/p13_t11_t12_closure.rst` and `runs/t13_top_closure.rst`.
 
 ## Open
 
-- The top (T12) misses timing. Setup −37.7 ps at SS on `tracking/rate_marks[*].discarded`,
-  which moved onto the delayed tap with `rate_count` and `tracking/committed` and lost setup from
-  the dispatcher's `passed_channel`; `rate_count` itself now passes. Hold −29.3 ps at FF: +10.0 ps
-  at global route, lost in detailed routing as in T10. 64 pins over the slew limit on long-wire
-  buffers. The top's ECO reached hold −8.2 ps and 54 slew pins but setup −116.8 ps after its router
-  needed 64 iterations and two retries on DRT-1231, so it was stopped before publishing and T12's
-  figures are the finished database's. The next attempts: the delayed tap only for registers
-  whose inputs all come from the early branch or the tap itself, a strong last stage on the tap
-  (its BUFx4 drives 51 clock pins at 395 ps of clock slew, which fails sign-off's `clocks`), and
-  an ECO that clears the wires of the cells next to its new ones before routing.
-- The top's clock arrivals on the finished T12 spread 570 to 923 ps at SS over its own
-  registers, over the 300 ps bound of `make check-clock-arrivals` (T10: 590 to 857 ps).
-- T12's recorded sign-off run (`signoff run signoff/ndola_corr.toml --record -j 7`, in a worktree
-  of `ed0d9bb` over a copy of T12's finished files) was still running at this stop, so
-  `runs/signoff.csv` still holds T10's top figures. That worktree lacked the partition's sign-off
-  report, so the top's power analysis read each partition at 0 W (T10: 88.6 mW each) and its IR
-  drop (0.41% on VDD, 0.39% on VSS) is not a result; a separate `--only ir` run with the report in
-  place read 1.30% and 1.86% (above). The run's `slack`, `electrical`, `mutants` and `drc` had not
-  finished.
+- The top (T13) misses hold on two endpoints: −3.7 ps at FF on `tracking/in_address[3]` and
+  −1.7 ps at SS on `collector/buffers[0].words[5].stored[15]` (flat timing). The ECO's hold
+  repair left them, though their setup slack is 300 ps; the next step is the top's own hold pads
+  in the ECO on the routed database, as at the clock tree stage.
+- Two pins over the 320 ps slew limit after the ECO: `ring/wire8936/A` (398 ps), a long-wire
+  buffer on a net that the database marks as a clock net, which `repair_design` leaves alone, and
+  `wire8676/A` (325 ps).
+- A trial after T13's sign-off put the top's own hold pads on T13's finished database, timed
+  on its SPEF: 8 cells at 2 sites, 12 nets rerouted, hold +0.6 ps after extraction with setup
+  unchanged. It is not part of the ECO stage yet and was not published or signed off
+  (`runs/t13_top_closure.rst`).
+- T13's ECO stage was not run by make in one piece: its second routing pass, the report and the
+  merged GDS were run by hand with the committed procedure, so make's key of the stage is not
+  written and `make eco-ndola_corr` would run it again.
 - `make signoff` (both levels built to GDS with their ECO stages, recorded sign-off of the
-  partition and then the top, and the own checks, with one summary) is in place, but it has not
-  been run from a clean checkout in one piece: the runs above were its steps, run one by one on
-  the same build folder.
-- CI runs its steps in three lanes (`scripts/ci.sh`). A clean-clone run of `07c4a24` with
-  `SIGNOFF_CORES=8` on a loaded machine printed `12 passed, 0 failed` after 2,508 s; the top's
-  mutants alone took 1,678 s of it, so the 20-minute aim is not met. Its later commits change only
-  the top's clock and hold scripts (`flow/ndola_corr/`), the ECO's routing retry and the stage
-  rule of `eco-LEVEL`, which CI does not run, and the documents.
-- The bench still takes about 70 to 80 s a run, over the 40 s that `signoff` advises. A trial
+  partition and then the top, and the own checks, with one summary) has not been run from a
+  clean checkout in one piece; the runs above were its steps, run one by one. Such a run would
+  also rebuild P13 with the changed ECO script.
+- CI (`make ci`, three lanes): a clean-clone run of `aea9e73` with `SIGNOFF_CORES=4` on a machine
+  loaded with the top's routing printed `12 passed, 0 failed` after 2,515 s; the landed CI of the
+  stop before took 926 s. The 20-minute aim holds only with the whole machine.
+- The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
   that shortened the drains and waits cut its simulated time by 8% but stopped watching for late
   records after the drain, so it was not taken.
 - Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 15,
@@ -139,6 +140,19 @@ The attempts behind each fix, including the ones that failed, are in
 - The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift
   mode (6,201 endpoints on the partition).
+- The partition's views beyond a 320 ps input transition are extrapolated from the table's last
+  two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
+- The rebank evidence runs the partition's final netlist under the RTL top and the top's final
+  netlist around RTL partitions; no run holds both netlists at once (specification, Rebank
+  evidence), and its figures are T12's and P13's.
+
+## Release 1.0
+
+Release 1.0 has not been made. What chip integration needs is in place: `make handoff` (views of
+both levels), the memory map (`doc/memory_map.rst`), the integration notes
+(`doc/integration.rst`), the cells by unit and the rebank evidence in the specification. The
+release needs the top's `SIGNOFF PASS` and one `make signoff` from a clean checkout of the release
+commit, recorded in `runs/`; neither exists yet.
 
 ## Repository
 
@@ -193,6 +207,8 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   through every chain), `make check-flat-timing` (flat timing of both levels' final netlists and
   parasitics, every mode and corner), `make check-floorplan-levels` (outline, channels, pins,
   macros, routing layers and scan chains on the placed and finished databases of both levels) and
-  `make check-clock-arrivals` (clock arrival of every register of the finished top by group and
-  clock gate, with a bound on the spread of its own registers), each with a `-fails` target that
-  shows it rejects a bad input (`check-floorplan-fails` for the floorplan script).
+  `make check-clock-arrivals` (clock arrival of every register of the finished top by group,
+  clock gate and branch, with a bound on the spread of its main tree), `make check-banks` (every
+  address of the 32 coherent banks written and read in the RTL bench) and `make unit-table
+  RUNS="P T"` (cells, flops and area by unit into `doc/units.rst`), each with a `-fails` target
+  that shows it rejects a bad input (`check-floorplan-fails` for the floorplan script).
