@@ -746,36 +746,23 @@ written again with setup tables.
 Open items
 ----------
 
-This is the state at commit ``01eff25``, taken from the README's Open section and
-``signoff/pending`` as they stand there. Both still describe runs P13 and T12. Nothing of the top is
-signed off.
+This is the state of T13 after its ECO and its recorded sign-off run, as the README's Open section
+and ``signoff/pending`` give it. The partition (P13) prints ``SIGNOFF PASS``. The top prints
+``SIGNOFF OPEN``: 27 checks pass, and two are open. Nothing of the top is signed off.
 
-* Top setup −37.7 ps at SS on ``tracking/rate_marks[*].discarded`` from the dispatcher's
-  ``passed_channel``, since these registers moved onto the delayed tap (T12).
-* Top hold −29.3 ps at FF on 199 endpoints, lost in detailed routing after +10.0 ps at global route
-  (T12).
-* 64 pins over the 320 ps slew limit at SS, on long-wire buffers of global route's repair (T12).
-* Clock slew 395 ps at TT against 60 ps on the delayed tap's 51 clock pins, driven by one four-drive
-  buffer, so sign-off's ``clocks`` check fails (T12).
-* Flat timing across the partition edge reads setup −28.4 ps from ``scan_in[28]`` and hold −14.1 ps
-  at FF on 10 endpoints (T12 with P13).
-* The top's registers spread from 570 to 923 ps at SS, over the 300 ps bound of
-  ``make check-clock-arrivals`` (T12).
-* The top's ECO reached hold −8.2 ps and 54 slew pins but setup −116.8 ps, and was not taken (T12).
-* T12's recorded sign-off run had not finished when the README was last updated, so
-  ``runs/signoff.csv`` still holds T10's top figures, and its ``slack``, ``electrical``, ``mutants``
-  and ``drc`` had no result.
-* ``make signoff`` has not been run from a clean checkout in one piece.
-* Sign-off's DRC samples windows of the layout. The M4.S.2 cause of T10 was found by reading the
-  merged GDS at every spot.
+* Hold −3.7 ps at FF on ``tracking/in_address[3]`` and −1.7 ps at SS on
+  ``collector/buffers[0].words[5].stored[15]``, one endpoint at each corner (sign-off and flat
+  timing agree). A trial of the top's hold pads on the finished database reached +0.6 ps and is
+  not yet part of the ECO stage.
+* Two pins over the 320 ps slew limit, ``ring/wire8936/A`` (398 ps at SS) and ``wire8676/A``
+  (325 ps).
+* T13's ECO stage was run partly by hand (its second routing pass, report and GDS), with the
+  committed procedure.
+* ``make signoff`` has not been run from a clean checkout in one piece, and P13's layout was not
+  rebuilt with the ECO script that T13 used; only its views were written again.
+* Sign-off's DRC samples windows of the layout (390 of 1,950 on T13, no marker).
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift
   mode.
-
-The README also lists CI's run time, the bench's run time and the surviving mutants, which do not
-bear on integration. Neither list has taken in T13 yet. For T13's routed database before its ECO,
-the run record gives setup −27.7 ps at SS (scan inputs into partition 2, under the flow's
-constraints, which keep the check that functional mode drops), hold −23.8 ps at FF
-(``samples/partition_data[89]``) and 12 pins over the slew limit. Its main tree meets the clock
-arrival bound (measured above). T13's ECO and its sign-off have no figures in these notes.
+* The partition's setup tables stop at 320 ps of input transition and are extrapolated beyond.

@@ -573,11 +573,11 @@ Sign-off's ``gatesim`` check (``signoff run signoff/corr_partition.toml --only g
 with ``signoff/ndola_corr.toml``) runs the testbench's twelve runs on the synthesized and on the final
 netlist of a level, each from three random starts and from all ones, and a run passes only when all
 four pass. The partition's runs place the P13 netlist in all eight partitions under the RTL top. The
-top's runs take the T12 netlist with its partitions from RTL, so no run holds both netlists at once.
+top's runs take the T13 netlist with its partitions from RTL, so no run holds both netlists at once.
 The partition's set runs ``generation`` alone where the top's chains ``generation,readout_queue``.
 The table gives the counts on the final netlists. Every run passed, and the counts were the same from
-every start, on the synthesized netlists and in RTL simulation. The T12 figures are those of the top
-run at hand, and a later top run replaces them.
+every start, on the synthesized netlists and in RTL simulation. The top's figures come from T13's
+recorded sign-off run; T12's gave the same counts.
 
 Each coherent bank has 64 slot addresses (four for each of the 16 slots), so the eight partitions
 have 32 banks and 2048 addresses.
@@ -593,8 +593,8 @@ addresses that were written.
      - Programs
      - Profiles, P13
      - Time tags, P13
-     - Profiles, T12
-     - Time tags, T12
+     - Profiles, T13
+     - Time tags, T13
      - Bank addresses (RTL)
    * - ``test=workload``
      - workload
@@ -688,7 +688,7 @@ addresses that were written.
      - 451
      - 320, 4 banks
    * - All runs
-     - 15 program runs (P13), 16 (T12)
+     - 15 program runs (P13), 16 (T13)
      - 837
      - 4122
      - 884

@@ -144,7 +144,7 @@ The attempts behind each fix, including the ones that failed, are in
   two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
 - The rebank evidence runs the partition's final netlist under the RTL top and the top's final
   netlist around RTL partitions; no run holds both netlists at once (specification, Rebank
-  evidence), and its figures are T12's and P13's.
+  evidence); its figures are P13's and T13's.
 
 ## Release 1.0
 
