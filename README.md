@@ -106,9 +106,9 @@ The attempts behind each fix, including the ones that failed, are in
   partition and then the top, and the own checks, with one summary) has not been run from a
   clean checkout in one piece; the runs above were its steps, run one by one. Such a run would
   also rebuild P13 with the changed ECO script.
-- CI (`make ci`, three lanes): a clean-clone run of `aea9e73` with `SIGNOFF_CORES=4` on a machine
-  loaded with the top's routing printed `12 passed, 0 failed` after 2,515 s; the landed CI of the
-  stop before took 926 s. The 20-minute aim holds only with the whole machine.
+- CI (`make ci`, three lanes): a clean-clone run of `debc169` with `SIGNOFF_CORES=12` printed
+  `12 passed, 0 failed` after 761 s; one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded
+  with the top's routing took 2,515 s. The 20-minute aim holds only with most of the machine.
 - The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
   that shortened the drains and waits cut its simulated time by 8% but stopped watching for late
   records after the drain, so it was not taken.
