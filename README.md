@@ -54,7 +54,7 @@ the partition's ECO again; that run has not been made.
 | Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P13, T13 |
 | Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,469 finished; top 37,109 synthesized, 49,781 finished; by unit in the specification (Cells by unit) | P13, T13 |
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P13, T13 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top passes sign-off's bar | P13, T13 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P13, T13 sign-off |
 | Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top `SIGNOFF OPEN` (27 passed; open: `slack` hold on two endpoints, `electrical` two slew pins) | P13, T13 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
