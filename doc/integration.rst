@@ -8,11 +8,12 @@ um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about
 214.75 um, so that every partition's pin edge faces the spine. Signals are routed on M1 to M7, and
 M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
-These notes describe commit ``01eff25``, with the partition of run P13, which prints
-``SIGNOFF PASS``, and the top of run T13 on P13's views. T13 kept T12's placement and was built
-again from the clock tree on. It is routed, and the figures here are those of its routed database
-before its ECO. It is not signed off. Where T13 has not been measured yet, the figures of T12 stand
-and are named so. Every figure names the run that made it. Figures marked *measured* were taken for
+These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
+T13 on P13's views. T13 kept T12's placement and was built again from the clock tree on, then
+repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
+clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
+the main tree's spread read 283.2 ps after it (``make check-clock-arrivals``), against 283.0 ps.
+Where T13 has not been measured, the figures of T12 stand and are named so. Every figure names the run that made it. Figures marked *measured* were taken for
 these notes from the finished files of P13, T12 or T13, with the command given beside them. All
 others are copied from the run records, the commit messages and the README, and the text says which.
 
