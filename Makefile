@@ -49,7 +49,8 @@ INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.t
   $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
-INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl
+INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_pads.tcl \
+  $(wildcard flow/$(1)/hold_pads.tcl)
 INPUTS_abstract = flow/common/abstract.tcl
 INPUTS_early_abstract = $(INPUTS_abstract)
 
@@ -121,12 +122,16 @@ GDS_EXTRA_ndola_corr = ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds
 # 6_1_fill from the base variant, and the finishing steps make its final files and GDS, which
 # replace the level's published ones
 # ORFS's run target doesn't pass on the script's exit status, so the stage clears the variant's
-# results first and fails when the script wrote none.
+# results first and fails when the script wrote none. A second session pads what hold misses
+# the repair left (flow/common/eco_pads.tcl), and marks its end with eco_pads.done.
 eco-%: final-%
 	$(call stage,$*,eco,final,rm -rf $(call ECO_RESULTS,$*) && \
 	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
 	  test -f $(call ECO_RESULTS,$*)/6_1_fill.odb && \
+	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_pads.tcl RUN_LOG_NAME_STEM=eco_pads run && \
+	  test -f $(call ECO_RESULTS,$*)/eco_pads.done && \
 	  $(call ORFS,$*) FLOW_VARIANT=eco $(GDS_EXTRA_$*) do-6_report do-gds && $(call PUBLISH_eco,$*))
 # ORFS's run target doesn't pass on the script's exit status either, so the views of an
 # earlier run are removed first, and a session that fails leaves its view missing.

@@ -27,29 +27,7 @@ foreach corner $::env(CORNERS) {
 # Port budgets against the mean clock arrival of the extracted tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-
-# Worst slacks in ps, and the pins over their slew limit at the slow corner
-proc worst {min_max} {
-  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
-}
-
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner slow
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*(VIOLATED)" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return $pins
-}
-
-proc summary {label} {
-  utl::report [format "ECO: %s, setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
-    $label [worst max] [worst min] [llength [slew_violators]]]
-}
+source [file join [file dirname [info script]] eco_route.tcl]
 
 summary before
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
@@ -164,117 +142,102 @@ foreach corner $::env(CORNERS) {
 }
 summary "after $swapped swaps, on the SPEF again"
 
+# Long wires over the slew limit
+# The resizer leaves clock nets alone, and it judges the nets it has not changed on estimates:
+# T13 kept ring/wire8936/A at 398 ps at the end of a 112 um clock wire into a gate of the ring
+# clock, and wire8676/A at 325 ps at the end of a 113 um wire. A buffer at the middle of the
+# wire drives the pin over limit, on a net of the same type.
+proc split_wire {name} {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  if {![$load isInputSignal] || $net eq "NULL"} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  }
+  lassign [$driver getAvgXY] found x1 y1
+  lassign [$load getAvgXY] found x2 y2
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set buffer [odb::dbInst_create $block $master eco_split_$label]
+  $buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  $buffer setPlacementStatus PLACED
+  set wire [odb::dbNet_create $block eco_split_${label}_net]
+  $wire setSigType [$net getSigType]
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $wire
+  $load connect $wire
+  set micron [$block getDbUnitsPerMicron]
+  utl::report [format "ECO: %s split at (%.1f, %.1f) um by a %s" $name \
+    [expr {($x1 + $x2) / 2.0 / $micron}] [expr {($y1 + $y2) / 2.0 / $micron}] [$master getName]]
+  return 1
+}
+
 # Repair of what the swaps left
 # Only the cells that repair adds or resizes are legalized, and only the nets whose pins
 # changed are routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
+define_process_corner -ext_model_index 0 X
 set repaired [expr {[worst max] < 0 || [worst min] < min($hold_before, 0) ||
   [slew_violators] ne {} || ([info exists ::env(ECO_HOLD_MARGIN)] && [worst min] < $hold_repair_margin)}]
 if {$repaired} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set pins_before [$net getName] [net_pins $net]
-    }
-  }
+  eco_snapshot
 
   # Repair aims only just inside the limits. With the flow's margins (20% and 10 ps) and no
   # swaps, it changed 233 cells of P11, most of them hold buffers for endpoints that passed.
   set_dont_use $::env(DONT_USE_CELLS)
   remove_fillers
   global_route -start_incremental
+  set split 0
+  foreach pin [slew_violators] {
+    incr split [split_wire $pin]
+  }
+  # As after the swaps, the split nets' marks stop the resizer (EST-0104) until the estimates
+  # are made again. The SPEF read over them drops the moved pin from each split net's entry
+  # (STA-1651), so those nets are timed without their far half until they are extracted.
+  if {$split} {
+    global_connect
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $source_dir/6_final.spef
+    }
+    summary "after $split wires split"
+  }
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $hold_setup_margin
   summary "repaired, on estimates for the changed nets"
 
-  # Only new and resized cells move: the others are locked around legalization
-  set changed {}
-  set statuses {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {![$inst isFixed]} {
-        dict set statuses $name [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $name
-    }
-  }
-  detailed_placement
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
+  eco_place_and_route eco_drc.rpt
 
-  # Nets whose pins changed or moved lose their wires, so that the router connects them afresh
-  set moved {}
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set moved [$net getName] 1
-      }
-    }
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $moved $name] || ![dict exists $pins_before $name]} {
-      lappend nets $net
-    } elseif {[dict get $pins_before $name] ne [net_pins $net]} {
-      lappend nets $net
-    }
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::report "ECO: [llength $changed] cells added or resized, [llength $nets] nets routed again"
-
-  global_route -end_incremental
-
-  source [file join [file dirname [info script]] eco_route.tcl]
-  ::eco_route $::env(REPORTS_DIR)/eco_drc.rpt
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-  }
+  # The database is written before extraction, which rewrites every wire (see above)
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  eco_extract "after repair"
 }
 
 # Results under the names that the finishing steps read
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {!$repaired} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 
-# Timing of the new wires
-if {$repaired} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_after.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-  }
-  summary "after repair"
-}
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_checks -path_delay min -group_path_count 5 -format end -corner slow
 report_check_types -max_slew -violators -corner slow

@@ -1,4 +1,123 @@
-# Detailed routing of an ECO's unrouted nets, again until it leaves no violations
+# Timing summaries, placement and routing of an ECO's edits
+
+# Worst slacks in ps, and the pins over their slew limit at the slow corner
+proc worst {min_max} {
+  return [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+proc summary {label} {
+  utl::report [format "ECO: %s, setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
+    $label [worst max] [worst min] [llength [slew_violators]]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Cells and net pins before an edit, and the edit's placement and routing
+# Only new and resized cells move: the others are locked around legalization. Nets whose pins
+# changed or moved lose their wires, so that the router connects them afresh.
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_masters {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::eco_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set ::eco_pins [$net getName] [net_pins $net]
+    }
+  }
+}
+
+proc eco_place_and_route {report} {
+  set block [ord::get_db_block]
+  set changed {}
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+      if {![$inst isFixed]} {
+        dict set statuses $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $name
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+
+  set moved {}
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set moved [$net getName] 1
+      }
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $moved $name] || ![dict exists $::eco_pins $name]} {
+      lappend nets $net
+    } elseif {[dict get $::eco_pins $name] ne [net_pins $net]} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "ECO: [llength $changed] cells added or resized, [llength $nets] nets routed again"
+
+  global_route -end_incremental
+
+  ::eco_route $::env(REPORTS_DIR)/$report
+  check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $report]_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+}
+
+proc eco_extract {label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_after.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+  }
+  summary $label
+}
+
+# Detailed routing of the unrouted nets, again until it leaves no violations
 
 proc ::eco_unroute {net reason} {
   if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }

@@ -66,3 +66,6 @@ export MAX_ROUTING_LAYER = M7
 # across their edge about 4 ps better than flat timing.
 export ECO_HOLD_MARGIN = 8
 export ECO_SETUP_MARGIN = 5
+# Paths still below 3 ps of hold once the repair is routed and extracted get hold pads
+export ECO_HOLD_PADS = $(LEVEL_DIR)/hold_pads.tcl
+export ECO_HOLD_PAD_THRESHOLD = 3

@@ -144,7 +144,10 @@ proc ::pad_site {names threshold} {
   return $best
 }
 
-proc ::hold_pads {{threshold -150.0} {data_only 0}} {
+# On the finished database (eco = 1) the extracted parasitics stay in place, and every round
+# takes each path below the threshold, since padding a path's worst start can bring up the
+# next start of its endpoint (T13: tracking/in_address[3] from -3.7 ps to +0.6 ps).
+proc ::hold_pads {{threshold -150.0} {data_only 0} {eco 0}} {
   # Delay of one unit at each corner, in ps (two delay cells and two inverters), and the
   # margin that each pad keeps from both limits
   set ::hold_pad_unit_delay [dict create slow 160.0 fast 88.0]
@@ -154,7 +157,7 @@ proc ::hold_pads {{threshold -150.0} {data_only 0}} {
   set sites {}
   set capped {}
   for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
+    if {!$eco} { estimate_parasitics -placement }
     set ::hold_known [dict create]
     set ::setup_known [dict create]
     # The plan first, from the timing as it stands, then the edits
@@ -162,7 +165,7 @@ proc ::hold_pads {{threshold -150.0} {data_only 0}} {
     set paths {}
     foreach corner {slow fast} {
       foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
-          -endpoint_path_count 1 -slack_max [expr {$round == 0 ? $threshold : -$margin}]] {
+          -endpoint_path_count 1 -slack_max [expr {$round == 0 || $eco ? $threshold : -$margin}]] {
         # The path's pins come from the endpoint back through the launching clock's tree
         set names [lreverse [lmap pin [[$path_end path] pins] { get_full_name $pin }]]
         set names [lrange $names [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]] end]
@@ -177,7 +180,7 @@ proc ::hold_pads {{threshold -150.0} {data_only 0}} {
         if {$pin eq ""} continue
         set name [get_full_name $pin]
         # Later rounds top up the sites of the first
-        if {($round > 0 && $name ni $sites) || [dict exists $plan $name]} continue
+        if {($round > 0 && !$eco && $name ni $sites) || [dict exists $plan $name]} continue
         set units [::pad_units $pin]
         set room [::pad_room $pin]
         if {$room < $units} {
@@ -190,14 +193,14 @@ proc ::hold_pads {{threshold -150.0} {data_only 0}} {
     dict for {name entry} $plan {
       lassign $entry site units
       regsub -all {[^A-Za-z0-9]+} $name _ label
-      incr total [::pad_chain $site $units hold_pad_${round}_$label]
+      incr total [::pad_chain $site $units [expr {$eco ? "eco_pad" : "hold_pad"}]_${round}_$label]
       if {$name ni $sites} { lappend sites $name }
     }
     utl::report "Hold pads, round $round: [dict size $plan] sites padded"
     if {![dict size $plan]} break
   }
   global_connect
-  estimate_parasitics -placement
+  if {!$eco} { estimate_parasitics -placement }
   utl::report "Hold pads: $total cells at [llength $sites] sites"
   foreach entry $capped {
     utl::report "Hold pad held to the setup slack: $entry"
