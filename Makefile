@@ -34,6 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 ECO_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/eco
+ECO_REPORTS = $(BUILD)/$(1)/reports/asap7/$(1)/eco
 
 # Stage inputs, beyond the key of the stage before
 RTL_corr_partition = $(sort $(wildcard rtl/partition/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
@@ -49,7 +50,7 @@ INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.t
   $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
-INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_pads.tcl \
+INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_next.tcl \
   $(wildcard flow/$(1)/hold_pads.tcl)
 INPUTS_abstract = flow/common/abstract.tcl
 INPUTS_early_abstract = $(INPUTS_abstract)
@@ -91,7 +92,7 @@ define stage
 	else \
 	  rm -f $(BUILD)/$(1)/keys/$(2); \
 	  echo "$(1): $(2)"; \
-	  $(4); \
+	  $(4) || exit 1; \
 	  echo $$key > $(BUILD)/$(1)/keys/$(2); \
 	fi
 endef
@@ -118,20 +119,24 @@ final-ndola_corr: route-ndola_corr
 	  ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds $(STEPS_final) && \
 	  $(call PUBLISH_final,ndola_corr))
 GDS_EXTRA_ndola_corr = ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds
-# ECO on the finished database, in the variant eco: its script writes that variant's
-# 6_1_fill from the base variant, and the finishing steps make its final files and GDS, which
-# replace the level's published ones
+# ECO on the finished database of the base variant, in the variant eco: its script writes that
+# variant's 6_1_fill from the base variant, later sessions route what violations are left,
+# extract and place hold pads (flow/common/eco_next.tcl, one step a session, at most 10), and
+# the finishing steps make its final files and GDS, which replace the level's published ones.
 # ORFS's run target doesn't pass on the script's exit status, so the stage clears the variant's
-# results first and fails when the script wrote none. A second session pads what hold misses
-# the repair left (flow/common/eco_pads.tcl), and marks its end with eco_pads.done.
+# results first and fails when a session wrote none.
 eco-%: final-%
-	$(call stage,$*,eco,final,rm -rf $(call ECO_RESULTS,$*) && \
+	$(call stage,$*,eco,final,rm -rf $(call ECO_RESULTS,$*) $(call ECO_REPORTS,$*) && \
 	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
 	  test -f $(call ECO_RESULTS,$*)/6_1_fill.odb && \
-	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_pads.tcl RUN_LOG_NAME_STEM=eco_pads run && \
-	  test -f $(call ECO_RESULTS,$*)/eco_pads.done && \
+	  for session in 1 2 3 4 5 6 7 8 9 10; do \
+	    rm -f $(call ECO_RESULTS,$*)/eco_next.step; \
+	    $(call ORFS,$*) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_next.tcl \
+	      RUN_LOG_NAME_STEM=eco_next_$$session run; \
+	    [ -f $(call ECO_RESULTS,$*)/eco_next.step ] || { echo "ECO session $$session stopped"; exit 1; }; \
+	    if grep -q '^done' $(call ECO_RESULTS,$*)/eco_next.step; then break; fi; \
+	  done && grep -q '^done' $(call ECO_RESULTS,$*)/eco_next.step && \
 	  $(call ORFS,$*) FLOW_VARIANT=eco $(GDS_EXTRA_$*) do-6_report do-gds && $(call PUBLISH_eco,$*))
 # ORFS's run target doesn't pass on the script's exit status either, so the views of an
 # earlier run are removed first, and a session that fails leaves its view missing.

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # Extraction rewrites every wire of the database in its own order and drops the router's
 # min-area patches. Written after it, P11's database had 21,273 routing violations in sign-off
 # (15,495 of them min-area), its GDS lost five M2 shapes, and the router started from 787,381.
-# The report's SPEF of the same wires is read instead, and extraction comes only after the
-# database is written.
+# The report's SPEF of the same wires is read instead, and extraction comes in a session of
+# its own once the database is written (eco_next.tcl).
 #
 # The resizer estimates the wires of every net that it changes, and with no estimate set up it
 # takes them as bare (EST-0027). T12's repair then read setup +76 ps on the core reset's
@@ -192,7 +192,6 @@ proc split_wire {name} {
 # Repair of what the swaps left
 # Only the cells that repair adds or resizes are legalized, and only the nets whose pins
 # changed are routed again.
-define_process_corner -ext_model_index 0 X
 set repaired [expr {[worst max] < 0 || [worst min] < min($hold_before, 0) ||
   [slew_violators] ne {} || ([info exists ::env(ECO_HOLD_MARGIN)] && [worst min] < $hold_repair_margin)}]
 if {$repaired} {
@@ -223,21 +222,11 @@ if {$repaired} {
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $hold_setup_margin
   summary "repaired, on estimates for the changed nets"
 
-  eco_place_and_route eco_drc.rpt
-
-  # The database is written before extraction, which rewrites every wire (see above)
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  eco_extract "after repair"
+  eco_place_and_route
 }
 
-# Results under the names that the finishing steps read
-if {!$repaired} {
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-}
+# Results under the names that the finishing steps read. Routing violations, extraction and
+# hold pads follow in sessions of their own (eco_next.tcl).
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $source_dir/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
-
-report_checks -path_delay max -group_path_count 5 -format end -corner slow
-report_checks -path_delay min -group_path_count 5 -format end -corner fast
-report_checks -path_delay min -group_path_count 5 -format end -corner slow
-report_check_types -max_slew -violators -corner slow

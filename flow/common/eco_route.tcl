@@ -48,7 +48,7 @@ proc eco_snapshot {} {
   }
 }
 
-proc eco_place_and_route {report} {
+proc eco_place_and_route {} {
   set block [ord::get_db_block]
   set changed {}
   set statuses {}
@@ -97,8 +97,14 @@ proc eco_place_and_route {report} {
 
   global_route -end_incremental
 
-  ::eco_route $::env(REPORTS_DIR)/$report
-  check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $report]_antennas.log
+  eco_route_and_fill
+}
+
+# One routing pass, then fill. Violations that the pass leaves are routed again in a later
+# session (eco_next.tcl).
+proc eco_route_and_fill {} {
+  ::eco_route $::env(REPORTS_DIR)/eco_drc.rpt
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -107,17 +113,6 @@ proc eco_place_and_route {report} {
     error "ECO: the design has unrouted nets"
   }
 }
-
-proc eco_extract {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco_after.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
-  }
-  summary $label
-}
-
-# Detailed routing of the unrouted nets, again until it leaves no violations
 
 proc ::eco_unroute {net reason} {
   if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
@@ -133,50 +128,51 @@ proc ::eco_find_net {name} {
   return $net
 }
 
+# Violations in a router report, and the nets that it names
+proc ::eco_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {violation type:} $text]
+}
+
+proc ::eco_violating_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [lmap name [lsort -unique [regexp -all -inline {net:\S+} $text]] { string range $name 4 end }]
+}
+
+# Detailed routing of the unrouted nets
 # The router can stop on a pin without an access point (DRT-1231) on a net that kept its
 # wires, beside a new cell (P13: link/headers[14].tag[20]_reg/D). Those nets lose their wires
 # too, and the router runs again. The pins are read from the router's messages.
 #
 # It can also end its iterations with violations between wires that it kept from the routed
 # database and new ones: T13's ECO ended with 607 (shorts on M2 to M4 beside resized cells), and
-# its last 60 iterations changed nothing. The nets named in the report lose their wires, and
-# the router runs again.
+# its last 60 iterations changed nothing. A second call in the same session starts from the
+# router's own state and ends with the same violations (T13: 645 after each of two passes), while
+# a new session on the written database, with the named nets' wires removed, routed them clean
+# (T13: 2,727 violations to 0 in 15 minutes). So each session routes once, and eco_next.tcl
+# routes what is left in a session of its own.
 proc ::eco_route {report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -or_seed $::env(OR_SEED) -verbose 1} message]
     set messages [utl::teeStringEnd]
-    if {$failed} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-      if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 6} {
-        error "ECO: detailed routing stopped ($message)"
-      }
-      foreach {line pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
-        if {$inst eq "NULL"} continue
-        ::eco_unroute [[$inst findITerm [file tail $pin]] getNet] "for the pin access at $pin"
-      }
-      continue
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 6} {
+      error "ECO: detailed routing stopped ($message)"
     }
-
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set violations [regexp -all {violation type:} $text]
-    utl::report "ECO: routing pass $attempt left $violations violations"
-    if {!$violations} break
-    if {$attempt == 6} {
-      error "ECO: $violations routing violations left after $attempt passes"
-    }
-    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
-    set removed 0
-    foreach name $names {
-      incr removed [::eco_unroute [::eco_find_net [string range $name 4 end]] "at a routing violation"]
-    }
-    if {!$removed} {
-      error "ECO: $violations routing violations left on nets that have no wires to remove"
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+      if {$inst eq "NULL"} continue
+      ::eco_unroute [[$inst findITerm [file tail $pin]] getNet] "for the pin access at $pin"
     }
   }
+  utl::report "ECO: routing left [::eco_violations $report] violations"
 }

@@ -1,0 +1,95 @@
+# The ECO's next step after its repair, one step a session: the routing violations left, then
+# extraction, then hold pads (a level with ECO_HOLD_PADS), and again from the top after pads.
+# The step taken goes into eco_next.step, with "done" once nothing is left, and make runs
+# sessions until then.
+
+set results $::env(RESULTS_DIR)
+set report $::env(REPORTS_DIR)/eco_drc.rpt
+set spef $results/eco_after.spef
+set padded $results/eco_pads.checked
+
+proc step {text} {
+  utl::report "ECO step: $text"
+  set channel [open $::env(RESULTS_DIR)/eco_next.step w]
+  puts $channel $text
+  close $channel
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $results/6_1_fill.odb
+source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] eco_route.tcl]
+
+proc timing {spef} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
+# Violations left by the last routing pass
+set violations [::eco_violations $report]
+if {$violations} {
+  remove_fillers
+  set removed 0
+  foreach name [::eco_violating_nets $report] {
+    incr removed [::eco_unroute [::eco_find_net $name] "at a routing violation"]
+  }
+  if {!$removed} {
+    error "ECO: $violations routing violations left on nets that have no wires to remove"
+  }
+  eco_route_and_fill
+  write_db $results/6_1_fill.odb
+  file delete $spef
+  step "routed again: $violations violations before, [::eco_violations $report] after"
+  exit
+}
+
+# Extraction
+# Extraction rewrites the database's wires (see eco.tcl), so this session doesn't write it.
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  step "extracted"
+  exit
+}
+
+timing $spef
+summary "extracted"
+
+# Hold pads
+# The resizer's hold repair times its new nets on estimates, and after routing T13 kept two
+# endpoints at -3.7 ps (FF) and -1.7 ps (SS) whose setup slack was about 300 ps. A level with a
+# hold pad script pads every path below ECO_HOLD_PAD_THRESHOLD ps on the extracted wires, once.
+if {[info exists ::env(ECO_HOLD_PADS)] && ![file exists $padded]} {
+  set threshold $::env(ECO_HOLD_PAD_THRESHOLD)
+  set channel [open $padded w]
+  puts $channel [format "hold %.2f ps before the pads, threshold %s ps" [worst min] $threshold]
+  close $channel
+  if {[worst min] < $threshold} {
+    report_checks -path_delay min -group_path_count 5 -format end -corner fast
+    report_checks -path_delay min -group_path_count 5 -format end -corner slow
+    source $::env(ECO_HOLD_PADS)
+    eco_snapshot
+    remove_fillers
+    global_route -start_incremental
+    ::hold_pads $threshold 0 1
+    summary "after hold pads, their nets unextracted"
+    eco_place_and_route
+    write_db $results/6_1_fill.odb
+    file delete $spef
+    step "hold pads placed and routed, [::eco_violations $report] violations"
+    exit
+  }
+}
+
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_checks -path_delay min -group_path_count 5 -format end -corner slow
+report_check_types -max_slew -violators -corner slow
+step [format "done: setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
+  [worst max] [worst min] [llength [slew_violators]]]
