@@ -142,53 +142,6 @@ foreach corner $::env(CORNERS) {
 }
 summary "after $swapped swaps, on the SPEF again"
 
-# Long wires over the slew limit
-# The resizer leaves clock nets alone, and it judges the nets it has not changed on estimates:
-# T13 kept ring/wire8936/A at 398 ps at the end of a 112 um clock wire into a gate of the ring
-# clock, and wire8676/A at 325 ps at the end of a 113 um wire. A buffer at the middle of the
-# wire drives the pin over limit, on a net of the same type.
-proc split_wire {name} {
-  set block [ord::get_db_block]
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    return 0
-  }
-  set load [sta::sta_to_db_pin $pin]
-  set net [$load getNet]
-  if {![$load isInputSignal] || $net eq "NULL"} {
-    return 0
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    return 0
-  }
-  set master [[$driver getInst] getMaster]
-  if {![string match BUF* [$master getName]]} {
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  }
-  lassign [$driver getAvgXY] found x1 y1
-  lassign [$load getAvgXY] found x2 y2
-  regsub -all {[^A-Za-z0-9]+} $name _ label
-  set buffer [odb::dbInst_create $block $master eco_split_$label]
-  $buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-  $buffer setPlacementStatus PLACED
-  set wire [odb::dbNet_create $block eco_split_${label}_net]
-  $wire setSigType [$net getSigType]
-  $load disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $wire
-  $load connect $wire
-  set micron [$block getDbUnitsPerMicron]
-  utl::report [format "ECO: %s split at (%.1f, %.1f) um by a %s" $name \
-    [expr {($x1 + $x2) / 2.0 / $micron}] [expr {($y1 + $y2) / 2.0 / $micron}] [$master getName]]
-  return 1
-}
-
 # Repair of what the swaps left
 # Only the cells that repair adds or resizes are legalized, and only the nets whose pins
 # changed are routed again.

@@ -1,12 +1,13 @@
 # The ECO's next step after its repair, one step a session: the routing violations left, then
-# extraction, then hold pads (a level with ECO_HOLD_PADS), and again from the top after pads.
+# extraction, then long wires and hold pads on the extracted wires, and again from the top
+# after those.
 # The step taken goes into eco_next.step, with "done" once nothing is left, and make runs
 # sessions until then.
 
 set results $::env(RESULTS_DIR)
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 set spef $results/eco_after.spef
-set padded $results/eco_pads.checked
+set repaired $results/eco_repairs.checked
 
 proc step {text} {
   utl::report "ECO step: $text"
@@ -61,28 +62,41 @@ if {![file exists $spef]} {
 timing $spef
 summary "extracted"
 
-# Hold pads
+# Repairs on the extracted wires, once
+# The routing of the repair can lengthen wires that it did not change: T13's wire8676/A stood at
+# 325 ps after the ECO though it was below the slew limit before. Pins over the limit get a
+# buffer at the middle of their wire here.
+#
 # The resizer's hold repair times its new nets on estimates, and after routing T13 kept two
 # endpoints at -3.7 ps (FF) and -1.7 ps (SS) whose setup slack was about 300 ps. A level with a
-# hold pad script pads every path below ECO_HOLD_PAD_THRESHOLD ps on the extracted wires, once.
-if {[info exists ::env(ECO_HOLD_PADS)] && ![file exists $padded]} {
-  set threshold $::env(ECO_HOLD_PAD_THRESHOLD)
-  set channel [open $padded w]
-  puts $channel [format "hold %.2f ps before the pads, threshold %s ps" [worst min] $threshold]
+# hold pad script (ECO_HOLD_PADS) pads every path below ECO_HOLD_PAD_THRESHOLD ps.
+if {![file exists $repaired]} {
+  set violators [slew_violators]
+  set pads [expr {[info exists ::env(ECO_HOLD_PADS)] && [worst min] < $::env(ECO_HOLD_PAD_THRESHOLD)}]
+  set channel [open $repaired w]
+  puts $channel [format "hold %.2f ps, %d pins over the slew limit" [worst min] [llength $violators]]
   close $channel
-  if {[worst min] < $threshold} {
+  if {$pads || [llength $violators]} {
     report_checks -path_delay min -group_path_count 5 -format end -corner fast
     report_checks -path_delay min -group_path_count 5 -format end -corner slow
-    source $::env(ECO_HOLD_PADS)
+    report_check_types -max_slew -violators -corner slow
     eco_snapshot
     remove_fillers
     global_route -start_incremental
-    ::hold_pads $threshold 0 1
-    summary "after hold pads, their nets unextracted"
+    set split 0
+    foreach pin $violators {
+      incr split [split_wire $pin]
+    }
+    if {$pads} {
+      source $::env(ECO_HOLD_PADS)
+      ::hold_pads $::env(ECO_HOLD_PAD_THRESHOLD) 0 1
+    }
+    global_connect
+    summary "after $split wires split and [expr {$pads ? "hold pads" : "no hold pads"}], on unextracted new nets"
     eco_place_and_route
     write_db $results/6_1_fill.odb
     file delete $spef
-    step "hold pads placed and routed, [::eco_violations $report] violations"
+    step "$split wires split, hold pads: $pads, placed and routed, [::eco_violations $report] violations"
     exit
   }
 }
