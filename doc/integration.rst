@@ -9,7 +9,9 @@ um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about
 M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
 These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
-T13 on P13's views. T13 kept T12's placement and was built again from the clock tree on, then
+T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``) built the same netlists
+again from a clean checkout; P14 prints ``SIGNOFF PASS`` and T14 ``SIGNOFF OPEN`` on one clock pin
+(see Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
 repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
 clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
 the main tree's spread read 283.2 ps after it (``make check-clock-arrivals``), against 283.0 ps.
@@ -747,20 +749,15 @@ written again with setup tables.
 Open items
 ----------
 
-This is the state of T13 after its ECO and its recorded sign-off run, as the README's Open section
-and ``signoff/pending`` give it. The partition (P13) prints ``SIGNOFF PASS``. The top prints
-``SIGNOFF OPEN``: 27 checks pass, and two are open. Nothing of the top is signed off.
+This is the state of T14 after its ECO and its recorded sign-off run, as the README's Open section
+and ``signoff/pending`` give it. The partition (P14, as P13) prints ``SIGNOFF PASS``. The top prints
+``SIGNOFF OPEN`` on one check, ``clocks``. Nothing of the top is signed off.
 
-* Hold −3.7 ps at FF on ``tracking/in_address[3]`` and −1.7 ps at SS on
-  ``collector/buffers[0].words[5].stored[15]``, one endpoint at each corner (sign-off and flat
-  timing agree). A trial of the top's hold pads on the finished database reached +0.6 ps and is
-  not yet part of the ECO stage.
-* Two pins over the 320 ps slew limit, ``ring/wire8936/A`` (398 ps at SS) and ``wire8676/A``
-  (325 ps).
-* T13's ECO stage was run partly by hand (its second routing pass, report and GDS), with the
-  committed procedure.
-* ``make signoff`` has not been run from a clean checkout in one piece, and P13's layout was not
-  rebuilt with the ECO script that T13 used; only its views were written again.
+* One clock pin over the 60 ps clock slew limit at TT, ``resets/partitions[4].reset_copy_n_reg/CLK``
+  at 70.6 ps, a register that the tree builder hung on a trunk net. T13's hold and slew misses are
+  closed in T14 by the ECO's hold pads and wire splits on the extracted wires.
+* ``make signoff`` has not been run for one commit in one piece: T14's ECO and sign-off ran from a
+  second clean clone of a later commit on the first run's build folder.
 * Sign-off's DRC samples windows of the layout (390 of 1,950 on T13, no marker).
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
