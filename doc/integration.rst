@@ -10,7 +10,7 @@ M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
 These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
 T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``) built the same netlists
-again from a clean checkout; P14 prints ``SIGNOFF PASS`` and T14 ``SIGNOFF OPEN`` on one clock pin
+again from a clean checkout; P14 prints ``SIGNOFF PASS`` and T14 ``SIGNOFF FAIL`` on one clock pin
 (see Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
 repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
 clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
@@ -751,7 +751,8 @@ Open items
 
 This is the state of T14 after its ECO and its recorded sign-off run, as the README's Open section
 and ``signoff/pending`` give it. The partition (P14, as P13) prints ``SIGNOFF PASS``. The top prints
-``SIGNOFF OPEN`` on one check, ``clocks``. Nothing of the top is signed off.
+``SIGNOFF FAIL`` on one check, ``clocks``, which ``signoff/pending`` now lists. Nothing of the top
+is signed off.
 
 * One clock pin over the 60 ps clock slew limit at TT, ``resets/partitions[4].reset_copy_n_reg/CLK``
   at 70.6 ps, a register that the tree builder hung on a trunk net. T13's hold and slew misses are

@@ -120,6 +120,39 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T14
+     - ``a3b8373`` clean clone (``make signoff``) to its final stage, ECO ``1699a3c`` from a second clone; partition views from P14
+     - GDS after its ECO; full sign-off run recorded
+     - 37,109 synthesized, 48,899 finished
+     - −46.0 (CTS, a scan input), +20.6 (GRT), −9.3 (routed, a scan input), +3.4 after the ECO (flow constraints); sign-off +16.0
+     - 
+     - 64 pad cells and 357 (CTS), 22 (GRT), the ECO's and 4 pad cells
+     - 0
+     - 0 (router)
+     - 
+     - ``p14_t14_clean_checkout.rst``
+   * - T13e
+     - T13's routed database, ECO ``9834637`` (``a3b8373``'s stopped)
+     - ECO on the routed database, not signed off
+     - 
+     - +1.7 beside a scan input after the ECO (flow constraints)
+     - 
+     - 20 pad cells in the ECO
+     - 
+     - 0 (router)
+     - 
+     - ``p14_t14_clean_checkout.rst``
+   * - P14
+     - ``a3b8373`` clean clone, ``make signoff``
+     - views; full sign-off run recorded
+     - 40,677 synthesized, 46,474 finished
+     - +13.7 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 6,520.9
+     - ``p14_t14_clean_checkout.rst``
    * - T13
      - ``5ab7be2``, T12's placement, flow ``88c632a`` from the clock tree, ECO ``0c9a318`` and ``2397336``, partition views from P13 (setup tables from the final report on)
      - GDS after its ECO; full sign-off run recorded

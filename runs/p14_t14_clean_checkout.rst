@@ -185,3 +185,48 @@ figures up to that point matched the table below.
      - +3.47 ps (``samples/partition_data[94]``)
      - 0
 
+
+T14's own checks
+----------------
+
+Run from the second clone on T14's files after its ECO, with P14 (``make check-scan``,
+``check-latency``, ``check-slvt``, ``check-flat-timing``, ``check-floorplan-levels``,
+``check-clock-arrivals`` and ``make bump-sources`` with ``git diff --exit-code`` on its output),
+all passed:
+
+* flat timing (1,087 s): setup met in every mode and corner (top +16.0 ps from the core reset's
+  synchronizer, inside the partitions +17.8 ps, across the edge +157.5 ps at SS in
+  functional mode); hold met everywhere (top +3.5 ps from ``samples/columns[3].data_copy[22]``,
+  inside the partitions +1.4 ps, across the edge +9.6 ps at FF);
+* clock arrivals at SS: the main tree 647 / 732 / 894 ps (min / mean / max), a spread of 247 ps
+  against the script's 300 ps (T13: 283 ps); the early branch 43.6 to 130.1 ps; the taps (reset
+  synchronizer at 422 ps, the head register and the delayed tap) up to 685 ps; the partitions'
+  clock pins 312 to 321 ps;
+* scan shift through all 120 chains of the top (66,600 flops) and the partition's 12; latencies 5
+  stages in all eight partitions and 2 cycles from a coherent read to its write-back on the final
+  netlists of both levels; SLVT 10.1% of the finished top (4,930 of 48,899 cells) and 15.9% of the
+  partition; floorplan levels; the bump feed points unchanged.
+
+T14's sign-off
+--------------
+
+``signoff run signoff/ndola_corr.toml --record -j 12`` from the second clone at ``65641d1`` (the
+pending list without T13's hold and slew rows; a first start at ``1699a3c`` reported that nothing
+failed under those rows and was stopped) took 4,035 s and printed ``SIGNOFF FAIL ndola_corr (not
+signed off): 28 passed; failed: clocks``:
+
+* slack: setup +16.0 ps at SS (from the core reset's synchronizer to ``tracking/skid_valid``),
+  +151.7 ps at TT, +193.7 ps at FF; hold +8.2 ps at SS, +7.1 ps at TT, +3.5 ps at FF
+  (``samples/columns[3].data_copy[22]`` to ``samples/partition_data[94]``); shift mode setup
+  +118.1 ps at SS;
+* electrical: no pin over the slew limit (worst 307.3 ps at SS on ``tracking/_07673_/C1``);
+* clocks: port skew within its limits at every corner, clock slew 70.6 ps at TT on
+  ``resets/partitions[4].reset_copy_n_reg/CLK`` against 60 ps, 1 of 10,584 pins (failed);
+* IR drop 1.30% on VDD and 1.86% on VSS at partition 0 against 2.0%, 719 mW;
+* drc with 0 judged markers in 390 of the die's 1,950 windows (4,026 s), routing, lvs, gatesim,
+  crossings, coverage 99.7% / 99.5%, mutants 93.3% (control 90%, survivors 15, 24, 95 and 109 as
+  before) and the rest passed.
+
+The failing pin's register hangs on the trunk net ``clknet_5_2_0_core_clk_regs``: a BUFx12 at
+x = 98 um drives it, about 30 um away, and six BUFx8 leaf buffers 73 to 80 um to the west. It is
+listed in ``signoff/pending``.

@@ -9,7 +9,7 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T13 after its ECO, `make
+The picture shows the top `ndola_corr` routed and finished (run T14 after its ECO, `make
 picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
 logic on the spine between them and along the east channel, samples entering on the west edge,
 the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
@@ -19,43 +19,43 @@ macros and the noncoherent bank on its east edge, and its ports on the spine edg
 
 ## State
 
-The partition (run P13) prints `SIGNOFF PASS` with the limits locked at RTL freeze. The top (run
-T13 on P13's partition) is routed, finished and repaired by its ECO with 0 router violations, and
-its full recorded sign-off run printed `SIGNOFF OPEN`: 27 checks passed, and `slack` (hold on two
-endpoints) and `electrical` (two pins over the slew limit) are open. Nothing of the top is signed off. Its
+The partition (run P14) prints `SIGNOFF PASS` with the limits locked at RTL freeze. The top (run
+T14 on P14's partition) is routed, finished and repaired by its ECO with 0 router violations, and
+its full recorded sign-off run printed `SIGNOFF FAIL`: 28 checks passed, and `clocks` failed on one
+clock pin over the clock slew limit at TT (70.6 ps against 60 ps), which `signoff/pending` now
+lists. Hold and slew, which T13 had missed, pass. Nothing of the top is signed off. Its
 remaining misses are in "Open" below and in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded in `runs/` and, for
-sign-off, in `runs/signoff.csv`. P13 is the partition of RTL `8da9885` (unchanged since) with the
-flow of `a80e07e`. T13 is the top of RTL `5ab7be2` on T12's synthesis, floorplan and placement
-(flow `3de70c1`), with the flow of `88c632a` from the clock tree on and the ECO of `0c9a318`,
-whose second routing pass was run by hand with the procedure of `2397336`
-(`runs/t13_top_closure.rst`). Every flow run used `THREADS=8`. Since P13, the ECO script and the
-views' script have changed (`eco.tcl`, `eco_route.tcl`, `abstract.tcl`); P13's views were written
-again from P13's own ECO database with the new `abstract.tcl`, and T13 and its sign-off use them,
-but P13's layout was not rebuilt with the new ECO script. A build from a clean checkout would run
-the partition's ECO again; that run has not been made.
+sign-off, in `runs/signoff.csv`. P14 and T14 were built by `make signoff THREADS=8` on a clean
+clone of `a3b8373` with an empty HOME: the partition through its views and its recorded sign-off,
+the top through its final stage. That run's top ECO stage (the ECO of `a3b8373`) was stopped, and
+the top's ECO was run by make from a second clean clone at `1699a3c` on the same build folder,
+the earlier stages held; the top's recorded sign-off ran at `65641d1`, whose only change is the
+pending list (`runs/p14_t14_clean_checkout.rst`). The own checks on T14 ran from that clone too.
+`make signoff` of one commit in one piece has not been run yet. Earlier runs (P13, T13) are in
+`runs/`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps (sign-off); top +1.3 ps (sign-off, every mode and corner; `dispatch/issue_valid`) | P13, T13 |
-| Hold at FF, 8 ps uncertainty | partition +0.8 ps; top −3.7 ps at FF on `tracking/in_address[3]` and −1.7 ps at SS on `collector/buffers[0].words[5].stored[15]`, 1 of 22,079 endpoints at each corner (sign-off) | P13, T13 |
-| Flat timing across both levels | setup met everywhere (top +1.3 ps, inside the partitions +17.7 ps, across the edge +160.2 ps at SS); hold −3.7 ps at FF (`tracking/in_address[3]`) and −1.7 ps at SS (`collector/buffers[0].words[5].stored[15]`) in the top, +1.1 ps inside the partitions and +3.9 ps across the edge at FF | `make check-flat-timing` on T13 with P13 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps (sign-off); top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P14, T14 |
+| Hold at FF, 8 ps uncertainty | partition +1.1 ps; top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P14, T14 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.5 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF) | `make check-flat-timing` on T14 with P14 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 9.9% finished | `scripts/slvt_share.sh` on P13, T13 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P13, `check_floorplan`, sign-off `goals` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T13, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 43 to 125 ps at SS; the top's main tree 626 / 738 / 909 ps (min / mean / max), 283 ps of spread against the script's 300 ps; its taps (head register, delayed tap, reset synchronizer) 426 to 699 ps | T13 finished, `make check-clock-arrivals` |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P13, T13 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,469 finished; top 37,109 synthesized, 49,781 finished; by unit in the specification (Cells by unit) | P13, T13 |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P13, T13 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P13, T13 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top `SIGNOFF OPEN` (27 passed; open: `slack` hold on two endpoints, `electrical` two slew pins) | P13, T13 |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P14, T14 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P14, T14 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P14, T14 |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P14, `check_floorplan`, sign-off `goals` |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T14, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS; the top's main tree 647 / 732 / 894 ps (min / mean / max), 247 ps of spread against the script's 300 ps; its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T14 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P14, T14 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,899 finished; by unit in the specification (Cells by unit, P13 and T13) | P14, T14 |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P14, T14 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P14, T14 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top `SIGNOFF FAIL` (28 passed; `clocks` failed on one clock pin, 70.6 ps at TT against 60 ps, since listed in `signoff/pending`) | P14, T14 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -74,38 +74,35 @@ partition against the 29 mW that the specification assumes, and the drop still p
 | Class (T10 / P12) | Cause found | Fix | Result |
 |---|---|---|---|
 | Top setup −36.0 ps, `rate_count` into the early `trk_rate_ready` | `rate_count` sat on the register tree's latest east leaf, 847 ps at SS | `rate_count` and the tracking registers at those leaves that the early branch drives hang on a chain of buffers from the register tree's root, now with a BUFx12 drive and a BUFx8 leaf for every 12 clock pins, and only registers that keep 80 ps of setup after the move | the delayed tap at 644 to 649 ps at SS on the finished T13 (T12 drifted from 657 to 543 ps); setup met at both levels in flat timing (T12 −37.7 ps on `rate_marks`) |
-| Top hold −35.9 ps at FF on scan steps | the collector's link gates were clocked 94 ps later once global route's repair buffered their long clock net; the core reset's synchronizer on the early branch fed the whole main tree, some 540 ps later at FF, through buffers 2.5 times slower at SS (T12's band-table misses); the resizer weighs a hold buffer against the setup slack at the driver, so it padded no path whose driver also feeds the early branch; the ECO timed the nets it changed with no wires | the reset synchronizer on a tap of its own at 445 ps; the top's hold pads on the pin nearest the start that leaves setup room, for every path below −60 ps; the ECO reads the SPEF over placement estimates and routes until no violation is left | T13: +10.0 ps at the clock tree stage, +4.6 ps at global route, −23.8 ps routed, −3.7 ps on one endpoint after the ECO (open) |
-| Top slew, 15 pins | long-wire buffers of global route's repair | ECO stage at the top (`repair_design` and Vt swaps) | 12 pins routed, 2 after the ECO (open) |
-| Top DRC, 40 lines of M4.S.2 | inside every partition: the grid's V4 pads onto the noncoherent bank's supply pins, cut down to the macro under an M5 strap, 36 nm from signal wire ends on the same tracks | the bank stands 0.384 um in from the core edge (P13) | T13: sign-off's `drc` passes (0 markers in the 390 windows it drew) |
-| Top IR 2.13% against the new 2.0% | the analysis draws each partition's power at its centre, through M7 to M9 | M7 straps 0.608 um (the widest its rules allow), M8 and M9 straps 1.9 um every 8 um, bump model unchanged | VDD 1.30%, VSS 1.86% against 2.0% (T13 sign-off) |
-| Flat hold −22.1 ps across the edge, setup −26.7 ps from `scan_in[28]` | OpenSTA's timing model writes clock-to-output from the latest arrival, sets derates aside inside its check arcs, and takes every input margin at an instant edge (52 ps optimistic behind the top's 220 ps scan wire); in functional mode the scan input path is also false, with `scan_en` low every scan flop loads D | the views carry derated check margins, the earliest clock-to-output at TT and FF, and setup tables over the input transition (`flow/common/abstract.tcl`); functional mode drops setup from the 120 scan inputs and keeps hold, and sign-off lists them as static | T13 with P13: across the edge setup +160.2 ps, hold +3.9 ps at FF |
+| Top hold −35.9 ps at FF on scan steps | the collector's link gates were clocked 94 ps later once global route's repair buffered their long clock net; the core reset's synchronizer on the early branch fed the whole main tree, some 540 ps later at FF, through buffers 2.5 times slower at SS (T12's band-table misses); the resizer weighs a hold buffer against the setup slack at the driver, so it padded no path whose driver also feeds the early branch; the ECO timed the nets it changed with no wires | the reset synchronizer on a tap of its own at 445 ps; the top's hold pads on the pin nearest the start that leaves setup room, for every path below −60 ps at the clock tree stage and below 3 ps on the ECO's extracted wires; the ECO reads the SPEF over placement estimates and routes what is left in sessions of its own | T13: −3.7 ps on one endpoint after the ECO; T14: +10.0 ps at the clock tree stage and at global route, −10.5 ps routed, +3.5 ps after the ECO with its hold pads on the extracted wires; sign-off's hold passes (+3.5 ps at FF, +8.2 ps at SS) |
+| Top slew, 15 pins | long-wire buffers of global route's repair; `repair_design` skips clock nets and judged unchanged nets on estimates | the ECO splits each wire over the limit with a buffer at its middle, clock nets too, after the swaps and again on the extracted wires | T14: 11 pins routed, 0 after the ECO; sign-off's `electrical` passes |
+| Top DRC, 40 lines of M4.S.2 | inside every partition: the grid's V4 pads onto the noncoherent bank's supply pins, cut down to the macro under an M5 strap, 36 nm from signal wire ends on the same tracks | the bank stands 0.384 um in from the core edge (P13) | T13 and T14: sign-off's `drc` passes (T14: 0 markers judged in the 390 of 1,950 windows it drew) |
+| Top IR 2.13% against the new 2.0% | the analysis draws each partition's power at its centre, through M7 to M9 | M7 straps 0.608 um (the widest its rules allow), M8 and M9 straps 1.9 um every 8 um, bump model unchanged | T14: VDD 1.30%, VSS 1.86% against 2.0% (T13: 1.30% and 1.86%) |
+| Flat hold −22.1 ps across the edge, setup −26.7 ps from `scan_in[28]` | OpenSTA's timing model writes clock-to-output from the latest arrival, sets derates aside inside its check arcs, and takes every input margin at an instant edge (52 ps optimistic behind the top's 220 ps scan wire); in functional mode the scan input path is also false, with `scan_en` low every scan flop loads D | the views carry derated check margins, the earliest clock-to-output at TT and FF, and setup tables over the input transition (`flow/common/abstract.tcl`); functional mode drops setup from the 120 scan inputs and keeps hold, and sign-off lists them as static | T14 with P14: across the edge setup +157.5 ps at SS, hold +9.6 ps at FF (T13 with P13: +160.2 ps, +3.9 ps) |
 | Partition IR 0.84% against 0.5% | the limit moved to 1.0% | none needed | passes (P13) |
 | `trk_` sdc rows | the locked budgets now count from the `core_clk` pin | none needed | sign-off's `sdc` passes |
-| Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um | drive and leaf buffers (above) | T13: sign-off's `clocks` passes (clock slew 59.1 ps at TT against 60 ps) |
+| Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um | drive and leaf buffers (above) | T13: sign-off's `clocks` passes (59.1 ps at TT against 60 ps); T14: 70.6 ps on one register that the tree builder hung on a trunk net (open) |
 
 The attempts behind each fix, including the ones that failed, are in
-`runs/p13_t11_t12_closure.rst` and `runs/t13_top_closure.rst`.
+`runs/p13_t11_t12_closure.rst`, `runs/t13_top_closure.rst` and `runs/p14_t14_clean_checkout.rst`.
 
 ## Open
 
-- The top (T13) misses hold on two endpoints: −3.7 ps at FF on `tracking/in_address[3]` and
-  −1.7 ps at SS on `collector/buffers[0].words[5].stored[15]` (flat timing). The ECO's hold
-  repair left them, though their setup slack is 300 ps; the next step is the top's own hold pads
-  in the ECO on the routed database, as at the clock tree stage.
-- Two pins over the 320 ps slew limit after the ECO: `ring/wire8936/A` (398 ps), a long-wire
-  buffer on a net that the database marks as a clock net, which `repair_design` leaves alone, and
-  `wire8676/A` (325 ps).
-- A trial after T13's sign-off put the top's own hold pads on T13's finished database, timed
-  on its SPEF: 8 cells at 2 sites, 12 nets rerouted, hold +0.6 ps after extraction with setup
-  unchanged. It is not part of the ECO stage yet and was not published or signed off
-  (`runs/t13_top_closure.rst`).
-- T13's ECO stage was not run by make in one piece: its second routing pass, the report and the
-  merged GDS were run by hand with the committed procedure, so make's key of the stage is not
-  written and `make eco-ndola_corr` would run it again.
-- `make signoff` (both levels built to GDS with their ECO stages, recorded sign-off of the
-  partition and then the top, and the own checks, with one summary) has not been run from a
-  clean checkout in one piece; the runs above were its steps, run one by one. Such a run would
-  also rebuild P13 with the changed ECO script.
+- The top (T14) has one clock pin over the 60 ps clock slew limit at TT:
+  `resets/partitions[4].reset_copy_n_reg/CLK` at 70.6 ps. The tree builder hung the register on a
+  trunk net (a BUFx12 that drives six leaf buffers some 75 um west), not on a leaf. T13 passed
+  with 59.1 ps on its worst pin. The next step is a leaf buffer for such a pin in the ECO's step
+  on the extracted wires, judged against the clock slew limit (`signoff/pending`).
+- `make signoff` of one commit has not run in one piece. The clean-clone run of `a3b8373` built
+  and signed off the partition (P14) and built the top to its final stage (T14); its top ECO,
+  which routed again in the same session, was stopped, since T13e had shown that such passes end
+  with the violations they start with. T14's ECO ran by make from a clean clone of `1699a3c`, and
+  its recorded sign-off from `65641d1`. By this run's stage times (partition 64 minutes to its
+  views, its sign-off 48 minutes beside the top's build, the top 87 minutes to its final stage,
+  its ECO 53 minutes, its sign-off about an hour) the whole run takes about four and a half hours.
+- The integration notes (`doc/integration.rst`), the rebank evidence and the cells by unit give
+  the figures of P13 and T13; P14 and T14 have the same synthesized netlists, and their figures for
+  latencies, scan, SLVT share, flat timing and clock arrivals are in the table above.
 - CI (`make ci`, three lanes): a clean-clone run of `debc169` with `SIGNOFF_CORES=12` printed
   `12 passed, 0 failed` after 761 s; one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded
   with the top's routing took 2,515 s. The 20-minute aim holds only with most of the machine.
@@ -151,8 +148,8 @@ The attempts behind each fix, including the ones that failed, are in
 Release 1.0 has not been made. What chip integration needs is in place: `make handoff` (views of
 both levels), the memory map (`doc/memory_map.rst`), the integration notes
 (`doc/integration.rst`), the cells by unit and the rebank evidence in the specification. The
-release needs the top's `SIGNOFF PASS` and one `make signoff` from a clean checkout of the release
-commit, recorded in `runs/`; neither exists yet.
+release needs the top's `SIGNOFF PASS` (T14 misses it on one clock pin) and one `make signoff`
+from a clean checkout of the release commit, recorded in `runs/`.
 
 ## Repository
 
@@ -184,14 +181,18 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   placed partition and its bad inputs, the floorplan check and its bad input, and `signoff run
   --early` on the placed partition and on the top's netlist. `SIGNOFF_CORES` (15) is the whole
   run's budget.
-- Sign-off of everything: `make signoff` builds both levels to GDS (ECO stages included), runs
-  `signoff run --record` on the partition and then the top, and the own checks below, and ends
-  with one summary; its log folder is `build/signoff_all/`.
+- Sign-off of everything: `make signoff THREADS=8 SIGNOFF_CORES=12` builds both levels to GDS
+  (ECO stages included), runs `signoff run --record` on the partition beside the top's build and
+  then on the top, with the own checks below beside the top's sign-off, and ends with one
+  summary; its log folder is `build/signoff_all/`. `THREADS` is make's (4 unless given on the
+  command line); the partition's sign-off takes `PARTITION_SIGNOFF_CORES` (4).
 - Flow: `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `abstract-`
   for `corr_partition` and `ndola_corr`. `eco-LEVEL` swaps threshold voltages on the finished
-  database where sign-off's slew and setup limits are missed, and repairs and reroutes
-  incrementally where swaps are not enough (the top repairs hold to 8 ps there); the final
-  files and views come from it. Stages rerun when the content of their inputs changes; a stage's
+  database where sign-off's slew and setup limits are missed, splits long wires over the slew
+  limit, and repairs and reroutes incrementally where that is not enough (the top repairs hold
+  to 8 ps there). Later sessions, one step each, route what violations are left, extract, split
+  wires still over the slew limit and, at the top, put hold pads on every path below 3 ps on the
+  extracted wires; the final files and views come from the stage. Stages rerun when the content of their inputs changes; a stage's
   key holds neither the checkout's or build folder's path nor the thread count. `make BUILD=DIR
   ...` runs the flow in another folder. `make bump-sources` writes `signoff/ndola_corr.power.toml`,
   the IR analysis's bump feed points, from the top's floorplan.
