@@ -103,9 +103,10 @@ The attempts behind each fix, including the ones that failed, are in
 - The integration notes (`doc/integration.rst`), the rebank evidence and the cells by unit give
   the figures of P13 and T13; P14 and T14 have the same synthesized netlists, and their figures for
   latencies, scan, SLVT share, flat timing and clock arrivals are in the table above.
-- CI (`make ci`, three lanes): a clean-clone run of `debc169` with `SIGNOFF_CORES=12` printed
-  `12 passed, 0 failed` after 761 s; one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded
-  with the top's routing took 2,515 s. The 20-minute aim holds only with most of the machine.
+- CI (`make ci`, three lanes): a clean-clone run of `ae30ba9` with `SIGNOFF_CORES=15` printed
+  `12 passed, 0 failed` after 1,014 s; one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
+  one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
+  20-minute aim holds only with most of the machine.
 - The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
   that shortened the drains and waits cut its simulated time by 8% but stopped watching for late
   records after the drain, so it was not taken.
