@@ -1,6 +1,6 @@
 # The ECO's next step after its repair, one step a session: the routing violations left, then
-# extraction, then long wires and hold pads on the extracted wires, and again from the top
-# after those.
+# extraction, then registers' clock pins over the clock slew target at the typical corner,
+# then long wires and hold pads on the extracted wires, and again from the top after those.
 # The step taken goes into eco_next.step, with "done" once nothing is left, and make runs
 # sessions until then.
 
@@ -8,6 +8,16 @@ set results $::env(RESULTS_DIR)
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 set spef $results/eco_after.spef
 set repaired $results/eco_repairs.checked
+set clocks_checked $results/eco_clock_slew.checked
+source [file join [file dirname [info script]] eco_route.tcl]
+
+# Sign-off's clock slew limit holds at the registers' clock pins at the typical corner, which the flow's sessions (slow and fast) don't load. The session that judges it
+# loads the typical corner alone, so it is decided before the Liberty files are read.
+set clock_step [expr {[info exists ::env(ECO_CLOCK_SLEW_TARGET)] && ![::eco_violations $report] \
+  && [file exists $spef] && ![file exists $clocks_checked]}]
+if {$clock_step} {
+  set ::env(CORNERS) typ
+}
 
 proc step {text} {
   utl::report "ECO step: $text"
@@ -20,7 +30,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/6_1_fill.odb
 source $::env(LAYER_PARASITICS_FILE)
-source [file join [file dirname [info script]] eco_route.tcl]
 
 proc timing {spef} {
   estimate_parasitics -placement
@@ -56,6 +65,45 @@ if {![file exists $spef]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   step "extracted"
+  exit
+}
+
+# Registers' clock pins over the clock slew target at the typical corner
+# The tree builder can hang a register on a trunk net: T14's
+# resets/partitions[4].reset_copy_n_reg/CLK sat on clknet_5_2_0_core_clk_regs (a BUFx12 that
+# drives six leaf buffers some 75 um away) at 70.6 ps at TT, against sign-off's limit of 60 ps,
+# while the next register was at 47.4 ps. Such a pin gets a leaf buffer of the tree's smallest
+# size at the middle of its wire, which drives it alone. The target (ECO_CLOCK_SLEW_TARGET, ps
+# at the typical corner) lies inside the limit; the Liberty views' times are in ps.
+if {$clock_step} {
+  timing $spef
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_CLOCK_SLEW_TARGET)} {
+      utl::report [format "ECO: clock pin %s at %.1f ps at the typical corner" [get_full_name $pin] $slew]
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set channel [open $clocks_checked w]
+  puts $channel "[llength $pins] registers' clock pins over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner"
+  close $channel
+  if {![llength $pins]} {
+    step "no register's clock pin over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner"
+    exit
+  }
+  eco_snapshot
+  remove_fillers
+  global_route -start_incremental
+  set split 0
+  foreach pin $pins {
+    incr split [split_wire $pin [lindex $::env(CTS_BUF_LIST) 0]]
+  }
+  global_connect
+  eco_place_and_route
+  write_db $results/6_1_fill.odb
+  file delete $spef
+  step "$split registers' clock pins given a leaf buffer, placed and routed, [::eco_violations $report] violations"
   exit
 }
 

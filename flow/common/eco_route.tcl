@@ -27,8 +27,9 @@ proc summary {label} {
 # The resizer leaves clock nets alone, and it judges the nets it has not changed on estimates:
 # T13 kept ring/wire8936/A at 398 ps at the end of a 112 um clock wire into a gate of the ring
 # clock, and wire8676/A at 325 ps at the end of a 113 um wire. A buffer at the middle of the
-# wire drives the pin over limit, on a net of the same type.
-proc split_wire {name} {
+# wire drives the pin over limit, on a net of the same type: a buffer of the driver's own
+# master, or the one given.
+proc split_wire {name {master ""}} {
   set block [ord::get_db_block]
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -48,9 +49,13 @@ proc split_wire {name} {
   if {$driver eq ""} {
     return 0
   }
-  set master [[$driver getInst] getMaster]
-  if {![string match BUF* [$master getName]]} {
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  if {$master ne ""} {
+    set master [[ord::get_db] findMaster $master]
+  } else {
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    }
   }
   lassign [$driver getAvgXY] found x1 y1
   lassign [$load getAvgXY] found x2 y2

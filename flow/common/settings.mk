@@ -61,3 +61,8 @@ export SETUP_SLACK_MARGIN = 20
 # route.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# ECO: registers' clock pins over this slew at the typical corner (ps) get a leaf buffer. The
+# clock slew limit of sign-off is 60 ps there; 5 ps are kept for a difference between the
+# ECO's extraction and sign-off's (none on T14's worst pin: 70.56 ps in both).
+export ECO_CLOCK_SLEW_TARGET = 55
