@@ -534,7 +534,7 @@ spine edge up, and the upper row is mirrored (MX) so that its spine edge faces d
 between partitions and to the die edge are at most 12 um. The partitions' origins sit on the
 0.048 um track grid, so the inner channels and the east channel are 11.98 um and the others 12 um.
 The spine's height comes from its wiring, since the top cannot cross a partition horizontally:
-partitions use M1 to M6, and the top's own M7 is vertical. We start with a 40 um spine, so the top
+partitions use M1 to M6, and the top's own M7 is vertical. The spine is 40 um tall, so the top
 is 12 + 4 × 108.5 + 3 × 11.98 + 11.98 = 493.92 um wide and 12 + 2 × 162.75 + 40 + 12 = 389.5 um tall.
 Samples enter on the west edge, the tracking interface and ``core_clk`` sit on the east edge, the
 ring on the south edge, and scan on the north edge. ``core_clk`` enters at the spine's east end,
@@ -581,7 +581,7 @@ recorded sign-off run; T12's gave the same counts.
 
 Each coherent bank has 64 slot addresses (four for each of the 16 slots), so the eight partitions
 have 32 banks and 2048 addresses.
-The last column gives the addresses that each run wrote when we repeated it in RTL simulation with
+The last column gives the addresses that each run wrote when it was repeated in RTL simulation with
 the coverage module of ``make check-banks``. In every run the lanes and the fold read exactly the
 addresses that were written.
 

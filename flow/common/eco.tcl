@@ -171,7 +171,13 @@ if {$repaired} {
     summary "after $split wires split"
   }
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  # No buffer removal: T15's setup repair stopped on its first move (GRT-0703, "No segment was
+  # found in the routing that connects to the pin position") on its one endpoint below the
+  # margin, partitions[7].partition/scan_in[3] at +2.8 ps, whose path from scan_in[87] runs
+  # through three long-wire buffers (wire8858, wire8857, wire5961). Removing a buffer, the
+  # resizer's first move, joins two routed nets, and the global router's incremental update
+  # then finds no route to a pin of the joined net (T14's repair had no setup endpoint to mend).
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $hold_setup_margin
   summary "repaired, on estimates for the changed nets"
 
