@@ -79,6 +79,12 @@ if {$clock_step} {
   timing $spef
   set pins {}
   foreach pin [all_registers -clock_pins] {
+    # OpenSTA's list holds the memories' and partitions' clock pins too, which the limit does
+    # not cover: P15's ECO buffered slot-state bank 0's read clock (55.5 ps). On P15's result
+    # the filter leaves 7,002 registers, sign-off's count, and 9 memories.
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew > $::env(ECO_CLOCK_SLEW_TARGET)} {
       utl::report [format "ECO: clock pin %s at %.1f ps at the typical corner" [get_full_name $pin] $slew]
