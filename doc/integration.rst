@@ -9,9 +9,10 @@ um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about
 M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
 These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
-T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``) built the same netlists
-again from a clean checkout; P14 prints ``SIGNOFF PASS`` and T14 ``SIGNOFF FAIL`` on one clock pin
-(see Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
+T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``) and P15 and T15
+(``runs/p15_t15_make_signoff.rst``) built the same synthesized netlists again from clean checkouts;
+P14 and P15 print ``SIGNOFF PASS``, T14 ``SIGNOFF FAIL`` on one clock pin, and T15 has had no full
+sign-off run (see Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
 repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
 clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
 the main tree's spread read 283.2 ps after it (``make check-clock-arrivals``), against 283.0 ps.
@@ -749,16 +750,21 @@ written again with setup tables.
 Open items
 ----------
 
-This is the state of T14 after its ECO and its recorded sign-off run, as the README's Open section
-and ``signoff/pending`` give it. The partition (P14, as P13) prints ``SIGNOFF PASS``. The top prints
-``SIGNOFF FAIL`` on one check, ``clocks``, which ``signoff/pending`` now lists. Nothing of the top
-is signed off.
+This is the state after runs P15 and T15 (``runs/p15_t15_make_signoff.rst``), as the README's
+Open section gives it. The partition (P15, built and signed off by ``make signoff`` from a clean
+checkout) prints ``SIGNOFF PASS``. The top is not signed off: its last full recorded sign-off run,
+T14's, printed ``SIGNOFF FAIL`` on one check, ``clocks``.
 
-* One clock pin over the 60 ps clock slew limit at TT, ``resets/partitions[4].reset_copy_n_reg/CLK``
-  at 70.6 ps, a register that the tree builder hung on a trunk net. T13's hold and slew misses are
-  closed in T14 by the ECO's hold pads and wire splits on the extracted wires.
-* ``make signoff`` has not been run for one commit in one piece: T14's ECO and sign-off ran from a
-  second clean clone of a later commit on the first run's build folder.
+* T14's one clock pin over the 60 ps clock slew limit at TT,
+  ``resets/partitions[4].reset_copy_n_reg/CLK`` at 70.6 ps, a register that the tree builder hung
+  on a trunk net. The ECO now gives every clock pin over 55 ps at TT a leaf buffer; T15 went
+  through that step, but has had no full sign-off run (a sign-off run without the decks and the RTL-only checks passed ``clocks`` on it, 48.8 ps on the worst register pin).
+* The ECO's clock slew step of ``347a740`` also took memories' clock pins: in P15 it buffered the
+  read clock of slot-state bank 0 (55.5 ps at TT), and P15's worst hold, +0.84 ps at FF, ends at
+  that memory's read address. The partition's views of P15 carry that buffer. Since ``7f04a3f``
+  the step takes registers only; no flow run has used it yet.
+* ``make signoff`` has not passed for one commit in one piece: the run of ``347a740`` stopped in
+  the top's ECO, and T15's ECO ran from a second clean clone of ``1a28905`` on that build folder.
 * Sign-off's DRC samples windows of the layout (390 of 1,950 on T13, no marker).
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their

@@ -120,6 +120,39 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T15
+     - ``347a740`` clean clone (``make signoff``) to its final stage, its ECO stopped (GRT-0703); ECO ``1a28905`` from a second clone; partition views from P15
+     - GDS after its ECO; sign-off without decks and RTL-only checks (21 passed, ``goals`` without the bench's figure)
+     - 37,109 synthesized, 49,194 finished
+     - −20.09 (routed, flow constraints), +3.04 after the ECO (flow constraints); sign-off +7.5
+     - 
+     - 64 pad cells (CTS), the ECO's (245 cells added or resized), 8 pad cells and 8 clock leaf buffers
+     - 0
+     - 0 (router)
+     - 
+     - ``p15_t15_make_signoff.rst``
+   * - T14c
+     - copy of T14's ECO results, sessions of ``347a740``'s ``eco_next.tcl`` by hand
+     - ECO steps only, not finished or signed off
+     - 
+     - +6.15 after the steps (flow constraints)
+     - 
+     - 4 pad cells
+     - 
+     - 0 (router)
+     - 
+     - ``p15_t15_make_signoff.rst``
+   * - P15
+     - ``347a740`` clean clone, ``make signoff``
+     - views; full sign-off run recorded, ``SIGNOFF PASS``
+     - 40,677 synthesized, 46,475 finished
+     - +13.7 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 6,521.0
+     - ``p15_t15_make_signoff.rst``
    * - T14
      - ``a3b8373`` clean clone (``make signoff``) to its final stage, ECO ``1699a3c`` from a second clone; partition views from P14
      - GDS after its ECO; full sign-off run recorded
