@@ -82,7 +82,8 @@ if {$clock_step} {
     # OpenSTA's list holds the memories' and partitions' clock pins too, which the limit does
     # not cover: P15's ECO buffered slot-state bank 0's read clock (55.5 ps). On P15's result
     # the filter leaves 7,002 registers, sign-off's count, and 9 memories.
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set instance [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$instance getMaster] isBlock]} {
       continue
     }
     set slew [get_property $pin slew_max]
