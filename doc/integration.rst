@@ -9,10 +9,11 @@ um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about
 M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
 
 These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
-T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``) and P15 and T15
-(``runs/p15_t15_make_signoff.rst``) built the same synthesized netlists again from clean checkouts;
-P14 and P15 print ``SIGNOFF PASS``, T14 ``SIGNOFF FAIL`` on one clock pin, and T15 has had no full
-sign-off run (see Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
+T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``), P15 and T15
+(``runs/p15_t15_make_signoff.rst``) and P16 and T16 (``runs/p16_t16_release_attempt.rst``) built
+the same synthesized netlists again from clean checkouts; P14, P15 and P16 print ``SIGNOFF PASS``,
+T14 ``SIGNOFF FAIL`` on one clock pin, and T15 and T16 ``SIGNOFF PASS`` in full recorded runs (see
+Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
 repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
 clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
 the main tree's spread read 283.2 ps after it (``make check-clock-arrivals``), against 283.0 ps.
@@ -750,22 +751,23 @@ written again with setup tables.
 Open items
 ----------
 
-This is the state after runs P15 and T15 (``runs/p15_t15_make_signoff.rst``), as the README's
-Open section gives it. The partition (P15, built and signed off by ``make signoff`` from a clean
-checkout) prints ``SIGNOFF PASS``. The top is not signed off: its last full recorded sign-off run,
-T14's, printed ``SIGNOFF FAIL`` on one check, ``clocks``.
+This is the state after T15's full sign-off and runs P16 and T16
+(``runs/p16_t16_release_attempt.rst``), as the README's Open section gives it. Both levels print
+``SIGNOFF PASS`` from one ``make signoff`` run of ``8bf4083`` (P16: 27 checks and the lock check
+in a run of its own; T16: 29 checks, setup +16.0 ps at SS, hold +3.5 ps at FF, clock slew 47.4 ps
+at TT, IR 1.30% on VDD and 1.86% on VSS), and the project's own checks pass on them, flat timing
+included. That run reused an earlier run's partition stages and its top sign-off step was run
+again after the out-of-memory killer stopped it, so it is not the release run.
 
-* T14's one clock pin over the 60 ps clock slew limit at TT,
-  ``resets/partitions[4].reset_copy_n_reg/CLK`` at 70.6 ps, a register that the tree builder hung
-  on a trunk net. The ECO now gives every clock pin over 55 ps at TT a leaf buffer; T15 went
-  through that step, but has had no full sign-off run (a sign-off run without the decks and the RTL-only checks passed ``clocks`` on it, 48.8 ps on the worst register pin).
-* The ECO's clock slew step of ``347a740`` also took memories' clock pins: in P15 it buffered the
-  read clock of slot-state bank 0 (55.5 ps at TT), and P15's worst hold, +0.84 ps at FF, ends at
-  that memory's read address. The partition's views of P15 carry that buffer. Since ``7f04a3f``
-  the step takes registers only; no flow run has used it yet.
-* ``make signoff`` has not passed for one commit in one piece: the run of ``347a740`` stopped in
-  the top's ECO, and T15's ECO ran from a second clean clone of ``1a28905`` on that build folder.
-* Sign-off's DRC samples windows of the layout (390 of 1,950 on T13, no marker).
+* Flat timing of T15 with P15 (not of T16, which passes) missed hold by 3.6 ps at SS on one endpoint, ``scan_in[102]`` into
+  ``detector/detection[13]_reg/SI``, which sign-off at the top reads at +9.4 ps. The scan inputs
+  and the sample bus are timed against the block's mean clock arrival (Port budgets above); at
+  the top alone that mean is the top's registers' (750.6 ps at SS), in flat timing it includes the
+  partitions' registers and lies about 15 ps earlier. The chip's tree should be aligned to the
+  block's mean, partitions included. ``fc12973`` gives these inputs 20 ps more hold in the top's
+  flow; no flow run has used it yet.
+* ``make signoff`` has not passed for one commit in one piece from an empty build folder.
+* Sign-off's DRC samples windows of the layout (390 of 1,950 on T13 and on T15, no marker).
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift

@@ -120,17 +120,50 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T15e
+     - copy of T15's final database, ECO of ``fc12973`` (flow constraints with 20 ps more hold on the block-mean inputs)
+     - ECO stopped in its last routing step (to free memory for T16's sign-off); no flat timing
+     - 
+     - +3.05 (flow constraints, extracted, before the hold pads)
+     - 
+     - the ECO's (246 cells added or resized), 8 pad cells
+     - 
+     - 
+     - 
+     - ``p16_t16_release_attempt.rst``
+   * - T16
+     - ``8bf4083`` clean clone on P16's build folder (``make signoff``); partition views from P16
+     - GDS after its ECO; all own checks pass; full sign-off run recorded, ``SIGNOFF PASS`` (29 passed) when run again after make signoff's sign-off step was killed (out of memory)
+     - 37,109 synthesized, 48,904 finished
+     - −9.33 (routed, flow constraints), +6.15 after the ECO (flow constraints); sign-off +16.0
+     - 
+     - 64 pad cells (CTS), the ECO's (198 cells added or resized), 9 cells of pads and splits and 1 clock leaf buffer
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 7,861.0
+     - ``p16_t16_release_attempt.rst``
+   * - P16
+     - ``bc1e7a2`` clean clone (``make signoff``), stopped in its ECO (Tcl error); ECO and views of ``8bf4083`` on the same build folder
+     - views; full sign-off run recorded, ``SIGNOFF PASS`` (27 passed; the lock check in a run of its own)
+     - 40,677 synthesized, 46,474 finished
+     - +13.7 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 6,520.9
+     - ``p16_t16_release_attempt.rst``
    * - T15
      - ``347a740`` clean clone (``make signoff``) to its final stage, its ECO stopped (GRT-0703); ECO ``1a28905`` from a second clone; partition views from P15
-     - GDS after its ECO; sign-off without decks and RTL-only checks (21 passed, ``goals`` without the bench's figure)
+     - GDS after its ECO; full sign-off run recorded, ``SIGNOFF PASS`` (29 passed); own checks: flat timing fails (hold −3.6 ps at SS, ``scan_in[102]``), the others pass
      - 37,109 synthesized, 49,194 finished
      - −20.09 (routed, flow constraints), +3.04 after the ECO (flow constraints); sign-off +7.5
      - 
      - 64 pad cells (CTS), the ECO's (245 cells added or resized), 8 pad cells and 8 clock leaf buffers
      - 0
-     - 0 (router)
-     - 
-     - ``p15_t15_make_signoff.rst``
+     - 0 (router), 0 (sign-off deck)
+     - 7,881.7
+     - ``p15_t15_make_signoff.rst``, ``p16_t16_release_attempt.rst``
    * - T14c
      - copy of T14's ECO results, sessions of ``347a740``'s ``eco_next.tcl`` by hand
      - ECO steps only, not finished or signed off

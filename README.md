@@ -9,7 +9,7 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T14 after its ECO, `make
+The picture shows the top `ndola_corr` routed and finished (run T16 after its ECO, `make
 picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
 logic on the spine between them and along the east channel, samples entering on the west edge,
 the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
@@ -19,41 +19,53 @@ macros and the noncoherent bank on its east edge, and its ports on the spine edg
 
 ## State
 
-The partition (run P15) prints `SIGNOFF PASS` with the limits locked at RTL freeze. It was built
-and signed off by `make signoff THREADS=8` on a clean clone of `347a740` with an empty HOME. In
-the same run the top (T15, on P15's partition) was built to its final stage, and its ECO stopped
-on a global-router error in its setup repair; the fix (`1a28905`) was run by make from a second
-clean clone on the same build folder, the earlier stages held. T15's ECO then ended with 0 router violations and, on the flow's constraints and its own extraction, setup +3.04 ps, hold +5.47 ps and no pin over the slew limit; its new clock slew step gave 8 register clock pins over 55 ps at TT a leaf buffer, among them the pin that failed T14. The top is not
-signed off: its last full recorded sign-off run is T14's, which printed `SIGNOFF FAIL` on one
-clock pin over the clock slew limit (70.6 ps at TT against 60 ps), the miss that the ECO's new
-clock slew step addresses. Release 1.0 has not been made.
+Both levels print `SIGNOFF PASS` with the limits locked at RTL freeze, from one `make signoff`
+run of one commit, `8bf4083` (runs P16 and T16), and the project's own checks pass on them. That
+run is not yet the release run, for three reasons, and release 1.0 has not been made:
+
+- It ran on a clean clone of `8bf4083`, but on the build folder of a clean-clone run of `bc1e7a2`
+  that had stopped in the partition's ECO on a Tcl error (fixed by `8bf4083`). Make reused that
+  run's partition stages before the ECO, whose keys matched; everything from the partition's ECO
+  on was built by this run. (P16's views came out byte for byte P14's, and T16's synthesized
+  netlist T14's.)
+- The top's sign-off step inside `make signoff` was stopped by the kernel's out-of-memory killer
+  after 1,109 s, with a side run of this session loaded beside it; the summary printed `11 passed,
+  1 failed`. The same command then ran again on the same files and printed
+  `SIGNOFF PASS ndola_corr: 29 passed`.
+- `fc12973`, after that run, asks the top's flow for 20 ps more hold on the inputs that are timed
+  against the block's mean clock arrival, for a flat timing miss found on T15 (below). It changes
+  the top's build, and no flow run has used it.
+
+T15, the top of the previous run, also printed `SIGNOFF PASS` (29 checks) in a full recorded
+sign-off run; its own checks passed except flat timing, hold −3.6 ps at SS from `scan_in[102]`
+into `detector/detection[13]_reg/SI` (sign-off at the top: +9.4 ps). T16 passes flat timing.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded in `runs/` and, for
-sign-off, in `runs/signoff.csv` (P15's and T14's rows). P15 and T15 are recorded in
-`runs/p15_t15_make_signoff.rst`, P14 and T14 in `runs/p14_t14_clean_checkout.rst`: T14 was built
-by `make signoff` on a clean clone of `a3b8373`, its ECO run by make from a clean clone of
-`1699a3c`, and its full sign-off and own checks from `65641d1`. Earlier runs are in `runs/`.
+sign-off, in `runs/signoff.csv` (P16's and T16's rows). P16 and T16, and T15's full sign-off and
+own checks, are recorded in `runs/p16_t16_release_attempt.rst`; P15 and T15's build in
+`runs/p15_t15_make_signoff.rst`. The own checks on P16 and T16 ran inside `make signoff`.
+Earlier runs are in `runs/`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps (sign-off); top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P15, T14 |
-| Hold at FF, 8 ps uncertainty | partition +0.84 ps at FF (into slot-state bank 0's read address); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P15, T14 |
-| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.5 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF) | `make check-flat-timing` on T14 with P14 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P16, T16 |
+| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P16, T16 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.3 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`) | `make check-flat-timing` on T16 with P16 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P14, T14 |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P14, T14 |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P14, T14 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P15 sign-off `goals`, P14 `check_floorplan` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T14, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS; the top's main tree 647 / 732 / 894 ps (min / mean / max), 247 ps of spread against the script's 300 ps; its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T14 finished, `make check-clock-arrivals` |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P14, T14 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,475 finished; top 37,109 synthesized, 48,899 finished; by unit in the specification (Cells by unit, P13 and T13) | P15, T14 |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P15, T14 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P15, T14 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS` (28 checks); top: last full run `SIGNOFF FAIL` (28 passed; `clocks` failed on one clock pin, 70.6 ps at TT against 60 ps); T15 not run in full (see State) | P15, T14 |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P16, T16 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P16, T16 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P16, T16 |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P16 sign-off `goals`, `check_floorplan` |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T16, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS; the top's main tree 647 / 732 / 894 ps (min / mean / max), 247 ps of spread against the script's 300 ps; its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P16, T16 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,904 finished; by unit in the specification (Cells by unit, P13 and T13) | P16, T16 |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P16, T16 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P16, T16 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS` (27 checks; the lock check in a run of its own); top `SIGNOFF PASS ndola_corr: 29 passed` | P16, T16 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -79,38 +91,39 @@ partition against the 29 mW that the specification assumes, and the drop still p
 | Flat hold −22.1 ps across the edge, setup −26.7 ps from `scan_in[28]` | OpenSTA's timing model writes clock-to-output from the latest arrival, sets derates aside inside its check arcs, and takes every input margin at an instant edge (52 ps optimistic behind the top's 220 ps scan wire); in functional mode the scan input path is also false, with `scan_en` low every scan flop loads D | the views carry derated check margins, the earliest clock-to-output at TT and FF, and setup tables over the input transition (`flow/common/abstract.tcl`); functional mode drops setup from the 120 scan inputs and keeps hold, and sign-off lists them as static | T14 with P14: across the edge setup +157.5 ps at SS, hold +9.6 ps at FF (T13 with P13: +160.2 ps, +3.9 ps) |
 | Partition IR 0.84% against 0.5% | the limit moved to 1.0% | none needed | passes (P13) |
 | `trk_` sdc rows | the locked budgets now count from the `core_clk` pin | none needed | sign-off's `sdc` passes |
-| Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um; in T14 the tree builder hung one register on a trunk net, and no step of the flow judged the typical corner, where the limit applies | drive and leaf buffers (above); the ECO's clock slew step gives each clock pin over 55 ps at TT a leaf buffer (`347a740`) | T13: sign-off's `clocks` passes (59.1 ps at TT against 60 ps); T14: 70.6 ps on that register; T14c: 47.4 ps on the worst register after the step (the ECO's extraction, which read T14's 70.56 ps as sign-off did); T15: the step buffered that register (68.6 ps before) and 7 others at 57 to 60 ps, and a sign-off run without the decks passed `clocks` (48.8 ps on the worst pin) |
+| Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um; in T14 the tree builder hung one register on a trunk net, and no step of the flow judged the typical corner, where the limit applies | drive and leaf buffers (above); the ECO's clock slew step gives each clock pin over 55 ps at TT a leaf buffer (`347a740`) | T13: sign-off's `clocks` passes (59.1 ps at TT against 60 ps); T14: 70.6 ps on that register; T14c: 47.4 ps on the worst register after the step (the ECO's extraction, which read T14's 70.56 ps as sign-off did); T15: the step buffered that register (68.6 ps before) and 7 others at 57 to 60 ps, and its full sign-off passed `clocks` (48.8 ps on the worst pin); T16: the step buffered that register (70.6 ps) alone, and sign-off passed `clocks` (47.4 ps) |
+| Flat hold −3.6 ps at SS from `scan_in[102]` (T15 with P15) | the constraints time the port against the mean clock arrival of the registers; at the top alone that mean is the top's (750.6 ps at SS), in flat timing it includes the partitions' registers (732.3 ps), as the specification's "block's mean" reads | the top's flow asks the block-mean inputs for 20 ps more hold (`fc12973`) | not yet run in a flow to the end; T16, built without it, passes flat timing (top hold +8.2 ps at SS) |
 
 The attempts behind each fix, including the ones that failed, are in
-`runs/p13_t11_t12_closure.rst`, `runs/t13_top_closure.rst` and `runs/p14_t14_clean_checkout.rst`.
+`runs/p13_t11_t12_closure.rst`, `runs/t13_top_closure.rst`, `runs/p14_t14_clean_checkout.rst`,
+`runs/p15_t15_make_signoff.rst` and `runs/p16_t16_release_attempt.rst`.
 
 ## Open
 
-- The top is not signed off. Its last full recorded sign-off is T14's (`SIGNOFF FAIL`, one clock
-  pin at 70.6 ps at TT against 60 ps). The ECO now gives such a pin a leaf buffer in a session
-  that loads the typical corner (`347a740`); on a copy of T14's database (T14c) that brought the
-  worst register clock pin to 47.4 ps at TT, and T15's ECO ran the same step. T15 has not had a
-  full recorded sign-off run: a sign-off run on it without the decks and the RTL-only checks (`signoff run --only lock,design,size,equiv,structure,crossings,frozen,layout,timing,levels,goals`, own folder, 821 s, from `1a28905`'s clone) printed `SIGNOFF FAIL ndola_corr (not signed off): 21 passed; failed: goals`, where `goals` failed only because that run left the bench out (no figure `bench_correlations_per_cycle`; die area passed). It read setup +7.5 ps at SS (`detector/threshold[0]` to `detector/hits[25]`), hold +5.5 ps at FF, clock slew 48.8 ps at TT on the worst of 10,584 register pins (0 over), no pin over the slew limit, IR 1.30% / 1.86%, 0 routing violations, 49,194 cells. Not run on T15: bench, coverage, mutants, gatesim, rtl, drc, lvs, and the own checks, which had not ended when this stop landed.
-- `make signoff` of one commit has not passed in one piece. The clean-clone run of `347a740`
-  built and signed off the partition (P15, `SIGNOFF PASS`) and built the top to its final stage
-  (T15), whose ECO stopped on GRT-0703 in its setup repair; the fix (`1a28905`, no buffer removal
-  in that repair) was run by make from a second clean clone on the same build folder, the earlier
-  stages held. The whole run takes five to six hours on this machine by P15's and T15's stage
-  times (partition 96 minutes with a CI run beside it, the top 82 minutes to its final stage, its
-  ECO 95 minutes, the top's sign-off about 67 minutes), so it needs a session of its
-  own.
-- The ECO's clock slew step of `347a740` took OpenSTA's `all_registers -clock_pins`, which
-  includes the memories' clock pins, where sign-off's clock slew limit covers registers only: in
-  P15 it buffered the read clock of slot-state bank 0 (55.5 ps at TT), which it was not meant to,
-  and P15's worst hold (+0.84 ps at FF) now ends at that memory's read address. Since `7f04a3f`
-  the step leaves block masters out (a typical-corner session on P15's result counted 7,002
-  registers, sign-off's count, and 9 memories); no flow run has used that commit yet.
+- `make signoff` of one commit has not passed in one piece from an empty build folder. The
+  clean-clone run of `bc1e7a2` stopped in the partition's ECO on a Tcl error (`7f04a3f`'s
+  block-master filter, fixed in `8bf4083`); its continuation from `8bf4083` reused that run's
+  partition stages before the ECO and lost its top sign-off step to the out-of-memory killer
+  (see State). The whole run takes about five hours on this machine (P16: the partition 53
+  minutes to its final stage, 17 to its views; T16: 75 minutes to its final stage, 61 for its
+  ECO; the top's sign-off 63 minutes at `-j 10`), and the top's sign-off needs most of the
+  machine's 47 GB: nothing large should run beside it.
+- Flat timing failed on T15 with P15 by one endpoint: hold −3.6 ps at SS from `scan_in[102]` into
+  `detector/detection[13]_reg/SI` (sign-off at the top: +9.4 ps). The specification times the
+  sample bus, `scan_en` and the scan inputs against the block's mean clock arrival; sign-off and
+  the flow at the top see only the top's registers (mean 750.6 ps at SS), flat timing also the
+  partitions' (732.3 ps), so its reference is about 15 ps earlier. T16 passes (top hold +8.2 ps
+  at SS in flat timing), so the margin depends on the layout. `fc12973` gives those inputs a
+  minimum input delay of −20 ps in the top's flow constraints; a session on T15's database with
+  it found that one path under the flow's hold target and no other. It changes the top's
+  synthesis inputs, so the next run builds the top again; a trial ECO on a copy of T15 (T15e)
+  was stopped before its flat timing (see `runs/p16_t16_release_attempt.rst`).
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`), the rebank evidence and the cells by unit give
-  the figures of P13 and T13. P15 and T15 have the same synthesized netlists; their own figures
-  are in the table above and in `runs/p15_t15_make_signoff.rst`.
+  the figures of P13 and T13. P16 and T16 have the same synthesized netlists; their own figures
+  are in the table above and in `runs/`.
 - CI (`make ci`, three lanes): a clean-clone run of `ae30ba9` with `SIGNOFF_CORES=15` printed
   `12 passed, 0 failed` after 1,014 s; one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
@@ -155,11 +168,13 @@ The attempts behind each fix, including the ones that failed, are in
 ## Release 1.0
 
 Release 1.0 has not been made. What chip integration needs is in place: `make handoff` (views of
-both levels), the memory map (`doc/memory_map.rst`), the integration notes
-(`doc/integration.rst`), the cells by unit and the rebank evidence in the specification. The
-release needs the top's `SIGNOFF PASS` and one `make signoff` from a clean checkout of the
-release commit that passes in one piece, recorded in `runs/`. The attempt of this stop
-(`347a740`) gave the partition's `SIGNOFF PASS` (P15) and stopped in the top's ECO (T15).
+both levels; it passed on T16 in 234 s and on T15 in 263 s), the memory map
+(`doc/memory_map.rst`), the integration notes (`doc/integration.rst`), the cells by unit and the
+rebank evidence in the specification. The release needs one `make signoff` of the release commit
+from a clean checkout and an empty build folder that passes in one piece, recorded in `runs/`.
+The run of this stop (`8bf4083`, P16 and T16) passed every step but the top's sign-off, which the
+out-of-memory killer stopped and which passed when run again, and it reused an earlier run's
+partition stages (`runs/p16_t16_release_attempt.rst`).
 
 ## Repository
 
