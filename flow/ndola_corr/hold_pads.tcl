@@ -83,9 +83,12 @@ proc ::setup_through {pin} {
   return $slacks
 }
 
+# A path's start can be a port. get_ports gives its Port, which has none of a Pin's methods
+# (fc12973's extra input hold put scan_in paths into the clock tree stage's second round), so a
+# port is taken as its top-level pin.
 proc ::pin_of {name} {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports $name] }
+  if {$pin eq ""} { set pin [sta::get_port_pin [get_ports $name]] }
   return $pin
 }
 
