@@ -9,6 +9,9 @@ export DESIGN_NICKNAME = ndola_corr
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ndola_corr/flow.sdc
+ifeq ($(FLOW_VARIANT),eco)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ndola_corr/eco.sdc
+endif
 
 # The hardened partition: its abstract and one timing model per corner
 ifneq ($(PARTITION_VIEWS),none)
