@@ -3,34 +3,62 @@ Ndola-CORR integration notes
 
 ``ndola_corr`` is delivered as one hard block of 493.92 um by 389.5 um. It holds eight copies of the
 hardened partition ``corr_partition`` (108.5 um by 162.75 um) in two rows of four around a 40 um
-spine. The lower row (``partitions[0]`` to ``partitions[3]``, west to east) is placed R0 at y = 12
-um, and the upper row (``partitions[4]`` to ``partitions[7]``) is mirrored about the x axis at y =
-214.75 um, so that every partition's pin edge faces the spine. Signals are routed on M1 to M7, and
-M8 and M9 carry power only. Inside a partition, signals use M1 to M6.
+spine. Signals are routed on M1 to M7, and M8 and M9 carry power only. Inside a partition, signals
+use M1 to M6.
 
-These notes describe the partition of run P13, which prints ``SIGNOFF PASS``, and the top of run
-T13 on P13's views. Runs P14 and T14 (``runs/p14_t14_clean_checkout.rst``), P15 and T15
-(``runs/p15_t15_make_signoff.rst``) and P16 and T16 (``runs/p16_t16_release_attempt.rst``) built
-the same synthesized netlists again from clean checkouts; P14, P15 and P16 print ``SIGNOFF PASS``,
-T14 ``SIGNOFF FAIL`` on one clock pin, and T15 and T16 ``SIGNOFF PASS`` in full recorded runs (see
-Open items). The tables below were not measured again on them. T13 kept T12's placement and was built again from the clock tree on, then
-repaired by its ECO; its recorded sign-off run printed ``SIGNOFF OPEN`` (see Open items). The
-clock table is that of its routed database before the ECO; the ECO rerouted some clock nets, and
-the main tree's spread read 283.2 ps after it (``make check-clock-arrivals``), against 283.0 ps.
-Where T13 has not been measured, the figures of T12 stand and are named so. Every figure names the run that made it. Figures marked *measured* were taken for
-these notes from the finished files of P13, T12 or T13, with the command given beside them. All
-others are copied from the run records, the commit messages and the README, and the text says which.
+These notes describe the latest build, partition P17 and top T17, which come from one build
+folder. A clean clone of ``7256bb2`` built the partition and placed the top from an empty folder,
+and a clean clone of ``5aca67b``, which changes only the top's hold pad script, built the top from
+its clock tree stage on. P17's sign-off in that build printed
+``SIGNOFF PASS corr_partition: 28 passed``. T17's printed ``SIGNOFF FAIL ndola_corr (not signed
+off): 28 passed; failed: slack``, on setup at the sample bus (see Open items), so this build is not
+release 1.0.
+
+Figures marked *measured* were taken from the files of P17 and T17 for these notes, with the command
+beside them. Paths are given from the repository, with ``build`` as the build folder. Figures from
+sign-off and from the project's own checks are quoted from their reports in the same build. Where a
+figure could not be taken again on P17 or T17, the run that gave it is named, and the section Not
+measured again lists them. The build is recorded in ``runs/p17_t17_release.rst``, and the history
+of every figure is in ``runs/``.
+
+Floorplan
+---------
+
+The lower row (``partitions[0]`` to ``partitions[3]``, west to east) is placed R0, and the upper
+row (``partitions[4]`` to ``partitions[7]``) is mirrored about the x axis, so that every partition's
+pin edge faces the spine. The positions below are the instances' placement points in T17's DEF
+(``COMPONENTS`` section of ``build/ndola_corr/final/final.def``, measured).
+
+.. list-table:: Partition placement (T17)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Instances
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``partitions[0]`` to ``partitions[3]``
+     - 12, 132.48, 252.96, 373.44
+     - 12
+     - R0 (``N``)
+   * - ``partitions[4]`` to ``partitions[7]``
+     - 12, 132.48, 252.96, 373.44
+     - 214.75
+     - MX (``FS``)
+
+The channels between partitions and to the east edge are 11.98 um wide, and those to the west,
+south and north edges 12 um. The spine runs from y = 174.75 um to 214.75 um.
 
 Pins
 ----
 
-The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from T13's
-routed DEF, whose pin section is identical to T12's, since T13 kept T12's placement. West and east
-pins are 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the
-track grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
+The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from the
+PINS section of T17's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
+0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the track
+grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
 coordinate.
 
-.. list-table:: Pins of ``ndola_corr`` (T13)
+.. list-table:: Pins of ``ndola_corr`` (T17)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -77,14 +105,15 @@ coordinate.
        (61 straps), each 1.9 um wide
      - y = 1.071 to 388.269
 
-All west and east pins lie within the spine's height (174.75 um to 214.75 um), and the ring pins end
-in the east channel at the south-east corner. The top has 439 signal pins.
+All west and east pins lie within the spine's height, and the ring pins end in the east channel at
+the south-east corner. The top has 439 signal pins.
 
 The partition's pins are placed by ``flow/corr_partition/io.tcl``, all on its north edge, which is
-the spine edge. The positions below were read from P13's routed DEF and agree with its abstract LEF.
-Each pin is 0.024 um by 0.192 um on M5.
+the spine edge. Each pin is 0.024 um by 0.192 um on M5. The positions below were read from the PINS
+section of P17's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
+abstract (``build/corr_partition/views/corr_partition.lef``) match them (measured).
 
-.. list-table:: Pins of ``corr_partition`` (P13), north edge, M5
+.. list-table:: Pins of ``corr_partition`` (P17), north edge, M5
    :header-rows: 1
    :widths: 60 40
 
@@ -104,6 +133,8 @@ Each pin is 0.024 um by 0.192 um on M5.
      - 93.036 to 106.476
    * - ``VDD`` and ``VSS``, 74 straps each on M6, 0.288 um wide, across the full width
      - 1.080 to 107.406
+
+The x positions are pin centres. The partition has 187 signal pins.
 
 Clocks
 ------
@@ -126,23 +157,24 @@ Three taps of the register tree clock registers that must arrive earlier than it
 * The delayed tap takes the tracking registers at the tree's latest leaves that the early branch
   reads, such as ``rate_count``, so that they arrive at about 650 ps at SS. It hangs on a chain of
   delay buffers from the register tree's root, which ends in a ``BUFx12`` drive and one ``BUFx8``
-  leaf for each group of at most 12 nearby clock pins. A register joins only if it keeps 80 ps of
-  setup after the move, because its other inputs come from the main tree. ``rate_count`` always
-  joins.
+  leaf for each group of at most 12 nearby clock pins. A single four-drive buffer for all of them
+  gave 395 ps of clock slew at TT in T12. A register joins only if it keeps 80 ps of setup after
+  the move, because its other inputs come from the main tree. ``rate_count`` always joins.
 * The core reset's synchronizer has a tap of the same kind at about 450 ps at SS (see Resets).
 
-In T12 the delayed tap held 51 registers on one four-drive buffer, which gave 395 ps of clock slew
-at TT and missed setup on ``rate_marks`` from the dispatcher. In T13 it holds 25: ``rate_count``,
-``rate_marks``, ``committed``, ``rate_write_pointer``, ``read_pointer`` and ``used``, on three
-leaf buffers behind 15 delay stages (from T13's run record). ``tracking/dropped_count`` kept
-too little setup room and stayed on the main tree.
+In T17 the delayed tap holds 26 registers (``rate_count``, ``rate_marks``, ``committed``,
+``rate_write_pointer``, ``read_pointer`` and ``used``) on three leaf buffers behind 13 delay
+stages, and the reset tap holds the synchronizer's two registers behind six. Both figures are
+printed by ``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log
+(``grep _tap: build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``).
+``tracking/dropped_count`` keeps too little setup room to join and stays on the main tree.
 
 The tree is built by the stock tree builder for the register tree alone, and by
-``flow/ndola_corr/pre_cts.tcl`` and ``post_cts.tcl`` for the rest. Since run T8 the registers that
-the ``trk_`` inputs reach sit on the early branch as well. The specification (*Ndola-CORR
-specification*, Timing budgets) and the comment in ``constraints/ndola_corr/common.sdc`` still place
-them on the main tree. The layout and the sign-off configuration's list of early registers have them
-on the early branch.
+``flow/ndola_corr/pre_cts.tcl`` and ``post_cts.tcl`` for the rest. The registers that the ``trk_``
+inputs reach (``rate_in_data``, ``rate_in_valid``) sit on the early branch as well. The
+specification (*Ndola-CORR specification*, Timing budgets) and the comment in
+``constraints/ndola_corr/common.sdc`` still place them on the main tree, while the layout and the
+sign-off configuration's list of early registers have them on the early branch.
 
 Tracking interface
 ~~~~~~~~~~~~~~~~~~
@@ -168,34 +200,46 @@ inside the block's share.
      - the input may change right after the pin's edge (0 ps), so the path must cover the
        register's insertion delay, its hold time and 8 ps
 
-Measured on T12 with OpenSTA (``report_checks`` to and from these ports under
-``constraints/ndola_corr/func.sdc``, on the final netlist and its extracted parasitics), they pass
-at both corners.
+The tracking ports pass at both corners in T17. The SS column was measured on T17 after its final
+stage and before its ECO, in the OpenSTA session given under Scan, on the netlist and extracted
+parasitics of that stage (``6_final.v`` and ``6_final.spef`` in
+``build/ndola_corr/results/asap7/ndola_corr/base/``) under ``constraints/ndola_corr/func.sdc``. It
+takes the worst path of ``report_checks -to`` the output ports and ``-from`` the input ports, each
+with ``-path_delay max`` and ``min``. The FF column is read from the top sign-off's slack list of
+the finished T17 (``slack`` lines of ``build/signoff/ndola_corr/timing/func/FF/sta.tsv``), as the
+worst endpoint whose worst path ends at a ``trk_`` output or starts at a ``trk_`` input. That list
+gives one path per endpoint, so an input path into an endpoint whose worst path starts elsewhere is
+not seen there. At SS the same list reads the output setup and both hold rows within 0.1 ps of the
+session.
 
-.. list-table:: Tracking port slack (T12, measured)
+.. list-table:: Tracking port slack (T17)
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 18 12 12 58
 
    * - Check
      - SS
      - FF
-     - Worst path at the deciding corner
+     - Worst path at SS, and at FF where it differs
    * - Outputs, setup
-     - +29.0 ps
-     - +153.4 ps
-     - ``tracking/trk_meas_data[51]_reg`` to ``trk_meas_data[51]``
+     - +26.9 ps
+     - +153.1 ps
+     - ``tracking/trk_meas_data[43]_reg`` to ``trk_meas_data[43]``
    * - Inputs, setup
-     - +74.8 ps
+     - +75.1 ps
      - +194.2 ps
      - ``trk_meas_ready`` to ``tracking/trk_meas_last_reg``
    * - Outputs, hold
-     - +140.6 ps
-     - +73.6 ps
+     - +146.3 ps
+     - +75.6 ps
      - ``tracking/trk_meas_last_reg`` to ``trk_meas_last``
    * - Inputs, hold
-     - +57.9 ps
-     - +13.3 ps
-     - ``trk_rate_data[31]`` to ``tracking/rate_in_data[31]_reg``
+     - +56.4 ps
+     - +9.2 ps
+     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``, at FF ``trk_rate_data[46]`` to
+       ``tracking/rate_in_data[46]_reg``
+
+In the worst output path the register's clock arrives 135.4 ps after the pin's edge, its output
+reaches the pin at 274.2 ps, and 301 ps are allowed.
 
 The sample bus, the ring and the scan ports are timed against the block's mean clock arrival
 instead. The chip's tree must deliver ``core_clk`` and ``ring_clk`` to their sources with the
@@ -224,23 +268,25 @@ insertion delay of the block's registers (see Insertion delay below).
      - 65 ps
      - mean arrival, with the pins held still by the tester
 
-Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the analysis.
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the analysis. The top's
+ECO constraints (``constraints/ndola_corr/eco.sdc``) ask the sample bus, ``scan_en`` and the
+``core_clk`` scan inputs for 20 ps more hold than the specification, because the block's mean
+arrival includes the partitions' registers, which arrive earlier at SS than the top's own. Sign-off
+at the top sees only the top's registers, and flat timing sees both. T17 was built with that
+margin in its implementation constraints from the clock tree stage on, which cost the sample bus
+its setup (see Open items); since commit ``a5fc0c6`` only the ECO asks for it.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at each register group's clock pins, midway between the early and
-the late arrival under 5% OCV, in ps. It was measured on T13's routed database before its ECO, with
-P13's views as T13 used them from its final report on (see Abstracts and timing models), by this
-commit's script::
+the late arrival under 5% OCV, in ps. It was measured on the finished T17 with P17's views by
+``make check-clock-arrivals`` (``scripts/clock_arrivals.sh --build build --max-spread 300``) in
+this build, which printed ``clock_arrivals PASS`` and writes every clock pin's arrival into
+``build/clock_arrivals/pins.tsv``. The groups are the top's units, and the early branch, the taps
+and the main tree are counted apart.
 
-   scripts/clock_arrivals.sh --build build --max-spread 300
-
-which printed ``clock_arrivals PASS`` after 90 s on a build folder that held T13's routed files
-and those views. The table is replaced whole with the same command on each new top run. The groups
-are the top's units, and the early branch, the taps and the main tree are counted apart.
-
-.. list-table:: Clock arrival by register group, T13, routed database before its ECO (measured)
+.. list-table:: Clock arrival by register group (T17, measured)
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -251,90 +297,87 @@ are the top's units, and the early branch, the taps and the main tree are counte
    * - Early branch, ungated (``trk_meas_valid``, ``trk_meas_last``, ``trk_rate_ready``,
        ``rate_in_valid``, skid state, ``sent``)
      - 7
-     - 42.5 / 43.3 / 44.1
-     - 26.3 / 27.2 / 28.0
+     - 43.6 / 44.4 / 44.9
+     - 26.9 / 27.8 / 28.4
    * - Early branch, behind its three clock gates (``trk_meas_data``, skid data, ``rate_in_data``)
      - 193
-     - 117.3 / 121.4 / 125.3
-     - 67.0 / 70.7 / 74.4
+     - 119.2 / 123.8 / 129.1
+     - 67.0 / 71.7 / 76.4
    * - Tap of the core reset's synchronizer (``resets/core_sync``)
      - 2
-     - 425.5 / 425.5 / 425.5
-     - 248.1 / 248.1 / 248.1
+     - 420.0 / 420.0 / 420.0
+     - 244.5 / 244.5 / 244.5
    * - Tap of the head register (``tracking/head_valid``, and ``head_data`` and ``head_last`` behind
        their clock gate)
      - 66
-     - 593.6 / 691.6 / 698.7
-     - 375.3 / 430.0 / 434.6
+     - 584.5 / 681.1 / 685.8
+     - 361.4 / 415.1 / 418.2
    * - Delayed tap (tracking)
-     - 25
-     - 643.6 / 645.4 / 648.9
-     - 379.8 / 381.0 / 385.5
+     - 26
+     - 626.8 / 628.7 / 634.1
+     - 366.0 / 368.4 / 374.4
    * - samples
      - 351
-     - 679.0 / 706.5 / 825.9
-     - 426.1 / 451.3 / 547.5
+     - 660.4 / 706.8 / 762.0
+     - 421.5 / 450.7 / 494.8
    * - collector
      - 2,933
-     - 665.3 / 742.3 / 813.3
-     - 411.5 / 449.8 / 489.9
+     - 674.2 / 738.7 / 787.5
+     - 413.9 / 444.0 / 467.9
    * - detector
      - 2,071
-     - 677.6 / 729.5 / 808.1
-     - 421.0 / 448.8 / 483.1
+     - 671.3 / 710.3 / 756.1
+     - 415.0 / 436.8 / 490.2
    * - discriminator
      - 148
-     - 679.6 / 759.1 / 793.4
-     - 426.7 / 460.7 / 476.0
+     - 674.8 / 713.6 / 726.7
+     - 423.4 / 430.0 / 446.7
    * - correction
      - 505
-     - 664.9 / 779.2 / 854.1
-     - 406.3 / 500.2 / 569.8
+     - 666.4 / 776.8 / 825.4
+     - 406.7 / 495.8 / 545.6
    * - dispatch
      - 743
-     - 678.4 / 728.0 / 866.3
-     - 415.1 / 448.6 / 582.1
+     - 677.4 / 741.0 / 840.8
+     - 414.5 / 455.1 / 558.1
    * - tracking, other registers
-     - 3,057
-     - 688.8 / 737.8 / 908.8
-     - 417.5 / 449.8 / 612.0
+     - 3,056
+     - 684.8 / 732.9 / 904.0
+     - 416.1 / 443.6 / 607.9
    * - resets (spine stage and the eight partition copies)
      - 9
-     - 683.8 / 713.9 / 839.4
-     - 430.9 / 456.8 / 559.3
+     - 673.7 / 708.3 / 768.4
+     - 424.3 / 450.8 / 500.7
    * - ring, ``core_clk`` side
      - 302
-     - 625.8 / 729.1 / 908.3
-     - 383.3 / 447.6 / 611.5
+     - 643.7 / 735.3 / 840.9
+     - 391.3 / 448.3 / 558.3
    * - Main tree, all of the above from samples on
-     - 10,119
-     - 625.8 / 737.7 / 908.8
-     - 383.3 / 452.2 / 612.0
+     - 10,118
+     - 643.7 / 731.6 / 904.0
+     - 391.3 / 446.0 / 607.9
    * - Partition clock pins
      - 8
-     - 311.3 / 315.1 / 319.6
-     - 210.6 / 212.7 / 217.7
+     - 309.3 / 314.6 / 318.5
+     - 209.7 / 213.0 / 217.3
    * - Partition pins plus the view's mean insertion
      - 8
-     - 719.5 / 723.3 / 727.7
-     - 455.4 / 457.5 / 462.5
+     - 717.5 / 722.8 / 726.7
+     - 454.5 / 457.8 / 462.1
    * - ``ring_clk`` registers (from the south pin)
      - 172
-     - 298.8 / 317.2 / 414.2
-     - 172.8 / 186.7 / 251.1
+     - 282.6 / 295.8 / 334.1
+     - 162.8 / 174.1 / 213.7
 
-The early branch meets the specification's 150 ps at SS. The main tree spreads 283.0 ps at SS, from
-``ring/update_word[25]_reg`` at 625.8 ps to ``tracking/dropped_count[0]_reg`` at 908.8 ps, within
-the 300 ps bound of ``make check-clock-arrivals``, which covers the main tree only. Before commit
-``b1b6f77`` the script counted the taps with the main tree. On that count the top's own registers
-off the early branch spread 483.3 ps (425.5 to 908.8 ps), and the same command with the script of
-``aea9e73`` failed its bound. In T12 the top's own registers, delayed tap included, spread from 570
-to 923 ps at SS.
+The early branch meets the specification's 150 ps at SS. The main tree spreads 260.3 ps at SS, from
+``ring/update_word[25]_reg`` at 643.7 ps to ``tracking/dropped_count[0]_reg`` at 904.0 ps, within
+the 300 ps bound of ``make check-clock-arrivals``, which covers the main tree only.
 
 Inside a partition, the clock takes its view's clock tree path from the partition pin to the
-registers. P13's views give it as follows (read from the Liberty files).
+registers. P17's views give it as follows (measured, the rising values of
+``grep -A9 clock_tree_path build/corr_partition/views/corr_partition_*.lib``).
 
-.. list-table:: Partition insertion from its pin (P13 views)
+.. list-table:: Partition insertion from its pin (P17 views)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -364,22 +407,21 @@ are undefined until the reset has reached them, three ``core_clk`` edges after i
 power-up (*Ndola-CORR interfaces*, Top-level ports).
 
 ``core_rst_n`` enters on the east edge beside ``core_clk``. Its synchronizer resets both the early
-branch and the main tree, so since T13 it sits on a tap of its own between them, at 425.5 ps at SS
-and 248.1 ps at FF (T13, measured above). Up to T12, and in T13's first clock tree start, it sat on
-the early branch (42 ps at SS in T12). From there the reset's paths into the main tree needed some
-540 ps of delay at FF and still had to fit the cycle at SS, where the same buffers are about 2.5
-times slower. Hold repair ran out of setup room on the correction unit's band table (−24 ps after
-routing in T12, from the comment in ``post_cts.tcl``, and −222.8 ps at the clock tree stage of
-T13's first start, from T13's run record). From the tap the main tree's registers follow 135 to 364 ps later at FF, and the early
+branch and the main tree, so it sits on a tap of its own between them, at 420.0 ps at SS and
+244.5 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
+need some 540 ps of delay at FF and still have to fit the cycle at SS, where the same buffers are
+about 2.5 times slower, and hold repair then runs out of setup room (``runs/t13_top_closure.rst``).
+From the tap the main tree's registers follow 146.8 to 363.4 ps later at FF, and the early
 registers have the rest of the cycle.
 
 Hold pads on the reset's paths go on the pin nearest the start whose setup slack leaves room
 (``flow/ndola_corr/hold_pads.tcl``). The reset's first nets are shared with its paths into the early
 branch, which have no room to give, and its last gates with the functional paths, so the pads go on
-the pins in between, where only the paths into the main tree pass. All of T13's hold pads at the
-clock tree stage came to 356 cells at 25 sites (from T13's run record). The sign-off configuration
-lists the synchronizer's registers with the early registers among the clock offsets, with that
-reason.
+the pins in between, where only the paths into the main tree pass. A path that starts at a port is
+padded from the port's pin in the top. T17's clock tree stage placed 64 pad cells at 5 sites
+(``grep 'Hold pads' build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). The sign-off
+configuration lists the synchronizer's registers with the early registers among the clock offsets,
+with that reason.
 
 Towards the partitions the reset passes one spine stage and one copy per partition, so every
 partition leaves reset on the same edge, two edges after the top's logic. ``ring_rst_n`` enters on
@@ -394,9 +436,11 @@ Scan
 ----
 
 Every flop is a scan flop, and the chains are stitched after global placement and reordered at the
-clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``post_cts.tcl``).
+clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``post_cts.tcl``). The
+table is read from the stitching reports of P17 and T17
+(``build/<level>/reports/asap7/<level>/base/scan_chains.rpt``, measured).
 
-.. list-table:: Scan chains (P13, T12, from the stitching reports)
+.. list-table:: Scan chains (P17, T17)
    :header-rows: 1
    :widths: 20 15 30 35
 
@@ -417,40 +461,78 @@ clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``po
      - 172
      - the ring node's ``ring_clk`` side
 
-That makes 66,600 flops in 120 chains, each within one clock domain and none ending on a
-synchronizer's first stage. The stitching cuts each domain into vertical stripes of equal count. The
-clock tree stage then orders every chain by clock arrival at FF, latest first, so that no shift step
-goes from an early flop to a later one, and puts the two flops nearest the mean arrival at the ends,
-since the end flops are timed against the scan ports. A chain's output reaches its ``scan_out`` pin
-through a buffer. Clock gates take ``scan_en`` as their test enable.
+That makes 66,600 flops in 120 chains (7,002 in each partition and 10,584 in the top), each within
+one clock domain and none ending on a synchronizer's first stage. The stitching cuts each domain
+into vertical stripes of equal count. The clock tree stage then orders every chain by clock arrival
+at FF, latest first, so that no shift step goes from an early flop to a later one, and puts the two
+flops nearest the mean arrival at the ends, since the end flops are timed against the scan ports. A
+chain's output reaches its ``scan_out`` pin through a buffer. Clock gates take ``scan_en`` as their
+test enable.
 
 The test clocks are ``core_clk`` and ``ring_clk`` themselves, both at 10 ns in shift with
-``scan_en`` high. Every chain was shifted through on the final netlists of P13 and T12 with
-``scripts/scan_shift.sh`` (copied from the closure record).
+``scan_en`` high. Every chain was shifted through on the final netlists of P17 and T17 by
+``make check-scan`` (``scripts/scan_shift.sh``) in this build, which printed
+``scan_shift PASS: corr_partition, 12 chains of 578 to 584 flops, 7002 flops`` and
+``scan_shift PASS: ndola_corr, 120 chains of 172 to 584 flops, 66600 flops``. At the top each
+partition is replaced by a scan model of its chains.
 
 ``scan_en`` is a constant in both sign-off modes (low in func, high in shift), so sign-off never
 times its change. The implementation constraints (``constraints/*/flow.sdc``) leave it switching and
 bound it to 6 ns from the top pin, the 10 ns shift cycle less the tester's 4 ns, and to 5.5 ns from
-the partition pin. Measured with OpenSTA (``report_checks`` from ``scan_en``) at SS under those
-constraints, with the final netlists and extracted parasitics, ``scan_en`` reaches the partitions'
-pins 260 to 704 ps after the top pin and the latest scan enable of the top's own logic after 1,251
-ps (T12). Inside a partition the latest scan enable follows 1,027 ps after its pin (P13). The whole
-block has therefore settled about 1.7 ns after the pin changes, and a test protocol that leaves a 10
-ns cycle between a ``scan_en`` change and the next test clock edge covers it.
+the partition pin. The table gives its arrival at SS after the pin.
+
+.. list-table:: ``scan_en`` arrival after its pin at SS (measured)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Endpoints
+     - Earliest
+     - Latest
+     - Run
+   * - Partition pins, from the top pin
+     - 285.5 ps
+     - 784.1 ps (``partitions[3]``)
+     - T17 before its ECO
+   * - Scan enables of the top's own flops, from the top pin
+     - 218.0 ps
+     - 1,389.9 ps
+     - T17 before its ECO
+   * - Scan enables inside a partition, from its pin
+     - 145.1 ps
+     - 1,026.7 ps (``taps/accumulator_q[283]_reg``)
+     - P17
+
+The whole block has therefore settled about 1.8 ns after the pin changes, and a test protocol that
+leaves a 10 ns cycle between a ``scan_en`` change and the next test clock edge covers it.
+
+These figures and the tracking port slack come from one OpenSTA session on each level, on its
+netlist and extracted parasitics (the top's from its final stage, the partition's final ones), with
+the flow's slow Liberty list (``SLOW_LIB_FILES``, the partition's slow model included at the top).
+The tracking ports were timed first under ``func.sdc``. Then ``scan_en`` was released and
+``flow.sdc`` read, and the arrival of the pin (766.1 ps at the top and 457.4 ps in the partition, the
+clock arrival of the register that the constraints take as its reference) was taken from each
+endpoint's arrival. For the partition::
+
+   read_verilog build/corr_partition/final/final.v
+   link_design corr_partition
+   read_spef build/corr_partition/final/final.spef
+   set ::clock_tree_built 1
+   source constraints/corr_partition/flow.sdc
+   set_propagated_clock [all_clocks]
+   report_checks -from [get_ports scan_en] -group_path_count 100000 -endpoint_path_count 1 -format end
+
+and for the top ``unset_case_analysis [get_ports scan_en]`` before reading
+``constraints/ndola_corr/flow.sdc``, after the functional mode's checks.
 
 In functional mode the tester holds the scan inputs still, and with ``scan_en`` low every scan flop
 loads D, so no scan input reaches a register. OpenSTA still checks setup at the first flop of each
 chain, since the kit's setup group on the scan input has no ``when`` condition and stays on under
-case analysis. Flat timing of T12 with P13 read −28.4 ps on such a path, from ``scan_in[28]`` into a
-partition. ``constraints/ndola_corr/func.sdc`` therefore drops setup from all 120 scan inputs in
+case analysis. ``constraints/ndola_corr/func.sdc`` therefore drops setup from all 120 scan inputs in
 functional mode and keeps hold, so that their endpoints stay constrained. Sign-off's crossings check
 takes an input without setup as asynchronous, so ``signoff/ndola_corr.toml`` lists the scan inputs
-as static in functional mode. With that entry ``signoff --only crossings`` on T13 passed 6 of 6
-checks, where T13's recorded run had failed on 96 unlisted crossings (both copied from the commit
-message). The implementation constraints leave ``scan_en`` switching and keep the setup check, and
-shift mode times the same wires, so T13's routed database still reports −27.7 ps of setup at SS from
-scan inputs into partition 2 (from T13's run record). A chip-level timing run in functional mode can
-take the same exception only where ``scan_en`` is held low and the scan inputs are held still.
+as static in functional mode. The implementation constraints leave ``scan_en`` switching and keep
+the setup check, since shift mode times the same wires. A chip-level timing run in functional mode
+can take the same exception only where ``scan_en`` is held low and the scan inputs are held still.
 
 Power
 -----
@@ -550,7 +632,7 @@ feeds the analysis at one point on every M9 strap of its rail under it. ``script
 120 ``VDD`` bumps and 216 points for 108 ``VSS`` bumps. A coarser bump pitch or smaller pads
 need the analysis again.
 
-.. list-table:: Static IR drop (copied from the README and the sign-off report)
+.. list-table:: Static IR drop (from the sign-off reports)
    :header-rows: 1
    :widths: 16 12 14 14 20 24
 
@@ -564,23 +646,28 @@ need the analysis again.
      - 1.0%
      - 0.81%
      - 0.84%
-     - 88.6 mW
-     - P13, sign-off
+     - 88.65 mW
+     - P17
    * - top
      - 2.0%
      - 1.30%
      - 1.86%
-     - 719 mW with the partitions' power
-     - T12, ``signoff run --only ir``
+     - 719.4 mW, 709.2 mW of it the partitions'
+     - T17
 
 The worst rail adds up to 1.86% + 0.84% = 2.70% of the 3%. The top's analysis draws each partition's
-power at its centre through M7 to M9.
+power at its centre through M7 to M9, 88.65 mW each, the partition's own sign-off figure. The
+figures are the worst-case lines of ``build/signoff/<level>/ir/VDD.log`` and ``VSS.log`` (the
+partition 5.66 mV and 5.89 mV, the top 9.11 mV and 13.0 mV, at 0.7 V), and the power is the sum of
+the watts list in ``ir/VDD.tcl`` of the same folder.
 
 The partition's analysis takes each SRAM at the power that its typical Liberty view gives for the
 bench's workload plus the specification's estimate for that macro. The result is well above the 29
-mW that the specification assumes.
+mW that the specification assumes. The Liberty power is the ``total_w`` column of
+``build/signoff/corr_partition/power/instances.tsv``, and the analysed power the instance's entry in
+the watts list of ``build/signoff/corr_partition/ir/VDD.tcl``.
 
-.. list-table:: SRAM power analysed per partition (P13, read from the sign-off power report)
+.. list-table:: SRAM power analysed per partition (P17, from the sign-off power reports)
    :header-rows: 1
    :widths: 28 10 22 18 22
 
@@ -617,26 +704,24 @@ later ones.
 Latencies
 ---------
 
-The latencies are counted with ``scripts/latency.sh`` in Icarus, on the RTL and on the final
-netlists of both levels. The figures are copied from the closure record of P13 and T12 and from the
-README.
+The latencies are counted with ``scripts/latency.sh`` in Icarus (``make check-latency``), on the
+RTL, on the RTL top with P17's final netlist, and on the final netlists of P17 and T17 together. In
+this build it printed ``latency PASS`` with the same figures in all three runs, over 544
+write-backs each.
 
-.. list-table::
+.. list-table:: Latencies (P17, T17)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - Path
      - Specification
      - Measured
-     - Run
    * - Sample pin to every partition's sample buffer
      - at most 5 cycles, equal in all
      - 5 cycles in all eight
-     - RTL, P13 and T12 final netlists
    * - Coherent bank read to write-back
      - at most 5 cycles
      - 2 cycles
-     - RTL, P13 and T12 final netlists
 
 Abstracts and timing models
 ---------------------------
@@ -649,7 +734,8 @@ and hide hold misses at the top. The LEF comes from the slow session. The top's 
 model for placement and repair and each corner's model in that corner's list.
 
 The LEF is a ``CLASS BLOCK`` of 108.5 um by 162.75 um with the pins listed above. Its obstructions
-cover M1 to M6 over the whole outline, so the top routes across a partition on M7 and above only.
+cover M1 to M6 from x = 0.085 um to 108.323 um and from y = 1.057 um to the pin edge, so the top
+routes across a partition on M7 and above only.
 
 The models have the partition's ports with their check and clock-to-output arcs, all counted from
 the partition's ``core_clk`` pin. Their values therefore include the partition's own clock
@@ -669,12 +755,13 @@ what ``write_timing_model`` gives:
   at typ and fast is therefore read early by up to the shift below, and flat timing covers those
   corners.
 
-The setup tables came in with commit ``aea9e73``. The views were written again with them from P13's
-ECO database, and T13's routed figures use them (from T13's run record). Their first entries equal
-the scalar checks of P13's earlier views, and the hold checks and clock-to-output arcs are
-unchanged (measured by comparing the Liberty files of both).
+The table was read from P17's Liberty files (the ``setup_rising``, ``hold_rising`` and
+``rising_edge`` groups of ``build/corr_partition/views/corr_partition_*.lib``) and from the last
+line of each abstract log, measured::
 
-.. list-table:: P13 views as T13 used them (measured from the Liberty files and abstract logs)
+   grep '^Model' build/corr_partition/logs/asap7/corr_partition/eco/abstract_*.log
+
+.. list-table:: P17 views
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -683,9 +770,9 @@ unchanged (measured by comparing the Liberty files of both).
      - typ
      - fast
    * - Setup checks at 0 ps transition (ps)
-     - −249.1 to 657.5
-     - −193.4 to 495.2
-     - −158.5 to 415.9
+     - −249.5 to 657.5
+     - −193.6 to 495.2
+     - −158.7 to 415.9
    * - Setup checks at 320 ps transition (ps)
      - −206.1 to 657.5
      - −159.3 to 495.2
@@ -696,8 +783,8 @@ unchanged (measured by comparing the Liberty files of both).
      - 45.6 ps (``scan_in[4]``)
    * - Hold checks (ps)
      - 263.3 to 331.0
-     - 206.7 to 250.2
-     - 160.4 to 206.5
+     - 206.7 to 250.5
+     - 160.4 to 206.8
    * - Clock-to-output at 5.76 fF (ps)
      - 550.4 to 725.0
      - 388.4 to 529.3
@@ -711,19 +798,21 @@ unchanged (measured by comparing the Liberty files of both).
      - 158, 18.9 ps
      - 158, 14.0 ps
 
-The largest setup check is on ``scan_en``, whose two tables are flat, since the writer's value
-exceeds the measured margin at every transition. The other 212 setup tables rise with the
+Each model has 107 setup and 107 hold groups, each with a rise and a fall table, and 79 clocked
+outputs. The largest setup check is on ``scan_en``, whose two tables are flat, since the writer's
+value exceeds the measured margin at every transition. The other 212 setup tables rise with the
 transition. Even with these corrections the views read hold across the partition edge about 4 ps
-better than flat timing (T10 with P12's views, from the closure record), and the top's ECO repairs
-hold to 8 ps for that reason. Flat timing of T12 with P13 (``make check-flat-timing``, copied from
-the closure record) reads hold −14.1 ps across the edge at FF on 10 endpoints and setup −28.4 ps
-from ``scan_in[28]`` into a partition, where the top on P13's earlier views read +6.0 ps (from T13's
-run record). That path is now false in functional mode (see Scan), and with that exception flat
-timing on T12 shows no setup path from a scan input (copied from the commit message of ``aea9e73``).
-A chip-level timing run on the views should keep at least 4 ps of extra hold margin at the partition
-pins, or time the partitions flat.
+better than flat timing (T10 with P12's views, ``runs/p13_t11_t12_closure.rst``), and the top's
+ECO repairs hold to 8 ps for that reason. A chip-level timing run on the views should keep at least
+4 ps of extra hold margin at the partition pins, or time the partitions flat.
 
-No abstract or timing model of ``ndola_corr`` itself has been written for T12 or T13.
+Flat timing of T17 with P17 (``make check-flat-timing`` in this build,
+``build/flat/results.txt``) reads hold across the partition edge at +9.9 ps at SS and +10.5 ps at FF, and setup across it at
++173.4 ps at SS. Inside the partitions it reads hold +1.4 ps at FF and setup +17.8 ps at SS. The
+check failed on the top's own sample bus inputs (see Open items).
+
+``make handoff`` collects the views of both levels, with timing models of the top written the same
+way, into ``build/handoff/``. It has not been run on T17.
 
 Where the views are estimates
 -----------------------------
@@ -734,40 +823,44 @@ corner lists of the flow therefore point at the typical view, and
 5%. The following rest on these views.
 
 * The partition's timing at every corner on every path into or out of a macro. Its sign-off slack
-  (setup +13.7 ps at SS, hold +0.8 ps at FF, P13, copied from the README) is an estimate for those
-  paths. The partition's timing models contain no arc through a macro, since every port meets a
-  register at the edge.
+  (setup +13.7 ps at SS, hold +1.1 ps at FF, P17) is an estimate for those paths. The partition's
+  timing models contain no arc through a macro, since every port meets a register at the edge.
 * The partition's power and IR drop, which take the SRAM power from the typical view plus the
   estimates (table above), and through the partition's power the top's IR figure.
-* The layout. P13's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
-  empty cells (measured by reading the GDS in KLayout), so DRC and LVS of either level cannot see
-  inside the macros.
+* The layout. P17's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
+  empty cells, with no shape and no child cell (measured by reading
+  ``build/corr_partition/final/final.gds`` with the KLayout Python module), so DRC and LVS of either
+  level cannot see inside the macros.
 * The bench's SRAM models, which are written from the Liberty views.
 
 The partition's early views (``make early-abstract-corr_partition``, from the clock tree stage on
-estimated parasitics) are estimates as well. T12 used the final views of P13, and T13 the same views
-written again with setup tables.
+estimated parasitics) are estimates as well. The top of this build uses P17's final views.
+
+Not measured again
+------------------
+
+A few figures were not taken again on the finished P17 and T17. The tracking ports at SS and the
+top's ``scan_en`` arrivals were measured on T17 before its ECO, since no timing session could run on
+the top beside its sign-off, and the FF column of the tracking ports comes from sign-off's list of
+one path per endpoint. The hold optimism of the views across the partition edge (4 ps) is T10's with
+P12's views, the 52 ps example of a setup margin behind a slow edge is P13's, and the note on the
+delayed tap's slew with a single buffer is T12's. ``make handoff``, which writes the top's timing
+models, was not run on T17.
 
 Open items
 ----------
 
-This is the state after T15's full sign-off and runs P16 and T16
-(``runs/p16_t16_release_attempt.rst``), as the README's Open section gives it. Both levels print
-``SIGNOFF PASS`` from one ``make signoff`` run of ``8bf4083`` (P16: 27 checks and the lock check
-in a run of its own; T16: 29 checks, setup +16.0 ps at SS, hold +3.5 ps at FF, clock slew 47.4 ps
-at TT, IR 1.30% on VDD and 1.86% on VSS), and the project's own checks pass on them, flat timing
-included. That run reused an earlier run's partition stages and its top sign-off step was run
-again after the out-of-memory killer stopped it, so it is not the release run.
-
-* Flat timing of T15 with P15 (not of T16, which passes) missed hold by 3.6 ps at SS on one endpoint, ``scan_in[102]`` into
-  ``detector/detection[13]_reg/SI``, which sign-off at the top reads at +9.4 ps. The scan inputs
-  and the sample bus are timed against the block's mean clock arrival (Port budgets above); at
-  the top alone that mean is the top's registers' (750.6 ps at SS), in flat timing it includes the
-  partitions' registers and lies about 15 ps earlier. The chip's tree should be aligned to the
-  block's mean, partitions included. ``fc12973`` gives these inputs 20 ps more hold in the top's
-  flow; no flow run has used it yet.
-* ``make signoff`` has not passed for one commit in one piece from an empty build folder.
-* Sign-off's DRC samples windows of the layout (390 of 1,950 on T13 and on T15, no marker).
+* T17's sign-off fails its slack check: setup −13.0 ps at SS from ``smp_data[13]`` into
+  ``samples/pin_data[13]_reg``, and 5 of 22,033 endpoints miss by 63.1 ps in all, all of them
+  ``smp_data`` inputs (``build/signoff/ndola_corr/timing/func/SS/setup.rpt``). The path carries 14
+  hold buffers between the pin and the register. The top's flow asks the sample bus for 20 ps more
+  hold than sign-off does (Tracking interface above), and T17 is the only build that took it
+  before routing, where the hold repairs over-padded the path (71 ps more hold at FF than it
+  needs). Commit ``a5fc0c6`` asks the margin in the ECO alone; no build has used it yet. Its ECO ended at setup −12.9 ps on the flow's constraints
+  (``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_7.log``). Flat timing of T17 with P17
+  fails on the same 5 endpoints, setup −6.9 ps at SS (−32.6 ps in all), and meets hold everywhere
+  (top +9.4 ps at SS and +6.3 ps at FF).
+* Sign-off's DRC samples windows of the layout (390 of 1,950 on T15, T16 and T17, no marker).
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift

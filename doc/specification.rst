@@ -577,7 +577,8 @@ top's runs take the T13 netlist with its partitions from RTL, so no run holds bo
 The partition's set runs ``generation`` alone where the top's chains ``generation,readout_queue``.
 The table gives the counts on the final netlists. Every run passed, and the counts were the same from
 every start, on the synthesized netlists and in RTL simulation. The top's figures come from T13's
-recorded sign-off run; T12's gave the same counts.
+recorded sign-off run; T12's gave the same counts. The recorded sign-off runs of P17 and T17 gave the same
+counts, program by program, on their synthesized and final netlists.
 
 Each coherent bank has 64 slot addresses (four for each of the 16 slots), so the eight partitions
 have 32 banks and 2048 addresses.

@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T17
+     - ``7256bb2`` clean clone from an empty build folder to placement (stopped in the clock tree stage, hold pad script), then ``5aca67b`` clean clone on the same folder (``make signoff``); partition views from P17
+     - GDS after its ECO; full sign-off run recorded, ``SIGNOFF FAIL`` (setup −13.0 ps at SS on 5 sample-bus endpoints); own checks pass but flat timing (setup −6.9 ps on the same paths)
+     - 37,109 synthesized, 49,048 finished
+     - −4.90 (routed, flow constraints), −12.91 after the ECO (flow constraints); sign-off −13.0
+     - 
+     - 64 pad cells (CTS), 452 (CTS repairs), 153 (GRT), the ECO's (287 cells added or resized), 4 pad cells and 1 clock leaf buffer
+     - 0
+     - 0 (router)
+     - 7,871.0
+     - ``p17_t17_release.rst``
+   * - P17
+     - ``7256bb2`` clean clone from an empty build folder (``make signoff``); signed off in the run of ``5aca67b`` on the same folder
+     - views; full sign-off run recorded, ``SIGNOFF PASS`` (28 passed, locked limits compared); final files and views byte for byte P16's
+     - 40,677 synthesized, 46,474 finished
+     - +13.7 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 6,520.9
+     - ``p17_t17_release.rst``
    * - T15e
      - copy of T15's final database, ECO of ``fc12973`` (flow constraints with 20 ps more hold on the block-mean inputs)
      - ECO stopped in its last routing step (to free memory for T16's sign-off); no flat timing

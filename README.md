@@ -9,63 +9,67 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T16 after its ECO, `make
+The picture shows the top `ndola_corr` routed and finished (run T17 after its ECO, `make
 picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
 logic on the spine between them and along the east channel, samples entering on the west edge,
 the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
-the south-east corner. The partition alone (run P13, `make picture-final-corr_partition`) is in
+the south-east corner. The partition alone (run P17, `make picture-final-corr_partition`) is in
 `doc/pictures/corr_partition_routed.png`: the coherent banks in its west column, the slot-state
 macros and the noncoherent bank on its east edge, and its ports on the spine edge.
 
 ## State
 
-Both levels print `SIGNOFF PASS` with the limits locked at RTL freeze, from one `make signoff`
-run of one commit, `8bf4083` (runs P16 and T16), and the project's own checks pass on them. That
-run is not yet the release run, for three reasons, and release 1.0 has not been made:
+Release 1.0 has not been made. The partition is signed off from a clean checkout, and the top is
+not: its latest build, T17, fails sign-off's setup check by 13.0 ps on the sample bus.
 
-- It ran on a clean clone of `8bf4083`, but on the build folder of a clean-clone run of `bc1e7a2`
-  that had stopped in the partition's ECO on a Tcl error (fixed by `8bf4083`). Make reused that
-  run's partition stages before the ECO, whose keys matched; everything from the partition's ECO
-  on was built by this run. (P16's views came out byte for byte P14's, and T16's synthesized
-  netlist T14's.)
-- The top's sign-off step inside `make signoff` was stopped by the kernel's out-of-memory killer
-  after 1,109 s, with a side run of this session loaded beside it; the summary printed `11 passed,
-  1 failed`. The same command then ran again on the same files and printed
-  `SIGNOFF PASS ndola_corr: 29 passed`.
-- `fc12973`, after that run, asks the top's flow for 20 ps more hold on the inputs that are timed
-  against the block's mean clock arrival, for a flat timing miss found on T15 (below). It changes
-  the top's build, and no flow run has used it.
+This stop ran `make signoff THREADS=8` of `7256bb2` on a clean clone with an empty build folder.
+It built the partition, P17, whose final files and views are byte for byte P16's, and stopped in
+the top's clock tree stage on a Tcl error in the hold pad script, which `5aca67b` fixes. `make
+signoff` of `5aca67b` on a clean clone then ran on the same build folder, reusing the partition's
+stages and the top's first three by key, and built the top, T17, from its clock tree stage on:
 
-T15, the top of the previous run, also printed `SIGNOFF PASS` (29 checks) in a full recorded
-sign-off run; its own checks passed except flat timing, hold −3.6 ps at SS from `scan_in[102]`
-into `detector/detection[13]_reg/SI` (sign-off at the top: +9.4 ps). T16 passes flat timing.
+- P17: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P16's figures.
+- T17: `SIGNOFF FAIL ndola_corr (not signed off): 28 passed; failed: slack`. The only miss is setup at SS, −13.0 ps on 5 endpoints from
+  `smp_data[13]` and four other sample bits into `samples/pin_data[*]_reg`. Flat timing fails on
+  the same paths (−6.9 ps); its hold is met everywhere.
+- Cause: `fc12973` asked the sample bus, `scan_en` and the scan inputs for 20 ps more hold than
+  sign-off, for a flat timing miss on T15. T17 took that margin from its clock tree stage on, and
+  the hold repairs before routing put 14 hold buffers on `smp_data[13]`, 71 ps more hold at FF
+  than the path needs, with no setup room left. T16, built without it, has 12 (setup +37 ps).
+  The ECO adds buffers but removes none. `a5fc0c6` asks the extra margin in the ECO only, on the
+  routed database; no flow run has used it yet.
+
+The last top that printed `SIGNOFF PASS` is T16 (`8bf4083`, on P16, 29 checks), whose own checks
+all passed, but its sign-off inside `make signoff` was stopped by the out-of-memory killer and
+passed when run again, and it reused an earlier run's partition stages. The top's figures in the
+table are T16's; T17's are in `runs/p17_t17_release.rst`.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The figures below come from the runs named in the last column, recorded in `runs/` and, for
-sign-off, in `runs/signoff.csv` (P16's and T16's rows). P16 and T16, and T15's full sign-off and
-own checks, are recorded in `runs/p16_t16_release_attempt.rst`; P15 and T15's build in
-`runs/p15_t15_make_signoff.rst`. The own checks on P16 and T16 ran inside `make signoff`.
-Earlier runs are in `runs/`.
+The figures below come from the runs named in the last column, recorded in `runs/`. P17 and T17
+are recorded in `runs/p17_t17_release.rst`, P16 and T16 in `runs/p16_t16_release_attempt.rst`.
+P17's sign-off figures are P16's to the last digit. `runs/signoff.csv` holds the figures that
+sign-off's `--record` wrote in the latest runs, P17 and T17 (T16's are in the history of that
+file). The own checks on P16, T16 and T17 ran inside `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P16, T16 |
-| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P16, T16 |
-| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.3 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`) | `make check-flat-timing` on T16 with P16 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P16 and P17, T16 |
+| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P16 and P17, T16 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.3 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`); on T17 with P17 it fails setup by 6.9 ps on 5 sample-bus endpoints and meets hold everywhere | `make check-flat-timing` on T16 with P16, T17 with P17 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P16, T16 |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P16, T16 |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P16, T16 and T17 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P16, T16 and T17 |
 | SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P16, T16 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P16 sign-off `goals`, `check_floorplan` |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P16 and P17 sign-off `goals`, `check_floorplan` |
 | Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T16, `check_floorplan` |
 | Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS; the top's main tree 647 / 732 / 894 ps (min / mean / max), 247 ps of spread against the script's 300 ps; its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 finished, `make check-clock-arrivals` |
 | Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P16, T16 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,904 finished; by unit in the specification (Cells by unit, P13 and T13) | P16, T16 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,904 finished; by unit in the specification (Cells by unit, P13 and T13) | P16 and P17, T16 |
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P16, T16 sign-off |
 | Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P16, T16 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS` (27 checks; the lock check in a run of its own); top `SIGNOFF PASS ndola_corr: 29 passed` | P16, T16 |
+| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared (P17; P16 passed 27 and the lock check in a run of its own); top `SIGNOFF PASS ndola_corr: 29 passed` (T16), `SIGNOFF FAIL` on setup (T17) | P16 and P17, T16, T17 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -92,38 +96,39 @@ partition against the 29 mW that the specification assumes, and the drop still p
 | Partition IR 0.84% against 0.5% | the limit moved to 1.0% | none needed | passes (P13) |
 | `trk_` sdc rows | the locked budgets now count from the `core_clk` pin | none needed | sign-off's `sdc` passes |
 | Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um; in T14 the tree builder hung one register on a trunk net, and no step of the flow judged the typical corner, where the limit applies | drive and leaf buffers (above); the ECO's clock slew step gives each clock pin over 55 ps at TT a leaf buffer (`347a740`) | T13: sign-off's `clocks` passes (59.1 ps at TT against 60 ps); T14: 70.6 ps on that register; T14c: 47.4 ps on the worst register after the step (the ECO's extraction, which read T14's 70.56 ps as sign-off did); T15: the step buffered that register (68.6 ps before) and 7 others at 57 to 60 ps, and its full sign-off passed `clocks` (48.8 ps on the worst pin); T16: the step buffered that register (70.6 ps) alone, and sign-off passed `clocks` (47.4 ps) |
-| Flat hold −3.6 ps at SS from `scan_in[102]` (T15 with P15) | the constraints time the port against the mean clock arrival of the registers; at the top alone that mean is the top's (750.6 ps at SS), in flat timing it includes the partitions' registers (732.3 ps), as the specification's "block's mean" reads | the top's flow asks the block-mean inputs for 20 ps more hold (`fc12973`) | not yet run in a flow to the end; T16, built without it, passes flat timing (top hold +8.2 ps at SS) |
+| Flat hold −3.6 ps at SS from `scan_in[102]` (T15 with P15) | the constraints time the port against the mean clock arrival of the registers; at the top alone that mean is the top's (750.6 ps at SS), in flat timing it includes the partitions' registers (732.3 ps), as the specification's "block's mean" reads | the top's flow asked the block-mean inputs for 20 ps more hold (`fc12973`); since `a5fc0c6` only the ECO asks it | T16, built without it, passes flat timing (top hold +8.2 ps at SS); T17, with it from the clock tree stage on, meets hold in flat timing (top +9.4 ps at SS) but misses setup at sign-off by 13.0 ps on the sample bus, over-padded for hold before routing (see State); `a5fc0c6` not yet run |
 
 The attempts behind each fix, including the ones that failed, are in
 `runs/p13_t11_t12_closure.rst`, `runs/t13_top_closure.rst`, `runs/p14_t14_clean_checkout.rst`,
-`runs/p15_t15_make_signoff.rst` and `runs/p16_t16_release_attempt.rst`.
+`runs/p15_t15_make_signoff.rst`, `runs/p16_t16_release_attempt.rst` and `runs/p17_t17_release.rst`.
 
 ## Open
 
-- `make signoff` of one commit has not passed in one piece from an empty build folder. The
-  clean-clone run of `bc1e7a2` stopped in the partition's ECO on a Tcl error (`7f04a3f`'s
-  block-master filter, fixed in `8bf4083`); its continuation from `8bf4083` reused that run's
-  partition stages before the ECO and lost its top sign-off step to the out-of-memory killer
-  (see State). The whole run takes about five hours on this machine (P16: the partition 53
-  minutes to its final stage, 17 to its views; T16: 75 minutes to its final stage, 61 for its
-  ECO; the top's sign-off 63 minutes at `-j 10`), and the top's sign-off needs most of the
-  machine's 47 GB: nothing large should run beside it.
-- Flat timing failed on T15 with P15 by one endpoint: hold −3.6 ps at SS from `scan_in[102]` into
-  `detector/detection[13]_reg/SI` (sign-off at the top: +9.4 ps). The specification times the
-  sample bus, `scan_en` and the scan inputs against the block's mean clock arrival; sign-off and
-  the flow at the top see only the top's registers (mean 750.6 ps at SS), flat timing also the
-  partitions' (732.3 ps), so its reference is about 15 ps earlier. T16 passes (top hold +8.2 ps
-  at SS in flat timing), so the margin depends on the layout. `fc12973` gives those inputs a
-  minimum input delay of −20 ps in the top's flow constraints; a session on T15's database with
-  it found that one path under the flow's hold target and no other. It changes the top's
-  synthesis inputs, so the next run builds the top again; a trial ECO on a copy of T15 (T15e)
-  was stopped before its flat timing (see `runs/p16_t16_release_attempt.rst`).
+- `make signoff` of one commit has not passed in one piece from an empty build folder. This
+  stop's run of `7256bb2` from an empty folder built P17 and stopped in the top's clock tree
+  stage (`5aca67b` fixes it); the run of `5aca67b` on the same folder signed off P17 and built
+  T17, which fails sign-off's setup check (see State). The whole run takes about five hours on
+  this machine (P17: 56 minutes to the partition's final stage, 24 more to its views; T17: its
+  clock tree stage to its final stage in 59 minutes, its ECO 86 minutes; the top's sign-off
+  36 minutes at `-j 10`), and the top's sign-off needs most of the machine's 47 GB: nothing
+  large should run beside it.
+- Top setup −13.0 ps at SS from `smp_data[13]` into `samples/pin_data[13]_reg` and four more
+  sample bits (T17). The cause is `fc12973`'s 20 ps of extra input hold, taken by the hold
+  repairs before routing with a large overshoot. `a5fc0c6` moves that margin to the ECO, where
+  T15e's repair reached +8.0 ps of hold without losing setup. The next run builds the top again.
+- The block-mean reference: the specification times the sample bus, `scan_en` and the scan
+  inputs against the block's mean clock arrival. Sign-off and the flow at the top see only the
+  top's registers (mean 750.6 ps at SS on T15), flat timing also the partitions' (732.3 ps), so
+  its reference is about 15 ps earlier and a hold margin under about 15 ps at the top can fail
+  in flat timing (T15: −3.6 ps at SS on `scan_in[102]`). The ECO's 20 ps margin (`a5fc0c6`)
+  covers it; the sample bus's setup window at SS is about 410 ps and its hold at FF needs about
+  100 ps (T17).
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
-- The integration notes (`doc/integration.rst`), the rebank evidence and the cells by unit give
-  the figures of P13 and T13. P16 and T16 have the same synthesized netlists; their own figures
-  are in the table above and in `runs/`.
+- The integration notes (`doc/integration.rst`) give the figures of P17 and T17, with a list of
+  those not measured again; the cells by unit still give P13's and T13's. The rebank evidence
+  gives P13's and T13's counts, which P17's and T17's recorded runs repeated.
 - CI (`make ci`, three lanes): a clean-clone run of `ae30ba9` with `SIGNOFF_CORES=15` printed
   `12 passed, 0 failed` after 1,014 s; one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
@@ -169,12 +174,11 @@ The attempts behind each fix, including the ones that failed, are in
 
 Release 1.0 has not been made. What chip integration needs is in place: `make handoff` (views of
 both levels; it passed on T16 in 234 s and on T15 in 263 s), the memory map
-(`doc/memory_map.rst`), the integration notes (`doc/integration.rst`), the cells by unit and the
-rebank evidence in the specification. The release needs one `make signoff` of the release commit
-from a clean checkout and an empty build folder that passes in one piece, recorded in `runs/`.
-The run of this stop (`8bf4083`, P16 and T16) passed every step but the top's sign-off, which the
-out-of-memory killer stopped and which passed when run again, and it reused an earlier run's
-partition stages (`runs/p16_t16_release_attempt.rst`).
+(`doc/memory_map.rst`), the integration notes (`doc/integration.rst`, on P17 and T17), the cells
+by unit and the rebank evidence in the specification. The release needs one `make signoff` of the
+release commit from a clean checkout and an empty build folder that passes in one piece, recorded
+in `runs/`. This stop's run signed off the partition (P17) but not the top (T17, setup −13.0 ps on
+the sample bus); `a5fc0c6` is the fix to be run next.
 
 ## Repository
 
