@@ -29,9 +29,10 @@ signoff` of `5aca67b` on a clean clone then ran on the same build folder, reusin
 stages and the top's first three by key, and built the top, T17, from its clock tree stage on:
 
 - P17: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P16's figures.
-- T17: `SIGNOFF FAIL ndola_corr (not signed off): 28 passed; failed: slack`. The only miss is setup at SS, −13.0 ps on 5 endpoints from
-  `smp_data[13]` and four other sample bits into `samples/pin_data[*]_reg`. Flat timing fails on
-  the same paths (−6.9 ps); its hold is met everywhere.
+- T17: `SIGNOFF FAIL ndola_corr (not signed off): 28 passed; failed: slack`. The only miss is
+  setup at SS, −13.0 ps on 5 endpoints from `smp_data[13]` and four other sample bits into
+  `samples/pin_data[*]_reg`. The own checks pass but flat timing, which fails on the same paths
+  (−6.9 ps) and meets hold everywhere.
 - Cause: `fc12973` asked the sample bus, `scan_en` and the scan inputs for 20 ps more hold than
   sign-off, for a flat timing miss on T15. T17 took that margin from its clock tree stage on, and
   the hold repairs before routing put 14 hold buffers on `smp_data[13]`, 71 ps more hold at FF
