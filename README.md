@@ -130,8 +130,8 @@ The attempts behind each fix, including the ones that failed, are in
 - The integration notes (`doc/integration.rst`) give the figures of P17 and T17, with a list of
   those not measured again; the cells by unit still give P13's and T13's. The rebank evidence
   gives P13's and T13's counts, which P17's and T17's recorded runs repeated.
-- CI (`make ci`, three lanes): a clean-clone run of `ae30ba9` with `SIGNOFF_CORES=15` printed
-  `12 passed, 0 failed` after 1,014 s; one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
+- CI (`make ci`, three lanes): a clean-clone run of `36564c2` with `SIGNOFF_CORES=15` on an idle
+  machine printed `12 passed, 0 failed` after 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
   20-minute aim holds only with most of the machine.
 - The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
