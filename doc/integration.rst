@@ -6,30 +6,31 @@ hardened partition ``corr_partition`` (108.5 um by 162.75 um) in two rows of fou
 spine. Signals are routed on M1 to M7, and M8 and M9 carry power only. Inside a partition, signals
 use M1 to M6.
 
-These notes describe the latest build, partition P17 and top T17, which come from one build
-folder. A clean clone of ``7256bb2`` built the partition and placed the top from an empty folder,
-and a clean clone of ``5aca67b``, which changes only the top's hold pad script, built the top from
-its clock tree stage on. P17's sign-off in that build printed
-``SIGNOFF PASS corr_partition: 28 passed``. T17's printed ``SIGNOFF FAIL ndola_corr (not signed
-off): 28 passed; failed: slack``, on setup at the sample bus (see Open items), so this build is not
-release 1.0.
+These notes describe the release build, partition run P18 and top run T18. Both come from one
+``make signoff THREADS=8`` of commit ``74b5c1e`` on a clean clone with an empty build folder, which
+built both levels to GDS, the top's ECO included, and ran sign-off and the project's own checks.
+P18's sign-off printed ``SIGNOFF PASS corr_partition: 28 passed``. T18's printed
+``SIGNOFF PASS ndola_corr: 29 passed``, and every one of the project's own checks passed in the
+same run, so both levels are signed off in this build.
 
-Figures marked *measured* were taken from the files of P17 and T17 for these notes, with the command
-beside them. Paths are given from the repository, with ``build`` as the build folder. Figures from
-sign-off and from the project's own checks are quoted from their reports in the same build. Where a
-figure could not be taken again on P17 or T17, the run that gave it is named, and the section Not
-measured again lists them. The build is recorded in ``runs/p17_t17_release.rst``, and the history
-of every figure is in ``runs/``.
+P18's final files and views are identical to those of P17 (compared with ``cmp``), so partition
+figures recorded on P17 in ``runs/`` hold for P18 unchanged.
+
+Figures marked *measured* were taken from the files of P18 and T18 for these notes, with the command
+or the file section beside them. Paths are given from the repository, with ``build`` as the build
+folder. Figures from sign-off and from the project's own checks are quoted from their reports in the
+same build. Where a figure could not be taken again on P18 or T18, the run that gave it is named,
+and the section Not measured again lists them. The history of every figure is in ``runs/``.
 
 Floorplan
 ---------
 
 The lower row (``partitions[0]`` to ``partitions[3]``, west to east) is placed R0, and the upper
 row (``partitions[4]`` to ``partitions[7]``) is mirrored about the x axis, so that every partition's
-pin edge faces the spine. The positions below are the instances' placement points in T17's DEF
+pin edge faces the spine. The positions below are the instances' placement points in T18's DEF
 (``COMPONENTS`` section of ``build/ndola_corr/final/final.def``, measured).
 
-.. list-table:: Partition placement (T17)
+.. list-table:: Partition placement (T18)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -53,12 +54,12 @@ Pins
 ----
 
 The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from the
-PINS section of T17's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
+PINS section of T18's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the track
 grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
 coordinate.
 
-.. list-table:: Pins of ``ndola_corr`` (T17)
+.. list-table:: Pins of ``ndola_corr`` (T18)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -110,10 +111,10 @@ the south-east corner. The top has 439 signal pins.
 
 The partition's pins are placed by ``flow/corr_partition/io.tcl``, all on its north edge, which is
 the spine edge. Each pin is 0.024 um by 0.192 um on M5. The positions below were read from the PINS
-section of P17's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
+section of P18's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
 abstract (``build/corr_partition/views/corr_partition.lef``) match them (measured).
 
-.. list-table:: Pins of ``corr_partition`` (P17), north edge, M5
+.. list-table:: Pins of ``corr_partition`` (P18), north edge, M5
    :header-rows: 1
    :widths: 60 40
 
@@ -162,7 +163,7 @@ Three taps of the register tree clock registers that must arrive earlier than it
   the move, because its other inputs come from the main tree. ``rate_count`` always joins.
 * The core reset's synchronizer has a tap of the same kind at about 450 ps at SS (see Resets).
 
-In T17 the delayed tap holds 26 registers (``rate_count``, ``rate_marks``, ``committed``,
+In T18 the delayed tap holds 26 registers (``rate_count``, ``rate_marks``, ``committed``,
 ``rate_write_pointer``, ``read_pointer`` and ``used``) on three leaf buffers behind 13 delay
 stages, and the reset tap holds the synchronizer's two registers behind six. Both figures are
 printed by ``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log
@@ -200,19 +201,18 @@ inside the block's share.
      - the input may change right after the pin's edge (0 ps), so the path must cover the
        register's insertion delay, its hold time and 8 ps
 
-The tracking ports pass at both corners in T17. The SS column was measured on T17 after its final
-stage and before its ECO, in the OpenSTA session given under Scan, on the netlist and extracted
-parasitics of that stage (``6_final.v`` and ``6_final.spef`` in
-``build/ndola_corr/results/asap7/ndola_corr/base/``) under ``constraints/ndola_corr/func.sdc``. It
-takes the worst path of ``report_checks -to`` the output ports and ``-from`` the input ports, each
-with ``-path_delay max`` and ``min``. The FF column is read from the top sign-off's slack list of
-the finished T17 (``slack`` lines of ``build/signoff/ndola_corr/timing/func/FF/sta.tsv``), as the
-worst endpoint whose worst path ends at a ``trk_`` output or starts at a ``trk_`` input. That list
-gives one path per endpoint, so an input path into an endpoint whose worst path starts elsewhere is
-not seen there. At SS the same list reads the output setup and both hold rows within 0.1 ps of the
-session.
+The tracking ports pass at both corners in T18. The table was measured on the finished T18 in one
+OpenSTA session with the slow and the fast corner, on the final netlist and extracted parasitics
+(``build/ndola_corr/final/final.v`` and ``final.spef``) under ``constraints/ndola_corr/func.sdc``,
+the same session that gives the ``scan_en`` arrivals under Scan. Each row is the worst path of
+``report_checks -to`` the output ports or ``-from`` the input ports, with ``-path_delay max`` or
+``min`` and ``-corner slow`` or ``fast``. The top sign-off's slack list
+(``slack`` lines of ``build/signoff/ndola_corr/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``) reads
+the same figure on every row but one. That list keeps one path per endpoint, and the worst path
+into ``tracking/trk_meas_last_reg`` at SS starts at ``tracking/head_last_reg``, so the list gives
+its worst input setup at SS as +84.0 ps, into the enable of the clock gate ``tracking/_10555_``.
 
-.. list-table:: Tracking port slack (T17)
+.. list-table:: Tracking port slack (T18, measured)
    :header-rows: 1
    :widths: 18 12 12 58
 
@@ -221,25 +221,26 @@ session.
      - FF
      - Worst path at SS, and at FF where it differs
    * - Outputs, setup
-     - +26.9 ps
-     - +153.1 ps
-     - ``tracking/trk_meas_data[43]_reg`` to ``trk_meas_data[43]``
+     - +28.6 ps
+     - +154.0 ps
+     - ``tracking/trk_meas_data[30]_reg`` to ``trk_meas_data[30]``, at FF
+       ``tracking/trk_meas_data[43]_reg`` to ``trk_meas_data[43]``
    * - Inputs, setup
-     - +75.1 ps
-     - +194.2 ps
+     - +74.0 ps
+     - +193.7 ps
      - ``trk_meas_ready`` to ``tracking/trk_meas_last_reg``
    * - Outputs, hold
-     - +146.3 ps
-     - +75.6 ps
+     - +146.4 ps
+     - +75.7 ps
      - ``tracking/trk_meas_last_reg`` to ``trk_meas_last``
    * - Inputs, hold
-     - +56.4 ps
-     - +9.2 ps
-     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``, at FF ``trk_rate_data[46]`` to
-       ``tracking/rate_in_data[46]_reg``
+     - +57.0 ps
+     - +13.8 ps
+     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``, at FF ``trk_rate_data[17]`` to
+       ``tracking/rate_in_data[17]_reg``
 
-In the worst output path the register's clock arrives 135.4 ps after the pin's edge, its output
-reaches the pin at 274.2 ps, and 301 ps are allowed.
+In the worst output path the register's clock arrives 136.6 ps after the pin's edge, its output
+reaches the pin at 272.4 ps, and 301 ps are allowed.
 
 The sample bus, the ring and the scan ports are timed against the block's mean clock arrival
 instead. The chip's tree must deliver ``core_clk`` and ``ring_clk`` to their sources with the
@@ -272,21 +273,23 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the anal
 ECO constraints (``constraints/ndola_corr/eco.sdc``) ask the sample bus, ``scan_en`` and the
 ``core_clk`` scan inputs for 20 ps more hold than the specification, because the block's mean
 arrival includes the partitions' registers, which arrive earlier at SS than the top's own. Sign-off
-at the top sees only the top's registers, and flat timing sees both. T17 was built with that
-margin in its implementation constraints from the clock tree stage on, which cost the sample bus
-its setup (see Open items); since commit ``a5fc0c6`` only the ECO asks for it.
+at the top sees only the top's registers, and flat timing sees both. The margin is asked for only
+in the ECO, on the routed database, because hold repair before routing pads the sample bus paths
+beyond what they need and costs them their setup (``runs/p17_t17_release.rst``). T18's ECO ended
+at ``setup 5.07 ps, hold 3.50 ps, 0 pins over the slew limit`` on the ECO's constraints
+(``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_6.log``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at each register group's clock pins, midway between the early and
-the late arrival under 5% OCV, in ps. It was measured on the finished T17 with P17's views by
+the late arrival under 5% OCV, in ps. It was measured on the finished T18 with P18's views by
 ``make check-clock-arrivals`` (``scripts/clock_arrivals.sh --build build --max-spread 300``) in
 this build, which printed ``clock_arrivals PASS`` and writes every clock pin's arrival into
 ``build/clock_arrivals/pins.tsv``. The groups are the top's units, and the early branch, the taps
 and the main tree are counted apart.
 
-.. list-table:: Clock arrival by register group (T17, measured)
+.. list-table:: Clock arrival by register group (T18, measured)
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -297,87 +300,87 @@ and the main tree are counted apart.
    * - Early branch, ungated (``trk_meas_valid``, ``trk_meas_last``, ``trk_rate_ready``,
        ``rate_in_valid``, skid state, ``sent``)
      - 7
-     - 43.6 / 44.4 / 44.9
-     - 26.9 / 27.8 / 28.4
+     - 43.6 / 44.4 / 44.8
+     - 27.0 / 27.9 / 28.3
    * - Early branch, behind its three clock gates (``trk_meas_data``, skid data, ``rate_in_data``)
      - 193
-     - 119.2 / 123.8 / 129.1
-     - 67.0 / 71.7 / 76.4
+     - 118.8 / 124.4 / 130.1
+     - 67.0 / 72.0 / 76.9
    * - Tap of the core reset's synchronizer (``resets/core_sync``)
      - 2
-     - 420.0 / 420.0 / 420.0
-     - 244.5 / 244.5 / 244.5
+     - 422.4 / 422.4 / 422.4
+     - 245.4 / 245.4 / 245.4
    * - Tap of the head register (``tracking/head_valid``, and ``head_data`` and ``head_last`` behind
        their clock gate)
      - 66
-     - 584.5 / 681.1 / 685.8
-     - 361.4 / 415.1 / 418.2
+     - 585.1 / 680.5 / 685.2
+     - 359.7 / 413.1 / 416.3
    * - Delayed tap (tracking)
      - 26
-     - 626.8 / 628.7 / 634.1
-     - 366.0 / 368.4 / 374.4
+     - 629.9 / 632.3 / 637.5
+     - 368.3 / 370.4 / 376.3
    * - samples
      - 351
-     - 660.4 / 706.8 / 762.0
-     - 421.5 / 450.7 / 494.8
+     - 653.7 / 704.6 / 774.8
+     - 414.7 / 447.2 / 502.6
    * - collector
      - 2,933
-     - 674.2 / 738.7 / 787.5
-     - 413.9 / 444.0 / 467.9
+     - 680.5 / 738.7 / 786.3
+     - 414.7 / 442.6 / 465.4
    * - detector
      - 2,071
-     - 671.3 / 710.3 / 756.1
-     - 415.0 / 436.8 / 490.2
+     - 681.2 / 710.9 / 769.2
+     - 413.2 / 435.7 / 498.3
    * - discriminator
      - 148
-     - 674.8 / 713.6 / 726.7
-     - 423.4 / 430.0 / 446.7
+     - 683.8 / 713.5 / 722.7
+     - 423.6 / 428.4 / 451.8
    * - correction
      - 505
-     - 666.4 / 776.8 / 825.4
-     - 406.7 / 495.8 / 545.6
+     - 668.7 / 787.3 / 846.3
+     - 407.2 / 501.8 / 562.9
    * - dispatch
      - 743
-     - 677.4 / 741.0 / 840.8
-     - 414.5 / 455.1 / 558.1
+     - 686.2 / 740.8 / 839.8
+     - 416.7 / 453.1 / 556.0
    * - tracking, other registers
      - 3,056
-     - 684.8 / 732.9 / 904.0
-     - 416.1 / 443.6 / 607.9
+     - 684.6 / 733.2 / 894.4
+     - 413.2 / 442.2 / 599.3
    * - resets (spine stage and the eight partition copies)
      - 9
-     - 673.7 / 708.3 / 768.4
-     - 424.3 / 450.8 / 500.7
+     - 683.7 / 708.1 / 780.8
+     - 429.1 / 448.4 / 508.4
    * - ring, ``core_clk`` side
      - 302
-     - 643.7 / 735.3 / 840.9
-     - 391.3 / 448.3 / 558.3
+     - 647.3 / 735.1 / 840.1
+     - 392.4 / 446.2 / 556.2
    * - Main tree, all of the above from samples on
      - 10,118
-     - 643.7 / 731.6 / 904.0
-     - 391.3 / 446.0 / 607.9
+     - 647.3 / 732.2 / 894.4
+     - 392.4 / 444.8 / 599.3
    * - Partition clock pins
      - 8
-     - 309.3 / 314.6 / 318.5
-     - 209.7 / 213.0 / 217.3
+     - 312.3 / 316.4 / 321.3
+     - 210.2 / 214.1 / 219.6
    * - Partition pins plus the view's mean insertion
      - 8
-     - 717.5 / 722.8 / 726.7
-     - 454.5 / 457.8 / 462.1
+     - 720.5 / 724.6 / 729.5
+     - 455.0 / 458.9 / 464.4
    * - ``ring_clk`` registers (from the south pin)
      - 172
-     - 282.6 / 295.8 / 334.1
-     - 162.8 / 174.1 / 213.7
+     - 280.6 / 295.7 / 335.9
+     - 162.8 / 174.0 / 215.2
 
-The early branch meets the specification's 150 ps at SS. The main tree spreads 260.3 ps at SS, from
-``ring/update_word[25]_reg`` at 643.7 ps to ``tracking/dropped_count[0]_reg`` at 904.0 ps, within
+The early branch meets the specification's 150 ps at SS. The main tree spreads 247.1 ps at SS, from
+``ring/update_word[59]_reg`` at 647.3 ps to ``tracking/dropped_count[0]_reg`` at 894.4 ps, within
 the 300 ps bound of ``make check-clock-arrivals``, which covers the main tree only.
 
 Inside a partition, the clock takes its view's clock tree path from the partition pin to the
-registers. P17's views give it as follows (measured, the rising values of
+registers. P18's views give it as follows (measured, the rising values of
 ``grep -A9 clock_tree_path build/corr_partition/views/corr_partition_*.lib``).
 
-.. list-table:: Partition insertion from its pin (P17 views)
+.. list-table:: Partition insertion from its pin (P18 views)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -407,18 +410,18 @@ are undefined until the reset has reached them, three ``core_clk`` edges after i
 power-up (*Ndola-CORR interfaces*, Top-level ports).
 
 ``core_rst_n`` enters on the east edge beside ``core_clk``. Its synchronizer resets both the early
-branch and the main tree, so it sits on a tap of its own between them, at 420.0 ps at SS and
-244.5 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
+branch and the main tree, so it sits on a tap of its own between them, at 422.4 ps at SS and
+245.4 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
 need some 540 ps of delay at FF and still have to fit the cycle at SS, where the same buffers are
 about 2.5 times slower, and hold repair then runs out of setup room (``runs/t13_top_closure.rst``).
-From the tap the main tree's registers follow 146.8 to 363.4 ps later at FF, and the early
+From the tap the main tree's registers follow 147.0 to 353.9 ps later at FF, and the early
 registers have the rest of the cycle.
 
 Hold pads on the reset's paths go on the pin nearest the start whose setup slack leaves room
 (``flow/ndola_corr/hold_pads.tcl``). The reset's first nets are shared with its paths into the early
 branch, which have no room to give, and its last gates with the functional paths, so the pads go on
 the pins in between, where only the paths into the main tree pass. A path that starts at a port is
-padded from the port's pin in the top. T17's clock tree stage placed 64 pad cells at 5 sites
+padded from the port's pin in the top. T18's clock tree stage placed 64 pad cells at 5 sites
 (``grep 'Hold pads' build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). The sign-off
 configuration lists the synchronizer's registers with the early registers among the clock offsets,
 with that reason.
@@ -437,10 +440,10 @@ Scan
 
 Every flop is a scan flop, and the chains are stitched after global placement and reordered at the
 clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``post_cts.tcl``). The
-table is read from the stitching reports of P17 and T17
+table is read from the stitching reports of P18 and T18
 (``build/<level>/reports/asap7/<level>/base/scan_chains.rpt``, measured).
 
-.. list-table:: Scan chains (P17, T17)
+.. list-table:: Scan chains (P18, T18)
    :header-rows: 1
    :widths: 20 15 30 35
 
@@ -470,7 +473,7 @@ chain's output reaches its ``scan_out`` pin through a buffer. Clock gates take `
 test enable.
 
 The test clocks are ``core_clk`` and ``ring_clk`` themselves, both at 10 ns in shift with
-``scan_en`` high. Every chain was shifted through on the final netlists of P17 and T17 by
+``scan_en`` high. Every chain was shifted through on the final netlists of P18 and T18 by
 ``make check-scan`` (``scripts/scan_shift.sh``) in this build, which printed
 ``scan_shift PASS: corr_partition, 12 chains of 578 to 584 flops, 7002 flops`` and
 ``scan_shift PASS: ndola_corr, 120 chains of 172 to 584 flops, 66600 flops``. At the top each
@@ -490,28 +493,28 @@ the partition pin. The table gives its arrival at SS after the pin.
      - Latest
      - Run
    * - Partition pins, from the top pin
-     - 285.5 ps
-     - 784.1 ps (``partitions[3]``)
-     - T17 before its ECO
-   * - Scan enables of the top's own flops, from the top pin
-     - 218.0 ps
-     - 1,389.9 ps
-     - T17 before its ECO
+     - 269.3 ps
+     - 761.0 ps (``partitions[3]``)
+     - T18
+   * - Scan enables of the top's own flops and clock gates, from the top pin
+     - 206.7 ps
+     - 1,351.0 ps
+     - T18
    * - Scan enables inside a partition, from its pin
      - 145.1 ps
      - 1,026.7 ps (``taps/accumulator_q[283]_reg``)
-     - P17
+     - P18
 
 The whole block has therefore settled about 1.8 ns after the pin changes, and a test protocol that
 leaves a 10 ns cycle between a ``scan_en`` change and the next test clock edge covers it.
 
-These figures and the tracking port slack come from one OpenSTA session on each level, on its
-netlist and extracted parasitics (the top's from its final stage, the partition's final ones), with
-the flow's slow Liberty list (``SLOW_LIB_FILES``, the partition's slow model included at the top).
-The tracking ports were timed first under ``func.sdc``. Then ``scan_en`` was released and
-``flow.sdc`` read, and the arrival of the pin (766.1 ps at the top and 457.4 ps in the partition, the
-clock arrival of the register that the constraints take as its reference) was taken from each
-endpoint's arrival. For the partition::
+These figures come from one OpenSTA session on each level, on its final netlist and extracted
+parasitics (``final.v`` and ``final.spef`` in ``build/<level>/final/``), with the flow's slow
+Liberty list (``SLOW_LIB_FILES``, the partition's slow model included at the top). At the top the
+same session first timed the tracking ports under ``func.sdc``, with the fast list loaded as a
+second corner. Then ``scan_en`` was released and ``flow.sdc`` read, and the arrival of the pin
+(767.5 ps at the top and 457.4 ps in the partition, the clock arrival of the register that the
+constraints take as its reference) was taken from each endpoint's arrival. For the partition::
 
    read_verilog build/corr_partition/final/final.v
    link_design corr_partition
@@ -647,13 +650,13 @@ need the analysis again.
      - 0.81%
      - 0.84%
      - 88.65 mW
-     - P17
+     - P18
    * - top
      - 2.0%
      - 1.30%
      - 1.86%
      - 719.4 mW, 709.2 mW of it the partitions'
-     - T17
+     - T18
 
 The worst rail adds up to 1.86% + 0.84% = 2.70% of the 3%. The top's analysis draws each partition's
 power at its centre through M7 to M9, 88.65 mW each, the partition's own sign-off figure. The
@@ -667,7 +670,7 @@ mW that the specification assumes. The Liberty power is the ``total_w`` column o
 ``build/signoff/corr_partition/power/instances.tsv``, and the analysed power the instance's entry in
 the watts list of ``build/signoff/corr_partition/ir/VDD.tcl``.
 
-.. list-table:: SRAM power analysed per partition (P17, from the sign-off power reports)
+.. list-table:: SRAM power analysed per partition (P18, from the sign-off power reports)
    :header-rows: 1
    :widths: 28 10 22 18 22
 
@@ -705,11 +708,11 @@ Latencies
 ---------
 
 The latencies are counted with ``scripts/latency.sh`` in Icarus (``make check-latency``), on the
-RTL, on the RTL top with P17's final netlist, and on the final netlists of P17 and T17 together. In
+RTL, on the RTL top with P18's final netlist, and on the final netlists of P18 and T18 together. In
 this build it printed ``latency PASS`` with the same figures in all three runs, over 544
 write-backs each.
 
-.. list-table:: Latencies (P17, T17)
+.. list-table:: Latencies (P18, T18)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -755,13 +758,13 @@ what ``write_timing_model`` gives:
   at typ and fast is therefore read early by up to the shift below, and flat timing covers those
   corners.
 
-The table was read from P17's Liberty files (the ``setup_rising``, ``hold_rising`` and
+The table was read from P18's Liberty files (the ``setup_rising``, ``hold_rising`` and
 ``rising_edge`` groups of ``build/corr_partition/views/corr_partition_*.lib``) and from the last
 line of each abstract log, measured::
 
    grep '^Model' build/corr_partition/logs/asap7/corr_partition/eco/abstract_*.log
 
-.. list-table:: P17 views
+.. list-table:: P18 views
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -801,18 +804,107 @@ line of each abstract log, measured::
 Each model has 107 setup and 107 hold groups, each with a rise and a fall table, and 79 clocked
 outputs. The largest setup check is on ``scan_en``, whose two tables are flat, since the writer's
 value exceeds the measured margin at every transition. The other 212 setup tables rise with the
-transition. Even with these corrections the views read hold across the partition edge about 4 ps
-better than flat timing (T10 with P12's views, ``runs/p13_t11_t12_closure.rst``), and the top's
-ECO repairs hold to 8 ps for that reason. A chip-level timing run on the views should keep at least
-4 ps of extra hold margin at the partition pins, or time the partitions flat.
+transition. Even with these corrections the views read hold on a path across the partition edge
+about 4 ps better than flat timing (T10 with P12's views, ``runs/p13_t11_t12_closure.rst``), and
+the top's ECO repairs hold to 8 ps for that reason. A chip-level timing run on the views should keep
+at least 4 ps of extra hold margin at the partition pins, or time the partitions flat.
 
-Flat timing of T17 with P17 (``make check-flat-timing`` in this build,
-``build/flat/results.txt``) reads hold across the partition edge at +9.9 ps at SS and +10.5 ps at FF, and setup across it at
-+173.4 ps at SS. Inside the partitions it reads hold +1.4 ps at FF and setup +17.8 ps at SS. The
-check failed on the top's own sample bus inputs (see Open items).
+Flat timing of T18 with P18 (``make check-flat-timing`` in this build, ``build/flat/results.txt``)
+printed ``flat_timing PASS``. The table sets its worst figures beside those of the top's sign-off,
+which times the partitions through their views (the ``slack`` lines of
+``build/signoff/ndola_corr/timing/func/<corner>/sta.tsv`` whose path starts or ends at a partition
+pin).
+
+.. list-table:: Slack across and inside the partitions, functional mode (T18 with P18)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Flat, SS
+     - Flat, FF
+     - Views (sign-off), FF
+   * - Hold across the partition edge
+     - +13.9 ps
+     - +9.6 ps
+     - +7.5 ps
+   * - Setup across the partition edge
+     - +159.8 ps
+     - +371.6 ps
+     - +364.2 ps
+   * - Hold inside the partitions
+     - +22.3 ps
+     - +1.4 ps
+     -
+   * - Setup inside the partitions
+     - +17.8 ps
+     - +328.0 ps
+     -
+   * - Top's own registers, hold
+     - +8.2 ps
+     - +3.5 ps
+     - +3.5 ps
+   * - Top's own registers, setup
+     - +16.0 ps
+     - +154.0 ps
+     - +154.0 ps
+
+The worst hold across the edge at FF runs from ``samples/partition_data[39]_reg`` into
+``partitions[1]`` in flat timing, and into ``partitions[1]``'s ``smp_valid[2]`` pin through the
+views. At SS the slow model keeps the latest clock-to-output, so the views read hold out of a
+partition at +32.2 ps where flat timing reads +13.9 ps on the same ``prof_data[59]`` path. For
+hold across the edge at SS, flat timing is the figure to use.
 
 ``make handoff`` collects the views of both levels, with timing models of the top written the same
-way, into ``build/handoff/``. It has not been run on T17.
+way, into ``build/handoff/``. On the release build (P18 and T18) it wrote 10 files for each level
+in 102 s.
+
+Sign-off
+--------
+
+Both levels were signed off by ``signoff run signoff/<level>.toml --record`` in this build. The
+table is read from the sign-off logs (the last lines of each check and the ``figures:`` line) and,
+for the IR drop, from ``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``. Setup is the worst at
+SS and hold the worst at FF, over both modes.
+
+.. list-table:: Sign-off results (P18, T18)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``corr_partition`` (P18)
+     - ``ndola_corr`` (T18)
+   * - Result
+     - ``SIGNOFF PASS``, 28 checks
+     - ``SIGNOFF PASS``, 29 checks
+   * - Setup slack at SS
+     - +13.7 ps
+     - +16.0 ps
+   * - Hold slack at FF
+     - +1.1 ps
+     - +3.5 ps
+   * - Timed endpoints
+     - 30,266
+     - 44,594
+   * - Clock checks
+     - 10 of 10 passed
+     - 16 of 16 passed
+   * - Static IR drop, VDD and VSS
+     - 0.81% and 0.84%
+     - 1.30% and 1.86%
+   * - Power analysed
+     - 88.65 mW
+     - 719.38 mW
+   * - DRC windows checked
+     - 38 of 187
+     - 390 of 1,950
+   * - DRC markers
+     - 27,116, in 14 rules that stock blocks also break
+     - 720,634, in 20 rules that stock blocks also break
+
+Sign-off does not judge markers in rules that the kit's stock blocks also break, and both DRC
+checks passed, so no marker fell in any other rule. At the top the partitions are timed through
+their views, and flat timing (Abstracts and timing models above) covers the paths across the
+partition edge.
 
 Where the views are estimates
 -----------------------------
@@ -823,44 +915,31 @@ corner lists of the flow therefore point at the typical view, and
 5%. The following rest on these views.
 
 * The partition's timing at every corner on every path into or out of a macro. Its sign-off slack
-  (setup +13.7 ps at SS, hold +1.1 ps at FF, P17) is an estimate for those paths. The partition's
+  (setup +13.7 ps at SS, hold +1.1 ps at FF, P18) is an estimate for those paths. The partition's
   timing models contain no arc through a macro, since every port meets a register at the edge.
 * The partition's power and IR drop, which take the SRAM power from the typical view plus the
   estimates (table above), and through the partition's power the top's IR figure.
-* The layout. P17's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
+* The layout. P18's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
   empty cells, with no shape and no child cell (measured by reading
   ``build/corr_partition/final/final.gds`` with the KLayout Python module), so DRC and LVS of either
   level cannot see inside the macros.
 * The bench's SRAM models, which are written from the Liberty views.
 
 The partition's early views (``make early-abstract-corr_partition``, from the clock tree stage on
-estimated parasitics) are estimates as well. The top of this build uses P17's final views.
+estimated parasitics) are estimates as well. The top of this build uses P18's final views.
 
 Not measured again
 ------------------
 
-A few figures were not taken again on the finished P17 and T17. The tracking ports at SS and the
-top's ``scan_en`` arrivals were measured on T17 before its ECO, since no timing session could run on
-the top beside its sign-off, and the FF column of the tracking ports comes from sign-off's list of
-one path per endpoint. The hold optimism of the views across the partition edge (4 ps) is T10's with
-P12's views, the 52 ps example of a setup margin behind a slow edge is P13's, and the note on the
-delayed tap's slew with a single buffer is T12's. ``make handoff``, which writes the top's timing
-models, was not run on T17.
+A few figures were not taken again on P18 and T18. The per-path hold optimism of the views across
+the partition edge (4 ps) is T10's with P12's views, the 52 ps example of a setup margin behind a
+slow edge is P13's, and the note on the delayed tap's slew with a single buffer is T12's.
 
 Open items
 ----------
 
-* T17's sign-off fails its slack check: setup −13.0 ps at SS from ``smp_data[13]`` into
-  ``samples/pin_data[13]_reg``, and 5 of 22,033 endpoints miss by 63.1 ps in all, all of them
-  ``smp_data`` inputs (``build/signoff/ndola_corr/timing/func/SS/setup.rpt``). The path carries 14
-  hold buffers between the pin and the register. The top's flow asks the sample bus for 20 ps more
-  hold than sign-off does (Tracking interface above), and T17 is the only build that took it
-  before routing, where the hold repairs over-padded the path (71 ps more hold at FF than it
-  needs). Commit ``a5fc0c6`` asks the margin in the ECO alone; no build has used it yet. Its ECO ended at setup −12.9 ps on the flow's constraints
-  (``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_7.log``). Flat timing of T17 with P17
-  fails on the same 5 endpoints, setup −6.9 ps at SS (−32.6 ps in all), and meets hold everywhere
-  (top +9.4 ps at SS and +6.3 ps at FF).
-* Sign-off's DRC samples windows of the layout (390 of 1,950 on T15, T16 and T17, no marker).
+* Sign-off's DRC checks a sample of windows of each layout (390 of 1,950 at the top and 38 of 187
+  in the partition in this build). The windows that were not drawn are unchecked.
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift

@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T18
+     - ``74b5c1e`` clean clone from an empty build folder (``make signoff``, release 1.0); partition views from P18
+     - GDS after its ECO; full sign-off run recorded, ``SIGNOFF PASS`` (29 passed); all own checks pass; synthesis to final stage byte for byte T16's
+     - 37,109 synthesized
+     - +5.07 after the ECO (flow constraints); sign-off +16.0
+     - 
+     - the ECO's (21 hold buffers on estimates, 8 pad cells at 2 sites, 1 clock leaf buffer)
+     - 0
+     - 0 (router)
+     - 7,862.0
+     - ``p18_t18_release.rst``
+   * - P18
+     - ``74b5c1e`` clean clone from an empty build folder (``make signoff``, release 1.0)
+     - views; full sign-off run recorded, ``SIGNOFF PASS`` (28 passed, locked limits compared); final files and views byte for byte P17's
+     - 40,677 synthesized, 46,474 finished
+     - +13.7 (sign-off)
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 6,520.9
+     - ``p18_t18_release.rst``
    * - T17
      - ``7256bb2`` clean clone from an empty build folder to placement (stopped in the clock tree stage, hold pad script), then ``5aca67b`` clean clone on the same folder (``make signoff``); partition views from P17
      - GDS after its ECO; full sign-off run recorded, ``SIGNOFF FAIL`` (setup −13.0 ps at SS on 5 sample-bus endpoints); own checks pass but flat timing (setup −6.9 ps on the same paths)

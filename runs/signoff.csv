@@ -15,16 +15,16 @@ corr_partition,timed_endpoints,30266
 corr_partition,wire_length_um,410106
 ndola_corr,bench_correlations_per_cycle,256
 ndola_corr,bench_cycles,86496
-ndola_corr,cell_area_um2,7871.04
+ndola_corr,cell_area_um2,7861.96
 ndola_corr,core_area_um2,190386
 ndola_corr,die_area_um2,192382
 ndola_corr,excepted_endpoints,564
 ndola_corr,exceptions,9
-ndola_corr,hold_slack_ns,0.006313
+ndola_corr,hold_slack_ns,0.003495
 ndola_corr,max_delays_ns,0.941
 ndola_corr,period_ns,0.941
-ndola_corr,power_mw,719.386
-ndola_corr,setup_slack_ns,-0.013032
+ndola_corr,power_mw,719.381
+ndola_corr,setup_slack_ns,0.016019
 ndola_corr,synth_cells,37109
 ndola_corr,timed_endpoints,44594
-ndola_corr,wire_length_um,573038
+ndola_corr,wire_length_um,573100

@@ -9,68 +9,58 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T17 after its ECO, `make
+The picture shows the top `ndola_corr` routed and finished (run T18 after its ECO, `make
 picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
 logic on the spine between them and along the east channel, samples entering on the west edge,
 the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
-the south-east corner. The partition alone (run P17, `make picture-final-corr_partition`) is in
+the south-east corner. The partition alone (run P18, `make picture-final-corr_partition`) is in
 `doc/pictures/corr_partition_routed.png`: the coherent banks in its west column, the slot-state
 macros and the noncoherent bank on its east edge, and its ports on the spine edge.
 
 ## State
 
-Release 1.0 has not been made. The partition is signed off from a clean checkout, and the top is
-not: its latest build, T17, fails sign-off's setup check by 13.0 ps on the sample bus.
+Release 1.0 is made: commit `74b5c1e`, whose `make signoff THREADS=8` on a clean clone with an
+empty build folder and an empty HOME passed in one piece on 22 December (06:31 to 09:29 UTC,
+10,668 s, `12 passed, 0 failed`). It built both levels to GDS, ECO stages included, and signed
+off both:
 
-This stop ran `make signoff THREADS=8` of `7256bb2` on a clean clone with an empty build folder.
-It built the partition, P17, whose final files and views are byte for byte P16's, and stopped in
-the top's clock tree stage on a Tcl error in the hold pad script, which `5aca67b` fixes. `make
-signoff` of `5aca67b` on a clean clone then ran on the same build folder, reusing the partition's
-stages and the top's first three by key, and built the top, T17, from its clock tree stage on:
+- P18: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared. Its final files and
+  views are byte for byte P17's and P16's.
+- T18: `SIGNOFF PASS ndola_corr: 29 passed`. Its synthesis to final stage are byte for byte
+  T16's; its ECO asked the block-mean inputs for 20 ps more hold on the routed database
+  (`a5fc0c6`) and ended at setup +5.07 ps and hold +3.50 ps on the flow's constraints.
+- The own checks all passed in the same run: scan shift, four-state reset, latencies, SLVT share,
+  flat timing, floorplan and clock arrivals.
 
-- P17: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P16's figures.
-- T17: `SIGNOFF FAIL ndola_corr (not signed off): 28 passed; failed: slack`. The only miss is
-  setup at SS, −13.0 ps on 5 endpoints from `smp_data[13]` and four other sample bits into
-  `samples/pin_data[*]_reg`. The own checks pass but flat timing, which fails on the same paths
-  (−6.9 ps) and meets hold everywhere.
-- Cause: `fc12973` asked the sample bus, `scan_en` and the scan inputs for 20 ps more hold than
-  sign-off, for a flat timing miss on T15. T17 took that margin from its clock tree stage on, and
-  the hold repairs before routing put 14 hold buffers on `smp_data[13]`, 71 ps more hold at FF
-  than the path needs, with no setup room left. T16, built without it, has 12 (setup +37 ps).
-  The ECO adds buffers but removes none. `a5fc0c6` asks the extra margin in the ECO only, on the
-  routed database; no flow run has used it yet.
-
-The last top that printed `SIGNOFF PASS` is T16 (`8bf4083`, on P16, 29 checks), whose own checks
-all passed, but its sign-off inside `make signoff` was stopped by the out-of-memory killer and
-passed when run again, and it reused an earlier run's partition stages. The top's figures in the
-table are T16's; T17's are in `runs/p17_t17_release.rst`.
+`make handoff` then wrote the views of both levels from that build in 102 s. The run is recorded
+in `runs/p18_t18_release.rst`, and `runs/signoff.csv` holds the figures that its `--record` wrote.
+What is still open is listed under Open.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
-The figures below come from the runs named in the last column, recorded in `runs/`. P17 and T17
-are recorded in `runs/p17_t17_release.rst`, P16 and T16 in `runs/p16_t16_release_attempt.rst`.
-P17's sign-off figures are P16's to the last digit. `runs/signoff.csv` holds the figures that
-sign-off's `--record` wrote in the latest runs, P17 and T17 (T16's are in the history of that
-file). The own checks on P16, T16 and T17 ran inside `make signoff`.
+The figures below come from the runs named in the last column, recorded in `runs/`. P18 and T18
+(release 1.0) are recorded in `runs/p18_t18_release.rst`. P18's sign-off figures equal P16's and
+P17's to the last digit, and T18's equal T16's but for the cell area and wire length. The own
+checks on P18 and T18 ran inside `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P16 and P17, T16 |
-| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P16 and P17, T16 |
-| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +157.3 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`); on T17 with P17 it fails setup by 6.9 ps on 5 sample-bus endpoints and meets hold everywhere | `make check-flat-timing` on T16 with P16, T17 with P17 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P18, T18 |
+| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P18, T18 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +159.8 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF, top +8.2 ps at SS). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`), on T17 with P17 by setup on the sample bus (−6.9 ps) | `make check-flat-timing` on T18 with P18 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P16, T16 and T17 |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P16, T16 and T17 |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P16, T16 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P16 and P17 sign-off `goals`, `check_floorplan` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T16, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS; the top's main tree 647 / 732 / 894 ps (min / mean / max), 247 ps of spread against the script's 300 ps; its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 finished, `make check-clock-arrivals` |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P16, T16 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,904 finished; by unit in the specification (Cells by unit, P13 and T13) | P16 and P17, T16 |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P16, T16 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P16, T16 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared (P17; P16 passed 27 and the lock check in a run of its own); top `SIGNOFF PASS ndola_corr: 29 passed` (T16), `SIGNOFF FAIL` on setup (T17) | P16 and P17, T16, T17 |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P18 and T18 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P18 and T18 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P18, T18 |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P18 sign-off `goals`, `check_floorplan` |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T18, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS on T16; the top's main tree spreads 247.1 ps at SS on T18 against the script's 300 ps (T16: 647 / 732 / 894 ps min / mean / max); its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 and T18 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P18, T18 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,917 finished; by unit in the specification (Cells by unit, P13 and T13) | P18, T18 |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P18, T18 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P18, T18 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `74b5c1e` from an empty build folder, `12 passed, 0 failed` | P18, T18 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -97,39 +87,36 @@ partition against the 29 mW that the specification assumes, and the drop still p
 | Partition IR 0.84% against 0.5% | the limit moved to 1.0% | none needed | passes (P13) |
 | `trk_` sdc rows | the locked budgets now count from the `core_clk` pin | none needed | sign-off's `sdc` passes |
 | Top clock slew 395 ps (T12's delayed tap) | one BUFx4 drove 51 clock pins over 150 um; in T14 the tree builder hung one register on a trunk net, and no step of the flow judged the typical corner, where the limit applies | drive and leaf buffers (above); the ECO's clock slew step gives each clock pin over 55 ps at TT a leaf buffer (`347a740`) | T13: sign-off's `clocks` passes (59.1 ps at TT against 60 ps); T14: 70.6 ps on that register; T14c: 47.4 ps on the worst register after the step (the ECO's extraction, which read T14's 70.56 ps as sign-off did); T15: the step buffered that register (68.6 ps before) and 7 others at 57 to 60 ps, and its full sign-off passed `clocks` (48.8 ps on the worst pin); T16: the step buffered that register (70.6 ps) alone, and sign-off passed `clocks` (47.4 ps) |
-| Flat hold −3.6 ps at SS from `scan_in[102]` (T15 with P15) | the constraints time the port against the mean clock arrival of the registers; at the top alone that mean is the top's (750.6 ps at SS), in flat timing it includes the partitions' registers (732.3 ps), as the specification's "block's mean" reads | the top's flow asked the block-mean inputs for 20 ps more hold (`fc12973`); since `a5fc0c6` only the ECO asks it | T16, built without it, passes flat timing (top hold +8.2 ps at SS); T17, with it from the clock tree stage on, meets hold in flat timing (top +9.4 ps at SS) but misses setup at sign-off by 13.0 ps on the sample bus, over-padded for hold before routing (see State); `a5fc0c6` not yet run |
+| Flat hold −3.6 ps at SS from `scan_in[102]` (T15 with P15) | the constraints time the port against the mean clock arrival of the registers; at the top alone that mean is the top's (750.6 ps at SS), in flat timing it includes the partitions' registers (732.3 ps), as the specification's "block's mean" reads | the top's flow asked the block-mean inputs for 20 ps more hold (`fc12973`); since `a5fc0c6` only the ECO asks it | T17, with it from the clock tree stage on, met hold in flat timing but missed setup at sign-off by 13.0 ps on the sample bus, over-padded before routing; T18, with it in the ECO only, passes sign-off (setup +16.0 ps, hold +3.5 ps) and flat timing (top hold +8.2 ps at SS) |
 
 The attempts behind each fix, including the ones that failed, are in
 `runs/p13_t11_t12_closure.rst`, `runs/t13_top_closure.rst`, `runs/p14_t14_clean_checkout.rst`,
-`runs/p15_t15_make_signoff.rst`, `runs/p16_t16_release_attempt.rst` and `runs/p17_t17_release.rst`.
+`runs/p15_t15_make_signoff.rst`, `runs/p16_t16_release_attempt.rst`, `runs/p17_t17_release.rst`
+and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- `make signoff` of one commit has not passed in one piece from an empty build folder. This
-  stop's run of `7256bb2` from an empty folder built P17 and stopped in the top's clock tree
-  stage (`5aca67b` fixes it); the run of `5aca67b` on the same folder signed off P17 and built
-  T17, which fails sign-off's setup check (see State). The whole run takes about five hours on
-  this machine (P17: 56 minutes to the partition's final stage, 24 more to its views; T17: its
-  clock tree stage to its final stage in 59 minutes, its ECO 86 minutes; the top's sign-off
-  36 minutes at `-j 10`), and the top's sign-off needs most of the machine's 47 GB: nothing
-  large should run beside it.
-- Top setup −13.0 ps at SS from `smp_data[13]` into `samples/pin_data[13]_reg` and four more
-  sample bits (T17). The cause is `fc12973`'s 20 ps of extra input hold, taken by the hold
-  repairs before routing with a large overshoot. `a5fc0c6` moves that margin to the ECO, where
-  T15e's repair reached +8.0 ps of hold without losing setup. The next run builds the top again.
+- The cells by unit in the specification (`doc/units.rst`) are P13's and T13's. `make unit-table
+  RUNS="P18 T18"` fails on T18's final database, since the ECO's repair added cells named
+  `clone16910` and `clone16911` at the top level that the script cannot give to a unit; the
+  script stops on them as written, and has not been changed yet.
+- The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
+  and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
+  nothing large should run beside it.
 - The block-mean reference: the specification times the sample bus, `scan_en` and the scan
   inputs against the block's mean clock arrival. Sign-off and the flow at the top see only the
   top's registers (mean 750.6 ps at SS on T15), flat timing also the partitions' (732.3 ps), so
   its reference is about 15 ps earlier and a hold margin under about 15 ps at the top can fail
   in flat timing (T15: −3.6 ps at SS on `scan_in[102]`). The ECO's 20 ps margin (`a5fc0c6`)
-  covers it; the sample bus's setup window at SS is about 410 ps and its hold at FF needs about
-  100 ps (T17).
+  covers it (T18: flat timing passes); the sample bus's setup window at SS is about 410 ps and
+  its hold at FF needs about 100 ps (T17), and the hold repairs before routing pad it well past
+  that (T16 and T18: 12 hold buffers on `smp_data[13]`, setup +37 ps).
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
-- The integration notes (`doc/integration.rst`) give the figures of P17 and T17, with a list of
-  those not measured again; the cells by unit still give P13's and T13's. The rebank evidence
-  gives P13's and T13's counts, which P17's and T17's recorded runs repeated.
+- The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
+  of those not measured again. The rebank evidence gives P13's and T13's counts, which the
+  gate-level runs of P17's and T17's sign-offs repeated (P18's and T18's counts were not read).
 - CI (`make ci`, three lanes): a clean-clone run of `36564c2` with `SIGNOFF_CORES=15` on an idle
   machine printed `12 passed, 0 failed` after 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
@@ -173,13 +160,15 @@ The attempts behind each fix, including the ones that failed, are in
 
 ## Release 1.0
 
-Release 1.0 has not been made. What chip integration needs is in place: `make handoff` (views of
-both levels; it passed on T16 in 234 s and on T15 in 263 s), the memory map
-(`doc/memory_map.rst`), the integration notes (`doc/integration.rst`, on P17 and T17), the cells
-by unit and the rebank evidence in the specification. The release needs one `make signoff` of the
-release commit from a clean checkout and an empty build folder that passes in one piece, recorded
-in `runs/`. This stop's run signed off the partition (P17) but not the top (T17, setup −13.0 ps on
-the sample bus); `a5fc0c6` is the fix to be run next.
+Release 1.0 is commit `74b5c1e`. Its figures come from one `make signoff THREADS=8
+SIGNOFF_CORES=10` on a clean clone of that commit with an empty build folder and an empty HOME
+(22 December, 10,668 s): partition run P18 and top run T18, both `SIGNOFF PASS`, and every own
+check passing (`runs/p18_t18_release.rst`). `make handoff` on that build wrote the views of both
+levels (`build/handoff/`, 102 s). Later commits change records and documents only. With the
+release come the memory map (`doc/memory_map.rst`), the integration notes (`doc/integration.rst`,
+on P18 and T18), the cells by unit (P13 and T13, see Open) and the rebank evidence in the
+specification. To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff
+THREADS=8`.
 
 ## Repository
 
