@@ -117,8 +117,9 @@ and `runs/p18_t18_release.rst`.
 - The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
   of those not measured again. The rebank evidence gives P13's and T13's counts, which the
   gate-level runs of P17's and T17's sign-offs repeated (P18's and T18's counts were not read).
-- CI (`make ci`, three lanes): a clean-clone run of `36564c2` with `SIGNOFF_CORES=15` on an idle
-  machine printed `12 passed, 0 failed` after 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
+- CI (`make ci`, three lanes): a clean-clone run of `11cac92` with an empty HOME and
+  `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 592 s; one of `36564c2`
+  took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
   20-minute aim holds only with most of the machine.
 - The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
