@@ -541,7 +541,7 @@ ring on the south edge, and scan on the north edge. ``core_clk`` enters at the s
 among the tracking pins, feeds the tracking output registers first and runs west along the spine.
 
 Both levels are about twice the plan's cell estimates: the partition has about 40,000 cells against
-21,000, and the top's own logic about 37,400 against 17,000. ``TAPS`` stays at 32, the top of its
+21,000, and the top's own logic about 37,100 against 17,000. ``TAPS`` stays at 32, the top of its
 range, because the throughput of 8 × ``TAPS`` correlations per cycle must reach 256, and 32 is also
 the most that the noncoherent memory map holds. A smaller ``TAPS`` would come nearer the cell
 estimates only by missing the throughput. The tables in Cells by unit give these counts unit by
@@ -572,13 +572,14 @@ compared 39 profiles and 466 time tags with the model``.
 Sign-off's ``gatesim`` check (``signoff run signoff/corr_partition.toml --only gatesim``, and the same
 with ``signoff/ndola_corr.toml``) runs the testbench's twelve runs on the synthesized and on the final
 netlist of a level, each from three random starts and from all ones, and a run passes only when all
-four pass. The partition's runs place the P13 netlist in all eight partitions under the RTL top. The
-top's runs take the T13 netlist with its partitions from RTL, so no run holds both netlists at once.
-The partition's set runs ``generation`` alone where the top's chains ``generation,readout_queue``.
-The table gives the counts on the final netlists. Every run passed, and the counts were the same from
-every start, on the synthesized netlists and in RTL simulation. The top's figures come from T13's
-recorded sign-off run; T12's gave the same counts. The recorded sign-off runs of P17 and T17 gave the same
-counts, program by program, on their synthesized and final netlists.
+four pass. The partition's runs place the partition's netlist in all eight partitions under the RTL
+top. The top's runs take the top's netlist with its partitions from RTL, so no run holds both
+netlists at once. The partition's set runs ``generation`` alone where the top's chains
+``generation,readout_queue``. The table gives the counts on the final netlists of release 1.0, from
+the recorded sign-off runs P18 and T18: their 192 logs (two levels, two netlists, twelve runs, four
+starts) were read for the bench's closing lines, every run passed, and each run's counts were the
+same from every start and on both netlists. The same counts came earlier from P13 and T13 (also in
+RTL simulation), from T12, and program by program from P17 and T17.
 
 Each coherent bank has 64 slot addresses (four for each of the 16 slots), so the eight partitions
 have 32 banks and 2048 addresses.
@@ -592,10 +593,10 @@ addresses that were written.
 
    * - Run
      - Programs
-     - Profiles, P13
-     - Time tags, P13
-     - Profiles, T13
-     - Time tags, T13
+     - Profiles, P18
+     - Time tags, P18
+     - Profiles, T18
+     - Time tags, T18
      - Bank addresses (RTL)
    * - ``test=workload``
      - workload
@@ -689,7 +690,7 @@ addresses that were written.
      - 451
      - 320, 4 banks
    * - All runs
-     - 15 program runs (P13), 16 (T13)
+     - 15 program runs (P18), 16 (T18)
      - 837
      - 4122
      - 884

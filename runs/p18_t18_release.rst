@@ -146,3 +146,18 @@ drew both layout pictures; the partition's is byte for byte P17's. ``make unit-t
 T18"`` failed on T18's final database: the ECO's repair added cells named ``clone16910`` and
 ``clone16911`` at the top level, which the script cannot give to a unit, and it stops on them as
 written. The cells by unit in the specification therefore stay P13's and T13's (README, Open).
+
+On 22 December from 12:10 UTC, after the release, ``scripts/unit_table.tcl`` got rows for the
+gates that timing repair clones (``clone`` and a number: the 2 OA211x2 cells of T18, counted apart
+and not in a unit) and took the ECO's wire splits (``eco_split_``) as timing repair buffers and
+its hold pads (``eco_pad_``) as hold pads; the first run with only the clone row had counted
+T18's 19 ECO cells and P18's 2 as the levels' own cells. ``make unit-table RUNS="P18 T18"`` on
+the release build then wrote ``doc/units.rst`` in 7 s: 40,677 and 46,474 standard cells for the
+partition, 37,109 and 48,917 for the top, synthesized and finished, each equal to OpenROAD's
+count by cell type. ``make unit-table-fails`` on the same build still rejected its bad input (no
+finished top database).
+
+The gate-level logs of both sign-offs (``gatesim``, 192 logs: two levels, the synthesized and
+the final netlist, twelve runs, four starts) were read for the bench's closing lines. Every
+run's profile and time-tag counts were the same from every start and on both netlists, and equal
+to P13's and T13's in the specification's table, which now names P18 and T18.

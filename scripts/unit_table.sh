@@ -149,8 +149,12 @@ the cells of the level's module itself are counted apart. The flop columns count
 latches, and the clock gates (ICG) have a row of their own. Cells that the flow adds after synthesis
 are counted by kind in the rows below the units, also where the resizer or the clock tree builder
 named them inside a unit, so the unit rows of the finished database hold the netlist's cells as
-sized and restructured by the flow. Fill and decap cells are not counted. Tap and row-end cells
-are listed below the total and are not part of it. Areas are in um², from the LEF masters.
+sized and restructured by the flow. A gate that timing repair copied to share out its loads
+(``clone`` and a number) is counted in a row of its own, not in the unit of the gate it copies.
+The ECO's wire splits (``eco_split_``) count as timing repair buffers and its hold pads
+(``eco_pad_``) as hold pads.
+Fill and decap cells are not counted. Tap and row-end cells are listed below the total and are
+not part of it. Areas are in um², from the LEF masters.
 EOF
   for level in "${levels[@]}"; do
     echo
@@ -218,16 +222,17 @@ EOF
         }
 
         # Rows outside the units
-        split("own clock_gates tie ports repair hold clock_tree scan_out", kinds, " ")
+        split("own clock_gates tie ports repair clones hold clock_tree scan_out", kinds, " ")
         label["own"] = "``" level "`` itself"
         label["clock_gates"] = "clock gates (ICG)"
         label["tie"] = "tie cells of the flow"
         label["ports"] = "port buffers"
         label["repair"] = "timing repair buffers"
+        label["clones"] = "gates cloned by timing repair"
         label["hold"] = "hold buffers and pads"
         label["clock_tree"] = "clock tree"
         label["scan_out"] = "scan output buffers"
-        for (i = 1; i <= 8; i++)
+        for (i = 1; i <= 9; i++)
           if ((("synth", kinds[i]) in present) || (("final", kinds[i]) in present))
             add(label[kinds[i]], kinds[i], "", "", 0)
         add("standard cells", "total", comma(plan_cells["total"]), \

@@ -25,9 +25,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Kinds of cell that the flow adds, by the instance's own name below its last hierarchy level
 set flow_kinds {
   clock_tree {^(clkbuf_|clkload[0-9]|delaybuf_|clock_)}
-  hold {^(hold[0-9]|hold_pad_)}
+  clones {^clone[0-9]+$}
+  hold {^(hold[0-9]|hold_pad_|eco_pad_)}
   ports {^(input|output)[0-9]+$}
-  repair {^(place|wire|rebuffer|load_slew|max_cap|max_length|split)[0-9]+$}
+  repair {^((place|wire|rebuffer|load_slew|max_cap|max_length|split)[0-9]+|eco_split_.+)$}
   scan_out {^scan_out_buffer_[0-9]+$}
 }
 

@@ -57,7 +57,7 @@ checks on P18 and T18 ran inside `make signoff`.
 | Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T18, `check_floorplan` |
 | Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS on T16; the top's main tree spreads 247.1 ps at SS on T18 against the script's 300 ps (T16: 647 / 732 / 894 ps min / mean / max); its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 and T18 finished, `make check-clock-arrivals` |
 | Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P18, T18 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,917 finished; by unit in the specification (Cells by unit, P13 and T13) | P18, T18 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,917 finished; by unit in the specification (Cells by unit, P18 and T18) | P18, T18; `make unit-table RUNS="P18 T18"` |
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P18, T18 sign-off |
 | Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P18, T18 sign-off |
 | Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `74b5c1e` from an empty build folder, `12 passed, 0 failed` | P18, T18 |
@@ -96,10 +96,6 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The cells by unit in the specification (`doc/units.rst`) are P13's and T13's. `make unit-table
-  RUNS="P18 T18"` fails on T18's final database, since the ECO's repair added cells named
-  `clone16910` and `clone16911` at the top level that the script cannot give to a unit; the
-  script stops on them as written, and has not been changed yet.
 - The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
   and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
   nothing large should run beside it.
@@ -115,8 +111,7 @@ and `runs/p18_t18_release.rst`.
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
-  of those not measured again. The rebank evidence gives P13's and T13's counts, which the
-  gate-level runs of P17's and T17's sign-offs repeated (P18's and T18's counts were not read).
+  of those not measured again.
 - CI (`make ci`, three lanes): a clean-clone run of `11cac92` with an empty HOME and
   `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 592 s; one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
@@ -157,7 +152,7 @@ and `runs/p18_t18_release.rst`.
   two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
 - The rebank evidence runs the partition's final netlist under the RTL top and the top's final
   netlist around RTL partitions; no run holds both netlists at once (specification, Rebank
-  evidence); its figures are P13's and T13's.
+  evidence). Its figures are P18's and T18's, read from their sign-off's gate-level logs.
 
 ## Release 1.0
 
@@ -165,10 +160,12 @@ Release 1.0 is commit `74b5c1e`. Its figures come from one `make signoff THREADS
 SIGNOFF_CORES=10` on a clean clone of that commit with an empty build folder and an empty HOME
 (22 December, 10,668 s): partition run P18 and top run T18, both `SIGNOFF PASS`, and every own
 check passing (`runs/p18_t18_release.rst`). `make handoff` on that build wrote the views of both
-levels (`build/handoff/`, 102 s). Later commits change records and documents only. With the
-release come the memory map (`doc/memory_map.rst`), the integration notes (`doc/integration.rst`,
-on P18 and T18), the cells by unit (P13 and T13, see Open) and the rebank evidence in the
-specification. To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff
+levels (`build/handoff/`, 102 s). Later commits change records and documents, and the script
+`scripts/unit_table.sh` (with `unit_table.tcl`), which builds no part of the design: it now gives
+the ECO's cells and the gates that timing repair cloned rows of their own, and wrote the cells by
+unit from the release build. With the release come the memory map (`doc/memory_map.rst`), the
+integration notes (`doc/integration.rst`, on P18 and T18), the cells by unit (P18 and T18) and the
+rebank evidence in the specification (P18 and T18). To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff
 THREADS=8`.
 
 ## Repository
