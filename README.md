@@ -112,14 +112,19 @@ and `runs/p18_t18_release.rst`.
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
   of those not measured again.
-- CI (`make ci`, three lanes): a clean-clone run of `11cac92` with an empty HOME and
-  `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 592 s; one of `36564c2`
+- CI (`make ci`, three lanes): a clean-clone run of `e48f1ca` with an empty HOME and
+  `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 531 s; one of `11cac92`
+  took 592 s, one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
   one of `aea9e73` with `SIGNOFF_CORES=4` on a machine loaded with the top's routing 2,515 s. The
   20-minute aim holds only with most of the machine.
-- The bench still takes about 53 to 80 s a run, over the 40 s that `signoff` advises. A trial
-  that shortened the drains and waits cut its simulated time by 8% but stopped watching for late
-  records after the drain, so it was not taken.
+- The bench's twelve runs took 42 s in all in P18's sign-off and 48 s in T18's, over the 40 s that
+  `signoff` advises. A `perf` profile of the workload run (T18's bench binary, 4.3 s alone) put
+  43% of the time in the partitions' RTL and 46% in Verilator's trigger evaluation, whose 2,007
+  triggers are all but 3 the design's gated clocks (1,536 of them the sample buffer's entry
+  clocks), so the bench's own code has little to give. A trial that shortened the drains and
+  waits cut its simulated time by 8% but stopped watching for late records after the drain, so
+  it was not taken.
 - Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 15,
   24, 95 and 109 (numbers of `signoff run --only mutants`). Read against the specification, none
   can be seen at the ports:
