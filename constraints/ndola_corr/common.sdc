@@ -24,8 +24,9 @@ set_input_delay {*}$outside -min 0 [get_ports {smp_valid[*] smp_data[*]}]
 # the baseband processor's clock is aligned, not from the registers' mean arrival: an output
 # has 941 - 28 - 612 = 301 ps from the pin's edge, clock insertion included. These budgets
 # therefore name the clock alone, without a reference pin, which times them from the ideal
-# edge at the pin. The output registers sit on an early branch of the tree (post_cts.tcl);
-# the input registers on the main tree, with their hold padded to its insertion delay.
+# edge at the pin. The input and output registers sit on an early branch of the tree
+# (pre_cts.tcl), the input registers behind their clock gate. Their paths into the main tree
+# carry the hold padding for its insertion delay, since those paths have a whole cycle.
 set tracking_inputs [get_ports {trk_meas_ready trk_rate_valid trk_rate_data[*]}]
 set tracking_outputs [get_ports {trk_meas_valid trk_meas_last trk_meas_data[*] trk_rate_ready}]
 set_input_delay -clock core_clk -max 612 $tracking_inputs

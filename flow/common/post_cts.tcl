@@ -3,6 +3,40 @@
 
 set block [ord::get_db_block]
 
+# Hold repair with the kit's hold cells
+# The platform's list of cells to avoid bars the xp cells, the hold cells HB1xp67 to HB4xp67
+# among them, so hold repair stacked BUFx2, about 12 ps each at FF: 3,520 of them on P19's clock
+# tree database with its hold buffers taken out. With the hold cells allowed for the repair
+# alone, it put 1,630 HB4xp67 (about 38 ps each, 0.102 um2 against 0.073) on the same database
+# and left 1 path 8 ps short, where one hold cell is more than the setup slack allows. A second
+# pass with the hold cells barred again covers such paths with buffers.
+#
+# The repair sizes a hold cell's setup cost at a nominal input edge. Behind a loaded flop output
+# (150 ps at SS) HB4xp67 takes 146 ps there, and on the top's first clock tree run with hold
+# cells, paths through such cells missed setup by up to 40 ps. Hold cells on paths below zero
+# setup slack turn back into buffers before the second pass.
+proc hold_repair {} {
+  unset_dont_use HB*xp67_ASAP7*
+  repair_timing_helper
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
+      if {[dict exists $swapped [$inst getName]]} continue
+      $inst swapMaster $buffer
+      dict set swapped [$inst getName] 1
+    }
+  }
+  utl::report "Hold cells on paths that miss setup turned into buffers: [dict size $swapped]"
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+}
+
 # The SRAM clock pins of a macro get a buffer of their own, fed from the net that feeds the
 # leaf buffer of the nearest flop that shared their clock, so they arrive with that leaf.
 # Hung on the leaf net itself, their 25 fF a pin slowed its edge to 88 ps at TT.
@@ -52,10 +86,126 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
-# Scan chains reordered by clock arrival at the fast corner, latest first
-# A chain stitched by location steps between branches of the tree that arrive up to 100 ps
-# apart, and each step to a later branch needs hold buffers on the bare QN to SI wire. In
-# order of falling arrival no step does, at the price of a few hops across the stripe.
+# SRAM clocks ahead of the registers that write them
+# Hung beside the leaf of a flop that shared its clock, an SRAM's clock arrived with the
+# ungated registers, while the registers that write it sit under clock gates whose trees arrive
+# up to 40 ps sooner at FF, and the SRAM asks 50 ps of hold on every input. In P19's clock tree
+# stage 2,175 of its 3,546 hold buffers stood in front of SRAM inputs (write data, addresses and
+# enables), up to 80 ps of hold each, while those inputs had 105 ps or more of setup slack at SS
+# and the SRAMs' outputs as much. Each SRAM's clock buffer therefore moves up the register tree,
+# one stage at a time, while its inputs' hold slack is below the flow's hold margin and their
+# setup slack keeps twice the flow's setup margin. An earlier SRAM clock only gains its outputs
+# time.
+proc memory_slacks {macro} {
+  set hold 1e9
+  set setup 1e9
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+    set pin [get_pins [string map {\\ {}} "[$macro getName]/[[$iterm getMTerm] getName]"]]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  return [list $hold $setup]
+}
+
+# Taps of the ungated register tree: {net arrival x y}, arrival early at FF in ps
+proc register_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(clkbuf_|delaybuf_)} [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set gated 0
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated 1
+        break
+      }
+      if {![string match BUF* $master]} break
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$gated} continue
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found x y
+    lappend taps [list [$output getNet] [get_property [get_pins [$inst getName]/Y] arrival_min_rise] $x $y]
+  }
+  return $taps
+}
+
+# The tap that arrives nearest to, and not after, the wanted time, the nearest of those within
+# 10 ps of it
+proc pick_tap {taps wanted x y} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$arrival > $wanted} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set key [list [expr {$wanted - $arrival > 10 ? $wanted - $arrival : 0}] $distance]
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+        ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $tap
+      set best_key $key
+    }
+  }
+  return $best
+}
+
+# A tap higher up the tree lies far from the SRAM. Its buffer goes halfway, so that the tap's
+# net carries half the wire: hung on the tap itself, the wire slowed the tree's root delay
+# chain by 16 ps at FF and moved every ungated register with it.
+set hold_target [expr {double($::env(HOLD_SLACK_MARGIN))}]
+set setup_keep [expr {2.0 * $::env(SETUP_SLACK_MARGIN)}]
+dict for {macro_name buffer} $memory_buffers {
+  set macro [$block findInst $macro_name]
+  lassign [memory_slacks $macro] hold setup
+  set start_hold $hold
+  set input [$buffer findITerm A]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq [[$buffer findITerm Y] getNet]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      break
+    }
+  }
+  for {set try 0} {$try < 4 && $hold < $hold_target} {incr try} {
+    set feed [$input getNet]
+    set feed_driver [$feed getFirstOutput]
+    set feed_arrival [get_property [get_pins [string map {\\ {}} "[[$feed_driver getInst] getName]/Y"]] arrival_min_rise]
+    set tap [pick_tap [register_taps] [expr {$feed_arrival - ($hold_target - $hold)}] $pin_x $pin_y]
+    if {$tap eq "" || [lindex $tap 0] eq $feed} break
+    lassign $tap tap_net tap_arrival tap_x tap_y
+    lassign [$buffer getLocation] old_x old_y
+    $input disconnect
+    $input connect $tap_net
+    $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+    estimate_parasitics -placement
+    lassign [memory_slacks $macro] new_hold new_setup
+    if {$new_setup < $setup_keep || $new_hold <= $hold} {
+      $input disconnect
+      $input connect $feed
+      $buffer setLocation $old_x $old_y
+      estimate_parasitics -placement
+      break
+    }
+    set hold $new_hold
+    set setup $new_setup
+  }
+  utl::report [format "SRAM clock %s: fed from %s, input hold %.1f to %.1f ps at FF, setup %.1f ps at SS" \
+    $macro_name [[$input getNet] getName] $start_hold $hold $setup]
+}
+read_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
+# Scan chains in the order of the clock tree
+# A hold check between two flops is pessimistic by the derate on the part of their clock paths
+# that they don't share. Ordered by falling arrival alone, a chain stepped between the trees of
+# different clock gates, which part at the clock port, and 693 of P19's 3,546 hold buffers at
+# its clock tree stage stood on such steps. Each chain now walks the clock tree depth first: the
+# flops of one leaf buffer together, latest first, then the next branch under the same parent,
+# so that a step leaves a leaf group only once and shares its clock path down to the parent of
+# the two branches. Branches follow one another in order of falling mean arrival.
 source [file join [file dirname [info script]] scan.tcl]
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -63,11 +213,80 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict set arrivals [string map {\\ {}} [sta::get_full_name $pin]] [dict get $corners fast]
   }
 }
+
+# The clock cells above a flop, from the clock port down
+proc clock_path {flop} {
+  set path {}
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      break
+    }
+    set path [linsert $path 0 [$inst getName]]
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Depth-first order of {flop arrival} entries
+proc tree_order {ranked} {
+  set children [dict create]
+  set flops [dict create]
+  set sum [dict create]
+  set count [dict create]
+  foreach entry $ranked {
+    lassign $entry flop arrival
+    set parent ""
+    foreach node [clock_path $flop] {
+      if {![dict exists $sum $node]} {
+        dict lappend children $parent $node
+        dict set sum $node 0.0
+        dict set count $node 0
+      }
+      dict set sum $node [expr {[dict get $sum $node] + $arrival}]
+      dict incr count $node
+      set parent $node
+    }
+    dict lappend flops $parent $entry
+  }
+  return [tree_walk "" $children $flops $sum $count]
+}
+
+proc tree_walk {node children flops sum count} {
+  set items {}
+  if {[dict exists $flops $node]} {
+    foreach entry [dict get $flops $node] {
+      lappend items [list flop [lindex $entry 1] [lindex $entry 0]]
+    }
+  }
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      lappend items [list node [expr {[dict get $sum $child] / [dict get $count $child]}] $child]
+    }
+  }
+  set order {}
+  foreach item [lsort -real -decreasing -index 1 $items] {
+    lassign $item kind arrival name
+    if {$kind eq "flop"} {
+      lappend order $name
+    } else {
+      set order [concat $order [tree_walk $name $children $flops $sum $count]]
+    }
+  }
+  return $order
+}
 #
 # The first and last flop of a chain are port registers, whose clock must arrive within the port
-# skew limit of the mean. In falling order they would be the chain's latest and earliest (P9:
-# 50.6 ps from the mean against 47 ps), so the two flops nearest the mean take the ends. Each
-# costs one step to a later branch, which hold repair covers.
+# skew limit of the mean (P9: 50.6 ps from the mean against 47 ps for the latest and earliest),
+# so the two flops nearest the mean take the ends. Each costs one step that hold repair covers.
 set total 0.0
 dict for {pin arrival} $arrivals {
   set total [expr {$total + $arrival}]
@@ -98,17 +317,13 @@ foreach bterm [$block getBTerms] {
   set tail [nearest $ranked $mean]
   set last [lindex $ranked $tail 0]
   set ranked [lreplace $ranked $tail $tail]
-  set order [list $first]
-  foreach entry $ranked {
-    lappend order [lindex $entry 0]
-  }
-  lappend order $last
+  set order [concat [list $first] [tree_order $ranked] [list $last]]
   scan::connect_chain $chain [scan::safe_end $order $chain]
 }
 scan::remove_unloaded
 estimate_parasitics -placement
 
-repair_timing_helper
+hold_repair
 detailed_placement
 check_placement -verbose
 report_clock_skew

@@ -590,7 +590,7 @@ source [file join [file dirname [info script]] .. common post_cts.tcl]
 # issue_valid kept -93 and -75 ps in T13's clock tree stage. Pads take every path below -60 ps.
 source [file join [file dirname [info script]] hold_pads.tcl]
 ::hold_pads -60.0
-repair_timing_helper
+hold_repair
 detailed_placement
 check_placement -verbose
 

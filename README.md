@@ -203,7 +203,7 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   placed partition and its bad inputs, the floorplan check and its bad input, and `signoff run
   --early` on the placed partition and on the top's netlist. `SIGNOFF_CORES` (15) is the whole
   run's budget.
-- Sign-off of everything: `make signoff THREADS=8 SIGNOFF_CORES=12` builds both levels to GDS
+- Sign-off of everything: `make signoff THREADS=8 SIGNOFF_CORES=10` builds both levels to GDS
   (ECO stages included), runs `signoff run --record` on the partition beside the top's build and
   then on the top, with the own checks below beside the top's sign-off, and ends with one
   summary; its log folder is `build/signoff_all/`. `THREADS` is make's (4 unless given on the
