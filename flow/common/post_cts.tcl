@@ -210,7 +210,8 @@ source [file join [file dirname [info script]] scan.tcl]
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $pins {
-    dict set arrivals [string map {\\ {}} [sta::get_full_name $pin]] [dict get $corners fast]
+    dict set arrivals [string map {\\ {}} [sta::get_full_name $pin]] \
+      [list [dict get $corners fast] [dict get $corners slow]]
   }
 }
 
@@ -287,17 +288,25 @@ proc tree_walk {node children flops sum count} {
 # The first and last flop of a chain are port registers, whose clock must arrive within the port
 # skew limit of the mean (P9: 50.6 ps from the mean against 47 ps for the latest and earliest),
 # so the two flops nearest the mean take the ends. Each costs one step that hold repair covers.
-set total 0.0
+# Nearest counts at both corners: chosen at FF alone, P20's first flop of chain 1 arrived 43 ps
+# after the reference at SS, and its scan input missed hold there by 2.0 ps after routing.
+set total_fast 0.0
+set total_slow 0.0
 dict for {pin arrival} $arrivals {
-  set total [expr {$total + $arrival}]
+  set total_fast [expr {$total_fast + [lindex $arrival 0]}]
+  set total_slow [expr {$total_slow + [lindex $arrival 1]}]
 }
-set mean [expr {$total / max(1, [dict size $arrivals])}]
+set mean_fast [expr {$total_fast / max(1, [dict size $arrivals])}]
+set mean_slow [expr {$total_slow / max(1, [dict size $arrivals])}]
 
-proc nearest {ranked mean} {
-  set best 0
-  for {set index 1} {$index < [llength $ranked]} {incr index} {
-    if {abs([lindex $ranked $index 1] - $mean) < abs([lindex $ranked $best 1] - $mean)} {
+proc nearest {ranked mean_fast mean_slow} {
+  set best ""
+  for {set index 0} {$index < [llength $ranked]} {incr index} {
+    lassign [lindex $ranked $index] flop fast slow
+    set distance [expr {abs($fast - $mean_fast) + abs($slow - $mean_slow)}]
+    if {$best eq "" || $distance < $best_distance} {
       set best $index
+      set best_distance $distance
     }
   }
   return $best
@@ -307,14 +316,14 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
   set ranked {}
   foreach flop [scan::chain_flops $chain] {
-    lappend ranked [list $flop [dict get $arrivals [string map {\\ {}} "[$flop getName]/CLK"]]]
+    lappend ranked [list $flop {*}[dict get $arrivals [string map {\\ {}} "[$flop getName]/CLK"]]]
   }
   if {[llength $ranked] < 3} continue
   set ranked [lsort -real -decreasing -index 1 $ranked]
-  set head [nearest $ranked $mean]
+  set head [nearest $ranked $mean_fast $mean_slow]
   set first [lindex $ranked $head 0]
   set ranked [lreplace $ranked $head $head]
-  set tail [nearest $ranked $mean]
+  set tail [nearest $ranked $mean_fast $mean_slow]
   set last [lindex $ranked $tail 0]
   set ranked [lreplace $ranked $tail $tail]
   set order [concat [list $first] [tree_order $ranked] [list $last]]

@@ -35,3 +35,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# ECO on the routed database
+# Without a margin the ECO repairs only hold that it made worse, and P20 ended at -2.0 ps at SS.
+export ECO_HOLD_MARGIN = 5
