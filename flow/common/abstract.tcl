@@ -124,6 +124,31 @@ foreach port $outputs {
   }
 }
 
+# Clock insertion of the registers alone
+# The writer gives the earliest and latest clock sink as the clock tree path. The SRAM clocks
+# come from earlier taps of the tree than the registers (post_cts.tcl), so on P20 the earliest
+# sink was an SRAM, 139.7 ps before the earliest register at SS, and the top, which balances
+# each partition pin with the mean of the two, would have clocked the partition's registers
+# some 60 ps late. The paths are written from the registers' clock pins instead.
+set register_tree [dict create]
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[lsearch -exact [lmap item [get_property $pin clocks] { get_name $item }] [get_name $clock]] < 0} continue
+    foreach edge {rise fall} {
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![dict exists $register_tree $source min $edge] || $early < [dict get $register_tree $source min $edge]} {
+        dict set register_tree $source min $edge $early
+      }
+      if {![dict exists $register_tree $source max $edge] || $late > [dict get $register_tree $source max $edge]} {
+        dict set register_tree $source max $edge $late
+      }
+    }
+  }
+}
+
 set model $::env(RESULTS_DIR)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
@@ -141,6 +166,7 @@ set kind ""
 set table ""
 set checks 0
 set arcs 0
+set trees 0
 set largest_shift 0
 set largest_raise 0
 set output {}
@@ -187,6 +213,13 @@ foreach line $lines {
           incr checks
         }
       }
+    } elseif {$kind in {min_clock_tree_path max_clock_tree_path} && $table in {cell_rise cell_fall}} {
+      set bound [string range $kind 0 2]
+      if {![dict exists $register_tree $pin $bound $edge]} {
+        error "no register behind clock pin $pin for its $kind"
+      }
+      set line [format {%s%.5f%s} $head [dict get $register_tree $pin $bound $edge] $tail]
+      incr trees
     } elseif {$earliest && $kind eq "rising_edge" && $table in {cell_rise cell_fall}} {
       if {[dict exists $arrivals $pin $edge]} {
         set gap [dict get $arrivals $pin $edge]
@@ -204,6 +237,10 @@ foreach line $lines {
 set channel [open $model w]
 puts -nonewline $channel [join $output \n]
 close $channel
+utl::report [format "Model %s: %d clock tree path values from the registers alone" [file tail $model] $trees]
+if {!$trees} {
+  error "no clock tree path in the model of $design"
+}
 utl::report [format "Model %s: %d check values raised to the derated margin or written as transition tables (at most %.1f ps over the writer's), %d clock-to-output tables moved to the earliest arrival (at most %.1f ps)" \
   [file tail $model] $checks $largest_raise $arcs $largest_shift]
 if {!$template_written} {
