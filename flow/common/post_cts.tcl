@@ -153,9 +153,10 @@ proc pick_tap {taps wanted x y} {
   return $best
 }
 
-# A tap higher up the tree lies far from the SRAM. Its buffer goes halfway, so that the tap's
-# net carries half the wire: hung on the tap itself, the wire slowed the tree's root delay
-# chain by 16 ps at FF and moved every ungated register with it.
+# A tap higher up the tree lies far from the SRAM. A buffer of its own beside the tap drives
+# the wire, and the SRAM's buffer moves next to the SRAM. Hung on the tap itself, the wire slowed
+# the tree's root delay chain by 16 ps at FF and moved every ungated register with it, and with
+# the SRAM's buffer halfway along (P20) coherent bank 3's clock pins saw 156 ps of slew at TT.
 set hold_target [expr {double($::env(HOLD_SLACK_MARGIN))}]
 set setup_keep [expr {2.0 * $::env(SETUP_SLACK_MARGIN)}]
 dict for {macro_name buffer} $memory_buffers {
@@ -169,31 +170,58 @@ dict for {macro_name buffer} $memory_buffers {
       break
     }
   }
+  set name [regsub -all {[^A-Za-z0-9]+} $macro_name _]
+  set tap_buffer ""
+  lassign [$buffer getLocation] buffer_x buffer_y
   for {set try 0} {$try < 4 && $hold < $hold_target} {incr try} {
-    set feed [$input getNet]
-    set feed_driver [$feed getFirstOutput]
-    set feed_arrival [get_property [get_pins [string map {\\ {}} "[[$feed_driver getInst] getName]/Y"]] arrival_min_rise]
+    set feed [expr {$tap_buffer eq "" ? [$input getNet] : [[$tap_buffer findITerm A] getNet]}]
+    set feed_driver [[$feed getFirstOutput] getInst]
+    set feed_arrival [get_property [get_pins [string map {\\ {}} "[$feed_driver getName]/Y"]] arrival_min_rise]
     set tap [pick_tap [register_taps] [expr {$feed_arrival - ($hold_target - $hold)}] $pin_x $pin_y]
     if {$tap eq "" || [lindex $tap 0] eq $feed} break
     lassign $tap tap_net tap_arrival tap_x tap_y
-    lassign [$buffer getLocation] old_x old_y
-    $input disconnect
-    $input connect $tap_net
-    $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+
+    set created [expr {$tap_buffer eq ""}]
+    if {$created} {
+      set tap_buffer [odb::dbInst_create $block [$buffer getMaster] "clkbuf_memory_${name}_tap"]
+      $tap_buffer setPlacementStatus PLACED
+      set wire [odb::dbNet_create $block "clknet_memory_${name}_tap"]
+      $wire setSigType CLOCK
+      [$tap_buffer findITerm Y] connect $wire
+      $input disconnect
+      $input connect $wire
+      $buffer setLocation [expr {round($pin_x + 0.1 * ($tap_x - $pin_x))}] [expr {round($pin_y + 0.1 * ($tap_y - $pin_y))}]
+    } else {
+      lassign [$tap_buffer getLocation] old_x old_y
+    }
+    set tap_input [$tap_buffer findITerm A]
+    $tap_input disconnect
+    $tap_input connect $tap_net
+    $tap_buffer setLocation $tap_x $tap_y
     estimate_parasitics -placement
     lassign [memory_slacks $macro] new_hold new_setup
     if {$new_setup < $setup_keep || $new_hold <= $hold} {
-      $input disconnect
-      $input connect $feed
-      $buffer setLocation $old_x $old_y
+      if {$created} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $tap_buffer
+        odb::dbNet_destroy $wire
+        set tap_buffer ""
+        $buffer setLocation $buffer_x $buffer_y
+      } else {
+        $tap_input disconnect
+        $tap_input connect $feed
+        $tap_buffer setLocation $old_x $old_y
+      }
       estimate_parasitics -placement
       break
     }
     set hold $new_hold
     set setup $new_setup
   }
+  set source [expr {$tap_buffer eq "" ? [$input getNet] : [[$tap_buffer findITerm A] getNet]}]
   utl::report [format "SRAM clock %s: fed from %s, input hold %.1f to %.1f ps at FF, setup %.1f ps at SS" \
-    $macro_name [[$input getNet] getName] $start_hold $hold $setup]
+    $macro_name [$source getName] $start_hold $hold $setup]
 }
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement

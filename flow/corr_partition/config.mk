@@ -8,6 +8,10 @@ export DESIGN_NICKNAME = corr_partition
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*.sv)) \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/corr_partition/flow.sdc
+# The ECO's own constraints, but not for the views that it writes for the top
+ifeq ($(FLOW_VARIANT)$(ABSTRACT_CORNER),eco)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/corr_partition/eco.sdc
+endif
 
 include $(PROJECT_ROOT)/flow/common/settings.mk
 
