@@ -384,6 +384,18 @@ check-clock-arrivals-fails:
 check-flat-timing-fails:
 	@$(call EXPECT_FAILURE,scripts/flat_timing.sh --out $(BUILD)/flat_bad --corners slow --mode short=tests/cases/flat_short_period.sdc,$(BUILD)/flat_bad.log,setup short/slow)
 
+# Hold cells of both finished levels by the path they serve, with RUNS naming the partition's
+# and the top's run for the tables (make hold-classes RUNS="P19 T19")
+.PHONY: hold-classes hold-classes-fails
+hold-classes:
+	@set -- $(RUNS); status=0; for level in $(LEVELS); do \
+	  scripts/hold_classes.sh --level $$level --build $(BUILD) $${1:+--run $$1} || status=1; \
+	  [ $$# -eq 0 ] || shift; done; exit $$status
+
+# The partition's first hold cell with its output left open
+hold-classes-fails:
+	@$(call EXPECT_FAILURE,scripts/hold_classes.sh --level corr_partition --build $(BUILD) --edit tests/cases/hold_cell_open.sed --out $(BUILD)/hold_classes_bad,$(BUILD)/hold_classes_bad.log,hold cells drive no load)
+
 # Cells, flops and area by unit of both levels into doc/units.rst, with RUNS naming the
 # partition's and the top's run (make unit-table RUNS="P13 T12")
 .PHONY: unit-table unit-table-fails

@@ -149,3 +149,79 @@ The kit's Verilog models of ``fakeregfile_64x64`` and ``fakeregfile_32x46`` have
 their writes, unlike their LEF and Liberty. The project uses its own models, written from the
 Liberty views, which return unknown data on a read and a write of one address in the same cycle.
 Every bench run fails on an unknown output, so a schedule collision shows in the bench.
+
+Clock and scan change for hold recovery
+---------------------------------------
+
+The change of ``facd011`` and ``16db72d`` moves each SRAM's clock to an earlier tap of the ungated
+register tree, orders each scan chain depth first over the clock tree and lets hold repair use the
+kit's hold cells. It was reviewed by reading, arithmetic and read-only timing sessions on the
+partition's databases by one reviewer who had no part in it, with the requirements and the two
+commits. The review came after the change's first runs (P20 and the top's clock tree trials T20)
+and while the flow run of ``16db72d`` (P21) was at its clock tree stage, not before them. Each row
+gives the failing case, what changed and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``write_timing_model`` takes the earliest clock sink for ``min_clock_tree_path``, and with
+       the SRAM clocks moved up the tree that sink is an SRAM. P20's slow view read 215.0 / 402.9 ps
+       against 354.7 / 461.6 ps on P19, while its registers' mean was 392.1 ps. The top balances
+       each partition pin with the mean of the two figures, so it would clock the partitions'
+       registers some 60 ps late at SS and 34 ps late at FF against its own, and paths from the
+       spine into the partitions would lose that much hold.
+     - high
+     - ``abstract.tcl`` writes both paths from the registers' clock pins alone (``fbb160b``,
+       311.8 / 402.9 ps on P20's slow view). It went into P21 before that run's abstract stage.
+     - The top's clock tree log (partition pins with their views' insertion) and sign-off
+       ``slack`` of ``ndola_corr`` in run T21; ``make check-flat-timing``
+   * - C2
+     - P20's ``scan_in[1]`` reaches the first flop of its chain over a bare 53 ps wire. The shift
+       mode's port budgets take a reference register 10.8 ps earlier at SS than the functional
+       mode's, and the flow times the functional mode alone, so hold read -12.8 ps at SS and
+       -4.1 ps at TT in shift (P19 met it with +26.1 ps, over its stacked buffers).
+     - high
+     - The partition's ECO reads ``constraints/corr_partition/eco.sdc``, which asks the scan
+       inputs for 20 ps more hold (``6ed879c``), and repairs hold below 5 ps (``16db72d``).
+     - P20e, the ECO stage alone on P20's routed database: sign-off ``slack`` passed with hold
+       +19.4 ps at SS and +11.4 ps at TT in shift, +6.1 ps at FF. Not yet in one flow run with
+       the other changes.
+   * - C3
+     - A moved SRAM clock buffer stood halfway along a wire of up to 123 um, and nothing repaired
+       the SRAM clock pins after the move. Coherent bank 3 read 227.6 ps of slew at SS on P20's
+       clock tree database, above the SRAM view's 227 ps limit, and 156 ps at TT once routed.
+     - medium
+     - A buffer of its own stands at the tap and drives the wire, and the SRAM's buffer stands
+       beside the SRAM (``6ed879c``).
+     - The clock tree stage on P20's placement: every SRAM clock pin 75.5 ps or less at SS. Not
+       yet routed.
+   * - C4
+     - The 40 ps of SRAM input setup kept at the move is read on placement estimates. Slot-state
+       bank 2 kept 48.9 ps at the clock tree stage and opened global routing's repair at -7.5 ps.
+       Resizing closed it, and P20's routed result has +52.0 ps.
+     - low
+     - Open. The move could keep the drift seen between the two stages (about 60 ps) on these
+       inputs.
+     - Sign-off ``slack`` (setup in the functional mode at SS)
+   * - C5
+     - The rescue turns hold cells back into buffers only on paths below 0 ps of setup at the
+       clock tree stage, and only on each endpoint's worst path, while repair aims 20 ps past the
+       limit. The routing stage may place hold cells without a rescue. No failing path was seen.
+     - low
+     - Open.
+     - Sign-off ``slack``; hold cells by stage in the run record
+
+The reviewer found no problem in the SRAMs' read, write and clock-to-output paths (smallest
+margins on P20's routed database 10.9 ps of input hold, 52.0 ps of input setup, 25.3 ps of read
+hold), the chain lengths (578 and 584), their clocks and ends (no synchronizer first stage, ends
+within 7.6 ps of the mean, port registers within 16.9 ps against 47 ps), the register clock pin
+slew (44 ps at worst) or the order of the flow's loops, which is fixed. The review did not cover
+the top's own chains, a top built on P20's views, flat timing, IR drop, power, DRC or a second run
+of the same flow.

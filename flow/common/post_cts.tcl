@@ -316,8 +316,7 @@ proc tree_walk {node children flops sum count} {
 # The first and last flop of a chain are port registers, whose clock must arrive within the port
 # skew limit of the mean (P9: 50.6 ps from the mean against 47 ps for the latest and earliest),
 # so the two flops nearest the mean take the ends. Each costs one step that hold repair covers.
-# Nearest counts at both corners: chosen at FF alone, P20's first flop of chain 1 arrived 43 ps
-# after the reference at SS, and its scan input missed hold there by 2.0 ps after routing.
+# Nearest counts at FF and SS together, since the port skew limit is read at SS.
 set total_fast 0.0
 set total_slow 0.0
 dict for {pin arrival} $arrivals {
