@@ -78,6 +78,20 @@ proc scan::connect_chain {chain flops} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+
+  # Scan input: through the port buffer where there is one. Bypassed, the buffer was removed
+  # as unloaded, and sign-off's port buffer check failed on P21's scan_in[0], whose hold repair
+  # had put a hold cell, not a buffer, at the port.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_in_$chain"]
+      }
+      set net [$output getNet]
+      break
+    }
+  }
   foreach flop $flops {
     set input [$flop findITerm SI]
     $input disconnect
