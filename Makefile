@@ -365,6 +365,20 @@ check-banks: $(BANK_WORK)/obj/bench
 check-banks-fails: $(BANK_WORK)/obj/bench
 	@$(call EXPECT_FAILURE,$(call BANK_CHECK,$$(cat tests/cases/bank_programs_without_workload.txt),$(BANK_WORK)/partial_run.log),$(BANK_WORK)/partial.log,BANK COVERAGE FAIL: 96 bank addresses never exercised)
 
+# The bench's twelve runs on both final netlists at once, the top's netlist around the
+# partition's netlist in all eight partitions. The compile takes about seven minutes, so it runs
+# outside CI. Bank addresses are counted at the coherent macros' pins.
+.PHONY: check-rebank check-rebank-fails
+check-rebank:
+	scripts/rebank_pair.sh
+
+# A missing partition netlist, and bits 4 and 5 of the noncoherent bank's read data crossed in
+# the partition's netlist
+REBANK_MISSING := $(BUILD)/rebank_pair/missing/final.v
+check-rebank-fails:
+	@$(call EXPECT_FAILURE,scripts/rebank_pair.sh --partition-netlist $(REBANK_MISSING) +test=workload,$(BUILD)/rebank_missing.log,no netlist at $(REBANK_MISSING))
+	@$(call EXPECT_FAILURE,scripts/rebank_pair.sh --edit tests/cases/noncoherent_read_bits_swapped.sed +test=workload,$(BUILD)/rebank_swapped.log,power words differ)
+
 # Flat timing of both finished levels, every mode and corner
 .PHONY: check-flat-timing check-flat-timing-fails
 check-flat-timing:

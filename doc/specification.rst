@@ -573,8 +573,15 @@ Sign-off's ``gatesim`` check (``signoff run signoff/corr_partition.toml --only g
 with ``signoff/ndola_corr.toml``) runs the testbench's twelve runs on the synthesized and on the final
 netlist of a level, each from three random starts and from all ones, and a run passes only when all
 four pass. The partition's runs place the partition's netlist in all eight partitions under the RTL
-top. The top's runs take the top's netlist with its partitions from RTL, so no run holds both
-netlists at once. The partition's set runs ``generation`` alone where the top's chains
+top. The top's runs take the top's netlist with its partitions from RTL. ``make check-rebank`` holds
+both final netlists at once: the top's final netlist with the partition's final netlist in all
+eight partitions, about 420,700 cells and 72 macros, in Verilator. It runs the testbench's twelve
+runs from one start and counts the coherent bank addresses at the macros' pins, leaving out what
+the netlist's power-up state strobes before the core reset first ends. The compile takes about
+seven minutes and the twelve runs about two, four at a time, so it runs outside CI. On the final
+netlists of P19 and T19 (release 1.0's flow rebuilt, whose results equal P18's and T18's) every
+run passed with the profiles and time tags of the table, and with the addresses of its last
+column. The partition's set runs ``generation`` alone where the top's chains
 ``generation,readout_queue``. The table gives the counts on the final netlists of release 1.0, from
 the recorded sign-off runs P18 and T18: their 192 logs (two levels, two netlists, twelve runs, four
 starts) were read for the bench's closing lines, every run passed, and each run's counts were the
