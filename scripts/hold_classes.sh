@@ -183,17 +183,17 @@ done <"$out/pairs.tsv"
 
 awk -F'\t' -v run="$run" -v level="$level" -v total="$total" -v shared="$shared" \
   -v rst="$out/classes.rst" '
-  FILENAME ~ /classes/ && FNR > 1 {
+  FILENAME ~ /classes\.tsv$/ && FNR > 1 {
     cells += $2
     area += $3
     printf "%-40s %6d %7.2f %5s %7s %7s %6s %6s %6s %7s %6s\n", $1, $2, $3, $7, $8, $9, $10, $11,
       $12, $14, $15
     row[++rows] = $0
   }
-  FILENAME ~ /pairs/ && FNR > 1 && pairs < 8 {
+  FILENAME ~ /pairs\.tsv$/ && FNR > 1 && pairs < 8 {
     pair[++pairs] = $0
   }
-  FILENAME ~ /classes/ && FNR == 1 {
+  FILENAME ~ /classes\.tsv$/ && FNR == 1 {
     printf "%-40s %6s %7s %5s %7s %7s %6s %6s %6s %7s %6s\n", "class", "cells", "um2", "holds",
       "launch", "capture", "clk-q", "wire", "hold", "require", "slack"
   }

@@ -155,9 +155,9 @@ and `runs/p18_t18_release.rst`.
   mode (6,201 endpoints on the partition).
 - The partition's views beyond a 320 ps input transition are extrapolated from the table's last
   two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
-- The rebank evidence runs the partition's final netlist under the RTL top and the top's final
-  netlist around RTL partitions; no run holds both netlists at once (specification, Rebank
-  evidence). Its figures are P18's and T18's, read from their sign-off's gate-level logs.
+- The rebank evidence with both final netlists at once (`make check-rebank`) ran from one start
+  only, on P19 and T19 (release 1.0's flow rebuilt); sign-off's random and all-ones starts were
+  not repeated for that pairing, and it has not yet run on the release 1.1 candidates.
 
 ## Release 1.0
 
@@ -234,5 +234,8 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   `make check-clock-arrivals` (clock arrival of every register of the finished top by group,
   clock gate and branch, with a bound on the spread of its main tree), `make check-banks` (every
   address of the 32 coherent banks written and read in the RTL bench) and `make unit-table
-  RUNS="P T"` (cells, flops and area by unit into `doc/units.rst`), each with a `-fails` target
+  RUNS="P T"` (cells, flops and area by unit into `doc/units.rst`), `make hold-classes RUNS="P T"`
+  (every hold cell of both finished levels by the path that it serves, with a typical path's clock
+  arrivals, clock-to-output, wire and requirement at FF) and `make check-rebank` (the bench's
+  twelve runs on both final netlists at once, about eight minutes), each with a `-fails` target
   that shows it rejects a bad input (`check-floorplan-fails` for the floorplan script).
