@@ -27,10 +27,6 @@ include flow/common/kit.mk
 # The platform's list bars the small delay cells and, until scan replacement, the scan flops
 # and clock gates. DFFHQx4 has no scan twin, so synthesis must never pick it.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-# The routing stage's hold repair may take the hold cells HB1xp67 to HB4xp67, so its list names
-# the other xp cells by kind.
-DONT_USE_ROUTE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
-  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
@@ -113,7 +109,7 @@ place-%: floorplan-%
 cts-%: place-%
 	$(call stage,$*,cts,place,$(call ORFS,$*) $(STEPS_cts))
 route-%: cts-%
-	$(call stage,$*,route,cts,$(call ORFS,$*) DONT_USE_CELLS="$(DONT_USE_ROUTE_CELLS)" $(STEPS_route))
+	$(call stage,$*,route,cts,$(call ORFS,$*) $(STEPS_route))
 final-%: route-%
 	$(call stage,$*,final,route,$(call ORFS,$*) $(STEPS_final) && $(call PUBLISH_final,$*))
 

@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # tree database with its hold buffers taken out. With the hold cells allowed for the repair
 # alone, it put 1,630 HB4xp67 (about 38 ps each, 0.102 um2 against 0.073) on the same database
 # and left 1 path 8 ps short, where one hold cell is more than the setup slack allows. A second
-# pass with the hold cells barred again covers such paths with buffers.
+# pass with the hold cells barred again covers such paths with buffers. Later stages keep them
+# barred: in T21 the global routing stage's repair, with them allowed, added some 390 hold cells
+# without the rescue, and the core reset's fanout into correction/band_table, +208.1 ps at the
+# clock tree stage, opened the ECO at -34.4 ps.
 #
 # The repair sizes a hold cell's setup cost at a nominal input edge. Behind a loaded flop output
 # (150 ps at SS) HB4xp67 takes 146 ps there, and on the top's first clock tree run with hold
