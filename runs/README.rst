@@ -120,6 +120,105 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - P22
+     - ``dbb0f51`` clean clone from an empty build folder (4 threads)
+     - views; sign-off (own folder) passed its first 23 checks, the rest not ended when recorded
+     - 40,677 synthesized
+     - +17.06 after the ECO (its own constraints)
+     - 
+     - 412 finished, 41.7 um²
+     - 
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - T21
+     - ``16db72d`` clean clone (``make signoff``), moved to ``fbb160b`` before the partition's abstract stage; partition views from P21
+     - GDS after its ECO; sign-off ``slack`` failed (setup −18.7 at SS, 3 tracking endpoints), 24 other checks passed, ``mutants`` and ``drc`` not ended when recorded; flat timing failed on the same paths
+     - 37,109 synthesized, 42,937 finished
+     - −59.64 after the ECO (flow constraints, ``partitions[0]`` ``scan_in[6]``)
+     - 
+     - 1,784 (CTS), 2,178 (GRT), 2,247 finished, 225.3 um²
+     - 0
+     - 
+     - 7,464 (unit table)
+     - ``p19_p22_hold_recovery.rst``
+   * - P21
+     - as T21
+     - views; full sign-off run recorded, ``SIGNOFF FAIL`` (26 passed; ``electrical``: ``scan_in[0]`` without port buffer)
+     - 40,677 synthesized, 41,697 finished
+     - +22.7 (sign-off)
+     - 
+     - 469 finished, 47.7 um²
+     - 0
+     - 0 (router)
+     - 6,130.7
+     - ``p19_p22_hold_recovery.rst``
+   * - T20
+     - ``facd011`` clock tree stage on T19's placement and P19's views, without and with the hold cell rescue (4 threads)
+     - CTS
+     - 
+     - −39.9 without, −7.3 with the rescue (placement parasitics)
+     - 
+     - 1,749 (177.9 um²) without, 1,780 (179.8 um²) with the rescue
+     - 
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - P20c
+     - ``6ed879c`` clock tree stage on P20's placement (4 threads)
+     - CTS
+     - 
+     - +14.6
+     - 
+     - 377 (38.4 um²)
+     - 
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - P20e
+     - ``6ed879c`` ECO stage alone on P20's routed database (4 threads)
+     - ECO; ``signoff --only slack`` passed (hold +6.1 at FF, +19.4 in shift at SS)
+     - 
+     - +11.4 (sign-off)
+     - 
+     - 10 cells added or resized
+     - 
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - P20
+     - ``facd011`` without the hold cell rescue, from P19's placement (6 threads)
+     - views
+     - 40,677 synthesized
+     - +11.18 after the ECO (flow constraints); hold −2.02 at SS
+     - 
+     - 438 (CTS), 471 finished, 48.0 um²
+     - 0
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - T19
+     - ``ec525c6`` clean clone from an empty build folder (release 1.0's flow rebuilt); partition views from P19
+     - GDS after its ECO; ECO log and hold cells equal T18's
+     - 37,109 synthesized, 48,917 finished
+     - +5.07 after the ECO (flow constraints)
+     - 
+     - 7,328 (CTS), 8,022 finished, 585.9 um²
+     - 0
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
+   * - P19
+     - ``ec525c6`` clean clone from an empty build folder
+     - views; ECO log and hold cells equal P18's
+     - 40,677 synthesized, 46,474 finished
+     - +13.69 after the ECO (flow constraints)
+     - 
+     - 3,546 (CTS), 4,157 finished, 303.0 um²
+     - 0
+     - 
+     - 
+     - ``p19_p22_hold_recovery.rst``
    * - T18
      - ``74b5c1e`` clean clone from an empty build folder (``make signoff``, release 1.0); partition views from P18
      - GDS after its ECO; full sign-off run recorded, ``SIGNOFF PASS`` (29 passed); all own checks pass; synthesis to final stage byte for byte T16's

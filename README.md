@@ -36,6 +36,9 @@ off both:
 in `runs/p18_t18_release.rst`, and `runs/signoff.csv` holds the figures that its `--record` wrote.
 What is still open is listed under Open.
 
+Release 1.1 (hold and clock-tree recovery) is under way and not made; see Release 1.1 below.
+Its changes are in the flow and constraints only.
+
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
 
@@ -95,6 +98,11 @@ The attempts behind each fix, including the ones that failed, are in
 and `runs/p18_t18_release.rst`.
 
 ## Open
+
+- Release 1.1 is not made (Release 1.1 above and `runs/p19_p22_hold_recovery.rst`): no
+  `make signoff` of one commit has passed with the hold recovery (T21: setup -18.7 ps at SS on
+  three tracking endpoints behind hold cells), and the top's main-tree spread (223.7 ps on T21)
+  has no balancing step.
 
 - The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
   and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
@@ -172,6 +180,29 @@ unit from the release build. With the release come the memory map (`doc/memory_m
 integration notes (`doc/integration.rst`, on P18 and T18), the cells by unit (P18 and T18) and the
 rebank evidence in the specification (P18 and T18). To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff
 THREADS=8`.
+
+## Release 1.1 (not made)
+
+Release 1.1 is to take out the hold repair that release 1.0 carries (4,157 hold buffers in the
+partition, 8,022 at the top) at its causes, with every release 1.0 target still met. The causes,
+found by `make hold-classes` on release 1.0's flow rebuilt (P19, T19), are the SRAMs' clocks
+(2,734 of the partition's hold cells stand at SRAM inputs), the scan order (994 and 3,636 cells on
+scan hops across clock gates) and the hold buffer itself (BUFx2, about 12 ps at FF; the tracking
+unit's paths from its early branch into the main tree carried 29 each). The clock tree stage now
+feeds each SRAM's clock from an earlier tap of the register tree, orders each scan chain along the
+clock tree and repairs hold with the kit's hold cells; the partition's views give the registers'
+clock insertion, and the partition's ECO asks its scan inputs for 20 ps more hold. The change was
+reviewed by one reviewer with no part in it (`doc/design_review.rst`, C1 to C5), after its first
+runs.
+
+One `make signoff` (P21, T21, commit `fbb160b`) cut the hold cells to 469 (47.7 um²) in the
+partition and 2,247 (225.3 um²) at the top, against targets of 2,078 and 4,011, and the standard
+cells to 41,697 and 42,937. It did not pass: the partition's sign-off failed the port buffer
+check on `scan_in[0]` (fixed in `dbb0f51`), and the top's failed setup by 18.7 ps at SS on three
+tracking endpoints, on a path that carries two hold cells (one of them from the routing stage,
+whose repair no longer uses them since `b53ef85`). The top's main tree still spreads 223.7 ps at SS against the 150 ps aimed at; no
+step balances it yet. The runs are recorded in `runs/p19_p22_hold_recovery.rst`, with a
+before-and-after table and the open items.
 
 ## Repository
 
