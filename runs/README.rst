@@ -122,9 +122,9 @@ is in the file named in the last column.
      - ``p9_p11_partition_fixes.rst``
    * - P22
      - ``dbb0f51`` clean clone from an empty build folder (4 threads)
-     - views; sign-off (own folder) passed its first 23 checks, the rest not ended when recorded
+     - views; sign-off without ``--record`` (own folder): every design check passed (28), ``record`` failed (cell area and wire length differ from release 1.0's figures)
      - 40,677 synthesized
-     - +17.06 after the ECO (its own constraints)
+     - +17.1 (sign-off)
      - 
      - 412 finished, 41.7 um²
      - 
@@ -133,7 +133,7 @@ is in the file named in the last column.
      - ``p19_p22_hold_recovery.rst``
    * - T21
      - ``16db72d`` clean clone (``make signoff``), moved to ``fbb160b`` before the partition's abstract stage; partition views from P21
-     - GDS after its ECO; sign-off ``slack`` failed (setup −18.7 at SS, 3 tracking endpoints), 24 other checks passed, ``mutants`` and ``drc`` not ended when recorded; flat timing failed on the same paths
+     - GDS after its ECO; full sign-off run recorded, ``SIGNOFF FAIL`` (27 passed; ``slack``: setup −18.7 at SS on 3 tracking endpoints; ``levels``: P21 failed); flat timing failed on the same paths
      - 37,109 synthesized, 42,937 finished
      - −59.64 after the ECO (flow constraints, ``partitions[0]`` ``scan_in[6]``)
      - 

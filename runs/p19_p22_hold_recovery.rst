@@ -217,9 +217,17 @@ a 47 ps edge) and ``tracking/hold10293`` of the clock tree stage (110.3 ps). The
 timing failed on the same endpoints (setup -18.7 ps at SS); the other own checks that had ended
 passed (scan shift, four-state, latency, SLVT share, floorplan).
 
-When this record was written (23:45 UTC) T21's sign-off had passed 24 more checks, among them
-``clocks``, ``electrical``, ``ir``, ``routing``, ``gatesim`` and ``power``, and its ``mutants`` and
-``drc`` had not ended; its verdict can only be ``SIGNOFF FAIL``.
+T21's sign-off ended at 23:50 UTC (``make signoff`` itself was still in its last own check):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail corr_partition: build/signoff/corr_partition/report.json says FAIL
+   figures: ... cell_area_um2=7463.9 ... power_mw=715.83 period_ns=0.941 setup_slack_ns=-0.018738 hold_slack_ns=0.005125 ...
+   SIGNOFF FAIL ndola_corr (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` fails because P21's sign-off failed. ``clocks``, ``electrical``, ``ir``, ``routing``,
+``drc``, ``gatesim`` and ``mutants`` passed. Hold at sign-off was +5.1 ps.
 
 P22: the partition of dbb0f51
 -----------------------------
@@ -245,10 +253,22 @@ finished database has 412 hold cells (41.7 um²):
    functional between units                     13    1.33     1   194.4   228.6   33.3    0.4   39.8     5.3
    total (50 cells serve several classes)      412   41.70
 
-``signoff run signoff/corr_partition.toml -j 4`` on P22 (own folder, from 23:13 UTC) had passed
-all of its first 23 checks when this record was written, ``lock`` (the locked limits compared),
-``electrical`` (the port buffer check) and ``slack`` among them; ``drc``, ``gatesim`` and
-``mutants`` had not ended.
+``signoff run signoff/corr_partition.toml -j 4`` on P22 (own folder, without ``--record``, 23:13
+to 23:54 UTC) passed every check of the design, ``lock`` (the locked limits compared),
+``electrical`` (the port buffer check), ``slack``, ``drc``, ``gatesim`` and ``mutants`` among them.
+Its one failure is the ``record`` check, which compares the figures with those that release 1.0
+recorded:
+
+.. code-block:: text
+
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 6125.8, recorded as 6520.9 (within 130)
+           fail wire_length_um: 2.6692e+05, recorded as 4.1011e+05 (within 8.2e+03)
+   figures: ... cell_area_um2=6125.8 wire_length_um=2.6692e+05 power_mw=88.315 period_ns=0.941 setup_slack_ns=0.017059 hold_slack_ns=0.006159 ...
+   SIGNOFF FAIL corr_partition (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` records the figures (``--record``), which leaves that check out. P22 is not
+signed off by this run, and no top has been built on its views.
 
 Before and after
 ----------------
@@ -279,11 +299,11 @@ databases, the spread from ``scripts/clock_arrivals.sh``, the rest from sign-off
      - at most 150 ps
    * - Setup at SS
      - partition +13.7 ps, top +16.0 ps (sign-off)
-     - partition +22.7 ps (sign-off), top -59.64 ps (ECO, flow's constraints)
+     - partition +22.7 ps, top -18.7 ps (sign-off)
      - not lower
    * - Hold at FF
      - partition +1.1 ps, top +3.5 ps (sign-off)
-     - partition +6.8 ps (sign-off), top +5.12 ps (ECO)
+     - partition +6.8 ps, top +5.1 ps (sign-off)
      - met
    * - Finished standard cells
      - partition 46,474, top 48,917
@@ -291,7 +311,7 @@ databases, the spread from ``scripts/clock_arrivals.sh``, the rest from sign-off
      -
    * - Cell area
      - partition 6,520.9 um², top 7,862.0 um²
-     - partition 6,130.7 um² (sign-off), top 7,464 um² (unit table)
+     - partition 6,130.7 um², top 7,463.9 um² (sign-off)
      -
    * - Clock tree cells
      - partition 1,733 (285 um²), top 2,369 (404 um²)
@@ -299,7 +319,7 @@ databases, the spread from ``scripts/clock_arrivals.sh``, the rest from sign-off
      -
    * - ``power_mw`` with the workload
      - partition 88.65, top 719.38
-     - partition 88.29, top not read (T21's sign-off had not ended)
+     - partition 88.29, top 715.83
      -
 
 The hold targets are met in P21 and T21, but neither level is signed off, so they do not yet

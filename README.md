@@ -120,7 +120,9 @@ and `runs/p18_t18_release.rst`.
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
   of those not measured again.
-- CI (`make ci`, three lanes): a clean-clone run of `e48f1ca` with an empty HOME and
+- CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
+  machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s)
+  and `b53ef85` (3,134 s). A clean-clone run of `e48f1ca` with an empty HOME and
   `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 531 s; one of `11cac92`
   took 592 s, one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
@@ -200,7 +202,10 @@ partition and 2,247 (225.3 um²) at the top, against targets of 2,078 and 4,011,
 cells to 41,697 and 42,937. It did not pass: the partition's sign-off failed the port buffer
 check on `scan_in[0]` (fixed in `dbb0f51`), and the top's failed setup by 18.7 ps at SS on three
 tracking endpoints, on a path that carries two hold cells (one of them from the routing stage,
-whose repair no longer uses them since `b53ef85`). The top's main tree still spreads 223.7 ps at SS against the 150 ps aimed at; no
+whose repair no longer uses them since `b53ef85`). The partition of `dbb0f51` (P22: 412 hold
+cells, 41.7 um², setup +17.1 ps, hold +6.2 ps) then passed every design check of its sign-off,
+run without `--record`, which fails only because its figures differ from release 1.0's; no top
+has been built on it. The top's main tree still spreads 223.7 ps at SS against the 150 ps aimed at; no
 step balances it yet. The runs are recorded in `runs/p19_p22_hold_recovery.rst`, with a
 before-and-after table and the open items.
 
