@@ -47,7 +47,7 @@ INPUTS_floorplan = flow/common/set_rc.tcl flow/common/scan_replace.tcl flow/comm
 INPUTS_place = flow/common/scan_stitch.tcl flow/common/scan.tcl
 INPUTS_global_place = $(INPUTS_place)
 INPUTS_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan.tcl \
-  $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/hold_pads.tcl)
+  $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/balance.tcl flow/$(1)/hold_pads.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route.tcl)
 INPUTS_final = $(wildcard flow/$(1)/final.tcl)
 INPUTS_eco = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_next.tcl \

@@ -215,8 +215,11 @@ gives the failing case, what changed and what covers it.
        clock tree stage, and only on each endpoint's worst path, while repair aims 20 ps past the
        limit. The routing stage may place hold cells without a rescue. No failing path was seen.
      - low
-     - Open.
-     - Sign-off ``slack``; hold cells by stage in the run record
+     - The routing stage bars hold cells again (``b53ef85``). At the top, hold cells on paths
+       below 60 ps of setup slack at the clock tree stage turn back into buffers
+       (``HOLD_RESCUE_SLACK``), since T21's tracking path read +22 ps there and -18.7 ps at
+       sign-off. The rescue still reads each endpoint's worst path only.
+     - Sign-off ``slack`` of the release run; hold cells by stage in the run record
 
 The reviewer found no problem in the SRAMs' read, write and clock-to-output paths (smallest
 margins on P20's routed database 10.9 ps of input hold, 52.0 ps of input setup, 25.3 ps of read
@@ -225,3 +228,126 @@ within 7.6 ps of the mean, port registers within 16.9 ps against 47 ps), the reg
 slew (44 ps at worst) or the order of the flow's loops, which is fixed. The review did not cover
 the top's own chains, a top built on P20's views, flat timing, IR drop, power, DRC or a second run
 of the same flow.
+
+Main-tree balance at the top
+----------------------------
+
+``flow/ndola_corr/balance.tcl`` changes the top's register tree after the tree builder. Late
+leaves without a clock gate move to feeds of their own from the register root, late clock gates
+move one stage up, and early leaves and gates get delay chains so that the registers fall within
+a 95 ps window at the clock tree stage. One reviewer with no part in the change read the first
+version, with the requirements, T21's per-leaf table and its clock arrival table, before any run
+of it (B1 to B12). The same reviewer read the revision while its first clock tree trial ran (R1 to
+R8). Both reviews were by reading, arithmetic and read-only sessions on an earlier clock tree
+database. The trials ran the clock tree stage alone on T21's placement with P21's views, 4
+threads (``runs/p23_t24_balance.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Register names lost their escapes before the instance lookup, so the first call stopped
+       the stage.
+     - high
+     - The database pin comes from the timer's pin.
+     - Every trial ran the step to its end.
+   * - B2
+     - Late leaves moved earlier with no setup check, as ``early_readers`` refuses for T12's
+       37.7 ps miss.
+     - medium
+     - A late leaf stays unless its registers keep 40 ps of setup after the move.
+     - One leaf kept in each trial; setup at the stage's end +20.1 ps (trial 3).
+   * - B3
+     - The later taps pick registers by absolute arrival, and tap registers entered the
+       window's figures.
+     - medium
+     - The head, ``rate_count`` and core reset registers and every register on a tap buffer are
+       left out. The delayed tap then takes ``rate_count`` alone, and the registers it took in
+       T21 stay on the main tree near the median, where hold repair pads their paths from the
+       early branch.
+     - Trial logs (delayed tap 3 registers); hold cells at the stage's end
+   * - B4
+     - A 120 ps window with stages rounded down could end near 165 ps on the final database.
+     - medium
+     - 95 ps, rounded to the nearest stage in a second round at the measured delay, and the
+       spread reported at the end of the stage.
+     - Trial 3: 109 ps at SS at the stage's end. The release run's final database.
+   * - B5
+     - The late chain could overshoot the median.
+     - low
+     - The first round adds half the stages.
+     - Trial 3: moved registers at 592 ps against a median of 591 ps
+   * - B6
+     - The feed from the register root runs up to 155 um and ends the clock path that the moved
+       registers share with the rest of the tree some 60 ps from the pin.
+     - medium
+     - The drive stands at the late leaves' centre, and a feed more than 50 um from it gets a
+       repeater halfway (R1). The shared path is not restored; the stage's timing reads it.
+     - Trial 3: 54.9 ps of slew at SS on the new nets. Sign-off ``slack`` and ``clocks``
+   * - B7
+     - Moving a gate up checked neither its driver nor its enable.
+     - medium
+     - The gate moves only from a tree builder's buffer, and its enable and registers keep 40 ps
+       of setup.
+     - Trial logs (22 gate moves)
+   * - B8
+     - One chain a leaf under an early gate, and one stage delay shared by all leaves.
+     - low
+     - A gate whose leaves all lie below the window gets one chain at its CLK.
+     - Trial 3: 195 stages in 193 chains
+   * - B9
+     - Chains are stacked at one spot and measured before legalisation.
+     - note
+     - None.
+     - The spread at the stage's end, after legalisation (109 ps against 110 ps before it)
+   * - B10
+     - Balanced at SS only.
+     - note
+     - The FF spread is reported too.
+     - Trial 3: 111 ps at FF
+   * - B11
+     - Nothing bounds the sample port registers' skew to the mean, which sign-off limits to
+       47 ps.
+     - medium
+     - Their leaves aim at the median instead of the window's floor. In the trials they lay
+       above the median already, so no stage was added.
+     - Sign-off ``clocks`` (port skew) of the release run
+   * - B12
+     - Comments wrong on units and figures.
+     - note
+     - Corrected.
+     -
+   * - R1
+     - ``repair_clock_nets`` repairs the clock port's net only, so the new nets stayed bare.
+     - medium
+     - Repeaters (B6).
+     - Trial 3 slew figure
+   * - R2
+     - A late leaf that stays sets the top, and the early step then raises most of the tree.
+     - medium
+     - The log names the leaf that holds the latest register.
+     - Trial 3: top 96 ps above the median after the late step, 195 early stages
+   * - R3
+     - A fixed 27 ps a stage, one pass.
+     - medium
+     - A second round at the measured delay (22.8 ps a stage in trial 3).
+     - Trial 3
+   * - R4
+     - Raised registers lose setup on the paths they launch.
+     - medium
+     - None in the step; the stage's repair and the later stages read it.
+     - Setup at the stage's end (+20.1 ps in trial 3); sign-off ``slack``
+   * - R5 to R8
+     - A stale mean in one log line, a missing check for an unusual leaf driver, dummy loads that
+       kept old feed buffers, and run time (11.5 minutes against 8.5 for the stage).
+     - note
+     - The driver check and the dummy loads are fixed.
+     - Trial logs
+
+The reviews did not cover routing, the partitions, flat timing, IR drop, power or a full run.

@@ -16,8 +16,9 @@ set block [ord::get_db_block]
 #
 # The repair sizes a hold cell's setup cost at a nominal input edge. Behind a loaded flop output
 # (150 ps at SS) HB4xp67 takes 146 ps there, and on the top's first clock tree run with hold
-# cells, paths through such cells missed setup by up to 40 ps. Hold cells on paths below zero
-# setup slack turn back into buffers before the second pass.
+# cells, paths through such cells missed setup by up to 40 ps. Hold cells on paths below
+# HOLD_RESCUE_SLACK of setup slack (0 ps unless a level sets it) turn back into buffers before
+# the second pass.
 proc hold_repair {} {
   unset_dont_use HB*xp67_ASAP7*
   repair_timing_helper
@@ -25,7 +26,8 @@ proc hold_repair {} {
 
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set swapped {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  set rescue_slack [expr {[info exists ::env(HOLD_RESCUE_SLACK)] ? $::env(HOLD_RESCUE_SLACK) : 0}]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $rescue_slack -group_path_count 10000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set name [get_full_name $pin]
       set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
@@ -35,7 +37,7 @@ proc hold_repair {} {
       dict set swapped [$inst getName] 1
     }
   }
-  utl::report "Hold cells on paths that miss setup turned into buffers: [dict size $swapped]"
+  utl::report "Hold cells on paths below $rescue_slack ps of setup slack turned into buffers: [dict size $swapped]"
   estimate_parasitics -placement
   repair_timing_helper -hold
 }

@@ -60,6 +60,11 @@ export SCAN_CHAIN_PLAN = core_clk 96 23 ring_clk 119 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+# A hold cell's delay at SS grows with its input edge far more than a buffer's, and the clock
+# tree stage reads edges on placement estimates. In T21 a tracking path with two HB4xp67 read
+# +22 ps there and -18.7 ps at sign-off, so hold cells on paths below 60 ps of setup slack
+# turn back into buffers.
+export HOLD_RESCUE_SLACK = 60
 
 # Routing
 export MAX_ROUTING_LAYER = M7

@@ -281,6 +281,7 @@ proc report_latencies {insertion} {
 # A stage of four-drive buffers starts at about 20 ps. Each round adds the stages that the gap
 # still asks for, at the delay per stage seen in the round before, and stops within half a stage.
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] balance.tcl]
 set added_registers 0
 set stage_delay 20e-12
 for {set round 0} {$round < 5} {incr round} {
@@ -596,3 +597,4 @@ check_placement -verbose
 
 # Latencies after repair and legalisation
 report_latencies $insertion
+balance_report "at the end of the stage"
