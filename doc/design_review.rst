@@ -219,7 +219,8 @@ gives the failing case, what changed and what covers it.
        below 60 ps of setup slack at the clock tree stage turn back into buffers
        (``HOLD_RESCUE_SLACK``), since T21's tracking path read +22 ps there and -18.7 ps at
        sign-off. The rescue still reads each endpoint's worst path only.
-     - Sign-off ``slack`` of the release run; hold cells by stage in the run record
+     - T24's sign-off ``slack`` (setup +6.5 ps, worst at the head tap, no hold cell on it);
+       hold cells by stage in the run record
 
 The reviewer found no problem in the SRAMs' read, write and clock-to-output paths (smallest
 margins on P20's routed database 10.9 ps of input hold, 52.0 ps of input setup, 25.3 ps of read
@@ -277,7 +278,7 @@ threads (``runs/p23_t24_balance.rst``).
      - medium
      - 95 ps, rounded to the nearest stage in a second round at the measured delay, and the
        spread reported at the end of the stage.
-     - Trial 3: 109 ps at SS at the stage's end. The release run's final database.
+     - Trial 3: 109 ps at SS at the stage's end. T24's final database: 146.3 ps at SS.
    * - B5
      - The late chain could overshoot the median.
      - low
@@ -317,7 +318,7 @@ threads (``runs/p23_t24_balance.rst``).
      - medium
      - Their leaves aim at the median instead of the window's floor. In the trials they lay
        above the median already, so no stage was added.
-     - Sign-off ``clocks`` (port skew) of the release run
+     - T24's sign-off ``clocks``: port skew 19.7 ps at SS against 47 ps
    * - B12
      - Comments wrong on units and figures.
      - note
@@ -327,7 +328,7 @@ threads (``runs/p23_t24_balance.rst``).
      - ``repair_clock_nets`` repairs the clock port's net only, so the new nets stayed bare.
      - medium
      - Repeaters (B6).
-     - Trial 3 slew figure
+     - Trial 3 slew figure; T24's sign-off clock slew 51.3 ps at TT against 60 ps
    * - R2
      - A late leaf that stays sets the top, and the early step then raises most of the tree.
      - medium

@@ -120,6 +120,61 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T24
+     - ``54af1d3`` clean clone (``make signoff``), partition views from P24
+     - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 146.3 at SS
+     - 37,109 synthesized, 43,384 finished
+     - +6.5 (sign-off, ``tracking/head_data[63]``)
+     - 
+     - 2,430 finished, 218.6 um²
+     - 0
+     - 0
+     - 7,501
+     - ``p23_t24_balance.rst``
+   * - P24
+     - ``54af1d3`` clean clone (``make signoff``)
+     - GDS, views; ``SIGNOFF PASS corr_partition: 28 passed``, the locked limits compared; byte for byte P23
+     - 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 413 finished, 41.1 um²
+     - 0
+     - 0
+     - 6,125
+     - ``p23_t24_balance.rst``
+   * - T23
+     - ``c174818`` clean clone (``make signoff``), partition views from P23
+     - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 270.6 at SS
+     - 37,109 synthesized, 42,912 finished
+     - +14.4 (sign-off, ``tracking/head_data[63]``)
+     - 
+     - 2,254 finished, 220.4 um²
+     - 0
+     - 0
+     - 7,474
+     - ``p23_t24_balance.rst``
+   * - T22a to T22e
+     - ``c174818`` and the balance step's revisions up to ``54af1d3``, on T21's placement and P21's views
+     - clock tree stage alone (4 threads); main-tree spread 224.4 (T22a) and 109.1 (T22e) at SS
+     - 
+     - +22.4 (T22a), +20.7 (T22e) (CTS)
+     - 
+     - 1,783 (T22a), 1,773 (T22e) (CTS)
+     - 
+     - 
+     - 
+     - ``p23_t24_balance.rst``
+   * - P23
+     - ``c174818`` clean clone (``make signoff``)
+     - GDS, views; ``SIGNOFF PASS corr_partition: 28 passed``, the locked limits compared
+     - 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 413 finished, 41.1 um²
+     - 0
+     - 0
+     - 6,125
+     - ``p23_t24_balance.rst``
    * - P22
      - ``dbb0f51`` clean clone from an empty build folder (4 threads)
      - views; sign-off without ``--record`` (own folder): every design check passed (28), ``record`` failed (cell area and wire length differ from release 1.0's figures)

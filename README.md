@@ -37,7 +37,9 @@ in `runs/p18_t18_release.rst`, and `runs/signoff.csv` holds the figures that its
 What is still open is listed under Open.
 
 Release 1.1 (hold and clock-tree recovery) is under way and not made; see Release 1.1 below.
-Its changes are in the flow and constraints only.
+Its changes are in the flow and constraints only. The last `make signoff` (P24, T24, commit
+`54af1d3`) passed at both levels with every own check, met the hold-cell and clock-spread
+targets, and missed one: the top's setup at sign-off (+6.5 ps) is below release 1.0's +16.0 ps.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
 need a reason from a report, a review or a failing test.
@@ -99,10 +101,12 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- Release 1.1 is not made (Release 1.1 above and `runs/p19_p22_hold_recovery.rst`): no
-  `make signoff` of one commit has passed with the hold recovery (T21: setup -18.7 ps at SS on
-  three tracking endpoints behind hold cells), and the top's main-tree spread (223.7 ps on T21)
-  has no balancing step.
+- Release 1.1 is not made (Release 1.1 below and `runs/p23_t24_balance.rst`): T24 (`54af1d3`)
+  passed sign-off at both levels and every own check, but its setup at SS, +6.5 ps at
+  `tracking/head_data[63]`, is below release 1.0's +16.0 ps (T23 of `c174818`: +14.4 ps on the
+  same register). The head registers' tap takes the first net of the register tree at or below
+  615 ps at SS and had 542 ps on T24's tree; a delay chain up to the target, as the other taps
+  have, is proposed and not run. The main-tree spread (146.3 ps on T24) meets 150 ps by 3.7 ps.
 
 - The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
   and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
@@ -121,8 +125,8 @@ and `runs/p18_t18_release.rst`.
 - The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
   of those not measured again.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
-  machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s)
-  and `b53ef85` (3,134 s). A clean-clone run of `e48f1ca` with an empty HOME and
+  machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
+  `b53ef85` (3,134 s) and `54af1d3` (2,840 s). A clean-clone run of `e48f1ca` with an empty HOME and
   `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 531 s; one of `11cac92`
   took 592 s, one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
@@ -186,28 +190,38 @@ THREADS=8`.
 ## Release 1.1 (not made)
 
 Release 1.1 is to take out the hold repair that release 1.0 carries (4,157 hold buffers in the
-partition, 8,022 at the top) at its causes, with every release 1.0 target still met. The causes,
-found by `make hold-classes` on release 1.0's flow rebuilt (P19, T19), are the SRAMs' clocks
-(2,734 of the partition's hold cells stand at SRAM inputs), the scan order (994 and 3,636 cells on
-scan hops across clock gates) and the hold buffer itself (BUFx2, about 12 ps at FF; the tracking
-unit's paths from its early branch into the main tree carried 29 each). The clock tree stage now
-feeds each SRAM's clock from an earlier tap of the register tree, orders each scan chain along the
-clock tree and repairs hold with the kit's hold cells; the partition's views give the registers'
-clock insertion, and the partition's ECO asks its scan inputs for 20 ps more hold. The change was
-reviewed by one reviewer with no part in it (`doc/design_review.rst`, C1 to C5), after its first
-runs.
+partition, 8,022 at the top) at its causes, and to balance the top's main tree to within 150 ps
+at SS, with every release 1.0 target still met. The causes, found by `make hold-classes` on
+release 1.0's flow rebuilt (P19, T19), are the SRAMs' clocks (2,734 of the partition's hold cells
+stand at SRAM inputs), the scan order (994 and 3,636 cells on scan hops across clock gates) and
+the hold buffer itself (BUFx2, about 12 ps at FF). The clock tree stage now feeds each SRAM's
+clock from an earlier tap of the register tree, orders each scan chain along the clock tree and
+repairs hold with the kit's hold cells, turning them back into buffers on paths with little setup
+room; the partition's views give the registers' clock insertion; and at the top a balance step
+(`flow/ndola_corr/balance.tcl`) moves late leaves and clock gates to earlier nets and puts delay in
+front of early ones. Both changes were reviewed by one reviewer with no part in them
+(`doc/design_review.rst`): the first (C1 to C5) after its first runs, the balance (B1 to B12)
+before its first trial and its revision (R1 to R8) during it.
 
-One `make signoff` (P21, T21, commit `fbb160b`) cut the hold cells to 469 (47.7 um²) in the
-partition and 2,247 (225.3 um²) at the top, against targets of 2,078 and 4,011, and the standard
-cells to 41,697 and 42,937. It did not pass: the partition's sign-off failed the port buffer
-check on `scan_in[0]` (fixed in `dbb0f51`), and the top's failed setup by 18.7 ps at SS on three
-tracking endpoints, on a path that carries two hold cells (one of them from the routing stage,
-whose repair no longer uses them since `b53ef85`). The partition of `dbb0f51` (P22: 412 hold
-cells, 41.7 um², setup +17.1 ps, hold +6.2 ps) then passed every design check of its sign-off,
-run without `--record`, which fails only because its figures differ from release 1.0's; no top
-has been built on it. The top's main tree still spreads 223.7 ps at SS against the 150 ps aimed at; no
-step balances it yet. The runs are recorded in `runs/p19_p22_hold_recovery.rst`, with a
-before-and-after table and the open items.
+The last run is one `make signoff THREADS=8 SIGNOFF_CORES=10` of `54af1d3` on a clean clone with
+an empty build folder and an empty HOME (P24, T24, 01:19 to 04:31 UTC on 23 December, `12 passed,
+0 failed`, both levels `SIGNOFF PASS`, the locked limits compared). Against release 1.0 (P18,
+T18):
+
+| Figure | Release 1.0 | P24, T24 (`54af1d3`) | Target |
+|---|---|---|---|
+| Hold cells, partition | 4,157, 303.0 um² | 413, 41.1 um² | at most 2,078 and 151 um² |
+| Hold cells, top | 8,022, 585.9 um² | 2,430, 218.6 um² | at most 4,011 and 293 um² |
+| Top main-tree spread at SS | 247.1 ps | 146.3 ps | at most 150 ps |
+| Setup at SS, sign-off | partition +13.7, top +16.0 ps | partition +25.5, top +6.5 ps | not lower (top missed) |
+| Hold at FF, sign-off | partition +1.1, top +3.5 ps | partition +6.9, top +5.5 ps | met |
+| Own checks, flat timing | pass | pass | pass |
+| Finished standard cells | 46,474 and 48,917 | 41,649 and 43,384 | |
+| `power_mw` with the workload | 88.65 and 719.38 | 88.31 and 716.56 | |
+
+The release is not made because the top's setup is lower than release 1.0's; the cause is the
+head tap (Open). The runs are recorded in `runs/p19_p22_hold_recovery.rst` and
+`runs/p23_t24_balance.rst`, with before-and-after tables and the open items.
 
 ## Repository
 
