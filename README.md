@@ -16,6 +16,8 @@ the tracking interface and `core_clk` on the east edge, scan on the north edge a
 the south-east corner. The partition alone (run P18, `make picture-final-corr_partition`) is in
 `doc/pictures/corr_partition_routed.png`: the coherent banks in its west column, the slot-state
 macros and the noncoherent bank on its east edge, and its ports on the spine edge.
+The top of run T24 (`54af1d3`, release 1.1's last run, `make picture-final-ndola_corr`) is in
+`doc/pictures/ndola_corr_routed_t24.png`.
 
 ## State
 
