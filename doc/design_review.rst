@@ -352,3 +352,52 @@ threads (``runs/p23_t24_balance.rst``).
      - Trial logs
 
 The reviews did not cover routing, the partitions, flat timing, IR drop, power or a full run.
+
+Head tap delay
+--------------
+
+The branch ``head-tap-delay`` adds a delay chain in front of the head tap's buffer up to its
+615 ps target. One reviewer with no part in it read it before its only trial (T24h, the clock
+tree stage alone), by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A short reading of the delay per stage (floor 5 ps) could ask for several stages too many
+       and push the head registers past about 730 ps.
+     - medium
+     - The delay per stage is taken as no less than 15 ps.
+     - T24h: 3 stages, 620 ps at the gate
+   * - H2
+     - The chain is tuned at one sink, while the window holds at the registers' clock pins.
+     - medium
+     - The log gives the head registers' earliest and latest arrival.
+     - T24h: 619 to 730 ps, at the bound. Open.
+   * - H3, H4
+     - The walk ignores the tap buffer's own delay, and the first round can stop one stage short.
+     - note
+     - None.
+     - T24h log
+   * - H5, H8
+     - Tcl, units and names check out; nothing in the requirements is broken.
+     - note
+     -
+     -
+   * - H6
+     - Paths from the head registers into the early registers lose setup as the head moves
+       later; hold on paths from the main tree into the head moves by some 30 ps at FF.
+     - medium
+     - None; the stage's repair reads it.
+     - T24h: setup from the head registers +28.6 ps against +60.3 ps. Open.
+   * - H7
+     - Comments and the integration notes still give the nearest-net tap.
+     - note
+     - The comment is corrected on the branch. The integration notes describe release 1.0.
+     -

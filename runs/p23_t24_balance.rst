@@ -145,6 +145,31 @@ below the target, with nothing to make up the rest. A delay chain in front of th
 to the target, as the other taps have, is the fix in view; it changes the top's clock tree stage
 and was not run.
 
+T24h: the head tap with a delay chain
+-------------------------------------
+
+T24h ran the top's clock tree stage alone (4 threads) on T24's placement and P24's views, with
+a chain of four-drive buffers in front of the head tap's buffer up to the 615 ps target, kept on
+the branch ``head-tap-delay`` (``f6af8c4``) and not on ``main``. The change was reviewed before
+the trial (``doc/design_review.rst``, H1 to H8). The tap took three stages, the head registers'
+gate read 620 ps at SS (T24: 542 ps) and the head registers 619 to 730 ps. On each stage's
+database, placement parasitics:
+
+.. code-block:: text
+
+                                     T24 (54af1d3)   T24h
+   worst setup into head_data           +57.5 ps      +85.4 ps
+   worst setup from the head registers  +60.3 ps      +28.6 ps   (tracking/trk_meas_last)
+   worst hold from the head registers   +18.0 ps      +12.8 ps
+   stage setup / hold                   +20.6 / +10.0 +20.6 / +10.0
+   hold cells                           2,034         1,975
+
+T24's paths into ``head_data`` lost 51 ps from this stage to sign-off (+57.5 to +6.5 ps), on a
+``read_pointer`` net with twelve loads. The chain moves the limit to the paths out of the head
+registers, whose drift to sign-off was not measured, and the registers' latest clock pin reached
+the 730 ps bound that the comment gives. A target between the two, or a chain sized by the
+slack on both sides, is the next thing to judge; neither was run.
+
 Before and after
 ----------------
 
@@ -211,8 +236,9 @@ What is open
 ------------
 
 - The top's setup at sign-off is below release 1.0's on both runs (T23 +14.4 ps, T24 +6.5 ps),
-  so release 1.1 is not made. The cause is the head tap's placement on the tree (above); the
-  fix changes the top's clock tree stage and needs a full run.
+  so release 1.1 is not made. The cause is the head tap's placement on the tree (above). T24h's
+  chain to 615 ps moved the limit to the paths out of the head registers (+28.6 ps at the clock
+  tree stage); it is on the branch ``head-tap-delay`` and needs a better target and a full run.
 - The spread meets 150 ps by 3.7 ps only. Four late leaves stayed for their setup in T24, and
   the latest registers hang on them.
 - The head tap, the delayed tap and the reset tap keep absolute targets, which the balance
