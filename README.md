@@ -107,8 +107,10 @@ and `runs/p18_t18_release.rst`.
   passed sign-off at both levels and every own check, but its setup at SS, +6.5 ps at
   `tracking/head_data[63]`, is below release 1.0's +16.0 ps (T23 of `c174818`: +14.4 ps on the
   same register). The head registers' tap takes the first net of the register tree at or below
-  615 ps at SS and had 542 ps on T24's tree; a delay chain up to the target, as the other taps
-  have, is proposed and not run. The main-tree spread (146.3 ps on T24) meets 150 ps by 3.7 ps.
+  615 ps at SS and had 542 ps on T24's tree. A delay chain up to the target (branch
+  `head-tap-delay`, clock tree stage trial T24h) gained 28 ps into the head registers there and
+  cost 32 ps on the paths out of them; it needs a better target and a full run. The main-tree
+  spread (146.3 ps on T24) meets 150 ps by 3.7 ps.
 
 - The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
   and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
