@@ -150,7 +150,8 @@ T24h: the head tap with a delay chain
 
 T24h ran the top's clock tree stage alone (4 threads) on T24's placement and P24's views, with
 a chain of four-drive buffers in front of the head tap's buffer up to the 615 ps target, kept on
-the branch ``head-tap-delay`` (``f6af8c4``) and not on ``main``. The change was reviewed before
+the branch ``head-tap-delay`` (``f6af8c4``) and not on ``main``; ``t24h_head_tap_delay.patch``
+beside this record is that commit as ``git format-patch`` wrote it. The change was reviewed before
 the trial (``doc/design_review.rst``, H1 to H8). The tap took three stages, the head registers'
 gate read 620 ps at SS (T24: 542 ps) and the head registers 619 to 730 ps. On each stage's
 database, placement parasitics:
