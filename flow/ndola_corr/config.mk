@@ -73,7 +73,11 @@ export MAX_ROUTING_LAYER = M7
 # Hold is repaired to 8 ps on the extracted wires, since the partitions' views still read hold
 # across their edge about 4 ps better than flat timing.
 export ECO_HOLD_MARGIN = 8
-export ECO_SETUP_MARGIN = 5
+# Setup is repaired to 20 ps, above release 1.0's +16.0 ps at sign-off. At 5 ps the threshold
+# swaps stopped in T24 once the worst path read +6.54 ps (tracking/read_pointer[0] into
+# tracking/head_data[63]), whose slowest stages (an OA22x2 and an AND5x1 at RVT, a BUFx2 and a
+# BUFx5 at LVT) kept their flavours, and sign-off read the same +6.5 ps.
+export ECO_SETUP_MARGIN = 20
 # Paths still below 3 ps of hold once the repair is routed and extracted get hold pads
 export ECO_HOLD_PADS = $(LEVEL_DIR)/hold_pads.tcl
 export ECO_HOLD_PAD_THRESHOLD = 3
