@@ -219,8 +219,9 @@ gives the failing case, what changed and what covers it.
        below 60 ps of setup slack at the clock tree stage turn back into buffers
        (``HOLD_RESCUE_SLACK``), since T21's tracking path read +22 ps there and -18.7 ps at
        sign-off. The rescue still reads each endpoint's worst path only.
-     - T24's sign-off ``slack`` (setup +6.5 ps, worst at the head tap, no hold cell on it);
-       hold cells by stage in the run record
+     - T24's sign-off ``slack`` (setup +6.5 ps, worst at the head tap, no hold cell on it) and
+       T25's (+25.2 ps, after the ECO's threshold swaps to 20 ps); hold cells by stage in the run
+       record
 
 The reviewer found no problem in the SRAMs' read, write and clock-to-output paths (smallest
 margins on P20's routed database 10.9 ps of input hold, 52.0 ps of input setup, 25.3 ps of read
@@ -401,3 +402,7 @@ tree stage alone), by reading only.
      - note
      - The comment is corrected on the branch. The integration notes describe release 1.0.
      -
+
+Release 1.1 does not take the branch. Its top meets release 1.0's setup with the ECO's threshold
+swaps to 20 ps on the routed database instead (T24e, T25), which change no clock net, so H2 and H6
+stay open with the branch.

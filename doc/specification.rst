@@ -581,7 +581,8 @@ the netlist's power-up state strobes before the core reset first ends. The compi
 seven minutes and the twelve runs about two, four at a time, so it runs outside CI. On the final
 netlists of P19 and T19 (release 1.0's flow rebuilt, whose results equal P18's and T18's) every
 run passed with the profiles and time tags of the table, and with the addresses of its last
-column. The partition's set runs ``generation`` alone where the top's chains
+column. On the final netlists of release 1.1 (P25 and T25) every run passed again, with the same
+profiles, time tags and addresses (compile 334 s, peak 3.7 GB). The partition's set runs ``generation`` alone where the top's chains
 ``generation,readout_queue``. The table gives the counts on the final netlists of release 1.0, from
 the recorded sign-off runs P18 and T18: their 192 logs (two levels, two netlists, twelve runs, four
 starts) were read for the bench's closing lines, every run passed, and each run's counts were the

@@ -120,6 +120,39 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T25
+     - ``6799c6e`` clean clone (``make signoff``), partition views from P25; release 1.1
+     - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 146.3 at SS
+     - 37,109 synthesized, 43,384 finished
+     - +25.2 (sign-off, ``tracking/committed[5]``)
+     - 
+     - 2,430 finished, 218.6 um²
+     - 0
+     - 0
+     - 7,501
+     - ``p25_t25_release.rst``
+   * - P25
+     - ``6799c6e`` clean clone (``make signoff``); release 1.1
+     - GDS, views; ``SIGNOFF PASS corr_partition: 28 passed``, the locked limits compared; byte for byte P24
+     - 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 413 finished, 41.1 um²
+     - 0
+     - 0
+     - 6,125
+     - ``p25_t25_release.rst``
+   * - T24e
+     - T24's finished base variant, ECO of ``6799c6e`` (setup margin 20 ps) alone
+     - GDS after its ECO; ``signoff run --only timing`` passed its 8 groups
+     - 43,384 finished
+     - +25.2 (sign-off timing)
+     - 
+     - 2,430 finished
+     - 
+     - 
+     - 
+     - ``p25_t25_release.rst``
    * - T24
      - ``54af1d3`` clean clone (``make signoff``), partition views from P24
      - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 146.3 at SS

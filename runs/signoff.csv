@@ -1,30 +1,30 @@
 name,figure,value
 corr_partition,bench_correlations_per_cycle,256
 corr_partition,bench_cycles,86496
-corr_partition,cell_area_um2,6520.9
+corr_partition,cell_area_um2,6125.5
 corr_partition,core_area_um2,17052.6
 corr_partition,die_area_um2,17658.4
 corr_partition,excepted_endpoints,0
 corr_partition,exceptions,2
-corr_partition,hold_slack_ns,0.001096
+corr_partition,hold_slack_ns,0.006923
 corr_partition,period_ns,0.941
-corr_partition,power_mw,88.6497
-corr_partition,setup_slack_ns,0.01369
+corr_partition,power_mw,88.3136
+corr_partition,setup_slack_ns,0.025504
 corr_partition,synth_cells,40677
 corr_partition,timed_endpoints,30266
-corr_partition,wire_length_um,410106
+corr_partition,wire_length_um,266857
 ndola_corr,bench_correlations_per_cycle,256
 ndola_corr,bench_cycles,86496
-ndola_corr,cell_area_um2,7861.96
+ndola_corr,cell_area_um2,7501.07
 ndola_corr,core_area_um2,190386
 ndola_corr,die_area_um2,192382
 ndola_corr,excepted_endpoints,564
 ndola_corr,exceptions,9
-ndola_corr,hold_slack_ns,0.003495
+ndola_corr,hold_slack_ns,0.005525
 ndola_corr,max_delays_ns,0.941
 ndola_corr,period_ns,0.941
-ndola_corr,power_mw,719.381
-ndola_corr,setup_slack_ns,0.016019
+ndola_corr,power_mw,716.561
+ndola_corr,setup_slack_ns,0.025181
 ndola_corr,synth_cells,37109
 ndola_corr,timed_endpoints,44594
-ndola_corr,wire_length_um,573100
+ndola_corr,wire_length_um,519167

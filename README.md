@@ -9,65 +9,60 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T18 after its ECO, `make
-picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the top's
-logic on the spine between them and along the east channel, samples entering on the west edge,
-the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring at
-the south-east corner. The partition alone (run P18, `make picture-final-corr_partition`) is in
+The picture shows the top `ndola_corr` routed and finished (run T25 of release 1.1 after its ECO,
+`make picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the
+top's logic on the spine between them and along the east channel, samples entering on the west
+edge, the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring
+at the south-east corner. The partition alone (run P25, `make picture-final-corr_partition`) is in
 `doc/pictures/corr_partition_routed.png`: the coherent banks in its west column, the slot-state
-macros and the noncoherent bank on its east edge, and its ports on the spine edge.
-The top of run T24 (`54af1d3`, release 1.1's last run, `make picture-final-ndola_corr`) is in
-`doc/pictures/ndola_corr_routed_t24.png`.
+macros and the noncoherent bank on its east edge, and its ports on the spine edge. Release 1.0's
+pictures (T18, P18) are in the tree of its commit.
 
 ## State
 
-Release 1.0 is made: commit `74b5c1e`, whose `make signoff THREADS=8` on a clean clone with an
-empty build folder and an empty HOME passed in one piece on 22 December (06:31 to 09:29 UTC,
-10,668 s, `12 passed, 0 failed`). It built both levels to GDS, ECO stages included, and signed
-off both:
+Release 1.1 is made: commit `6799c6e`, whose `make signoff THREADS=8 SIGNOFF_CORES=10` on a clean
+clone with an empty build folder and an empty HOME passed in one piece on 23 December (06:01 to
+08:51 UTC, 10,211 s, `12 passed, 0 failed`). It built both levels to GDS, ECO stages included,
+and signed off both:
 
-- P18: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared. Its final files and
-  views are byte for byte P17's and P16's.
-- T18: `SIGNOFF PASS ndola_corr: 29 passed`. Its synthesis to final stage are byte for byte
-  T16's; its ECO asked the block-mean inputs for 20 ps more hold on the routed database
-  (`a5fc0c6`) and ended at setup +5.07 ps and hold +3.50 ps on the flow's constraints.
+- P25: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared. Its final netlist,
+  database, DEF and views are byte for byte P24's; its SPEF differs in the date line alone and
+  its GDS in the time stamps alone (KLayout's layout comparison finds no difference).
+- T25: `SIGNOFF PASS ndola_corr: 29 passed`. Its synthesis to final stages are byte for byte
+  T24's. Its ECO swapped threshold flavours until setup read 20 ps (`6799c6e`, 5 ps before) and
+  ended at setup +24.02 ps and hold +7.65 ps on the flow's constraints.
 - The own checks all passed in the same run: scan shift, four-state reset, latencies, SLVT share,
   flat timing, floorplan and clock arrivals.
 
-`make handoff` then wrote the views of both levels from that build in 102 s. The run is recorded
-in `runs/p18_t18_release.rst`, and `runs/signoff.csv` holds the figures that its `--record` wrote.
-What is still open is listed under Open.
-
-Release 1.1 (hold and clock-tree recovery) is under way and not made; see Release 1.1 below.
-Its changes are in the flow and constraints only. The last `make signoff` (P24, T24, commit
-`54af1d3`) passed at both levels with every own check, met the hold-cell and clock-spread
-targets, and missed one: the top's setup at sign-off (+6.5 ps) is below release 1.0's +16.0 ps.
+The run is recorded in `runs/p25_t25_release.rst`, and `runs/signoff.csv` holds the figures that
+its `--record` wrote. Release 1.1's targets against release 1.0 are under Release 1.1 below.
+Release 1.0 (commit `74b5c1e`, P18 and T18) stays as it was made (Release 1.0 below). What is
+still open is listed under Open.
 
 RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
-need a reason from a report, a review or a failing test.
+need a reason from a report, a review or a failing test. Release 1.1 changed the flow and the
+constraints only, and the bench is release 1.0's.
 
-The figures below come from the runs named in the last column, recorded in `runs/`. P18 and T18
-(release 1.0) are recorded in `runs/p18_t18_release.rst`. P18's sign-off figures equal P16's and
-P17's to the last digit, and T18's equal T16's but for the cell area and wire length. The own
-checks on P18 and T18 ran inside `make signoff`.
+The figures below come from the runs named in the last column, recorded in `runs/`. The own
+checks on P25 and T25 ran inside `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +13.7 ps; top +16.0 ps (sign-off, every mode and corner; from the core reset's synchronizer to `tracking/skid_valid`) | P18, T18 |
-| Hold at FF, 8 ps uncertainty | partition +1.1 ps at FF (`taps/accumulator_q[23]` to `taps/dump_q[23]`); top +3.5 ps at FF (`samples/partition_data[94]`), +7.1 ps at TT and +8.2 ps at SS (sign-off) | P18, T18 |
-| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +16.0 ps, inside the partitions +17.8 ps, across the edge +159.8 ps at SS); hold met everywhere (top +3.5 ps, inside the partitions +1.4 ps, across the edge +9.6 ps at FF, top +8.2 ps at SS). On T15 with P15 it failed by one endpoint (hold −3.6 ps at SS, `scan_in[102]`), on T17 with P17 by setup on the sample bus (−6.9 ps) | `make check-flat-timing` on T18 with P18 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +25.5 ps (`prof_ready` into `link/prof_data[11]`); top +25.2 ps (`tracking/stream_fits` into `tracking/committed[5]`); sign-off, every mode and corner | P25, T25 |
+| Hold at FF, 8 ps uncertainty | partition +6.9 ps at FF (`state/word[45]` into a scan input of `samples/bands[2].entries[40].value[7]`); top +5.5 ps at FF (`correction/held[22]` into `correction/epsilon[12]`), +12.7 ps at TT and +10.3 ps at SS (sign-off) | P25, T25 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +25.2 ps, inside the partitions +58.2 ps, across the edge +174.9 ps at SS); hold met everywhere (top +5.5 ps, inside the partitions +6.9 ps, across the edge +8.5 ps at FF, top +10.3 ps at SS) | `make check-flat-timing` on T25 with P25 |
 | Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P18 and T18 |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P18 and T18 |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 15.9% finished; top 16.2% synthesized, 10.1% finished | `scripts/slvt_share.sh` on P18, T18 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P18 sign-off `goals`, `check_floorplan` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T18, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 43.6 to 130.1 ps at SS on T16; the top's main tree spreads 247.1 ps at SS on T18 against the script's 300 ps (T16: 647 / 732 / 894 ps min / mean / max); its taps (reset synchronizer, head register, delayed tap) 422 to 685 ps | T16 and T18 finished, `make check-clock-arrivals` |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P18, T18 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 46,474 finished; top 37,109 synthesized, 48,917 finished; by unit in the specification (Cells by unit, P18 and T18) | P18, T18; `make unit-table RUNS="P18 T18"` |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.86% on VSS at partition 0, 719 mW with the partitions' power, fed at the bumps | P18, T18 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P18, T18 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `74b5c1e` from an empty build folder, `12 passed, 0 failed` | P18, T18 |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P25 and T25 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P25 and T25 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 17.5% finished; top 16.2% synthesized, 11.3% finished | `scripts/slvt_share.sh` on P25, T25 |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P25 sign-off `goals`, `check_floorplan` |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T25, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 41.7 to 126.0 ps at SS; the top's main tree spreads 146.3 ps at SS (616.0 / 654.6 / 762.3 ps min / mean / max over 10,141 registers); its taps (reset synchronizer, head registers, delayed tap) 425.3 to 626.0 ps | T25 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P25, T25 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 41,649 finished; top 37,109 synthesized, 43,384 finished; by unit in the specification (Cells by unit, P25 and T25) | P25, T25; `make unit-table RUNS="P25 T25"` |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.85% on VSS at partition 0, 717 mW with the partitions' power, fed at the bumps | P25, T25 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P25, T25 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `6799c6e` from an empty build folder, `12 passed, 0 failed` | P25, T25 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -103,14 +98,20 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- Release 1.1 is not made (Release 1.1 below and `runs/p23_t24_balance.rst`): T24 (`54af1d3`)
-  passed sign-off at both levels and every own check, but its setup at SS, +6.5 ps at
-  `tracking/head_data[63]`, is below release 1.0's +16.0 ps (T23 of `c174818`: +14.4 ps on the
-  same register). The head registers' tap takes the first net of the register tree at or below
-  615 ps at SS and had 542 ps on T24's tree. A delay chain up to the target (branch
-  `head-tap-delay`, clock tree stage trial T24h) gained 28 ps into the head registers there and
-  cost 32 ps on the paths out of them; it needs a better target and a full run. The main-tree
-  spread (146.3 ps on T24) meets 150 ps by 3.7 ps.
+- Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
+  routed database. The paths into the head registers still lose some 50 ps between the clock
+  tree stage and sign-off (T24: +57.5 to +6.5 ps before the swaps), behind the head tap, which
+  takes the first net of the register tree at or below 615 ps at SS (542 ps on T24's and T25's
+  tree). The head tap's delay chain (branch `head-tap-delay`, clock tree stage trial T24h) is
+  not taken: it moved the limit to the paths out of the head registers.
+- The main-tree spread (146.3 ps on T25) meets 150 ps by 3.7 ps. Four late leaves stay for their
+  setup, and the latest registers hang on them. The head tap, the delayed tap and the reset tap
+  keep absolute targets, which the balance moves the tree under.
+- The flow's constraints read the scan inputs of partition 2 at -47.3 ps at T24's global
+  routing, whose final DEF T25 repeats; sign-off does not time that path for setup in either
+  mode.
+- Review finding C4 (SRAM input setup kept at the clock move, read on placement estimates) is
+  open (`doc/design_review.rst`).
 
 - The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
   and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
@@ -175,8 +176,8 @@ and `runs/p18_t18_release.rst`.
 - The partition's views beyond a 320 ps input transition are extrapolated from the table's last
   two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
 - The rebank evidence with both final netlists at once (`make check-rebank`) ran from one start
-  only, on P19 and T19 (release 1.0's flow rebuilt); sign-off's random and all-ones starts were
-  not repeated for that pairing, and it has not yet run on the release 1.1 candidates.
+  only, on P19 and T19 (release 1.0's flow rebuilt) and on P25 and T25 (release 1.1, all twelve
+  runs passed); sign-off's random and all-ones starts were not repeated for that pairing.
 
 ## Release 1.0
 
@@ -189,44 +190,57 @@ levels (`build/handoff/`, 102 s). Later commits change records and documents, an
 the ECO's cells and the gates that timing repair cloned rows of their own, and wrote the cells by
 unit from the release build. With the release come the memory map (`doc/memory_map.rst`), the
 integration notes (`doc/integration.rst`, on P18 and T18), the cells by unit (P18 and T18) and the
-rebank evidence in the specification (P18 and T18). To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff
-THREADS=8`.
+rebank evidence in the specification (P18 and T18), as they stand in the tree of `74b5c1e`; the
+tree now gives release 1.1's. To rebuild it: check out `74b5c1e`, then `make signoff THREADS=8
+SIGNOFF_CORES=10` and `make handoff THREADS=8`.
 
-## Release 1.1 (not made)
+## Release 1.1
 
-Release 1.1 is to take out the hold repair that release 1.0 carries (4,157 hold buffers in the
-partition, 8,022 at the top) at its causes, and to balance the top's main tree to within 150 ps
-at SS, with every release 1.0 target still met. The causes, found by `make hold-classes` on
-release 1.0's flow rebuilt (P19, T19), are the SRAMs' clocks (2,734 of the partition's hold cells
-stand at SRAM inputs), the scan order (994 and 3,636 cells on scan hops across clock gates) and
-the hold buffer itself (BUFx2, about 12 ps at FF). The clock tree stage now feeds each SRAM's
-clock from an earlier tap of the register tree, orders each scan chain along the clock tree and
-repairs hold with the kit's hold cells, turning them back into buffers on paths with little setup
-room; the partition's views give the registers' clock insertion; and at the top a balance step
-(`flow/ndola_corr/balance.tcl`) moves late leaves and clock gates to earlier nets and puts delay in
-front of early ones. Both changes were reviewed by one reviewer with no part in them
-(`doc/design_review.rst`): the first (C1 to C5) after its first runs, the balance (B1 to B12)
+Release 1.1 is commit `6799c6e`. Its figures come from one `make signoff THREADS=8
+SIGNOFF_CORES=10` on a clean clone of that commit with an empty build folder and an empty HOME
+(23 December, 06:01 to 08:51 UTC, 10,211 s, `12 passed, 0 failed`): partition run P25
+(`SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared) and top run T25
+(`SIGNOFF PASS ndola_corr: 29 passed`), and every own check passing (`runs/p25_t25_release.rst`).
+`make handoff THREADS=8` on that build then wrote the views of both levels (`build/handoff/`,
+148 s, 10 files for each level). Later commits change records and documents only.
+
+Release 1.1 takes out the hold repair that release 1.0 carries (4,157 hold buffers in the
+partition, 8,022 at the top) at its causes, and balances the top's main tree to within 150 ps at
+SS, with every release 1.0 target still met and the RTL and the bench unchanged. The causes,
+found by `make hold-classes` on release 1.0's flow rebuilt (P19, T19), are the SRAMs' clocks
+(2,734 of the partition's hold cells stand at SRAM inputs), the scan order (994 and 3,636 cells on
+scan hops across clock gates) and the hold buffer itself (BUFx2, about 12 ps at FF). The clock
+tree stage now feeds each SRAM's clock from an earlier tap of the register tree, orders each scan
+chain along the clock tree and repairs hold with the kit's hold cells, turning them back into
+buffers on paths with little setup room; the partition's views give the registers' clock
+insertion; at the top a balance step (`flow/ndola_corr/balance.tcl`) moves late leaves and clock
+gates to earlier nets and puts delay in front of early ones; and the top's ECO swaps threshold
+flavours on the routed database until setup reads 20 ps (5 ps before, which left T24 at +6.5 ps
+on the head tap's paths). The clock and scan changes were reviewed by one reviewer with no part in
+them (`doc/design_review.rst`): the first (C1 to C5) after its first runs, the balance (B1 to B12)
 before its first trial and its revision (R1 to R8) during it.
 
-The last run is one `make signoff THREADS=8 SIGNOFF_CORES=10` of `54af1d3` on a clean clone with
-an empty build folder and an empty HOME (P24, T24, 01:19 to 04:31 UTC on 23 December, `12 passed,
-0 failed`, both levels `SIGNOFF PASS`, the locked limits compared). Against release 1.0 (P18,
-T18):
+Against release 1.0 (P18, T18), on the finished databases of the release runs. Hold cells come
+from `make hold-classes`, the spread from `make check-clock-arrivals`, clock tree cells from `make
+unit-table`, the rest from sign-off:
 
-| Figure | Release 1.0 | P24, T24 (`54af1d3`) | Target |
+| Figure | Release 1.0 (P18, T18) | Release 1.1 (P25, T25) | Target |
 |---|---|---|---|
-| Hold cells, partition | 4,157, 303.0 um² | 413, 41.1 um² | at most 2,078 and 151 um² |
-| Hold cells, top | 8,022, 585.9 um² | 2,430, 218.6 um² | at most 4,011 and 293 um² |
-| Top main-tree spread at SS | 247.1 ps | 146.3 ps | at most 150 ps |
-| Setup at SS, sign-off | partition +13.7, top +16.0 ps | partition +25.5, top +6.5 ps | not lower (top missed) |
+| Hold buffers and pads, partition | 4,157 cells, 303.0 um² | 413 cells, 41.1 um² | at most 2,078 cells and 151 um² (met) |
+| Hold buffers and pads, top | 8,022 cells, 585.9 um² | 2,430 cells, 218.6 um² | at most 4,011 cells and 293 um² (met) |
+| Top main-tree spread at SS | 247.1 ps (647.3 to 894.4) | 146.3 ps (616.0 to 762.3) | at most 150 ps (met) |
+| Setup at SS, sign-off | partition +13.7, top +16.0 ps | partition +25.5, top +25.2 ps | not lower (met) |
 | Hold at FF, sign-off | partition +1.1, top +3.5 ps | partition +6.9, top +5.5 ps | met |
-| Own checks, flat timing | pass | pass | pass |
+| Every release 1.0 target, own checks, flat timing | met | met (State above) | met |
 | Finished standard cells | 46,474 and 48,917 | 41,649 and 43,384 | |
+| Cell area | 6,520.9 and 7,862.0 um² | 6,125.5 and 7,501.1 um² | |
+| Clock tree cells | 1,733 (285 um²) and 2,369 (404 um²) | 1,740 (287 um²) and 2,629 (434 um²) | |
 | `power_mw` with the workload | 88.65 and 719.38 | 88.31 and 716.56 | |
 
-The release is not made because the top's setup is lower than release 1.0's; the cause is the
-head tap (Open). The runs are recorded in `runs/p19_p22_hold_recovery.rst` and
-`runs/p23_t24_balance.rst`, with before-and-after tables and the open items.
+The record of each run that decided something is in `runs/p19_p22_hold_recovery.rst`,
+`runs/p23_t24_balance.rst` and `runs/p25_t25_release.rst`. With the release come the integration
+notes (`doc/integration.rst`, on P25 and T25) and the cells by unit (`doc/units.rst`, P25 and T25).
+To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff THREADS=8`.
 
 ## Repository
 
@@ -266,8 +280,8 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
 - Flow: `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `abstract-`
   for `corr_partition` and `ndola_corr`. `eco-LEVEL` swaps threshold voltages on the finished
   database where sign-off's slew and setup limits are missed, splits long wires over the slew
-  limit, and repairs and reroutes incrementally where that is not enough (the top repairs hold
-  to 8 ps there; the setup repair removes no buffers). Later sessions, one step each, route what
+  limit, and repairs and reroutes incrementally where that is not enough (the top swaps and
+  repairs setup to 20 ps and hold to 8 ps there; the setup repair removes no buffers). Later sessions, one step each, route what
   violations are left, extract, give every clock pin over 55 ps at the typical corner a leaf
   buffer (a session with that corner alone), split wires still over the slew limit and, at the
   top, put hold pads on every path below 3 ps on the extracted wires; the final files and views come from the stage. Stages rerun when the content of their inputs changes; a stage's
