@@ -6,20 +6,30 @@ hardened partition ``corr_partition`` (108.5 um by 162.75 um) in two rows of fou
 spine. Signals are routed on M1 to M7, and M8 and M9 carry power only. Inside a partition, signals
 use M1 to M6.
 
-These notes describe the release build, partition run P18 and top run T18. Both come from one
-``make signoff THREADS=8`` of commit ``74b5c1e`` on a clean clone with an empty build folder, which
-built both levels to GDS, the top's ECO included, and ran sign-off and the project's own checks.
-P18's sign-off printed ``SIGNOFF PASS corr_partition: 28 passed``. T18's printed
-``SIGNOFF PASS ndola_corr: 29 passed``, and every one of the project's own checks passed in the
-same run, so both levels are signed off in this build.
+These notes describe release 1.1, partition run P25 and top run T25. Both come from one
+``make signoff THREADS=8 SIGNOFF_CORES=10`` of commit ``6799c6e`` on a clean clone with an empty
+build folder, which built both levels to GDS, the top's ECO included, and ran sign-off and the
+project's own checks. P25's sign-off printed ``SIGNOFF PASS corr_partition: 28 passed``. T25's
+printed ``SIGNOFF PASS ndola_corr: 29 passed``, and every one of the project's own checks passed in
+the same run, so both levels are signed off in this build.
 
-P18's final files and views are identical to those of P17 (compared with ``cmp``), so partition
-figures recorded on P17 in ``runs/`` hold for P18 unchanged.
+Release 1.1 changes the flow and keeps release 1.0's RTL. In the partition the SRAMs take their
+clocks from earlier taps of the register tree, and its timing models give the clock insertion of
+its registers alone. At both levels the scan chains follow the clock tree and hold is repaired with
+the kit's hold cells. At the top a balance step follows the tree builder
+(``flow/ndola_corr/balance.tcl``), and the ECO repairs setup to 20 ps. The sections below describe
+each where it applies.
 
-Figures marked *measured* were taken from the files of P18 and T18 for these notes, with the command
+P25's final netlist, DEF, database, constraints and views are byte for byte those of P24, the
+partition of the previous full run (commit ``54af1d3``), compared with ``cmp``. Its GDS and SPEF
+differ from P24's only in the dates that they carry (the SPEF's ``*DATE`` line and the GDS's
+library and cell dates). Partition figures recorded on P24 in ``runs/`` therefore hold for P25
+unchanged.
+
+Figures marked *measured* were taken from the files of P25 and T25 for these notes, with the command
 or the file section beside them. Paths are given from the repository, with ``build`` as the build
 folder. Figures from sign-off and from the project's own checks are quoted from their reports in the
-same build. Where a figure could not be taken again on P18 or T18, the run that gave it is named,
+same build. Where a figure could not be taken again on P25 or T25, the run that gave it is named,
 and the section Not measured again lists them. The history of every figure is in ``runs/``.
 
 Floorplan
@@ -27,10 +37,10 @@ Floorplan
 
 The lower row (``partitions[0]`` to ``partitions[3]``, west to east) is placed R0, and the upper
 row (``partitions[4]`` to ``partitions[7]``) is mirrored about the x axis, so that every partition's
-pin edge faces the spine. The positions below are the instances' placement points in T18's DEF
+pin edge faces the spine. The positions below are the instances' placement points in T25's DEF
 (``COMPONENTS`` section of ``build/ndola_corr/final/final.def``, measured).
 
-.. list-table:: Partition placement (T18)
+.. list-table:: Partition placement (T25)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -54,12 +64,12 @@ Pins
 ----
 
 The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from the
-PINS section of T18's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
+PINS section of T25's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the track
 grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
 coordinate.
 
-.. list-table:: Pins of ``ndola_corr`` (T18)
+.. list-table:: Pins of ``ndola_corr`` (T25)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -111,10 +121,10 @@ the south-east corner. The top has 439 signal pins.
 
 The partition's pins are placed by ``flow/corr_partition/io.tcl``, all on its north edge, which is
 the spine edge. Each pin is 0.024 um by 0.192 um on M5. The positions below were read from the PINS
-section of P18's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
+section of P25's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
 abstract (``build/corr_partition/views/corr_partition.lef``) match them (measured).
 
-.. list-table:: Pins of ``corr_partition`` (P18), north edge, M5
+.. list-table:: Pins of ``corr_partition`` (P25), north edge, M5
    :header-rows: 1
    :widths: 60 40
 
@@ -153,8 +163,9 @@ drives two buffers, which feed three parts of the tree:
 Three taps of the register tree clock registers that must arrive earlier than its leaves, and
 ``scripts/clock_arrivals.sh`` counts them as a branch of their own:
 
-* The head register of the measurement FIFO (``tracking/head_*``) has its own buffer on the tree's
-  net that arrives nearest 615 ps at SS, because it feeds the early pin and skid registers.
+* The head register of the measurement FIFO (``tracking/head_*``) has its own buffer on the first
+  net of the tree, walking up from its leaf, that arrives no later than 615 ps at SS, because it
+  feeds the early pin and skid registers.
 * The delayed tap takes the tracking registers at the tree's latest leaves that the early branch
   reads, such as ``rate_count``, so that they arrive at about 650 ps at SS. It hangs on a chain of
   delay buffers from the register tree's root, which ends in a ``BUFx12`` drive and one ``BUFx8``
@@ -163,19 +174,33 @@ Three taps of the register tree clock registers that must arrive earlier than it
   the move, because its other inputs come from the main tree. ``rate_count`` always joins.
 * The core reset's synchronizer has a tap of the same kind at about 450 ps at SS (see Resets).
 
-In T18 the delayed tap holds 26 registers (``rate_count``, ``rate_marks``, ``committed``,
-``rate_write_pointer``, ``read_pointer`` and ``used``) on three leaf buffers behind 13 delay
-stages, and the reset tap holds the synchronizer's two registers behind six. Both figures are
-printed by ``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log
-(``grep _tap: build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``).
-``tracking/dropped_count`` keeps too little setup room to join and stays on the main tree.
+In T25 the head registers took a net that arrives at 542 ps at SS. The delayed tap holds the three
+``rate_count`` registers on one leaf buffer behind 18 delay stages, and the reset tap holds the
+synchronizer's two registers behind ten. These figures are printed by
+``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log (``grep -e _tap: -e 'head_\*:'
+build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). A tracking register is a candidate for
+the delayed tap only when it arrives after 760 ps at SS at that stage and misses hold by more than
+300 ps. In T25 none qualified, so ``rate_count``, which always joins, is alone on it.
+
+Before the partitions are lined up with the register tree, the balance step
+(``flow/ndola_corr/balance.tcl``) narrows the spread that the tree builder leaves among the top's
+registers. Late ungated leaf buffers move onto feeds of their own from the register root, behind a
+delay chain that brings their registers to the median. Late clock gates move one stage up the tree
+where their enable and registers keep 40 ps of setup. Early leaves and gates get chains of
+four-drive buffers in front of their input, up to a window of 95 ps below the latest register, and
+the sample port registers' leaves aim at the median, since sign-off bounds their skew to the mean.
+In T25's clock tree stage the step moved 40 late leaf buffers onto 9 feeds behind 15 delay stages
+and kept 4 for their setup, moved no clock gate, and put 274 delay stages in 269 chains in front of
+early leaves and gates. The main tree's registers spread 225 ps at SS before it and 111 ps at the
+end of the stage, on placement parasitics (``grep ^Balance`` in the same log). The finished
+tree's spread is under Insertion delay.
 
 The tree is built by the stock tree builder for the register tree alone, and by
 ``flow/ndola_corr/pre_cts.tcl`` and ``post_cts.tcl`` for the rest. The registers that the ``trk_``
-inputs reach (``rate_in_data``, ``rate_in_valid``) sit on the early branch as well. The
-specification (*Ndola-CORR specification*, Timing budgets) and the comment in
-``constraints/ndola_corr/common.sdc`` still place them on the main tree, while the layout and the
-sign-off configuration's list of early registers have them on the early branch.
+inputs reach (``rate_in_data``, ``rate_in_valid``) sit on the early branch as well, as the
+specification (*Ndola-CORR specification*, Timing budgets), the comment in
+``constraints/ndola_corr/common.sdc`` and the sign-off configuration's list of early registers
+give them.
 
 Tracking interface
 ~~~~~~~~~~~~~~~~~~
@@ -201,18 +226,18 @@ inside the block's share.
      - the input may change right after the pin's edge (0 ps), so the path must cover the
        register's insertion delay, its hold time and 8 ps
 
-The tracking ports pass at both corners in T18. The table was measured on the finished T18 in one
+The tracking ports pass at both corners in T25. The table was measured on the finished T25 in one
 OpenSTA session with the slow and the fast corner, on the final netlist and extracted parasitics
 (``build/ndola_corr/final/final.v`` and ``final.spef``) under ``constraints/ndola_corr/func.sdc``,
 the same session that gives the ``scan_en`` arrivals under Scan. Each row is the worst path of
 ``report_checks -to`` the output ports or ``-from`` the input ports, with ``-path_delay max`` or
-``min`` and ``-corner slow`` or ``fast``. The top sign-off's slack list
+``min`` and ``-scenes slow`` or ``fast``. The top sign-off's slack list
 (``slack`` lines of ``build/signoff/ndola_corr/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``) reads
 the same figure on every row but one. That list keeps one path per endpoint, and the worst path
 into ``tracking/trk_meas_last_reg`` at SS starts at ``tracking/head_last_reg``, so the list gives
-its worst input setup at SS as +84.0 ps, into the enable of the clock gate ``tracking/_10555_``.
+its worst input setup at SS as +84.7 ps, into the enable of the clock gate ``tracking/_10555_``.
 
-.. list-table:: Tracking port slack (T18, measured)
+.. list-table:: Tracking port slack (T25, measured)
    :header-rows: 1
    :widths: 18 12 12 58
 
@@ -221,26 +246,27 @@ its worst input setup at SS as +84.0 ps, into the enable of the clock gate ``tra
      - FF
      - Worst path at SS, and at FF where it differs
    * - Outputs, setup
-     - +28.6 ps
-     - +154.0 ps
-     - ``tracking/trk_meas_data[30]_reg`` to ``trk_meas_data[30]``, at FF
-       ``tracking/trk_meas_data[43]_reg`` to ``trk_meas_data[43]``
+     - +41.1 ps
+     - +159.1 ps
+     - ``tracking/trk_meas_data[25]_reg`` to ``trk_meas_data[25]``, at FF
+       ``tracking/trk_meas_data[51]_reg`` to ``trk_meas_data[51]``
    * - Inputs, setup
-     - +74.0 ps
-     - +193.7 ps
+     - +75.7 ps
+     - +194.7 ps
      - ``trk_meas_ready`` to ``tracking/trk_meas_last_reg``
    * - Outputs, hold
-     - +146.4 ps
-     - +75.7 ps
+     - +139.1 ps
+     - +73.3 ps
      - ``tracking/trk_meas_last_reg`` to ``trk_meas_last``
    * - Inputs, hold
-     - +57.0 ps
+     - +57.4 ps
      - +13.8 ps
-     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``, at FF ``trk_rate_data[17]`` to
-       ``tracking/rate_in_data[17]_reg``
+     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``, at FF ``trk_rate_data[0]`` to
+       ``tracking/rate_in_data[0]_reg``
 
-In the worst output path the register's clock arrives 136.6 ps after the pin's edge, its output
-reaches the pin at 272.4 ps, and 301 ps are allowed.
+In the worst output path the register's clock arrives 130.1 ps after the pin's edge, its output
+reaches the pin at 259.9 ps, and 301 ps are allowed. Release 1.0 (T18) read +28.6 ps at SS on
+this row, with the clock at 136.6 ps and the output at 272.4 ps.
 
 The sample bus, the ring and the scan ports are timed against the block's mean clock arrival
 instead. The chip's tree must deliver ``core_clk`` and ``ring_clk`` to their sources with the
@@ -275,21 +301,30 @@ ECO constraints (``constraints/ndola_corr/eco.sdc``) ask the sample bus, ``scan_
 arrival includes the partitions' registers, which arrive earlier at SS than the top's own. Sign-off
 at the top sees only the top's registers, and flat timing sees both. The margin is asked for only
 in the ECO, on the routed database, because hold repair before routing pads the sample bus paths
-beyond what they need and costs them their setup (``runs/p17_t17_release.rst``). T18's ECO ended
-at ``setup 5.07 ps, hold 3.50 ps, 0 pins over the slew limit`` on the ECO's constraints
-(``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_6.log``).
+beyond what they need and costs them their setup (``runs/p17_t17_release.rst``). The top's ECO
+repairs setup to a margin of 20 ps (``ECO_SETUP_MARGIN`` in ``flow/ndola_corr/config.mk``, 5 ps in
+release 1.0), so that its threshold-voltage swaps go on past the first few ps of slack. T25's ECO
+ended at ``setup 24.02 ps, hold 7.65 ps, 0 pins over the slew limit`` on the ECO's constraints
+(``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_3.log``), after 20 threshold-voltage swaps.
+
+The partition's ECO constraints (``constraints/corr_partition/eco.sdc``) likewise ask its scan
+inputs for 20 ps more hold than sign-off, because the shift mode's port budgets take a reference
+register that arrives earlier at SS than the functional mode's, and the flow times the functional
+mode alone. The partition's timing models are written under its flow constraints, not the ECO's.
+P25's ECO ended at ``setup 25.71 ps, hold 3.69 ps, 0 pins over the slew limit``
+(``build/corr_partition/logs/asap7/corr_partition/eco/eco_next_3.log``).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at each register group's clock pins, midway between the early and
-the late arrival under 5% OCV, in ps. It was measured on the finished T18 with P18's views by
+the late arrival under 5% OCV, in ps. It was measured on the finished T25 with P25's views by
 ``make check-clock-arrivals`` (``scripts/clock_arrivals.sh --build build --max-spread 300``) in
 this build, which printed ``clock_arrivals PASS`` and writes every clock pin's arrival into
 ``build/clock_arrivals/pins.tsv``. The groups are the top's units, and the early branch, the taps
 and the main tree are counted apart.
 
-.. list-table:: Clock arrival by register group (T18, measured)
+.. list-table:: Clock arrival by register group (T25, measured)
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -300,87 +335,90 @@ and the main tree are counted apart.
    * - Early branch, ungated (``trk_meas_valid``, ``trk_meas_last``, ``trk_rate_ready``,
        ``rate_in_valid``, skid state, ``sent``)
      - 7
-     - 43.6 / 44.4 / 44.8
-     - 27.0 / 27.9 / 28.3
+     - 41.7 / 42.4 / 42.9
+     - 26.7 / 27.5 / 28.1
    * - Early branch, behind its three clock gates (``trk_meas_data``, skid data, ``rate_in_data``)
      - 193
-     - 118.8 / 124.4 / 130.1
-     - 67.0 / 72.0 / 76.9
+     - 115.6 / 120.3 / 126.0
+     - 66.3 / 70.9 / 75.5
    * - Tap of the core reset's synchronizer (``resets/core_sync``)
      - 2
-     - 422.4 / 422.4 / 422.4
-     - 245.4 / 245.4 / 245.4
+     - 425.3 / 425.3 / 425.3
+     - 247.1 / 247.1 / 247.1
    * - Tap of the head register (``tracking/head_valid``, and ``head_data`` and ``head_last`` behind
        their clock gate)
      - 66
-     - 585.1 / 680.5 / 685.2
-     - 359.7 / 413.1 / 416.3
-   * - Delayed tap (tracking)
-     - 26
-     - 629.9 / 632.3 / 637.5
-     - 368.3 / 370.4 / 376.3
+     - 519.9 / 619.2 / 624.9
+     - 320.6 / 376.1 / 379.9
+   * - Delayed tap (``tracking/rate_count``)
+     - 3
+     - 625.9 / 625.9 / 626.0
+     - 363.9 / 364.0 / 364.0
    * - samples
      - 351
-     - 653.7 / 704.6 / 774.8
-     - 414.7 / 447.2 / 502.6
+     - 623.6 / 639.8 / 670.9
+     - 393.9 / 407.2 / 432.7
    * - collector
      - 2,933
-     - 680.5 / 738.7 / 786.3
-     - 414.7 / 442.6 / 465.4
+     - 618.8 / 653.8 / 674.7
+     - 376.4 / 392.7 / 417.2
    * - detector
      - 2,071
-     - 681.2 / 710.9 / 769.2
-     - 413.2 / 435.7 / 498.3
+     - 626.8 / 644.2 / 696.7
+     - 379.4 / 395.6 / 418.5
    * - discriminator
      - 148
-     - 683.8 / 713.5 / 722.7
-     - 423.6 / 428.4 / 451.8
+     - 638.0 / 676.1 / 698.7
+     - 398.1 / 403.7 / 418.1
    * - correction
      - 505
-     - 668.7 / 787.3 / 846.3
-     - 407.2 / 501.8 / 562.9
+     - 630.0 / 650.8 / 698.0
+     - 366.5 / 389.0 / 432.4
    * - dispatch
      - 743
-     - 686.2 / 740.8 / 839.8
-     - 416.7 / 453.1 / 556.0
+     - 616.0 / 653.6 / 761.9
+     - 380.0 / 401.4 / 510.0
    * - tracking, other registers
-     - 3,056
-     - 684.6 / 733.2 / 894.4
-     - 413.2 / 442.2 / 599.3
+     - 3,079
+     - 626.4 / 662.3 / 762.3
+     - 371.4 / 401.4 / 510.3
    * - resets (spine stage and the eight partition copies)
      - 9
-     - 683.7 / 708.1 / 780.8
-     - 429.1 / 448.4 / 508.4
+     - 616.0 / 638.3 / 655.2
+     - 389.8 / 403.3 / 422.1
    * - ring, ``core_clk`` side
      - 302
-     - 647.3 / 735.1 / 840.1
-     - 392.4 / 446.2 / 556.2
+     - 639.8 / 669.2 / 761.9
+     - 383.1 / 406.0 / 509.9
    * - Main tree, all of the above from samples on
-     - 10,118
-     - 647.3 / 732.2 / 894.4
-     - 392.4 / 444.8 / 599.3
+     - 10,141
+     - 616.0 / 654.6 / 762.3
+     - 366.5 / 397.5 / 510.3
    * - Partition clock pins
      - 8
-     - 312.3 / 316.4 / 321.3
-     - 210.2 / 214.1 / 219.6
+     - 290.2 / 297.6 / 303.5
+     - 195.1 / 199.8 / 203.8
    * - Partition pins plus the view's mean insertion
      - 8
-     - 720.5 / 724.6 / 729.5
-     - 455.0 / 458.9 / 464.4
+     - 642.1 / 649.6 / 655.4
+     - 405.5 / 410.1 / 414.1
    * - ``ring_clk`` registers (from the south pin)
      - 172
-     - 280.6 / 295.7 / 335.9
-     - 162.8 / 174.0 / 215.2
+     - 261.9 / 292.2 / 303.5
+     - 159.9 / 173.4 / 196.0
 
-The early branch meets the specification's 150 ps at SS. The main tree spreads 247.1 ps at SS, from
-``ring/update_word[59]_reg`` at 647.3 ps to ``tracking/dropped_count[0]_reg`` at 894.4 ps, within
-the 300 ps bound of ``make check-clock-arrivals``, which covers the main tree only.
+The early branch meets the specification's 150 ps at SS. The main tree spreads 146.3 ps at SS, from
+``dispatch/links[4].slice/out_valid_reg`` at 616.0 ps to ``tracking/dropped_count[15]_reg`` at
+762.3 ps, and 143.8 ps at FF. That is within the 300 ps bound of ``make check-clock-arrivals``,
+which covers the main tree only, and within the 150 ps that the release 1.1 work aims at
+(``runs/p23_t24_balance.rst``, Before and after). Release 1.0's T18 spread 247.1 ps at SS.
 
 Inside a partition, the clock takes its view's clock tree path from the partition pin to the
-registers. P18's views give it as follows (measured, the rising values of
+registers. Since release 1.1 the views give that path for the registers alone (see Abstracts and
+timing models). P25's views give it as follows (measured, the rising values of
 ``grep -A9 clock_tree_path build/corr_partition/views/corr_partition_*.lib``).
 
-.. list-table:: Partition insertion from its pin (P18 views)
+.. list-table:: Partition insertion from its pin (P25 views)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -388,14 +426,22 @@ registers. P18's views give it as follows (measured, the rising values of
      - Shortest path
      - Longest path
    * - slow (SS, 0.63 V, 100 C)
-     - 354.7 ps
-     - 461.6 ps
+     - 304.9 ps
+     - 399.0 ps
    * - typ
-     - 262.4 ps
-     - 347.2 ps
+     - 228.7 ps
+     - 295.4 ps
    * - fast
-     - 209.0 ps
-     - 280.6 ps
+     - 184.4 ps
+     - 236.3 ps
+
+The partition's SRAMs take their clocks from earlier taps of its register tree than the registers
+that write them. At the clock tree stage each SRAM's clock buffer moves up the tree one stage at a
+time while its inputs' hold slack is below the flow's hold margin (10 ps at FF) and their setup
+slack keeps twice the flow's setup margin (40 ps at SS). In P25 seven of the nine moved, and the
+slot-state macros ``state/banks[0]`` and ``state/banks[1]`` kept their first feed. The stage's log
+gives each macro's feed and its inputs' hold before and after
+(``grep 'SRAM clock' build/corr_partition/logs/asap7/corr_partition/base/4_1_cts.log``).
 
 ``ring_clk`` enters on the south edge and has a tree of its own. The two clocks are asynchronous,
 and every crossing path is bounded to one ``core_clk`` period (941 ps) without clock latency.
@@ -410,18 +456,18 @@ are undefined until the reset has reached them, three ``core_clk`` edges after i
 power-up (*Ndola-CORR interfaces*, Top-level ports).
 
 ``core_rst_n`` enters on the east edge beside ``core_clk``. Its synchronizer resets both the early
-branch and the main tree, so it sits on a tap of its own between them, at 422.4 ps at SS and
-245.4 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
+branch and the main tree, so it sits on a tap of its own between them, at 425.3 ps at SS and
+247.1 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
 need some 540 ps of delay at FF and still have to fit the cycle at SS, where the same buffers are
 about 2.5 times slower, and hold repair then runs out of setup room (``runs/t13_top_closure.rst``).
-From the tap the main tree's registers follow 147.0 to 353.9 ps later at FF, and the early
+From the tap the main tree's registers follow 119.4 to 263.2 ps later at FF, and the early
 registers have the rest of the cycle.
 
 Hold pads on the reset's paths go on the pin nearest the start whose setup slack leaves room
 (``flow/ndola_corr/hold_pads.tcl``). The reset's first nets are shared with its paths into the early
 branch, which have no room to give, and its last gates with the functional paths, so the pads go on
 the pins in between, where only the paths into the main tree pass. A path that starts at a port is
-padded from the port's pin in the top. T18's clock tree stage placed 64 pad cells at 5 sites
+padded from the port's pin in the top. T25's clock tree stage placed 16 pad cells at 2 sites
 (``grep 'Hold pads' build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). The sign-off
 configuration lists the synchronizer's registers with the early registers among the clock offsets,
 with that reason.
@@ -440,10 +486,10 @@ Scan
 
 Every flop is a scan flop, and the chains are stitched after global placement and reordered at the
 clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``post_cts.tcl``). The
-table is read from the stitching reports of P18 and T18
+table is read from the stitching reports of P25 and T25
 (``build/<level>/reports/asap7/<level>/base/scan_chains.rpt``, measured).
 
-.. list-table:: Scan chains (P18, T18)
+.. list-table:: Scan chains (P25, T25)
    :header-rows: 1
    :widths: 20 15 30 35
 
@@ -466,14 +512,25 @@ table is read from the stitching reports of P18 and T18
 
 That makes 66,600 flops in 120 chains (7,002 in each partition and 10,584 in the top), each within
 one clock domain and none ending on a synchronizer's first stage. The stitching cuts each domain
-into vertical stripes of equal count. The clock tree stage then orders every chain by clock arrival
-at FF, latest first, so that no shift step goes from an early flop to a later one, and puts the two
-flops nearest the mean arrival at the ends, since the end flops are timed against the scan ports. A
-chain's output reaches its ``scan_out`` pin through a buffer. Clock gates take ``scan_en`` as their
-test enable.
+into vertical stripes of equal count. The clock tree stage then orders every chain along the clock
+tree, depth first. The flops of one leaf buffer go together, latest first at FF, then the next
+branch under the same parent follows, with branches in order of falling mean arrival. A shift step
+thus leaves a leaf group only once and shares its clock path down to the parent of the two branches.
+A hold check between two flops carries the derate of the clock paths that they don't share, so such
+steps need less hold repair than steps between the trees of different clock gates. The two flops
+nearest the mean arrival at FF and SS take the ends, since the end flops are timed against the scan
+ports. A chain's input reaches its first flop through the port's buffer, and its output reaches its
+``scan_out`` pin through a buffer. Clock gates take ``scan_en`` as their test enable.
+
+Hold is repaired at the clock tree stage of both levels with the kit's hold cells (``HB1xp67`` to
+``HB4xp67``), which the platform's list of cells to avoid otherwise bars, and a second pass with
+buffers covers the paths where a hold cell would cost more setup than they have. At the top, hold
+cells on paths below 60 ps of setup slack turn back into buffers before that second pass, because
+the stage reads a hold cell's delay on placement estimates of its input edge. Later stages keep
+the hold cells barred.
 
 The test clocks are ``core_clk`` and ``ring_clk`` themselves, both at 10 ns in shift with
-``scan_en`` high. Every chain was shifted through on the final netlists of P18 and T18 by
+``scan_en`` high. Every chain was shifted through on the final netlists of P25 and T25 by
 ``make check-scan`` (``scripts/scan_shift.sh``) in this build, which printed
 ``scan_shift PASS: corr_partition, 12 chains of 578 to 584 flops, 7002 flops`` and
 ``scan_shift PASS: ndola_corr, 120 chains of 172 to 584 flops, 66600 flops``. At the top each
@@ -493,19 +550,19 @@ the partition pin. The table gives its arrival at SS after the pin.
      - Latest
      - Run
    * - Partition pins, from the top pin
-     - 269.3 ps
-     - 761.0 ps (``partitions[3]``)
-     - T18
+     - 255.6 ps
+     - 696.6 ps (``partitions[7]``)
+     - T25
    * - Scan enables of the top's own flops and clock gates, from the top pin
-     - 206.7 ps
-     - 1,351.0 ps
-     - T18
+     - 231.3 ps
+     - 1,380.5 ps
+     - T25
    * - Scan enables inside a partition, from its pin
-     - 145.1 ps
-     - 1,026.7 ps (``taps/accumulator_q[283]_reg``)
-     - P18
+     - 230.9 ps
+     - 1,042.5 ps (``taps/accumulator_q[283]_reg``)
+     - P25
 
-The whole block has therefore settled about 1.8 ns after the pin changes, and a test protocol that
+The whole block has therefore settled about 1.7 ns after the pin changes, and a test protocol that
 leaves a 10 ns cycle between a ``scan_en`` change and the next test clock edge covers it.
 
 These figures come from one OpenSTA session on each level, on its final netlist and extracted
@@ -513,7 +570,7 @@ parasitics (``final.v`` and ``final.spef`` in ``build/<level>/final/``), with th
 Liberty list (``SLOW_LIB_FILES``, the partition's slow model included at the top). At the top the
 same session first timed the tracking ports under ``func.sdc``, with the fast list loaded as a
 second corner. Then ``scan_en`` was released and ``flow.sdc`` read, and the arrival of the pin
-(767.5 ps at the top and 457.4 ps in the partition, the clock arrival of the register that the
+(686.4 ps at the top and 416.6 ps in the partition, the clock arrival of the register that the
 constraints take as its reference) was taken from each endpoint's arrival. For the partition::
 
    read_verilog build/corr_partition/final/final.v
@@ -649,19 +706,19 @@ need the analysis again.
      - 1.0%
      - 0.81%
      - 0.84%
-     - 88.65 mW
-     - P18
+     - 88.31 mW
+     - P25
    * - top
      - 2.0%
      - 1.30%
-     - 1.86%
-     - 719.4 mW, 709.2 mW of it the partitions'
-     - T18
+     - 1.85%
+     - 716.56 mW, 706.51 mW of it the partitions'
+     - T25
 
-The worst rail adds up to 1.86% + 0.84% = 2.70% of the 3%. The top's analysis draws each partition's
-power at its centre through M7 to M9, 88.65 mW each, the partition's own sign-off figure. The
+The worst rail adds up to 1.85% + 0.84% = 2.69% of the 3%. The top's analysis draws each partition's
+power at its centre through M7 to M9, 88.31 mW each, the partition's own sign-off figure. The
 figures are the worst-case lines of ``build/signoff/<level>/ir/VDD.log`` and ``VSS.log`` (the
-partition 5.66 mV and 5.89 mV, the top 9.11 mV and 13.0 mV, at 0.7 V), and the power is the sum of
+partition 5.66 mV and 5.89 mV, the top 9.07 mV and 13.0 mV, at 0.7 V), and the power is the sum of
 the watts list in ``ir/VDD.tcl`` of the same folder.
 
 The partition's analysis takes each SRAM at the power that its typical Liberty view gives for the
@@ -670,7 +727,7 @@ mW that the specification assumes. The Liberty power is the ``total_w`` column o
 ``build/signoff/corr_partition/power/instances.tsv``, and the analysed power the instance's entry in
 the watts list of ``build/signoff/corr_partition/ir/VDD.tcl``.
 
-.. list-table:: SRAM power analysed per partition (P18, from the sign-off power reports)
+.. list-table:: SRAM power analysed per partition (P25, from the sign-off power reports)
    :header-rows: 1
    :widths: 28 10 22 18 22
 
@@ -708,11 +765,11 @@ Latencies
 ---------
 
 The latencies are counted with ``scripts/latency.sh`` in Icarus (``make check-latency``), on the
-RTL, on the RTL top with P18's final netlist, and on the final netlists of P18 and T18 together. In
+RTL, on the RTL top with P25's final netlist, and on the final netlists of P25 and T25 together. In
 this build it printed ``latency PASS`` with the same figures in all three runs, over 544
 write-backs each.
 
-.. list-table:: Latencies (P18, T18)
+.. list-table:: Latencies (P25, T25)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -737,7 +794,7 @@ and hide hold misses at the top. The LEF comes from the slow session. The top's 
 model for placement and repair and each corner's model in that corner's list.
 
 The LEF is a ``CLASS BLOCK`` of 108.5 um by 162.75 um with the pins listed above. Its obstructions
-cover M1 to M6 from x = 0.085 um to 108.323 um and from y = 1.057 um to the pin edge, so the top
+cover M1 to M6 from x = 0.385 um to 108.179 um and from y = 1.057 um to the pin edge, so the top
 routes across a partition on M7 and above only.
 
 The models have the partition's ports with their check and clock-to-output arcs, all counted from
@@ -757,14 +814,19 @@ what ``write_timing_model`` gives:
   the output. The slow model keeps the latest arrival for setup. Setup through the clocked outputs
   at typ and fast is therefore read early by up to the shift below, and flat timing covers those
   corners.
+* The clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``) gives the earliest and
+  the latest clock arrival at the partition's registers alone. The writer takes every clock sink,
+  and the SRAMs, which take earlier taps of the tree, would set the earliest, while the top lines
+  each partition pin up with the mean of the two. Each abstract log says how many values it wrote
+  (4 per model in P25).
 
-The table was read from P18's Liberty files (the ``setup_rising``, ``hold_rising`` and
+The table was read from P25's Liberty files (the ``setup_rising``, ``hold_rising`` and
 ``rising_edge`` groups of ``build/corr_partition/views/corr_partition_*.lib``) and from the last
 line of each abstract log, measured::
 
    grep '^Model' build/corr_partition/logs/asap7/corr_partition/eco/abstract_*.log
 
-.. list-table:: P18 views
+.. list-table:: P25 views
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -773,33 +835,33 @@ line of each abstract log, measured::
      - typ
      - fast
    * - Setup checks at 0 ps transition (ps)
-     - −249.5 to 657.5
-     - −193.6 to 495.2
-     - −158.7 to 415.9
+     - −226.1 to 741.0
+     - −165.8 to 563.4
+     - −134.6 to 468.1
    * - Setup checks at 320 ps transition (ps)
-     - −206.1 to 657.5
-     - −159.3 to 495.2
-     - −131.4 to 415.9
+     - −179.7 to 741.0
+     - −139.1 to 563.4
+     - −114.9 to 468.1
    * - Largest rise of a setup table from 0 to 320 ps
-     - 66.8 ps (``scan_in[4]``)
-     - 58.5 ps (``scan_in[2]``)
-     - 45.6 ps (``scan_in[4]``)
+     - 109.3 ps (``scan_in[3]``)
+     - 100.8 ps (``scan_in[4]``)
+     - 80.9 ps (``scan_in[3]``)
    * - Hold checks (ps)
-     - 263.3 to 331.0
-     - 206.7 to 250.5
-     - 160.4 to 206.8
+     - 187.7 to 310.5
+     - 156.5 to 223.9
+     - 137.8 to 180.6
    * - Clock-to-output at 5.76 fF (ps)
-     - 550.4 to 725.0
-     - 388.4 to 529.3
-     - 303.7 to 432.6
+     - 531.5 to 667.4
+     - 374.8 to 463.1
+     - 291.5 to 358.0
    * - Check values raised or written as tables, largest over the writer's value
-     - 428, 92.6 ps
-     - 428, 77.3 ps
-     - 428, 60.3 ps
+     - 428, 136.0 ps
+     - 428, 120.0 ps
+     - 428, 95.6 ps
    * - Clock-to-output tables moved, largest shift
      - 0
-     - 158, 18.9 ps
-     - 158, 14.0 ps
+     - 158, 19.2 ps
+     - 158, 14.3 ps
 
 Each model has 107 setup and 107 hold groups, each with a rise and a fall table, and 79 clocked
 outputs. The largest setup check is on ``scan_en``, whose two tables are flat, since the writer's
@@ -809,13 +871,13 @@ about 4 ps better than flat timing (T10 with P12's views, ``runs/p13_t11_t12_clo
 the top's ECO repairs hold to 8 ps for that reason. A chip-level timing run on the views should keep
 at least 4 ps of extra hold margin at the partition pins, or time the partitions flat.
 
-Flat timing of T18 with P18 (``make check-flat-timing`` in this build, ``build/flat/results.txt``)
+Flat timing of T25 with P25 (``make check-flat-timing`` in this build, ``build/flat/results.txt``)
 printed ``flat_timing PASS``. The table sets its worst figures beside those of the top's sign-off,
 which times the partitions through their views (the ``slack`` lines of
 ``build/signoff/ndola_corr/timing/func/<corner>/sta.tsv`` whose path starts or ends at a partition
 pin).
 
-.. list-table:: Slack across and inside the partitions, functional mode (T18 with P18)
+.. list-table:: Slack across and inside the partitions, functional mode (T25 with P25)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -824,39 +886,43 @@ pin).
      - Flat, FF
      - Views (sign-off), FF
    * - Hold across the partition edge
-     - +13.9 ps
-     - +9.6 ps
-     - +7.5 ps
+     - +39.2 ps
+     - +8.5 ps
+     - +8.0 ps
    * - Setup across the partition edge
-     - +159.8 ps
-     - +371.6 ps
-     - +364.2 ps
+     - +174.9 ps
+     - +397.2 ps
+     - +380.4 ps
    * - Hold inside the partitions
-     - +22.3 ps
-     - +1.4 ps
+     - +19.3 ps
+     - +6.9 ps
      -
    * - Setup inside the partitions
-     - +17.8 ps
-     - +328.0 ps
+     - +58.2 ps
+     - +382.2 ps
      -
    * - Top's own registers, hold
-     - +8.2 ps
-     - +3.5 ps
-     - +3.5 ps
+     - +10.3 ps
+     - +5.5 ps
+     - +5.5 ps
    * - Top's own registers, setup
-     - +16.0 ps
-     - +154.0 ps
-     - +154.0 ps
+     - +25.2 ps
+     - +159.1 ps
+     - +159.1 ps
 
-The worst hold across the edge at FF runs from ``samples/partition_data[39]_reg`` into
-``partitions[1]`` in flat timing, and into ``partitions[1]``'s ``smp_valid[2]`` pin through the
-views. At SS the slow model keeps the latest clock-to-output, so the views read hold out of a
-partition at +32.2 ps where flat timing reads +13.9 ps on the same ``prof_data[59]`` path. For
-hold across the edge at SS, flat timing is the figure to use.
+The worst hold across the edge at FF runs from ``dispatch/links[4].slice/out_data[13]_reg`` into
+``partitions[4]`` in flat timing, and into ``partitions[4]``'s ``upd_data[13]`` pin through the
+views. On that path the views read 0.5 ps less than flat timing, so in T25 they were not optimistic
+at the worst path. At SS the slow model keeps the latest clock-to-output, so the views read hold
+out of a partition at +57.6 ps where flat timing reads +39.2 ps on the same ``prof_data[46]`` path.
+For hold across the edge at SS, flat timing is the figure to use.
 
 ``make handoff`` collects the views of both levels, with timing models of the top written the same
-way, into ``build/handoff/``. On the release build (P18 and T18) it wrote 10 files for each level
-in 102 s.
+way, into ``build/handoff/``. It is not part of ``make signoff``, and was run on this build after
+``make signoff`` had ended. It wrote 10 files for each level, and the layouts, netlists, parasitics,
+abstracts and timing models among them are those of ``build/<level>/final`` and
+``build/<level>/views`` (compared with ``cmp``). On this build ``make handoff THREADS=8`` took
+148 s, the top's abstract stage included.
 
 Sign-off
 --------
@@ -866,22 +932,22 @@ table is read from the sign-off logs (the last lines of each check and the ``fig
 for the IR drop, from ``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``. Setup is the worst at
 SS and hold the worst at FF, over both modes.
 
-.. list-table:: Sign-off results (P18, T18)
+.. list-table:: Sign-off results (P25, T25)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - ``corr_partition`` (P18)
-     - ``ndola_corr`` (T18)
+     - ``corr_partition`` (P25)
+     - ``ndola_corr`` (T25)
    * - Result
      - ``SIGNOFF PASS``, 28 checks
      - ``SIGNOFF PASS``, 29 checks
    * - Setup slack at SS
-     - +13.7 ps
-     - +16.0 ps
+     - +25.5 ps
+     - +25.2 ps
    * - Hold slack at FF
-     - +1.1 ps
-     - +3.5 ps
+     - +6.9 ps
+     - +5.5 ps
    * - Timed endpoints
      - 30,266
      - 44,594
@@ -890,16 +956,23 @@ SS and hold the worst at FF, over both modes.
      - 16 of 16 passed
    * - Static IR drop, VDD and VSS
      - 0.81% and 0.84%
-     - 1.30% and 1.86%
+     - 1.30% and 1.85%
    * - Power analysed
-     - 88.65 mW
-     - 719.38 mW
+     - 88.31 mW
+     - 716.56 mW
    * - DRC windows checked
      - 38 of 187
      - 390 of 1,950
    * - DRC markers
-     - 27,116, in 14 rules that stock blocks also break
-     - 720,634, in 20 rules that stock blocks also break
+     - 25,263, in 14 rules that stock blocks also break
+     - 713,390, in 20 rules that stock blocks also break
+
+T25's worst setup path at SS runs from ``tracking/stream_fits_reg`` into
+``tracking/committed[5]_reg`` (the ``slack`` lines of
+``build/signoff/ndola_corr/timing/func/SS/sta.tsv``). The path that limited T24, from
+``tracking/read_pointer[0]_reg`` into ``tracking/head_data[63]_reg`` at +6.5 ps, reads +29.2 ps
+there after the ECO's three further swaps. Both levels' setup and hold are above release 1.0's
+(P18 and T18: setup +13.7 ps and +16.0 ps, hold +1.1 ps and +3.5 ps).
 
 Sign-off does not judge markers in rules that the kit's stock blocks also break, and both DRC
 checks passed, so no marker fell in any other rule. At the top the partitions are timed through
@@ -915,31 +988,36 @@ corner lists of the flow therefore point at the typical view, and
 5%. The following rest on these views.
 
 * The partition's timing at every corner on every path into or out of a macro. Its sign-off slack
-  (setup +13.7 ps at SS, hold +1.1 ps at FF, P18) is an estimate for those paths. The partition's
+  (setup +25.5 ps at SS, hold +6.9 ps at FF, P25) is an estimate for those paths. The partition's
   timing models contain no arc through a macro, since every port meets a register at the edge.
 * The partition's power and IR drop, which take the SRAM power from the typical view plus the
   estimates (table above), and through the partition's power the top's IR figure.
-* The layout. P18's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
+* The layout. P25's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
   empty cells, with no shape and no child cell (measured by reading
   ``build/corr_partition/final/final.gds`` with the KLayout Python module), so DRC and LVS of either
   level cannot see inside the macros.
 * The bench's SRAM models, which are written from the Liberty views.
 
 The partition's early views (``make early-abstract-corr_partition``, from the clock tree stage on
-estimated parasitics) are estimates as well. The top of this build uses P18's final views.
+estimated parasitics) are estimates as well. The top of this build uses P25's final views.
 
 Not measured again
 ------------------
 
-A few figures were not taken again on P18 and T18. The per-path hold optimism of the views across
+A few figures were not taken again on P25 and T25. The per-path hold optimism of the views across
 the partition edge (4 ps) is T10's with P12's views, the 52 ps example of a setup margin behind a
-slow edge is P13's, and the note on the delayed tap's slew with a single buffer is T12's.
+slow edge is P13's, and the note on the delayed tap's slew with a single buffer is T12's. The delay
+and slowdown that the core reset would need from the early branch (some 540 ps at FF, about 2.5
+times at SS) are T8's to T13's.
 
 Open items
 ----------
 
 * Sign-off's DRC checks a sample of windows of each layout (390 of 1,950 at the top and 38 of 187
   in the partition in this build). The windows that were not drawn are unchecked.
+* The head tap of the measurement FIFO took a net at 542 ps at SS against its 615 ps target
+  (Clocks). T25's paths into ``head_data`` keep +29.2 ps of setup at sign-off after the ECO's
+  threshold-voltage swaps.
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift

@@ -491,9 +491,11 @@ path from the rest of the top into them starts at a register and passes little l
 measurement FIFO's head is registered before the pin and skid registers take it, and the rate
 FIFO's ready leaves out a word that the dispatcher takes in the same cycle. Every path back to the
 main tree leaves on a net of its own (the skid register's state through a copy), which the flow
-delays for hold. The registers of the ``trk_`` inputs stay on the main tree, where an input has the
-cycle less 612 ps plus their insertion delay, and its hold is padded to that insertion delay,
-since the processor may change an input right after the pin's edge.
+delays for hold. The registers of the ``trk_`` inputs take the early branch too, behind their
+clock gate, where an input has the cycle less 612 ps plus their insertion delay, and its hold is
+padded to that insertion delay, since the processor may change an input right after the pin's
+edge. Their paths into the main tree have a whole cycle and carry the hold padding for its
+insertion delay.
 
 Every partition port is registered right inside the partition, so a path that crosses the partition
 edge has one register at each end, one in the top and one in the partition. Of the 913 ps the top

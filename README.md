@@ -127,7 +127,7 @@ and `runs/p18_t18_release.rst`.
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
-- The integration notes (`doc/integration.rst`) give the figures of P18 and T18, with a short list
+- The integration notes (`doc/integration.rst`) give the figures of P25 and T25, with a short list
   of those not measured again.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
