@@ -201,6 +201,12 @@ Release 1.0's figures are P18's and T18's, on the finished databases of its rele
 Every target of the job is met in one ``make signoff`` of one commit, so release 1.1 is made at
 ``6799c6e``.
 
+CI
+--
+
+A CI dry run of ``0477ddd`` (the records of this release on ``6799c6e``) on a clean clone with an
+empty HOME and ``SIGNOFF_CORES=12`` printed ``12 passed, 0 failed`` in 1,138 s.
+
 What is open
 ------------
 

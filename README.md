@@ -132,7 +132,7 @@ and `runs/p18_t18_release.rst`.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
   `b53ef85` (3,134 s) and `54af1d3` (2,840 s); one of `ed574e4` with `SIGNOFF_CORES=12` on an
-  idle machine took 1,090 s. A clean-clone run of `e48f1ca` with an empty HOME and
+  idle machine took 1,090 s, and one of `0477ddd` (release 1.1's records) 1,138 s. A clean-clone run of `e48f1ca` with an empty HOME and
   `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 531 s; one of `11cac92`
   took 592 s, one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
