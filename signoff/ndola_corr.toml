@@ -71,11 +71,11 @@ from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous pin resets, synchronized by reset_sync in their own domain"
 
 # Ring node: the ring and core sides exchange a four-phase request and acknowledge for writes,
-# another for the status snapshot, and the core's active level, each bit into a two-flop
-# synchronizer of its own
+# another for the status snapshot, a third for the core's rejoin after its reset, and the
+# core's active level, each bit into a two-flop synchronizer of its own
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring.acknowledge_reg", "ring.request_reg", "ring.status_acknowledge_reg", "ring.status_request_reg", "ring.core_active_reg"]
+from = ["ring.acknowledge_reg", "ring.request_reg", "ring.status_acknowledge_reg", "ring.status_request_reg", "ring.core_active_reg", "ring.rejoin_request_reg", "ring.rejoin_acknowledge_reg"]
 reason = "handshake bits and the core's active level, each into a sync_cell"
 
 # The words behind the handshakes stay still from the request until its acknowledge, and the

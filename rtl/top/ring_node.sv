@@ -3,7 +3,10 @@
 // its response op, and a status read with the status in its data words. A write answered
 // ok crosses into core_clk under a four-phase request and acknowledge with its address and
 // data held, and the core performs it once. The status that reads return is refreshed
-// from the core by the same kind of handshake in the other direction.
+// from the core by the same kind of handshake in the other direction. After every core
+// reset the core side stays inactive until a third handshake has shown that the ring side
+// has seen it inactive and holds no write, so that no write answered before or during the
+// reset can act after it, however short the reset.
 module ring_node
   import ndola_pkg::*;
 (
@@ -49,6 +52,10 @@ module ring_node
   logic status_request_ring;
   logic status_acknowledge;
   logic status_acknowledge_core;
+  logic rejoin_request;
+  logic rejoin_request_ring;
+  logic rejoin_acknowledge;
+  logic rejoin_acknowledge_core;
 
   // The ring side starts from "core in reset" and "acknowledge high", so that it accepts
   // no write until it has seen the core's real state after a ring reset.
@@ -81,6 +88,15 @@ module ring_node
 
   sync_cell #(
     .RESET_VALUE (1'b0)
+  ) rejoin_request_sync (
+    .clk      (ring_clk),
+    .reset_n  (ring_reset_n),
+    .data_in  (rejoin_request),
+    .data_out (rejoin_request_ring)
+  );
+
+  sync_cell #(
+    .RESET_VALUE (1'b0)
   ) request_sync (
     .clk      (core_clk),
     .reset_n  (core_reset_n),
@@ -95,6 +111,17 @@ module ring_node
     .reset_n  (core_reset_n),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_core)
+  );
+
+  // Starts high, so that after a core reset the core side waits for the ring side's real
+  // acknowledge to be low before it asks again.
+  sync_cell #(
+    .RESET_VALUE (1'b1)
+  ) rejoin_acknowledge_sync (
+    .clk      (core_clk),
+    .reset_n  (core_reset_n),
+    .data_in  (rejoin_acknowledge),
+    .data_out (rejoin_acknowledge_core)
   );
 
   // Ring side: packet position
@@ -182,6 +209,8 @@ module ring_node
       end else if (!ring_in_valid || position == 3'd4) begin
         write_packet <= 1'b0;
         read_packet <= 1'b0;
+      end else if (!core_active_ring) begin
+        write_packet <= 1'b0;
       end
     end
   end
@@ -209,7 +238,8 @@ module ring_node
   end
 
   // Ring side: request handshake
-  // A request that the core has not taken is withdrawn when the core is seen in reset.
+  // A write in progress is dropped, and a request that the core has not taken is withdrawn,
+  // when the core is seen inactive.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       ring_state <= RING_IDLE;
@@ -217,7 +247,7 @@ module ring_node
     end else begin
       case (ring_state)
         RING_IDLE: begin
-          if (write_packet && ring_in_valid && position == 3'd4) begin
+          if (write_packet && ring_in_valid && position == 3'd4 && core_active_ring) begin
             ring_state <= RING_REQUEST;
             request <= 1'b1;
           end
@@ -234,6 +264,22 @@ module ring_node
           end
         end
       endcase
+    end
+  end
+
+  // Ring side: rejoin acknowledge
+  // Raised only while the core is seen inactive with no write in progress or pending, and
+  // held until the core side drops its request after its next reset.
+  logic ring_clear;
+
+  assign ring_clear = !core_active_ring && ring_state == RING_IDLE && !request && !write_packet &&
+                      !acknowledge_ring;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      rejoin_acknowledge <= 1'b0;
+    end else begin
+      rejoin_acknowledge <= rejoin_request_ring && (rejoin_acknowledge || ring_clear);
     end
   end
 
@@ -276,19 +322,31 @@ module ring_node
   assign update_word = {core_data[63:62], core_channel[3:0], core_data[57:0]};
   assign update_partition = core_channel[6:4];
 
+  // Core side: rejoin after reset
+  // First the ring side's acknowledge of the last request must be seen low, then a new
+  // request must be acknowledged, before the core takes any write.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rejoin_request <= 1'b0;
+      core_active <= 1'b0;
+    end else if (!rejoin_request && !rejoin_acknowledge_core) begin
+      rejoin_request <= 1'b1;
+    end else if (rejoin_request && rejoin_acknowledge_core && !request_core) begin
+      core_active <= 1'b1;
+    end
+  end
+
   // The acknowledge rises as the core takes the request and falls only once the write has
   // been performed and the request has fallen. A write that waits at the dispatcher therefore
   // keeps the ring side busy, also when a ring reset has cleared the ring side's own state.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      core_active <= 1'b0;
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
     end else begin
-      core_active <= 1'b1;
       case (core_state)
         CORE_IDLE: begin
-          if (request_core) begin
+          if (core_active && request_core) begin
             core_state <= CORE_PERFORM;
             acknowledge <= 1'b1;
           end
@@ -309,7 +367,7 @@ module ring_node
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && request_core) begin
+    if (core_state == CORE_IDLE && core_active && request_core) begin
       core_register <= write_register;
       core_channel <= write_channel;
       core_data <= write_data;
