@@ -30,7 +30,8 @@ Top-level ports
      - async
      - Core reset, active low, asynchronous to ``core_clk``. Synchronized inside by two flops.
        Outputs are undefined until the reset has reached them, three ``core_clk`` edges after
-       it is asserted at power-up.
+       it is asserted at power-up. The two resets may be asserted and released in either order,
+       and a core reset has its full effect at any width that the synchronizer captures.
    * - ``smp_valid[2:0]``
      - in
      - core
@@ -134,7 +135,8 @@ A profile is sent on ``prof_data`` as a header word followed by ``TAPS``/2 power
      - A coherent or noncoherent add of this integration saturated.
    * - 58
      - buffer overrun
-     - A burst of this integration used a round in which the band's buffer overran.
+     - A burst of this integration skipped samples at its round start or read a sample after a
+       newer one had overwritten it.
    * - 57
      - profile overrun
      - An earlier profile of this slot was dropped since the last header that was sent.
@@ -252,8 +254,10 @@ Ring
 
 The ring carries packets of five 16-bit words on consecutive ``ring_clk`` cycles, with
 ``ring_in_valid`` high for each word and low between packets. The node forwards every word to
-``ring_out`` one ``ring_clk`` cycle later. A packet addressed to this node leaves with its op
-replaced by the response and, for a read, its data replaced by the value read.
+``ring_out`` one ``ring_clk`` cycle later. While the node is in reset it forwards nothing and
+``ring_out_valid`` is low. A packet addressed to this node leaves with its op replaced by the
+response and, for a read, its data replaced by the value read. A packet for this node whose op is
+already a response is forwarded unchanged.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -298,12 +302,17 @@ other effect. After a ring reset the node takes the first valid word as a packet
    * - 0x104
      - read
      - 15:0 records dropped, 31:16 configuration writes refused, both counted since the last core
-       reset and saturating. 32 core logic out of reset, as the ring side sees it. While the core
-       logic is in reset the counts read as zero.
+       reset and saturating. 32 core logic out of reset, as the ring side sees it. 63:33 zero.
+       While the core logic is in reset the counts read as zero. After a ring reset the register
+       reads zero until the ring side has received the core's status.
 
-A write is answered ok when the core logic is out of reset, the address is writable and no earlier
-write is still on its way to the core. A write is on its way from the packet that carries it until
-the dispatcher has taken it, however long an update link holds the dispatcher. It is then performed once in the core. Otherwise it is
+A write is answered ok when the core logic is out of reset and has rejoined the ring side after its
+reset (specification, Clocks, resets and modes), the address is writable and no earlier write is
+still on its way to the core. A write is on its way from the packet that carries it until the
+dispatcher has taken it and the core's acknowledge has returned to the ring side, however long an
+update link holds the dispatcher. With an idle dispatcher, a write sent one to five idle ring cycles
+after the previous write's last word is answered with an error, and one sent six or more idle cycles
+after it is answered ok. A write answered ok is performed once in the core. Otherwise it is
 answered with an error and has no effect. A read of 0x104 is answered ok with the status that the
 ring side last received from the core, which is at most 2 µs old. Every other read is answered with
 an error and data zero. All registers written over the ring are in the core domain and return to
@@ -346,13 +355,13 @@ from its first word to its last, unless ``trk_meas_ready`` is low.
    * - 47
      - First path found.
    * - 46:41
-     - First-path tap.
+     - First-path tap, zero when no first path is found.
    * - 40:25
      - Discriminator, signed, scaled by 2\ :sup:`15`.
    * - 24
      - Correction sent.
    * - 23:8
-     - Correction, the signed code rate offset that was sent.
+     - Correction, the signed code rate offset that was sent, zero when none was sent.
    * - 7:0
      - Zero.
 
@@ -422,7 +431,14 @@ Where requests meet
    * - An enable for a slot that is enabled
      - The slot restarts at its next burst from the initial state.
    * - A ring write while the core logic is in reset
-     - Answered with an error. No effect.
+     - Answered with an error. No effect. Writes are answered ok again from the tenth ``ring_clk``
+       edge after ``core_rst_n`` falls or the seventh after it rises, whichever is later.
+   * - A ring write whose header reaches the node at one of the first four ``ring_clk`` edges after
+       ``core_rst_n`` falls
+     - Answered ok or with an error. No effect, whatever the width of the core reset.
+   * - A core reset while a ring write is on its way to the core
+     - The write is dropped. If the core had already performed it, the reset clears its effect, and
+       it is never performed again.
    * - A ring write while the previous one is still on its way to the core
      - Answered with an error. No effect.
    * - A ring reset while a ring write is on its way to the core
@@ -431,7 +447,7 @@ Where requests meet
    * - A core reset alone
      - Every slot is disabled, every profile and record in flight is dropped, and every ring
        register is cleared. The ring node keeps running and answers writes with an error until the
-       core logic is out of reset.
+       core logic has rejoined the ring side after the reset.
    * - A ring reset alone
      - Only the ring node restarts. Configuration and traffic in the core are untouched.
    * - A profile whose readout has not started when the next fold of the same slot starts

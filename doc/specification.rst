@@ -28,11 +28,16 @@ captured by the synchronizer at edge *E*, then *m* = 0 is edge *E* + 2. The rese
 partition through a pipeline of equal depth, so all partitions leave reset at edge *m* = 2 and all
 count rounds from the same edge.
 
-A core reset alone disables every slot, drops every profile, record and update in flight, clears
-every register written over the ring and restarts the time tags from zero. The ring node keeps
-running and answers writes with an error while the core logic is in reset. A ring reset alone
-restarts only the ring node. After the core reset, each partition writes the 32 entries of its slot
-state memory, which takes 32 cycles with ``upd_ready`` low.
+The two resets may be asserted and released in either order. A core reset alone disables every slot,
+drops every profile, record and update in flight, clears every register written over the ring and
+restarts the time tags from zero. It has this full effect whatever its width, once the synchronizer
+has captured it. The ring node keeps running and answers writes with an error while the core logic
+is in reset, and after it until the core logic has rejoined the ring side under a handshake of its
+own. Writes are answered ok again from the tenth ``ring_clk`` edge after ``core_rst_n`` falls or the
+seventh after it rises, whichever is later. A write whose header reaches the node at one of the
+first four ``ring_clk`` edges after ``core_rst_n`` falls may still be answered ok, and it has no
+effect. A ring reset alone restarts only the ring node. After the core reset, each partition writes
+the 32 entries of its slot state memory, which takes 32 cycles with ``upd_ready`` low.
 
 There are two modes. In ``func`` both clocks run at their rates and ``scan_en`` is low. In ``shift``
 both clocks run at 10 ns with ``scan_en`` high, and every flop is part of a scan chain of at most 600
@@ -155,7 +160,8 @@ pending updates. At its next burst whose prefetch comes after the word was accep
 φ = 0, *f* = 0, the rates are the initial ones, the offset is 0, A is all ones, B is at its initial
 state, *x* = 0, *h* = 0, the epoch number and integration index are 0, and the burst is the first of an
 epoch. An enable for a running slot restarts it in the same way. A disable word stops the slot at its
-next burst and drops its integration in progress. A profile already being read out completes.
+next burst and drops its integration in progress. A finished profile still goes out, whether or
+not its readout has started.
 
 Each slot keeps a 2-bit generation, which is 0 after a core reset. An enable word for the slot
 increments it when the word is written into the slot's entry, together with clearing the pending
@@ -252,6 +258,9 @@ a whole record, the record is dropped and counted, and the detector never waits 
 against the 40 until it has left on ``trk_meas``, so the head, skid and pin registers between the
 FIFO and the pins take no extra room. Rate updates
 from ``trk_rate`` go through a 4-word FIFO to the dispatcher.
+
+The correction unit hands a correction to the dispatcher in the cycle in which it hands the
+record's word 1, the last word written, to the measurement FIFO.
 
 Dispatcher
 ~~~~~~~~~~
@@ -433,7 +442,8 @@ one slot per burst, so the top stays the bottleneck. With the dispatcher's few c
 cycles of acceptance lead, the correction reaches its slot in time when the burst that ends the next
 epoch lies at least 8 rounds later. The shortest epoch for which every correction arrives in time is
 therefore 8 bursts of the slot (4,096 cycles). With fewer channels ending together, shorter epochs
-work, and a correction that misses its boundary applies one epoch later with the late-update flag.
+work, and a correction that misses its boundary applies one epoch later with the late-update flag,
+unless the slot's next correction replaces it first.
 
 Latencies
 ---------
