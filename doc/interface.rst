@@ -303,8 +303,8 @@ other effect. After a ring reset the node takes the first valid word as a packet
      - read
      - 15:0 records dropped, 31:16 configuration writes refused, both counted since the last core
        reset and saturating. 32 core logic out of reset, as the ring side sees it. 63:33 zero.
-       While the core logic is in reset the counts read as zero. After a ring reset the register
-       reads zero until the ring side has received the core's status.
+       While the core logic is in reset the counts read as zero, and after a ring reset they read
+       as zero until the ring side has received the core's status.
 
 A write is answered ok when the core logic is out of reset and has rejoined the ring side after its
 reset (specification, Clocks, resets and modes), the address is writable and no earlier write is
