@@ -82,8 +82,8 @@
       "+test=samples,slots",
       "+test=clip",
       "+test=buffer",
-      "+test=generation,readout_queue",
-      "+test=ring_hold,rate_twice"
+      "+test=core_first,generation,readout_queue",
+      "+test=ring_hold,rate_twice,reset_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -133,7 +133,7 @@ design did when the case was first run or read, and what changed.
        after a ring reset: the ring side then took the core's low acknowledge as idle, answered
        the next write ok and lost it. The core now raises its acknowledge as soon as it takes a
        write and holds it until the write is done.
-     - ``test=ring_hold,rate_twice`` (writes placed at five offsets into holds). The ring reset
+     - ``test=ring_hold,rate_twice,reset_write`` (writes placed at five offsets into holds). The ring reset
        during a held write is not in the bench, since the top's ports cannot hold the dispatcher
        for the five ring cycles it needs.
    * - R13
@@ -142,7 +142,7 @@ design did when the case was first run or read, and what changed.
      - low
      - The interface document already had the later one replace the earlier one without a stall.
        It now gives this example, and software keeps one rate update a slot outstanding.
-     - ``test=ring_hold,rate_twice`` (pairs in both tag orders, late, and inside the prefetch
+     - ``test=ring_hold,rate_twice,reset_write`` (pairs in both tag orders, late, and inside the prefetch
        window)
 
 The kit's Verilog models of ``fakeregfile_64x64`` and ``fakeregfile_32x46`` have one port and OR

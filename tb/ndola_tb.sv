@@ -136,6 +136,7 @@ module ndola_tb;
   longint last_record_edge[CHANNELS];
   int last_record_epoch[CHANNELS];
   int last_record_generation[CHANNELS];
+  int last_record_length[CHANNELS];
 
   // Cycles that a finished profile may wait for its header in the test's load. An enable issued
   // within this time after a profile of the slot finished may drop that profile.
@@ -647,6 +648,7 @@ module ndola_tb;
     last_record_edge[c] = core_edge;
     last_record_epoch[c] = epoch;
     last_record_generation[c] = int'(r.words[0][47:46]);
+    last_record_length[c] = r.words.size();
     through_record(c, r.words[0]);
     board.add_dut(r);
     case (record_hook)
@@ -930,6 +932,8 @@ module ndola_tb;
       "readout_queue": test_readout_queue();
       "ring_hold": test_ring_hold();
       "rate_twice": test_rate_twice();
+      "core_first": test_core_first();
+      "reset_write": test_reset_write();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2646,6 +2650,232 @@ module ndola_tb;
     if (twice_stalls > 0) fail($sformatf("trk_rate_ready held %0d words of a pair", twice_stalls));
   endtask
 
+  // Core reset released first at power-up: both resets are asserted together, the core reset
+  // ends after 8 cycles and the ring reset 4 ring cycles later, so the core logic runs while the
+  // ring node's flops still hold their power-up state. No ring packet goes out until the
+  // configuration. Every channel then takes a configuration word, which an enabled slot would
+  // refuse and count, and eight channels run on the reset values of the ring registers.
+
+  int unsigned core_first_watched[$] = '{2, 21, 40, 59, 70, 89, 108, 127};
+
+  task automatic test_core_first();
+    int unsigned chans[$];
+    longint first_round;
+    longint configured_edge;
+    if (programs_run != 0) fail("bench: core_first must be the first program of its run");
+
+    // power-up, core first
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    core_fall_edge = 1;
+    ring_fall_edge = 1;
+    cycles(7);
+    core_reset_release();
+    run_start_edge = core_edge;
+    slots_cleared();
+    repeat (3) @(negedge ring_clk);
+    ring_reset_release();
+    cycles(64);
+
+    // one configuration word for every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (is_member(core_first_watched, c)) begin
+        slot_config[c] = generic_config(c % 3, c % 10 + 1, 2, 0);
+        channel_carrier[c] = doppler(c);
+        channel_code[c] = FOUR_CHIPS_PER_ROUND + 5 * c;
+        chans.push_back(c);
+      end else begin
+        slot_config[c] = two_chip_config(c % 3);
+      end
+      configure_channel(c, slot_config[c]);
+    end
+    configured_edge = core_edge;
+
+    // watched channels on the reset values of 0x100 to 0x103
+    foreach (chans[i]) enable_quiet(chans[i], 24'(channel_carrier[chans[i]]), 25'(channel_code[chans[i]]));
+    first_round = round_now() + 2;
+    add_satellites(chans, 0, 3, 3, 2);
+    start_all_bands(first_round);
+    wait_m((first_round + 2) * ROUND);
+    foreach (chans[i]) begin
+      if (last_record_edge[chans[i]] <= run_start_edge)
+        fail($sformatf("no record from channel %0d after power-up with the core first", chans[i]));
+    end
+
+    // The status on the ring side is refreshed at least every 2 us.
+    while (core_edge < configured_edge + 2300) @(negedge core_clk);
+    check_status(1, 0, 0);
+    drain(2);
+    finish_checks(0);
+  endtask
+
+  // Short core resets around a ring write answered ok. Each trial sends one write, 0x100 with
+  // all ones or an enable of the watched channel, and pulls core_rst_n low for 3 to 25 cycles.
+  // The reset falls at a point swept from about eleven ring cycles before the write's header to a
+  // few ring cycles after its last word. The write may be answered either way, but nothing of it
+  // may act after the reset, unless it was answered ok and its header reached the node after the
+  // core logic left reset and later than the fourth ring edge after the pin fell.
+  // After each reset the watched channel is configured and enabled again and gets 32 samples
+  // for one record. That record has 2 words unless 0x100 acted, and after an enable trial
+  // the status must count no refused configuration write.
+
+  localparam int unsigned RESET_WRITE_CHANNEL = 32;
+  localparam int RESET_TRIALS = 18;
+  localparam int RESET_HEADER_LEAD = 12;
+
+  // 0 writes 0x100 and 1 the enable. The reset falls about 10 * offset - 5 + 0.94 * (delay + 1)
+  // ns after the ring edge that takes the header, and stays low for `width` core cycles. The
+  // offset must be at least -RESET_HEADER_LEAD.
+  int reset_trial_kind[RESET_TRIALS] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0};
+  int reset_trial_offset[RESET_TRIALS] = '{-1, -1, -1, 0, 1, 2, 3, 3, 4, 4, 6, 5, -2, -3, -5, -7, -9, -11};
+  int reset_trial_delay[RESET_TRIALS] = '{3, 6, 0, 8, 2, 5, 9, 1, 4, 7, 3, 6, 4, 7, 1, 8, 2, 5};
+  int reset_trial_width[RESET_TRIALS] = '{3, 25, 25, 6, 12, 25, 3, 12, 6, 3, 6, 12, 6, 3, 25, 3, 12, 25};
+
+  int reset_write_ok = 0;
+  int reset_write_refused = 0;
+  int reset_write_window = 0;
+  int reset_write_after = 0;
+
+  // A core reset of `width` cycles from the next negative half cycle, with the bench's bookkeeping
+  // as for a one-edge pulse. Returns the time the pin fell, the ring edges counted by then, and the
+  // time of the edge at which the core logic leaves reset.
+  task automatic short_core_reset(input int width, output realtime fall_time, output longint fall_ring_edge,
+                                  output realtime running_time);
+    longint fall;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    fall_time = $realtime;
+    fall_ring_edge = ring_edge;
+    fall = core_edge + 1;
+    core_fall_edge = fall;
+    core_rise_edge = -1;
+    for (int k = 1; k <= width; k++) begin
+      @(negedge core_clk);
+      if (k == 3) reset_bookkeeping();
+    end
+    core_rst_n = 1;
+    core_rise_edge = fall + width;
+    running_time = $realtime + core_low_ns + 2.0 * period_ns;
+    m_base = core_rise_edge + 2;
+    model_feed = 1;
+  endtask
+
+  // Send the watched channel 32 samples and check the one record that they give.
+  task automatic reset_write_record(input int expected_length);
+    int unsigned c = RESET_WRITE_CHANNEL;
+    int b = int'(slot_config[c].band);
+    longint seen = last_record_edge[c];
+    longint limit = core_edge + 6 * ROUND;
+    plan_size[b] = 0;
+    plan_next[b] = 0;
+    plan_spread(b, (round_now() + 1) * ROUND + 1, 32, ROUND);
+    plan_on[b] = 1;
+    while (last_record_edge[c] == seen && core_edge < limit) @(negedge core_clk);
+    if (last_record_edge[c] == seen)
+      fail($sformatf("no record from channel %0d within 6 rounds of its samples", c));
+    else if (last_record_length[c] != expected_length)
+      fail($sformatf("record of channel %0d has %0d words after a core reset, expected %0d", c, last_record_length[c],
+                     expected_length));
+  endtask
+
+  // After a core reset: configure and enable the watched channel, check its record, and where
+  // asked, check that the configuration word was not refused.
+  task automatic reset_write_check(input int expected_length, input bit read_status);
+    int unsigned c = RESET_WRITE_CHANNEL;
+    longint configured_edge;
+    configure_channel(c, slot_config[c]);
+    configured_edge = core_edge;
+    enable_quiet(c, 24'(channel_carrier[c]), 25'(channel_code[c]));
+    reset_write_record(expected_length);
+
+    // status at most 2 us old
+    if (read_status) begin
+      while (core_edge < configured_edge + 2300) @(negedge core_clk);
+      check_status(1, 0, 0);
+    end
+  endtask
+
+  task automatic reset_write_trial(input int trial);
+    int unsigned c = RESET_WRITE_CHANNEL;
+    int kind = reset_trial_kind[trial];
+    int offset = reset_trial_offset[trial];
+    int address = kind == 0 ? 'h100 : int'(c);
+    logic [63:0] data = kind == 0 ? '1 : enable_word(c % 16, 1, 24'(channel_carrier[c]), 25'(channel_code[c]));
+    longint header_edge;
+    longint capture_edge;
+    longint fall_ring_edge;
+    realtime header_time;
+    realtime fall_time;
+    realtime running_time;
+    bit window;
+    bit after;
+    int op;
+    logic [63:0] back;
+
+    // The header goes out RESET_HEADER_LEAD ring cycles from now, and the reset falls in parallel.
+    @(negedge ring_clk);
+    header_edge = ring_edge + RESET_HEADER_LEAD + 1;
+    fork
+      begin
+        repeat (RESET_HEADER_LEAD) @(negedge ring_clk);
+        header_time = $realtime + 5.0;
+        capture_edge = ring_edge + 1;
+        ring.start_now = 1;
+        ring_packet(RING_NODE, 0, address, data, 5, 3, op, back);
+      end
+      begin
+        while (ring_edge < header_edge + longint'(offset) - 1) @(negedge ring_clk);
+        repeat (reset_trial_delay[trial]) @(negedge core_clk);
+        short_core_reset(reset_trial_width[trial], fall_time, fall_ring_edge, running_time);
+      end
+    join
+
+    // A header taken at one of the first four ring edges after the fall may be answered ok and
+    // has no effect. A later one after the end of the reset acts if it is answered ok.
+    window = capture_edge > fall_ring_edge && capture_edge <= fall_ring_edge + 4;
+    after = capture_edge > fall_ring_edge + 4 && header_time > running_time;
+    if (op == 2) reset_write_ok++;
+    else reset_write_refused++;
+    if (window && op == 2) reset_write_window++;
+    if (after && op == 2) reset_write_after++;
+    if (verbose)
+      $display("reset write trial %0d: kind %0d, header %0.1f ns and %0d ring edges after the reset fell, answered op %0d",
+               trial, kind, header_time - fall_time, capture_edge - fall_ring_edge, op);
+    if (kind == 1 && after) fail("bench: an enable trial has its header after the core reset");
+
+    // A write of 0x100 whose header came after the reset and was answered ok acts, and the
+    // channel's record then carries its profile.
+    if (kind == 0 && after && op == 2) begin
+      for (int k = 0; k < 64; k++) model_h.set_export(k, 1);
+      reset_write_check(2 + TAPS / 2, 0);
+    end else begin
+      reset_write_check(2, kind == 1);
+    end
+  endtask
+
+  task automatic test_reset_write();
+    int unsigned c = RESET_WRITE_CHANNEL;
+    power_up();
+    cycles(64);
+    slot_config[c] = two_chip_config(c % 3);
+    channel_carrier[c] = doppler(c);
+    channel_code[c] = FOUR_CHIPS_PER_ROUND;
+    reset_write_check(2, 0);
+    for (int trial = 0; trial < RESET_TRIALS; trial++) reset_write_trial(trial);
+
+    // Writes after the last reset act: the profile export of the channel
+    set_export(128'(1) << c);
+    reset_write_record(2 + TAPS / 2);
+    drain(1);
+    finish_checks(0);
+    $display("bench: reset write: %0d trials, %0d writes answered ok and %0d with an error, %0d answered ok with the header within four ring edges of the fall and %0d after the core reset",
+             RESET_TRIALS, reset_write_ok, reset_write_refused, reset_write_window, reset_write_after);
+    if (reset_write_ok < RESET_TRIALS / 2)
+      fail($sformatf("only %0d of %0d writes around a core reset were answered ok", reset_write_ok, RESET_TRIALS));
+    if (reset_write_window == 0) fail("bench: no write answered ok with its header within four ring edges of the fall");
+    if (reset_write_after == 0) fail("bench: no write answered ok with its header after the core reset");
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2661,6 +2891,7 @@ module ndola_tb;
       last_record_edge[c] = 0;
       last_record_epoch[c] = 0;
       last_record_generation[c] = 0;
+      last_record_length[c] = 0;
       through_first_tag[c] = -1;
       through_last_tag[c] = -1;
       through_from_edge[c] = 0;
