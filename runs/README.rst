@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T26
+     - ``26d73ea`` (``make signoff`` in a build folder empty at the session's start), partition views from P26; the mended ring node
+     - GDS after its ECO; ``SIGNOFF FAIL ndola_corr``: hold, slew and clock slew, all from the ECO
+     - not read
+     - +23.0 (sign-off); hold −51.7 at FF
+     - 
+     - not counted
+     - 0
+     - 0
+     - not read
+     - ``p26_t26_ring_reset.rst``
+   * - P26
+     - ``26d73ea`` (``make signoff``), stages built from ``e8ba7c1``'s equal partition inputs
+     - GDS, views; ``SIGNOFF PASS corr_partition: 28 passed``, the locked limits compared; P25's figures
+     - 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 
+     - 0
+     - 0
+     - 6,125
+     - ``p26_t26_ring_reset.rst``
    * - T25
      - ``6799c6e`` clean clone (``make signoff``), partition views from P25; release 1.1
      - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 146.3 at SS

@@ -20,31 +20,37 @@ pictures (T18, P18) are in the tree of its commit.
 
 ## State
 
-Release 1.1 is made: commit `6799c6e`, whose `make signoff THREADS=8 SIGNOFF_CORES=10` on a clean
-clone with an empty build folder and an empty HOME passed in one piece on 23 December (06:01 to
-08:51 UTC, 10,211 s, `12 passed, 0 failed`). It built both levels to GDS, ECO stages included,
-and signed off both:
+The RTL on `main` is not signed off. Since release 1.1 the ring node has a rejoin handshake after
+every core reset (`e0f02c3`), for issue 28's failing test, and the bench has two programs that
+test it (`26d73ea`). One `make signoff THREADS=8 SIGNOFF_CORES=10` of `26d73ea` in a build
+folder that was empty at the start of the session ran on 23 and 24 December from 21:57 UTC
+(`runs/p26_t26_ring_reset.rst`):
 
-- P25: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared. Its final netlist,
-  database, DEF and views are byte for byte P24's; its SPEF differs in the date line alone and
-  its GDS in the time stamps alone (KLayout's layout comparison finds no difference).
-- T25: `SIGNOFF PASS ndola_corr: 29 passed`. Its synthesis to final stages are byte for byte
-  T24's. Its ECO swapped threshold flavours until setup read 20 ps (`6799c6e`, 5 ps before) and
-  ended at setup +24.02 ps and hold +7.65 ps on the flow's constraints.
-- The own checks all passed in the same run: scan shift, four-state reset, latencies, SLVT share,
-  flat timing, floorplan and clock arrivals.
+- P26: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P25's figures
+  (setup +25.5 ps, hold +6.9 ps, 6,125.5 um², 88.31 mW).
+- T26, a new layout of the top from synthesis on: its ECO ended at setup +22.97 ps, hold
+  -51.68 ps at FF on `tracking/dropped_count[11]` and one pin over the slew limit on the flow's
+  constraints. Its sign-off failed three groups, all on cells of the ECO: hold at FF (-51.7 ps, `slack`), one pin's slew (344.9 ps against 320 ps,
+  `electrical`) and one clock pin's slew at TT (77.3 ps against 60 ps, `clocks`). The first two
+  come from one of the ECO's slew splits on a clock net. Setup met (+23.0 ps at SS), and
+  the other groups passed, the gate-level runs of the new bench programs among them.
+  Mutants passed both bars with the survivors listed under Open. The DRC deck had not ended
+  when these records were written, and the landing stopped the run.
+- The own checks in the same run: scan shift, four-state reset, latencies, SLVT share, floorplan
+  and clock arrivals passed; flat timing failed on the same hold miss (-51.7 ps at FF on 10
+  endpoints). The top's main tree spreads 242.6 ps at SS (T25: 146.3 ps), within the check's
+  300 ps but not within release 1.1's 150 ps.
 
-The run is recorded in `runs/p25_t25_release.rst`, and `runs/signoff.csv` holds the figures that
-its `--record` wrote. Release 1.1's targets against release 1.0 are under Release 1.1 below.
-Release 1.0 (commit `74b5c1e`, P18 and T18) stays as it was made (Release 1.0 below). What is
-still open is listed under Open.
+Release 1.1 (commit `6799c6e`, P25 and T25, below) stays the last release that is signed off, on
+the ring node before its mend. The table below gives its figures. What is still open is listed
+under Open.
 
-RTL freeze: the RTL is frozen at commit `5ab7be2` and has not changed since. Later RTL changes
-need a reason from a report, a review or a failing test. Release 1.1 changed the flow and the
-constraints only, and the bench is release 1.0's.
+RTL freeze: the RTL was frozen at commit `5ab7be2`. The one change since is the ring node's
+rejoin after a core reset (`e0f02c3`), so that no ring write answered before or during a core reset
+acts after it, at any reset width and in either order of the two resets.
 
-The figures below come from the runs named in the last column, recorded in `runs/`. The own
-checks on P25 and T25 ran inside `make signoff`.
+The figures below are release 1.1's, from the runs named in the last column, recorded in
+`runs/`. The own checks on P25 and T25 ran inside `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -98,6 +104,15 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
+- The mended ring node (`e0f02c3`) is not signed off at the top. T26's sign-off misses hold at FF
+  (-51.7 ps on `tracking/dropped_count[11]`, 10 endpoints), one pin's slew and one clock pin's
+  slew at TT, listed in `signoff/pending` with their figures. Hold and the first slew come from
+  the ECO's slew step, which split the register tree's net `wire8835` twice, each time at the
+  middle of the wire that was over the limit; the second buffer takes 134.5 ps at FF and delays
+  the clock of the leaf behind it by about 150 ps (`runs/p26_t26_ring_reset.rst`). The step was
+  not mended in this session. No release has been made on the mended ring node, and the
+  integration notes, the cells by unit, the rebank evidence and the layout pictures stay those
+  of release 1.1.
 - Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
   routed database. The paths into the head registers still lose some 50 ps between the clock
   tree stage and sign-off (T24: +57.5 to +6.5 ps before the swaps), behind the head tap, which
@@ -132,7 +147,9 @@ and `runs/p18_t18_release.rst`.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
   `b53ef85` (3,134 s) and `54af1d3` (2,840 s); one of `ed574e4` with `SIGNOFF_CORES=12` on an
-  idle machine took 1,090 s, and one of `0477ddd` (release 1.1's records) 1,138 s. A clean-clone run of `e48f1ca` with an empty HOME and
+  idle machine took 1,090 s, and one of `0477ddd` (release 1.1's records) 1,138 s. One of `26d73ea` (the ring node's mend and
+  its tests) with `SIGNOFF_CORES=5` beside the layout runs printed `12 passed, 0 failed` after
+  4,513 s. A clean-clone run of `e48f1ca` with an empty HOME and
   `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 531 s; one of `11cac92`
   took 592 s, one of `36564c2`
   took 553 s; one of `ae30ba9` took 1,014 s, one of `debc169` with `SIGNOFF_CORES=12` took 761 s, and
@@ -145,7 +162,7 @@ and `runs/p18_t18_release.rst`.
   clocks), so the bench's own code has little to give. A trial that shortened the drains and
   waits cut its simulated time by 8% but stopped watching for late records after the drain, so
   it was not taken.
-- Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 15,
+- Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 14,
   24, 95 and 109 (numbers of `signoff run --only mutants`). Read against the specification, none
   can be seen at the ports:
   - Partition 1 moves the overrun start 512 samples back, which reads the same entries of the
@@ -162,7 +179,9 @@ and `runs/p18_t18_release.rst`.
     (Clocks, resets and modes).
   - Partition 101 keeps the fold register's clock running between fold reads, where it only
     copies a value it already holds (Coherent store schedule).
-  - Top 15 only moves the ring side's status copy within the 2 us status bound, 24 writes one
+  - Top 14 starts the core side's copy of the status acknowledge low after a core reset, so the
+    core asks for a new status a few edges earlier, which only moves the ring side's status copy
+    within the 2 us status bound (the counts are zero after the reset either way), 24 writes one
     slot-state macro half a cycle early, visible only in a same-address read and write that the
     design never makes, 95 repeats header reads that return the values already taken, and 109 is
     a redundant term.
