@@ -150,9 +150,11 @@ SS and TT read +8.1 and +5.0 ps. These groups passed: lock, size, placement, des
 parasitics, corners, crossings (the two new handshake bits among the synchronised ones), grid,
 bench, equiv, macros, coverage, exceptions, constrained, sdc, power, lvs, gatesim (the new
 programs on both netlists from three random starts and from all ones), routing, ir and rtl.
-Mutants passed both bars (3,392 s) with the survivors 14, 24, 95 and 109. The DRC deck was still
-running at 02:56 UTC, when these records were written; the landing stopped the run, so T26 has no
-DRC verdict and the run printed no summary.
+Mutants passed both bars (3,392 s) with the survivors 14, 24, 95 and 109. DRC passed (3 of 3 items, 390 of
+1,950 windows). The run ended with ``SIGNOFF FAIL ndola_corr (not signed off): 26 passed; failed:
+slack, clocks, electrical`` and ``10 passed, 2 failed`` (top sign-off and flat timing). The
+figures that the top's ``--record`` wrote into ``runs/signoff.csv`` were not committed, since T26
+is not signed off.
 
 The own checks in the same run passed but one: scan shift, four-state reset, latencies, SLVT
 share, floorplan and clock arrivals passed, and flat timing failed on the same hold miss

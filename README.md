@@ -34,8 +34,9 @@ folder that was empty at the start of the session ran on 23 and 24 December from
   `electrical`) and one clock pin's slew at TT (77.3 ps against 60 ps, `clocks`). The first two
   come from one of the ECO's slew splits on a clock net. Setup met (+23.0 ps at SS), and
   the other groups passed, the gate-level runs of the new bench programs among them.
-  Mutants passed both bars with the survivors listed under Open. The DRC deck had not ended
-  when these records were written, and the landing stopped the run.
+  Mutants passed both bars with the survivors listed under Open, and DRC passed. The run ended
+  with `SIGNOFF FAIL ndola_corr (not signed off): 26 passed; failed: slack, clocks, electrical`
+  and `10 passed, 2 failed` (top sign-off and flat timing).
 - The own checks in the same run: scan shift, four-state reset, latencies, SLVT share, floorplan
   and clock arrivals passed; flat timing failed on the same hold miss (-51.7 ps at FF on 10
   endpoints). The top's main tree spreads 242.6 ps at SS (T25: 146.3 ps), within the check's
