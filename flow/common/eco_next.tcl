@@ -1,12 +1,13 @@
 # The ECO's next step after its repair, one step a session: the routing violations left, then
 # extraction, then registers' clock pins over the clock slew target at the typical corner,
-# then long wires and hold pads on the extracted wires, and again from the top after those.
+# then long wires, then hold pads on the extracted wires, and again from the top after each.
 # The step taken goes into eco_next.step, with "done" once nothing is left, and make runs
 # sessions until then.
 
 set results $::env(RESULTS_DIR)
 set report $::env(REPORTS_DIR)/eco_drc.rpt
 set spef $results/eco_after.spef
+set splits_checked $results/eco_splits.checked
 set repaired $results/eco_repairs.checked
 set clocks_checked $results/eco_clock_slew.checked
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -117,23 +118,25 @@ if {$clock_step} {
 timing $spef
 summary "extracted"
 
-# Repairs on the extracted wires, once
+# Repairs on the extracted wires: long wires once, then hold pads once, each in a session of
+# its own
 # The routing of the repair can lengthen wires that it did not change: T13's wire8676/A stood at
 # 325 ps after the ECO though it was below the slew limit before. Pins over the limit get a
-# buffer at the middle of their wire here.
+# buffer halfway along their wire here (split_wire).
 #
 # The resizer's hold repair times its new nets on estimates, and after routing T13 kept two
 # endpoints at -3.7 ps (FF) and -1.7 ps (SS) whose setup slack was about 300 ps. A level with a
 # hold pad script (ECO_HOLD_PADS) pads every path below ECO_HOLD_PAD_THRESHOLD ps.
-if {![file exists $repaired]} {
+#
+# The pads are placed on the timing of the wires after the splits, extracted: on T26 a split
+# of the register tree's net8822 and the pads were made in one session, the pads on timing from
+# before the split, and the split's buffer in the capture clock then left hold at -51.7 ps.
+if {![file exists $splits_checked]} {
   set violators [slew_violators]
-  set pads [expr {[info exists ::env(ECO_HOLD_PADS)] && [worst min] < $::env(ECO_HOLD_PAD_THRESHOLD)}]
-  set channel [open $repaired w]
+  set channel [open $splits_checked w]
   puts $channel [format "hold %.2f ps, %d pins over the slew limit" [worst min] [llength $violators]]
   close $channel
-  if {$pads || [llength $violators]} {
-    report_checks -path_delay min -group_path_count 5 -format end -corner fast
-    report_checks -path_delay min -group_path_count 5 -format end -corner slow
+  if {[llength $violators]} {
     report_check_types -max_slew -violators -corner slow
     eco_snapshot
     remove_fillers
@@ -142,16 +145,35 @@ if {![file exists $repaired]} {
     foreach pin $violators {
       incr split [split_wire $pin]
     }
-    if {$pads} {
-      source $::env(ECO_HOLD_PADS)
-      ::hold_pads $::env(ECO_HOLD_PAD_THRESHOLD) 0 1
-    }
     global_connect
-    summary "after $split wires split and [expr {$pads ? "hold pads" : "no hold pads"}], on unextracted new nets"
+    summary "after $split wires split, on unextracted new nets"
     eco_place_and_route
     write_db $results/6_1_fill.odb
     file delete $spef
-    step "$split wires split, hold pads: $pads, placed and routed, [::eco_violations $report] violations"
+    step "$split of [llength $violators] wires over the slew limit split, placed and routed, [::eco_violations $report] violations"
+    exit
+  }
+}
+
+if {![file exists $repaired]} {
+  set pads [expr {[info exists ::env(ECO_HOLD_PADS)] && [worst min] < $::env(ECO_HOLD_PAD_THRESHOLD)}]
+  set channel [open $repaired w]
+  puts $channel [format "hold %.2f ps, %d pins over the slew limit" [worst min] [llength [slew_violators]]]
+  close $channel
+  if {$pads} {
+    report_checks -path_delay min -group_path_count 5 -format end -corner fast
+    report_checks -path_delay min -group_path_count 5 -format end -corner slow
+    eco_snapshot
+    remove_fillers
+    global_route -start_incremental
+    source $::env(ECO_HOLD_PADS)
+    ::hold_pads $::env(ECO_HOLD_PAD_THRESHOLD) 0 1
+    global_connect
+    summary "after hold pads, on unextracted new nets"
+    eco_place_and_route
+    write_db $results/6_1_fill.odb
+    file delete $spef
+    step "hold pads placed and routed, [::eco_violations $report] violations"
     exit
   }
 }
