@@ -717,6 +717,33 @@ addresses that were written.
      - 4319
      - 2048, all 32 banks
 
+Since release 1.2 the top's set runs ``core_first`` ahead of ``generation,readout_queue`` and
+``reset_write`` after ``ring_hold,rate_twice`` (the ring node's rejoin after a core reset). T18 ran
+neither new run. On T27's synthesized and final netlists, from three random starts and from all
+ones, every run of the new set passed with the same counts from every start, and the other ten runs
+gave the counts of the table above (sign-off's ``gatesim``). The last column comes from the RTL
+bench with the coverage module of ``make check-banks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 10 10 12
+
+   * - Run (top, T27)
+     - Programs
+     - Profiles
+     - Time tags
+     - Bank addresses (RTL)
+   * - ``test=core_first,generation,readout_queue``
+     - core_first, generation, readout_queue
+     - 67 (0, 20, 47)
+     - 285 (24, 64, 197)
+     - 656, 4 banks
+   * - ``test=ring_hold,rate_twice,reset_write``
+     - ring_hold, rate_twice, reset_write
+     - 53 (31, 19, 3)
+     - 471 (395, 56, 20)
+     - 336, 4 banks
+
 The workload alone reaches every address of every bank. ``make check-banks`` binds a coverage module
 into the RTL testbench, since the netlists lack the names that it reads, and chains all fifteen
 programs in one run. After each program it prints how many addresses were written, read by the lanes

@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T27
+     - ``73c4ee1`` (``make signoff`` in T26's build folder; only the ECO ran again), partition views from P27; the ECO's slew splits along the route
+     - GDS after its ECO; ``SIGNOFF FAIL ndola_corr``: T26's stale pending rows, and one clock pin at 61.3 ps at TT (open); every own check passed
+     - not read
+     - +15.7 (sign-off); hold +6.0 at FF
+     - 
+     - not counted
+     - 0
+     - 0
+     - 7,492
+     - ``p27_t27_eco_splits.rst``
+   * - P27
+     - ``73c4ee1`` (``make signoff``), stages before the ECO from P26
+     - GDS, views (byte for byte P26's); ``SIGNOFF PASS corr_partition: 28 passed``, the locked limits compared; P26's figures
+     - 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 
+     - 0
+     - 0
+     - 6,125
+     - ``p27_t27_eco_splits.rst``
    * - T26
      - ``26d73ea`` (``make signoff`` in a build folder empty at the session's start), partition views from P26; the mended ring node
      - GDS after its ECO; ``SIGNOFF FAIL ndola_corr``: hold, slew and clock slew, all from the ECO

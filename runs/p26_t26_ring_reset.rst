@@ -162,6 +162,10 @@ share, floorplan and clock arrivals passed, and flat timing failed on the same h
 242.6 ps at SS (``make check-clock-arrivals``), within the check's 300 ps; T25's spread was
 146.3 ps.
 
+Read again on T26's databases after this record was written, the first split had already failed:
+its buffer was placed at the straight line's middle, inside ``partitions[3]``, and legalized beside
+the pin, so the wire before it was as long as before (``p27_t27_eco_splits.rst``).
+
 The three misses stand in ``signoff/pending`` with their figures. The ECO's slew step, the next
 work, should judge a split on a clock net against the clock arrival of the leaves behind it.
 Not run on T26: ``make hold-classes``, ``make unit-table``, ``make check-rebank``, ``make

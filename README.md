@@ -20,27 +20,31 @@ pictures (T18, P18) are in the tree of its commit.
 
 ## State
 
-The RTL on `main` is not signed off. Since release 1.1 the ring node has a rejoin handshake after
-every core reset (`e0f02c3`), for issue 28's failing test, and the bench has two programs that
-test it (`26d73ea`). One `make signoff THREADS=8 SIGNOFF_CORES=10` of `26d73ea` in a build
-folder that was empty at the start of the session ran on 23 and 24 December from 21:57 UTC
-(`runs/p26_t26_ring_reset.rst`):
+The RTL on `main` is not signed off at the top. Since release 1.1 the ring node has a rejoin
+handshake after every core reset (`e0f02c3`), for issue 28's failing test, and the bench has two
+programs that test it (`26d73ea`). Its first sign-off, T26 (`runs/p26_t26_ring_reset.rst`),
+failed on cells of the top's ECO, whose slew step had put a buffer on the register tree inside a
+partition. `73c4ee1` places the ECO's slew splits halfway along the routed wire and outside the
+partitions. One `make signoff THREADS=8 SIGNOFF_CORES=10` of `73c4ee1` in T26's build folder ran
+on 24 December from 04:06 to 08:51 UTC and rebuilt only the two ECOs and the partition's views
+(`runs/p27_t27_eco_splits.rst`):
 
-- P26: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P25's figures
-  (setup +25.5 ps, hold +6.9 ps, 6,125.5 um², 88.31 mW).
-- T26, a new layout of the top from synthesis on: its ECO ended at setup +22.97 ps, hold
-  -51.68 ps at FF on `tracking/dropped_count[11]` and one pin over the slew limit on the flow's
-  constraints. Its sign-off failed three groups, all on cells of the ECO: hold at FF (-51.7 ps, `slack`), one pin's slew (344.9 ps against 320 ps,
-  `electrical`) and one clock pin's slew at TT (77.3 ps against 60 ps, `clocks`). The first two
-  come from one of the ECO's slew splits on a clock net. Setup met (+23.0 ps at SS), and
-  the other groups passed, the gate-level runs of the new bench programs among them.
-  Mutants passed both bars with the survivors listed under Open, and DRC passed. The run ended
-  with `SIGNOFF FAIL ndola_corr (not signed off): 26 passed; failed: slack, clocks, electrical`
-  and `10 passed, 2 failed` (top sign-off and flat timing).
-- The own checks in the same run: scan shift, four-state reset, latencies, SLVT share, floorplan
-  and clock arrivals passed; flat timing failed on the same hold miss (-51.7 ps at FF on 10
-  endpoints). The top's main tree spreads 242.6 ps at SS (T25: 146.3 ps), within the check's
-  300 ps but not within release 1.1's 150 ps.
+- P27: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P25's and
+  P26's figures (setup +25.5 ps, hold +6.9 ps, 6,125.5 um², 88.31 mW). Its views are byte for
+  byte P26's.
+- T27, T26's layout with a new ECO: `SIGNOFF FAIL ndola_corr (not signed off): 26 passed; failed:
+  slack, electrical; open: clocks`. T26's hold and slew misses are gone (hold +6.0 ps at FF, no
+  pin over the slew limit), and `slack` and `electrical` failed only on T26's rows in
+  `signoff/pending`, which the commit of these records removes. One clock pin,
+  `correction/band_table[37]_reg/CLK`, stays over the clock slew limit at TT: 61.3 ps against
+  60 ps (T26: 77.3 ps), listed in `signoff/pending`. Setup met at +15.7 ps at SS, DRC passed,
+  mutants passed with the survivors listed under Open, and gatesim passed 24 of 24 with the new
+  bench programs.
+- The own checks in the same run all passed: scan shift, four-state reset, latencies, SLVT share,
+  flat timing, floorplan and clock arrivals. The top's main tree spreads 203.9 ps at SS (T25:
+  146.3 ps), within the check's 300 ps but not within release 1.1's 150 ps. `make signoff` ended
+  with `11 passed, 1 failed`.
+- T27's layout is in `doc/pictures/ndola_corr_routed_t27.png` (`make picture-final-ndola_corr`).
 
 Release 1.1 (commit `6799c6e`, P25 and T25, below) stays the last release that is signed off, on
 the ring node before its mend. The table below gives its figures. What is still open is listed
@@ -105,15 +109,19 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The mended ring node (`e0f02c3`) is not signed off at the top. T26's sign-off misses hold at FF
-  (-51.7 ps on `tracking/dropped_count[11]`, 10 endpoints), one pin's slew and one clock pin's
-  slew at TT, listed in `signoff/pending` with their figures. Hold and the first slew come from
-  the ECO's slew step, which split the register tree's net `wire8835` twice, each time at the
-  middle of the wire that was over the limit; the second buffer takes 134.5 ps at FF and delays
-  the clock of the leaf behind it by about 150 ps (`runs/p26_t26_ring_reset.rst`). The step was
-  not mended in this session. No release has been made on the mended ring node, and the
-  integration notes, the cells by unit, the rebank evidence and the layout pictures stay those
-  of release 1.1.
+- The mended ring node (`e0f02c3`) is not signed off at the top. T27's sign-off misses the clock
+  slew limit at TT on one pin, `correction/band_table[37]_reg/CLK` at 61.3 ps against 60 ps
+  (`signoff/pending`). The pin hangs at the end of a 165 um leaf wire round `partitions[3]`; the
+  ECO's clock slew step read it at 107.6 ps and gave it one BUFx4 leaf buffer halfway along the
+  route, and it judges each pin once, so the slew after the buffer was not read again. The next
+  step is to judge the pins again after the split and size the leaf buffer to the wire, then run
+  the top's ECO and sign-off again (about 3.5 hours). No release has been made on the mended ring
+  node, and the cells by unit, the rebank evidence on both final netlists (`make check-rebank`),
+  the hand-off views and the README's table stay those of release 1.1. The integration notes
+  describe P27 and T27.
+- T27's ECO ended with setup at +15.72 ps, under its 20 ps aim (T26: +22.97 ps), and the 26
+  registers behind the register tree's net `wire8835` arrive about 89 ps after the rest of the
+  main tree at SS (809.3 to 810.0 ps).
 - Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
   routed database. The paths into the head registers still lose some 50 ps between the clock
   tree stage and sign-off (T24: +57.5 to +6.5 ps before the swaps), behind the head tap, which
@@ -143,7 +151,7 @@ and `runs/p18_t18_release.rst`.
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
-- The integration notes (`doc/integration.rst`) give the figures of P25 and T25, with a short list
+- The integration notes (`doc/integration.rst`) give the figures of P27 and T27, with a short list
   of those not measured again.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
@@ -300,11 +308,12 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
 - Flow: `make synth-LEVEL`, `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `abstract-`
   for `corr_partition` and `ndola_corr`. `eco-LEVEL` swaps threshold voltages on the finished
   database where sign-off's slew and setup limits are missed, splits long wires over the slew
-  limit, and repairs and reroutes incrementally where that is not enough (the top swaps and
+  limit halfway along their route, and repairs and reroutes incrementally where that is not enough (the top swaps and
   repairs setup to 20 ps and hold to 8 ps there; the setup repair removes no buffers). Later sessions, one step each, route what
   violations are left, extract, give every clock pin over 55 ps at the typical corner a leaf
-  buffer (a session with that corner alone), split wires still over the slew limit and, at the
-  top, put hold pads on every path below 3 ps on the extracted wires; the final files and views come from the stage. Stages rerun when the content of their inputs changes; a stage's
+  buffer (a session with that corner alone), split wires still over the slew limit and, in a later session, at
+  the top, put hold pads on every path below 3 ps on the extracted wires. A split buffer goes
+  halfway along the routed wire, outside the partitions; the final files and views come from the stage. Stages rerun when the content of their inputs changes; a stage's
   key holds neither the checkout's or build folder's path nor the thread count. `make BUILD=DIR
   ...` runs the flow in another folder. `make bump-sources` writes `signoff/ndola_corr.power.toml`,
   the IR analysis's bump feed points, from the top's floorplan.
