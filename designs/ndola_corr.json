@@ -83,7 +83,7 @@
       "+test=clip",
       "+test=buffer",
       "+test=core_first,generation,readout_queue",
-      "+test=ring_hold,rate_twice,reset_write"
+      "+test=ring_hold,rate_twice,reset_write,link_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -246,10 +246,10 @@ module ndola_tb;
     slots_cleared();
   endtask
 
-  // A core reset of one edge: the pin is low for one cycle, so the core logic is in reset at
-  // the single edge F + 2 and m = 0 is edge F + 3. Strobes pause around it, so that no sample
-  // meets the bookkeeping, and resume at m = 2.
-  task automatic core_pulse();
+  // A core reset of one to three edges: the pin is low for `width` cycles, so the core logic is
+  // in reset at the edges F + 2 to F + width + 1 and m = 0 is edge F + width + 2. Strobes pause
+  // around it, so that no sample meets the bookkeeping, and resume at m = 2.
+  task automatic core_pulse(input int width = 1);
     longint fall;
     stop_samples();
     cycles(4);
@@ -258,12 +258,12 @@ module ndola_tb;
     fall = core_edge + 1;
     core_fall_edge = fall;
     core_rise_edge = -1;
-    @(negedge core_clk);
+    repeat (width) @(negedge core_clk);
     core_rst_n = 1;
-    core_rise_edge = fall + 1;
+    core_rise_edge = fall + width;
     while (core_edge < fall + 2) @(negedge core_clk);
     reset_bookkeeping();
-    m_base = fall + 3;
+    m_base = fall + width + 2;
     model_feed = 1;
     for (int b = 0; b < 3; b++) start_band(b, 2 + b, 16);
   endtask
@@ -934,6 +934,7 @@ module ndola_tb;
       "rate_twice": test_rate_twice();
       "core_first": test_core_first();
       "reset_write": test_reset_write();
+      "link_reset": test_link_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2874,6 +2875,129 @@ module ndola_tb;
       fail($sformatf("only %0d of %0d writes around a core reset were answered ok", reset_write_ok, RESET_TRIALS));
     if (reset_write_window == 0) fail("bench: no write answered ok with its header within four ring edges of the fall");
     if (reset_write_after == 0) fail("bench: no write answered ok with its header after the core reset");
+  endtask
+
+  // Short core resets while profiles wait at the links. Slots 0 and 1 of every partition but
+  // partition 2 end an 8-chip epoch, and with it an integration, in every round. From about 90
+  // cycles into a round their 14 profiles wait at the links, and the top takes one about every
+  // 29 cycles, paced by the detector, so their records leave from about 180 cycles into the
+  // round until early in the next. A core reset that the synchronizer captures on one, two or
+  // three edges falls at round phase 130, while the round's second profile crosses its link.
+  // After each reset, channel 32 alone is configured and enabled, in the partition that had no
+  // running slot, and must give a record in every round.
+
+  localparam int unsigned LINK_RESET_CHANNEL = 32;
+  // about 0.3 chips a sample, so that every burst crosses an epoch boundary
+  localparam int unsigned LINK_RESET_RATE = 10066330;
+  localparam int LINK_RESET_PHASE = 130;
+  localparam int LINK_RESET_RECORDS = 6;
+
+  int unsigned link_reset_loaded[$];
+
+  function automatic void link_reset_setup();
+    int unsigned c = LINK_RESET_CHANNEL;
+    link_reset_loaded.delete();
+    for (int p = 0; p < 8; p++) begin
+      if (p == 2) continue;
+      for (int s = 0; s < 2; s++) link_reset_loaded.push_back(16 * p + s);
+    end
+    foreach (link_reset_loaded[i]) begin
+      int unsigned k = link_reset_loaded[i];
+      slot_config[k] = generic_config(k % 3, k % 10 + 1, 3, 0);
+      channel_carrier[k] = doppler(k);
+      channel_code[k] = LINK_RESET_RATE + 7 * k;
+    end
+    slot_config[c] = generic_config(c % 3, 3, 3, 0);
+    channel_carrier[c] = doppler(c);
+    channel_code[c] = LINK_RESET_RATE;
+  endfunction
+
+  task automatic link_reset_registers();
+    set_detector(8'd128, 3'd2);
+    set_export(128'(1) << LINK_RESET_CHANNEL);
+  endtask
+
+  // The loaded channels start again while samples flow, two slots a round.
+  task automatic link_reset_load();
+    foreach (link_reset_loaded[i]) configure_channel(link_reset_loaded[i], slot_config[link_reset_loaded[i]]);
+    foreach (link_reset_loaded[i]) begin
+      int unsigned k = link_reset_loaded[i];
+      enable_windowed(k, 24'(channel_carrier[k]), 25'(channel_code[k]));
+    end
+  endtask
+
+  // Channel 32 alone after the reset: the first record within four rounds, then one in every
+  // round.
+  task automatic link_reset_check(input int width);
+    int unsigned c = LINK_RESET_CHANNEL;
+    int count = 0;
+    longint seen;
+    longint limit;
+
+    // A write whose header reaches the ring node within four ring edges of the fall may be
+    // answered ok and have no effect, so the registers are written ten ring cycles later.
+    repeat (10) @(negedge ring_clk);
+    link_reset_registers();
+    configure_channel(c, slot_config[c]);
+    enable_windowed(c, 24'(channel_carrier[c]), 25'(channel_code[c]));
+
+    seen = last_record_edge[c];
+    limit = m_base + (round_now() + 4) * ROUND;
+    while (count < LINK_RESET_RECORDS && core_edge < limit) begin
+      @(negedge core_clk);
+      if (last_record_edge[c] != seen) begin
+        seen = last_record_edge[c];
+        count++;
+        limit = core_edge + ROUND + ROUND / 4;
+      end
+    end
+    if (count < LINK_RESET_RECORDS)
+      fail($sformatf("after a core reset of %0d edges channel %0d gave %0d records, then none for %0d cycles", width, c,
+                     count, count == 0 ? 4 * ROUND : ROUND + ROUND / 4));
+    else
+      $display("bench: after a core reset of %0d edges channel %0d gave a record in each of %0d rounds", width, c, count);
+  endtask
+
+  task automatic test_link_reset();
+    longint loaded_round;
+    power_up();
+    cycles(64);
+    link_reset_setup();
+    link_reset_registers();
+    start_quiet(link_reset_loaded, loaded_round);
+    add_satellites(link_reset_loaded, 0, 3, 3, 2);
+    start_all_bands(loaded_round);
+
+    for (int width = 1; width <= 3; width++) begin
+      int recent = 0;
+      longint latest = 0;
+      if (width > 1) begin
+        disable_windowed(LINK_RESET_CHANNEL);
+        link_reset_load();
+        loaded_round = round_now() + 1;
+      end
+      wait_m((loaded_round + 3) * ROUND);
+      // The pulse task lets five cycles pass before the pin falls.
+      wait_phase(LINK_RESET_PHASE - 5);
+
+      // Under the planned load every loaded channel gave a record in the last 512 cycles, the
+      // last of them early in the current round.
+      foreach (link_reset_loaded[i]) begin
+        longint seen = last_record_edge[link_reset_loaded[i]];
+        if (seen > core_edge - ROUND) recent++;
+        if (seen > latest) latest = seen;
+      end
+      if (recent != link_reset_loaded.size())
+        fail($sformatf("bench: only %0d of the %0d loaded channels gave a record in the round before the core reset", recent,
+                       link_reset_loaded.size()));
+      $display("bench: core reset of %0d edges from round phase %0d, with %0d profiles a round and the latest record at phase %0d",
+               width, LINK_RESET_PHASE, recent, (latest - m_base) % ROUND);
+      core_pulse(width);
+      link_reset_check(width);
+    end
+
+    drain(2);
+    finish_checks(1);
   endtask
 
   initial begin : main
