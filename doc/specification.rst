@@ -31,7 +31,11 @@ count rounds from the same edge.
 The two resets may be asserted and released in either order. A core reset alone disables every slot,
 drops every profile, record and update in flight, clears every register written over the ring and
 restarts the time tags from zero. It has this full effect whatever its width, once the synchronizer
-has captured it. The ring node keeps running and answers writes with an error while the core logic
+has captured it. A partition clears its outputs four edges after the top's core logic enters reset,
+so a reset captured on one to three edges lets the top's logic out of reset while ``prof_valid`` and
+``upd_ready`` still show what the partitions did before it. The top therefore reads those two
+outputs as low in the three cycles that follow the cycle in which its core reset began, and no
+register of the top acts on a partition's output from before a core reset. The ring node keeps running and answers writes with an error while the core logic
 is in reset, and after it until the core logic has rejoined the ring side under a handshake of its
 own. Writes are answered ok again from the tenth ``ring_clk`` edge after ``core_rst_n`` falls or the
 seventh after it rises, whichever is later. A write whose header reaches the node at one of the

@@ -28,15 +28,17 @@ module ndola_corr
   logic       core_reset_n;
   logic       ring_reset_n;
   logic [7:0] partition_reset_n;
+  logic       partitions_settled;
 
   reset_control resets (
-    .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
-    .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_n),
-    .core_reset_n      (core_reset_n),
-    .partition_reset_n (partition_reset_n),
-    .ring_reset_n      (ring_reset_n)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .core_reset_n       (core_reset_n),
+    .partition_reset_n  (partition_reset_n),
+    .partitions_settled (partitions_settled),
+    .ring_reset_n       (ring_reset_n)
   );
 
   // Sample broadcast
@@ -81,6 +83,17 @@ module ndola_corr
     );
   end
 
+  // The partitions' two outputs that the top acts on, read as low until they follow the latest
+  // core reset (reset_control). prof_last and prof_data count only with prof_valid. Hiding them
+  // loses no transfer: prof_ready and every link slice's upd_valid are low in those cycles,
+  // since the collector grants only on a request, and a word reaches a slice at the earliest
+  // three edges after the top's logic leaves reset (source register, issue register, slice).
+  logic [7:0] prof_valid_settled;
+  logic [7:0] upd_ready_settled;
+
+  assign prof_valid_settled = prof_valid & {8{partitions_settled}};
+  assign upd_ready_settled = upd_ready & {8{partitions_settled}};
+
   // The top's own chains, 23 on core_clk from chain 96 and one on ring_clk, stay open
   // until stitching.
   assign scan_out[119:96] = '0;
@@ -113,7 +126,7 @@ module ndola_corr
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .scan_en         (scan_en),
-    .prof_valid      (prof_valid),
+    .prof_valid      (prof_valid_settled),
     .prof_ready      (prof_ready),
     .prof_last       (prof_last),
     .prof_data       (prof_data),
@@ -291,7 +304,7 @@ module ndola_corr
     .rate_word            (rate_word),
     .rate_partition       (rate_partition),
     .upd_valid            (upd_valid),
-    .upd_ready            (upd_ready),
+    .upd_ready            (upd_ready_settled),
     .upd_data             (upd_data),
     .band_write           (band_write),
     .band_value           (band_value),
