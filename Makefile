@@ -121,7 +121,7 @@ final-ndola_corr: route-ndola_corr
 GDS_EXTRA_ndola_corr = ADDITIONAL_GDS=$(BUILD)/corr_partition/final/final.gds
 # ECO on the finished database of the base variant, in the variant eco: its script writes that
 # variant's 6_1_fill from the base variant, later sessions route what violations are left,
-# extract and place hold pads (flow/common/eco_next.tcl, one step a session, at most 14), and
+# extract and place hold pads (flow/common/eco_next.tcl, one step a session, at most 20), and
 # the finishing steps make its final files and GDS, which replace the level's published ones.
 # ORFS's run target doesn't pass on the script's exit status, so the stage clears the variant's
 # results first and fails when a session wrote none.
@@ -130,7 +130,7 @@ eco-%: final-%
 	  $(call ORFS,$*) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(call RESULTS,$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco run && \
 	  test -f $(call ECO_RESULTS,$*)/6_1_fill.odb && \
-	  for session in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do \
+	  for session in $$(seq 20); do \
 	    rm -f $(call ECO_RESULTS,$*)/eco_next.step; \
 	    $(call ORFS,$*) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/common/eco_next.tcl \
 	      RUN_LOG_NAME_STEM=eco_next_$$session run; \
@@ -361,8 +361,8 @@ check-banks: $(BANK_WORK)/obj/bench
 check-banks-fails: $(BANK_WORK)/obj/bench
 	@$(call EXPECT_FAILURE,$(call BANK_CHECK,$$(cat tests/cases/bank_programs_without_workload.txt),$(BANK_WORK)/partial_run.log),$(BANK_WORK)/partial.log,BANK COVERAGE FAIL: 96 bank addresses never exercised)
 
-# The bench's twelve runs on both final netlists at once, the top's netlist around the
-# partition's netlist in all eight partitions. The compile takes about seven minutes, so it runs
+# The bench's runs from the design file on both final netlists at once, the top's netlist
+# around the partition's netlist in all eight partitions. The compile takes about seven minutes, so it runs
 # outside CI. Bank addresses are counted at the coherent macros' pins.
 .PHONY: check-rebank check-rebank-fails
 check-rebank:

@@ -4,7 +4,7 @@
 # Usage: scripts/rebank_pair.sh [--top-netlist FILE] [--partition-netlist FILE]
 #          [--edit SED_SCRIPT] [RUN ...]
 # Each RUN is one run's plus arguments (for example "+test=reset +seed=2 +pulse"), by default
-# the bench's twelve runs from the design file. --edit applies a sed script from tests/cases
+# the bench's runs from the design file. --edit applies a sed script from tests/cases
 # to a copy of the partition's netlist.
 set -uo pipefail
 cd "$(dirname "$0")/.."

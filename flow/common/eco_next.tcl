@@ -9,13 +9,29 @@ set report $::env(REPORTS_DIR)/eco_drc.rpt
 set spef $results/eco_after.spef
 set splits_checked $results/eco_splits.checked
 set repaired $results/eco_repairs.checked
-set clocks_checked $results/eco_clock_slew.checked
+set clocks_judged $results/eco_clock_slew.judged
+set clocks_rounds $results/eco_clock_slew.rounds
 source [file join [file dirname [info script]] eco_route.tcl]
 
-# Sign-off's clock slew limit holds at the registers' clock pins at the typical corner, which the flow's sessions (slow and fast) don't load. The session that judges it
-# loads the typical corner alone, so it is decided before the Liberty files are read.
+# Clock slew rounds
+# Every step that changes the layout drops the extraction and the clock pins' judgment, and the
+# clock pins are judged again on every new extraction, since a leaf buffer can leave its
+# pin over the target: T27's one split of correction/band_table[37]_reg/CLK (107.6 ps at TT)
+# left it at 61.3 ps behind a BUFx4 82.8 um away. A pin gets a new split in each round, halving
+# its wire, for at most three rounds.
+set clock_rounds_limit 3
+set clock_rounds 0
+if {[file exists $clocks_rounds]} {
+  set channel [open $clocks_rounds]
+  set clock_rounds [string trim [read $channel]]
+  close $channel
+}
+
+# Sign-off's clock slew limit holds at the registers' clock pins at the typical corner, which
+# the flow's sessions (slow and fast) don't load. The session that judges it loads the typical
+# corner alone, so it is decided before the Liberty files are read.
 set clock_step [expr {[info exists ::env(ECO_CLOCK_SLEW_TARGET)] && ![::eco_violations $report] \
-  && [file exists $spef] && ![file exists $clocks_checked]}]
+  && [file exists $spef] && ![file exists $clocks_judged]}]
 if {$clock_step} {
   set ::env(CORNERS) typ
 }
@@ -54,7 +70,7 @@ if {$violations} {
   }
   eco_route_and_fill
   write_db $results/6_1_fill.odb
-  file delete $spef
+  file delete $spef $clocks_judged
   step "routed again: $violations violations before, [::eco_violations $report] after"
   exit
 }
@@ -93,13 +109,21 @@ if {$clock_step} {
       lappend pins [get_full_name $pin]
     }
   }
-  set channel [open $clocks_checked w]
-  puts $channel "[llength $pins] registers' clock pins over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner"
+  set channel [open $clocks_judged w]
+  puts $channel "[llength $pins] registers' clock pins over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner, after $clock_rounds rounds of splits"
   close $channel
   if {![llength $pins]} {
     step "no register's clock pin over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner"
     exit
   }
+  if {$clock_rounds >= $clock_rounds_limit} {
+    utl::warn FLW 902 "ECO: [llength $pins] registers' clock pins left over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner after $clock_rounds rounds of splits"
+    step "[llength $pins] registers' clock pins left over $::env(ECO_CLOCK_SLEW_TARGET) ps at the typical corner after $clock_rounds rounds"
+    exit
+  }
+  set channel [open $clocks_rounds w]
+  puts $channel [expr {$clock_rounds + 1}]
+  close $channel
   eco_snapshot
   remove_fillers
   global_route -start_incremental
@@ -110,8 +134,8 @@ if {$clock_step} {
   global_connect
   eco_place_and_route
   write_db $results/6_1_fill.odb
-  file delete $spef
-  step "$split registers' clock pins given a leaf buffer, placed and routed, [::eco_violations $report] violations"
+  file delete $spef $clocks_judged
+  step "round [expr {$clock_rounds + 1}]: $split registers' clock pins given a leaf buffer, placed and routed, [::eco_violations $report] violations"
   exit
 }
 
@@ -149,7 +173,7 @@ if {![file exists $splits_checked]} {
     summary "after $split wires split, on unextracted new nets"
     eco_place_and_route
     write_db $results/6_1_fill.odb
-    file delete $spef
+    file delete $spef $clocks_judged
     step "$split of [llength $violators] wires over the slew limit split, placed and routed, [::eco_violations $report] violations"
     exit
   }
@@ -172,7 +196,7 @@ if {![file exists $repaired]} {
     summary "after hold pads, on unextracted new nets"
     eco_place_and_route
     write_db $results/6_1_fill.odb
-    file delete $spef
+    file delete $spef $clocks_judged
     step "hold pads placed and routed, [::eco_violations $report] violations"
     exit
   }
