@@ -30,6 +30,13 @@ scan chains follow the clock tree and hold is repaired with the kit's hold cells
 balance step follows the tree builder (``flow/ndola_corr/balance.tcl``), and the ECO repairs setup
 to 20 ps. The sections below describe each where it applies.
 
+The tree after ``73c4ee1`` holds one more change to the top's RTL (``6137328``). The top now reads
+the partitions' ``prof_valid`` and ``upd_ready`` as low in the three cycles after a core reset
+begins, so that a reset of one to three edges can't leave the profile collector waiting on a
+partition that its reset has since cleared (Clocks, resets and modes in the specification). The
+ports, the floorplan and the partition are unchanged. The top's new layout from that RTL, T28, is
+not signed off, and nothing in these notes was measured on it (``runs/p28_t28_link_reset.rst``).
+
 P27 rebuilt the partition's ECO and views on P26's database. Its abstract and its three timing
 models are byte for byte P26's (``sha256sum`` of the four files before and after the run), its ECO
 ended at P26's figures, and its sign-off gave the same 14 figures as P25's and P26's in
@@ -328,7 +335,8 @@ because in T26 the straight line's middle of the register tree's net ``net8822``
 time, and the second buffer left hold at −51.7 ps and its input at 344.9 ps of slew at sign-off. A
 pin with no such point is left and reported. On the extracted wires, long wires are split in one
 session and hold pads placed in a later one, on the extracted timing after the splits, and the ECO
-may take up to 14 sessions.
+of T27 could take up to 14 sessions (20 since ``16c9a2d``, whose clock slew step judges the clock
+pins again after every change of the layout).
 
 T27's ECO opened at ``setup -25.32 ps, hold -31.04 ps, 14 pins over the slew limit``, as T26's did.
 It made 15 threshold-voltage swaps and split 13 wires, ``wire8835`` once at (439.4, 176.8) um,

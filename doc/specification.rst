@@ -721,18 +721,18 @@ addresses that were written.
      - 4319
      - 2048, all 32 banks
 
-Since release 1.2 the top's set runs ``core_first`` ahead of ``generation,readout_queue`` and
-``reset_write`` after ``ring_hold,rate_twice`` (the ring node's rejoin after a core reset). T18 ran
-neither new run. On T27's synthesized and final netlists, from three random starts and from all
-ones, every run of the new set passed with the same counts from every start, and the other ten runs
-gave the counts of the table above (sign-off's ``gatesim``). The last column comes from the RTL
-bench with the coverage module of ``make check-banks``.
+The top's set has two runs that P18 and T18, whose counts the table above gives, did not run.
+``core_first`` runs ahead of ``generation,readout_queue``. ``reset_write`` (the ring node's rejoin
+after a core reset) and ``link_reset`` (core resets of one to three edges while profiles wait at
+the partition links) run after ``ring_hold,rate_twice``. The table below gives the counts of these
+two runs in the RTL bench, program by program. No final netlist of the current RTL has run them
+yet. The last column comes from the RTL bench with the coverage module of ``make check-banks``.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 34 10 10 12
 
-   * - Run (top, T27)
+   * - Run (top, RTL)
      - Programs
      - Profiles
      - Time tags
@@ -742,11 +742,11 @@ bench with the coverage module of ``make check-banks``.
      - 67 (0, 20, 47)
      - 285 (24, 64, 197)
      - 656, 4 banks
-   * - ``test=ring_hold,rate_twice,reset_write``
-     - ring_hold, rate_twice, reset_write
-     - 53 (31, 19, 3)
-     - 471 (395, 56, 20)
-     - 336, 4 banks
+   * - ``test=ring_hold,rate_twice,reset_write,link_reset``
+     - ring_hold, rate_twice, reset_write, link_reset
+     - 73 (31, 19, 3, 20)
+     - 799 (395, 56, 20, 328)
+     - 528, 4 banks
 
 The workload alone reaches every address of every bank. ``make check-banks`` binds a coverage module
 into the RTL testbench, since the netlists lack the names that it reads, and chains all fifteen

@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T28
+     - ``16c9a2d`` (stage targets of the ``Makefile``, no ``make signoff``), RTL of ``6137328``, partition views from P28; issue 33's mend and the ECO's repeated clock slew step
+     - GDS after its ECO; sign-off not run
+     - 37,207 synthesized
+     - +21.1 (ECO, extracted); hold +5.4 at FF
+     - 
+     - not counted
+     - 0
+     - 0
+     - not read
+     - ``p28_t28_link_reset.rst``
+   * - P28
+     - ``16c9a2d`` (``make abstract-corr_partition``), stages before the ECO from P27
+     - views (byte for byte P27's); sign-off not run
+     - 41,649 finished
+     - +25.7 (ECO, extracted)
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``p28_t28_link_reset.rst``
    * - T27
      - ``73c4ee1`` (``make signoff`` in T26's build folder; only the ECO ran again), partition views from P27; the ECO's slew splits along the route
      - GDS after its ECO; ``SIGNOFF FAIL ndola_corr``: T26's stale pending rows, and one clock pin at 61.3 ps at TT (open); every own check passed

@@ -20,39 +20,48 @@ pictures (T18, P18) are in the tree of its commit.
 
 ## State
 
-The RTL on `main` is not signed off at the top. Since release 1.1 the ring node has a rejoin
-handshake after every core reset (`e0f02c3`), for issue 28's failing test, and the bench has two
-programs that test it (`26d73ea`). Its first sign-off, T26 (`runs/p26_t26_ring_reset.rst`),
-failed on cells of the top's ECO, whose slew step had put a buffer on the register tree inside a
-partition. `73c4ee1` places the ECO's slew splits halfway along the routed wire and outside the
-partitions. One `make signoff THREADS=8 SIGNOFF_CORES=10` of `73c4ee1` in T26's build folder ran
-on 24 December from 04:06 to 08:51 UTC and rebuilt only the two ECOs and the partition's views
-(`runs/p27_t27_eco_splits.rst`):
+The RTL on `main` is not signed off at the top. Since release 1.1 the top has two mends, each
+with a bench program that fails without it, and the partition's RTL is unchanged:
 
-- P27: `SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared, with P25's and
-  P26's figures (setup +25.5 ps, hold +6.9 ps, 6,125.5 um², 88.31 mW). Its views are byte for
-  byte P26's.
-- T27, T26's layout with a new ECO: `SIGNOFF FAIL ndola_corr (not signed off): 26 passed; failed:
-  slack, electrical; open: clocks`. T26's hold and slew misses are gone (hold +6.0 ps at FF, no
-  pin over the slew limit), and `slack` and `electrical` failed only on T26's rows in
-  `signoff/pending`, which the commit of these records removes. One clock pin,
-  `correction/band_table[37]_reg/CLK`, stays over the clock slew limit at TT: 61.3 ps against
-  60 ps (T26: 77.3 ps), listed in `signoff/pending`. Setup met at +15.7 ps at SS, DRC passed,
-  mutants passed with the survivors listed under Open, and gatesim passed 24 of 24 with the new
-  bench programs.
-- The own checks in the same run all passed: scan shift, four-state reset, latencies, SLVT share,
-  flat timing, floorplan and clock arrivals. The top's main tree spreads 203.9 ps at SS (T25:
-  146.3 ps), within the check's 300 ps but not within release 1.1's 150 ps. `make signoff` ended
-  with `11 passed, 1 failed`.
-- T27's layout is in `doc/pictures/ndola_corr_routed_t27.png` (`make picture-final-ndola_corr`).
+- The ring node rejoins the ring side under a handshake of its own after every core reset
+  (`e0f02c3`, issue 28; programs `core_first` and `reset_write`, `26d73ea`).
+- The top reads the partitions' `prof_valid` and `upd_ready` as low in the three cycles after a
+  core reset begins, so that a reset of one to three edges can't leave the profile collector
+  waiting on a link that the partition's reset has since cleared (`6137328`, issue 33; program
+  `link_reset`, `a00c7a0`, which fails on the RTL before the mend with 18 errors).
+
+The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before issue 33's mend),
+missed only the clock slew limit at TT, on one pin at 61.3 ps against 60 ps, because the ECO's clock
+slew step judged each pin once. `16c9a2d` judges the clock pins again after every change of the
+layout, with up to three rounds of splits.
+
+The runs of 24 December from 15:12 UTC (`runs/p28_t28_link_reset.rst`), stage targets of the
+`Makefile` in the working build folder, no `make signoff`:
+
+- P28: the partition's ECO and views ran again for the ECO script and came out at P27's figures,
+  with the abstract and the three timing models byte for byte P27's. P27's `SIGNOFF PASS
+  corr_partition: 28 passed` was on the same views; P28's own sign-off was not run.
+- T28: the top laid out anew from synthesis of `16c9a2d` (RTL of `6137328`), with both mends, to
+  GDS after its ECO (15:12 to 20:15 UTC). Detailed routing left 0 violations. The ECO
+  ended at `setup 21.08 ps, hold 5.38 ps, 0 pins over the slew limit` on its extracted wires. Its
+  clock slew step found nine registers' clock pins over 55 ps at TT, seven of them at 59.8 to
+  61.7 ps, gave each a leaf buffer, and on the next extraction found none over 55 ps. The top's
+  sign-off and the own checks were not run on T28: with the partition's they take about two
+  hours, which did not fit before this landing.
+- `signoff run --only design,bench` on the mended RTL passed (bench 16 of 16 items), and a CI dry
+  run of `16c9a2d` (clean clone, empty HOME, `SIGNOFF_CORES=6` beside the top's layout) printed
+  `12 passed, 0 failed` after 4,610 s.
+- T28's layout is in `doc/pictures/ndola_corr_routed_t28.png` (`make picture-final-ndola_corr`).
 
 Release 1.1 (commit `6799c6e`, P25 and T25, below) stays the last release that is signed off, on
-the ring node before its mend. The table below gives its figures. What is still open is listed
-under Open.
+the RTL before both mends. The table below gives its figures. What is still open is listed under
+Open.
 
-RTL freeze: the RTL was frozen at commit `5ab7be2`. The one change since is the ring node's
-rejoin after a core reset (`e0f02c3`), so that no ring write answered before or during a core reset
-acts after it, at any reset width and in either order of the two resets.
+RTL freeze: the RTL was frozen at commit `5ab7be2`. The changes since are the two mends above: the
+ring node's rejoin after a core reset (`e0f02c3`), so that no ring write answered before or during
+a core reset acts after it, and the top's reads of the partitions after a core reset (`6137328`),
+so that no register of the top acts on a partition's output from before it, each at any reset
+width.
 
 The figures below are release 1.1's, from the runs named in the last column, recorded in
 `runs/`. The own checks on P25 and T25 ran inside `make signoff`.
@@ -109,19 +118,19 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The mended ring node (`e0f02c3`) is not signed off at the top. T27's sign-off misses the clock
-  slew limit at TT on one pin, `correction/band_table[37]_reg/CLK` at 61.3 ps against 60 ps
-  (`signoff/pending`). The pin hangs at the end of a 165 um leaf wire round `partitions[3]`; the
-  ECO's clock slew step read it at 107.6 ps and gave it one BUFx4 leaf buffer halfway along the
-  route, and it judges each pin once, so the slew after the buffer was not read again. The next
-  step is to judge the pins again after the split and size the leaf buffer to the wire, then run
-  the top's ECO and sign-off again (about 3.5 hours). No release has been made on the mended ring
-  node, and the cells by unit, the rebank evidence on both final netlists (`make check-rebank`),
-  the hand-off views and the README's table stay those of release 1.1. The integration notes
-  describe P27 and T27.
-- T27's ECO ended with setup at +15.72 ps, under its 20 ps aim (T26: +22.97 ps), and the 26
-  registers behind the register tree's net `wire8835` arrive about 89 ps after the rest of the
-  main tree at SS (809.3 to 810.0 ps).
+- The top is not signed off on its current RTL (issues 28 and 33). T28 is laid out to GDS after
+  its ECO, but neither level's sign-off nor the own checks ran on this build. The next step is
+  `make signoff THREADS=8 SIGNOFF_CORES=10` in the same build folder, which finds every stage up to
+  date and runs only the sign-offs and the own checks (about two hours). `signoff/pending` is
+  empty: T27's clock slew row is taken out, since T28's ECO read no register's clock pin over
+  55 ps at TT, but only sign-off's `clocks` group can show that the 60 ps limit is met. No release has been made on the mended RTL, and the cells by unit, the
+  rebank evidence on both final netlists (`make check-rebank`), the hand-off views and the
+  README's table stay those of release 1.1. The integration notes describe P27 and T27.
+- The `upd_ready` half of issue 33's mend is argued, not shown by the bench: no program has an
+  update in flight at a short core reset. The argument is in `rtl/top/ndola_corr.sv` (a word
+  reaches a dispatcher slice no earlier than three edges after the top's logic leaves reset).
+- The bench program `link_reset` runs after `reset_write` in one run, since sign-off's `design`
+  check allows at most twelve bench runs; the design file's thirteenth run failed it.
 - Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
   routed database. The paths into the head registers still lose some 50 ps between the clock
   tree stage and sign-off (T24: +57.5 to +6.5 ps before the swaps), behind the head tap, which
@@ -170,9 +179,11 @@ and `runs/p18_t18_release.rst`.
   triggers are all but 3 the design's gated clocks (1,536 of them the sample buffer's entry
   clocks), so the bench's own code has little to give. A trial that shortened the drains and
   waits cut its simulated time by 8% but stopped watching for late records after the drain, so
-  it was not taken.
+  it was not taken. With the programs added since release 1.1, the top's twelve runs took 187 s in
+  all in the CI dry run of `16c9a2d` on a loaded machine (`link_reset` about 12 s of it).
 - Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 14,
-  24, 95 and 109 (numbers of `signoff run --only mutants`). Read against the specification, none
+  25, 95 and 109 (numbers of `signoff run --only mutants` in the CI dry run of `16c9a2d`; top 25
+  was 24 before issue 33's mend). Read against the specification, none
   can be seen at the ports:
   - Partition 1 moves the overrun start 512 samples back, which reads the same entries of the
     64-entry buffer, and the round already carries the buffer-overrun flag (Sample path and rounds).
@@ -190,7 +201,7 @@ and `runs/p18_t18_release.rst`.
     copies a value it already holds (Coherent store schedule).
   - Top 14 starts the core side's copy of the status acknowledge low after a core reset, so the
     core asks for a new status a few edges earlier, which only moves the ring side's status copy
-    within the 2 us status bound (the counts are zero after the reset either way), 24 writes one
+    within the 2 us status bound (the counts are zero after the reset either way), 25 writes one
     slot-state macro half a cycle early, visible only in a same-address read and write that the
     design never makes, 95 repeats header reads that return the values already taken, and 109 is
     a redundant term.
@@ -311,7 +322,8 @@ and ORFS in `$FLOW_HOME` with its ASAP7 platform. Nothing of the kit is copied i
   limit halfway along their route, and repairs and reroutes incrementally where that is not enough (the top swaps and
   repairs setup to 20 ps and hold to 8 ps there; the setup repair removes no buffers). Later sessions, one step each, route what
   violations are left, extract, give every clock pin over 55 ps at the typical corner a leaf
-  buffer (a session with that corner alone), split wires still over the slew limit and, in a later session, at
+  buffer (a session with that corner alone, repeated on every new extraction, at most three
+  rounds of buffers), split wires still over the slew limit and, in a later session, at
   the top, put hold pads on every path below 3 ps on the extracted wires. A split buffer goes
   halfway along the routed wire, outside the partitions; the final files and views come from the stage. Stages rerun when the content of their inputs changes; a stage's
   key holds neither the checkout's or build folder's path nor the thread count. `make BUILD=DIR
