@@ -32,16 +32,18 @@ The two resets may be asserted and released in either order. A core reset alone 
 drops every profile, record and update in flight, clears every register written over the ring and
 restarts the time tags from zero. It has this full effect whatever its width, once the synchronizer
 has captured it. A partition clears its outputs four edges after the top's core logic enters reset,
-so a reset captured on one to three edges lets the top's logic out of reset while ``prof_valid`` and
-``upd_ready`` still show what the partitions did before it. The top therefore reads those two
-outputs as low in the three cycles that follow the cycle in which its core reset began, and no
-register of the top acts on a partition's output from before a core reset. The ring node keeps running and answers writes with an error while the core logic
-is in reset, and after it until the core logic has rejoined the ring side under a handshake of its
-own. Writes are answered ok again from the tenth ``ring_clk`` edge after ``core_rst_n`` falls or the
-seventh after it rises, whichever is later. A write whose header reaches the node at one of the
-first four ``ring_clk`` edges after ``core_rst_n`` falls may still be answered ok, and it has no
-effect. A ring reset alone restarts only the ring node. After the core reset, each partition writes
-the 32 entries of its slot state memory, which takes 32 cycles with ``upd_ready`` low.
+so a reset captured on one to three edges, at power-up or in traffic, lets the top's logic out of
+reset while ``prof_valid`` and ``upd_ready`` still show what the partitions did before it. The top
+therefore reads those two outputs as low at edges *m* = 0 to 2 after every core reset, whatever its
+width and whatever values the registers hold at power-up, and no register of the top acts on a
+partition's output from before a core reset. The ring node keeps running and answers writes with an
+error while the core logic is in reset, and after it until the core logic has rejoined the ring side
+under a handshake of its own. Writes are answered ok again from the tenth ``ring_clk`` edge after
+``core_rst_n`` falls or the seventh after it rises, whichever is later. A write whose header reaches
+the node at one of the first four ``ring_clk`` edges after ``core_rst_n`` falls may still be
+answered ok, and it has no effect. A ring reset alone restarts only the ring node. After the core
+reset, each partition writes the 32 entries of its slot state memory, which takes 32 cycles with
+``upd_ready`` low.
 
 There are two modes. In ``func`` both clocks run at their rates and ``scan_en`` is low. In ``shift``
 both clocks run at 10 ns with ``scan_en`` high, and every flop is part of a scan chain of at most 600

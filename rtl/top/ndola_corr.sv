@@ -84,10 +84,11 @@ module ndola_corr
   end
 
   // The partitions' two outputs that the top acts on, read as low until they follow the latest
-  // core reset (reset_control). prof_last and prof_data count only with prof_valid. Hiding them
-  // loses no transfer: prof_ready and every link slice's upd_valid are low in those cycles,
-  // since the collector grants only on a request, and a word reaches a slice at the earliest
-  // three edges after the top's logic leaves reset (source register, issue register, slice).
+  // core reset (reset_control): at edges m = 0 to 2 after every core reset. prof_last and
+  // prof_data count only with prof_valid. Hiding them loses no transfer: prof_ready and every
+  // link slice's upd_valid are low in those cycles, since the collector grants only on a
+  // request, and a word reaches a slice at the earliest three edges after the top's logic leaves
+  // reset (source register, issue register, slice).
   logic [7:0] prof_valid_settled;
   logic [7:0] upd_ready_settled;
 

@@ -45,23 +45,23 @@ module reset_control (
   end
 
   // Partition outputs after a core reset
-  // A partition clears its outputs four edges after the cycle in which core_reset_n falls: the
-  // two stages above, the partition's reset input register, and then the output registers,
-  // which take the reset at the next edge. A core reset that the synchronizer captures on one,
-  // two or three edges lets the top's logic out of reset before that, while prof_valid and
-  // upd_ready still show what the partitions were doing before the reset.
-  // partitions_settled is low in the three cycles that follow a cycle in which core_reset_n
-  // fell, and the top reads prof_valid and upd_ready as low while it is. From the fourth cycle
-  // on, the partitions' outputs are their reset values or come after the reset. During a longer
-  // reset the top's logic is in reset anyway, so the release of a long reset is not delayed.
-  // The registers carry no reset: after four cycles of a reset their history is known.
-  logic [2:0] reset_history;
+  // A partition's reset input register holds core_reset_n from three edges before (the two
+  // stages above and its own), and its output registers take that reset at the next edge. So
+  // the prof_valid and upd_ready that the top reads at an edge follow the latest core reset
+  // once core_reset_n has been high at the three edges before it. partitions_settled is high
+  // at an edge only then, and the top reads the two outputs as low while it is low: at edges
+  // m = 0 to 2 after every core reset, whatever its width. The rule needs no fall of
+  // core_reset_n and reads no stage's power-up value: a reset at power-up reaches the
+  // partitions three edges after the top just as one in traffic does, since each stage that it
+  // passes is written from the one before at every edge.
+  // After a reset of four edges or more the two outputs are low at m = 0 to 2 anyway (their
+  // reset value, then the slot state memory's 32 cycles of initialization), so a long reset
+  // behaves as before. The registers carry no reset: they hold the reset level itself.
+  logic [1:0] reset_history;
 
   always_ff @(posedge core_clk) begin
-    reset_history <= {reset_history[1:0], core_reset_n};
-    partitions_settled <= !((!core_reset_n && reset_history[0]) ||
-                            (!reset_history[0] && reset_history[1]) ||
-                            (!reset_history[1] && reset_history[2]));
+    reset_history <= {reset_history[0], core_reset_n};
+    partitions_settled <= core_reset_n && reset_history[0] && reset_history[1];
   end
 
 endmodule
