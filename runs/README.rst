@@ -121,7 +121,7 @@ is in the file named in the last column.
      - 
      - ``p9_p11_partition_fixes.rst``
    * - T28
-     - ``16c9a2d`` (stage targets of the ``Makefile``, no ``make signoff``), RTL of ``6137328``, partition views from P28; issue 33's mend and the ECO's repeated clock slew step
+     - ``16c9a2d`` (stage targets of the ``Makefile``, no ``make signoff``), RTL of ``6137328``, partition views from P28; the top's reads of the partitions after a core reset and the ECO's repeated clock slew step
      - GDS after its ECO; sign-off not run
      - 37,207 synthesized
      - +21.1 (ECO, extracted); hold +5.4 at FF

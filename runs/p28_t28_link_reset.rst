@@ -6,8 +6,8 @@ target of the ``Makefile`` with ``THREADS=8`` (the partition's with ``THREADS=4`
 bench and CI runs of the session. No ``make signoff`` ran, and neither level's sign-off was run
 on these layouts.
 
-The fault (issue 33)
---------------------
+The fault
+---------
 
 A partition clears its outputs four edges after the top's ``core_reset_n`` falls: two pipeline
 stages in ``reset_control``, the partition's reset input register, and its output registers,

@@ -24,13 +24,13 @@ The RTL on `main` is not signed off at the top. Since release 1.1 the top has tw
 with a bench program that fails without it, and the partition's RTL is unchanged:
 
 - The ring node rejoins the ring side under a handshake of its own after every core reset
-  (`e0f02c3`, issue 28; programs `core_first` and `reset_write`, `26d73ea`).
+  (`e0f02c3`; programs `core_first` and `reset_write`, `26d73ea`).
 - The top reads the partitions' `prof_valid` and `upd_ready` as low in the three cycles after a
   core reset begins, so that a reset of one to three edges can't leave the profile collector
-  waiting on a link that the partition's reset has since cleared (`6137328`, issue 33; program
+  waiting on a link that the partition's reset has since cleared (`6137328`; program
   `link_reset`, `a00c7a0`, which fails on the RTL before the mend with 18 errors).
 
-The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before issue 33's mend),
+The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before `6137328`),
 missed only the clock slew limit at TT, on one pin at 61.3 ps against 60 ps, because the ECO's clock
 slew step judged each pin once. `16c9a2d` judges the clock pins again after every change of the
 layout, with up to three rounds of splits.
@@ -118,7 +118,7 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The top is not signed off on its current RTL (issues 28 and 33). T28 is laid out to GDS after
+- The top is not signed off on its current RTL. T28 is laid out to GDS after
   its ECO, but neither level's sign-off nor the own checks ran on this build. The next step is
   `make signoff THREADS=8 SIGNOFF_CORES=10` in the same build folder, which finds every stage up to
   date and runs only the sign-offs and the own checks (about two hours). `signoff/pending` is
@@ -126,7 +126,7 @@ and `runs/p18_t18_release.rst`.
   55 ps at TT, but only sign-off's `clocks` group can show that the 60 ps limit is met. No release has been made on the mended RTL, and the cells by unit, the
   rebank evidence on both final netlists (`make check-rebank`), the hand-off views and the
   README's table stay those of release 1.1. The integration notes describe P27 and T27.
-- The `upd_ready` half of issue 33's mend is argued, not shown by the bench: no program has an
+- The `upd_ready` half of the top's reads of the partitions after a core reset (`6137328`) is argued, not shown by the bench: no program has an
   update in flight at a short core reset. The argument is in `rtl/top/ndola_corr.sv` (a word
   reaches a dispatcher slice no earlier than three edges after the top's logic leaves reset).
 - The bench program `link_reset` runs after `reset_write` in one run, since sign-off's `design`
@@ -182,8 +182,7 @@ and `runs/p18_t18_release.rst`.
   it was not taken. With the programs added since release 1.1, the top's twelve runs took 187 s in
   all in the CI dry run of `16c9a2d` on a loaded machine (`link_reset` about 12 s of it).
 - Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 14,
-  25, 95 and 109 (numbers of `signoff run --only mutants` in the CI dry run of `16c9a2d`; top 25
-  was 24 before issue 33's mend). Read against the specification, none
+  25, 95 and 109 (numbers of `signoff run --only mutants` in the CI dry run of `16c9a2d`). Read against the specification, none
   can be seen at the ports:
   - Partition 1 moves the overrun start 512 samples back, which reads the same entries of the
     64-entry buffer, and the round already carries the buffer-overrun flag (Sample path and rounds).
