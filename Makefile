@@ -278,14 +278,14 @@ ci:
 # ==============================================================================
 
 # Targets that signoff does not measure: a four-state run of the top, the sample and coherent
-# store latencies, the SLVT share and a scan shift through every chain. Each check-X-fails
-# target gives X a bad input from tests/cases and passes only when X rejects it for the
-# expected reason.
-.PHONY: own-checks check-fourstate check-latency check-slvt check-scan
-.PHONY: check-fourstate-fails check-latency-fails check-slvt-fails check-scan-fails
+# store latencies, the SLVT share, a scan shift through every chain and power-ups from random
+# register values. Each check-X-fails target gives X a bad input, from tests/cases or made
+# from the sources, and passes only when X rejects it for the expected reason.
+.PHONY: own-checks check-fourstate check-latency check-slvt check-scan check-power-up
+.PHONY: check-fourstate-fails check-latency-fails check-slvt-fails check-scan-fails check-power-up-fails
 
 own-checks:
-	@status=0; for check in fourstate latency slvt scan; do \
+	@status=0; for check in fourstate latency slvt scan power-up; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 
 check-fourstate:
@@ -360,6 +360,48 @@ check-banks: $(BANK_WORK)/obj/bench
 # Without the workload, slots 13 and 15 of partition 2 are never used.
 check-banks-fails: $(BANK_WORK)/obj/bench
 	@$(call EXPECT_FAILURE,$(call BANK_CHECK,$$(cat tests/cases/bank_programs_without_workload.txt),$(BANK_WORK)/partial_run.log),$(BANK_WORK)/partial.log,BANK COVERAGE FAIL: 96 bank addresses never exercised)
+
+# Power-ups with a core reset that the synchronizer captures on one edge: the RTL bench, built
+# once with every register left to a random initial value, runs its power_up program from
+# POWER_UP_SEEDS seeds, THREADS at a time. Only the initial values differ between runs. A
+# fault that shows in one power-up in forty goes unseen in 300 runs with a chance of 0.05%.
+POWER_UP_SEEDS := 300
+POWER_UP_WORK := $(BUILD)/power_up
+POWER_UP_RTL := rtl
+# The design's file list is read only when a power-up target is asked for.
+POWER_UP_SOURCES := $(if $(filter check-power-up%,$(MAKECMDGOALS)),tests/scan/scan_cells.sv $(wildcard tb/models/*.sv) \
+  $(shell jq -r '.files[], .bench.files[]' designs/ndola_corr.json | sed 's|^rtl/|$(POWER_UP_RTL)/|'))
+
+$(POWER_UP_WORK)/obj/bench: $(POWER_UP_SOURCES)
+	@mkdir -p $(POWER_UP_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --top-module ndola_tb --Mdir $(POWER_UP_WORK)/obj -o bench --build-jobs $(THREADS) -j $(THREADS) \
+	  $(POWER_UP_SOURCES) >$(POWER_UP_WORK)/build.log 2>&1
+
+# One log per seed in runs/, the first error of each failed run and a summary line. A run that
+# can't start leaves no BENCH PASS line, so it counts as failed.
+check-power-up: $(POWER_UP_WORK)/obj/bench
+	@rm -rf $(POWER_UP_WORK)/runs && mkdir -p $(POWER_UP_WORK)/runs
+	@seq $(POWER_UP_SEEDS) | xargs -P $(THREADS) -I SEED sh -c '$(POWER_UP_WORK)/obj/bench +test=power_up \
+	  +verilator+rand+reset+2 +verilator+seed+SEED >$(POWER_UP_WORK)/runs/seed_SEED.log 2>&1 || true'
+	@passed=0; failed=""; for seed in $$(seq $(POWER_UP_SEEDS)); do \
+	  log=$(POWER_UP_WORK)/runs/seed_$$seed.log; \
+	  if grep -qx 'BENCH PASS' $$log 2>/dev/null; then passed=$$((passed + 1)); continue; fi; \
+	  failed="$$failed $$seed"; \
+	  echo "seed $$seed: $$(grep -m 1 '^ERROR' $$log 2>/dev/null || echo 'no BENCH PASS line')"; \
+	done; \
+	echo "power-up: $(POWER_UP_SEEDS) runs, $$passed passed, $$(($(POWER_UP_SEEDS) - passed)) failed$${failed:+ (seeds$$failed)}"; \
+	[ $$passed -eq $(POWER_UP_SEEDS) ]
+
+# An RTL copy whose top reads prof_valid without the mask for a core reset, so that the
+# collector can grant a partition on its output from before the reset. The edit is checked,
+# since an unchanged copy would pass.
+POWER_UP_BAD := $(BUILD)/power_up_bad
+check-power-up-fails:
+	@rm -rf $(POWER_UP_BAD) && mkdir -p $(POWER_UP_BAD) && cp -r rtl $(POWER_UP_BAD)/ && \
+	  sed -i 's/prof_valid & {8{partitions_settled}}/prof_valid/' $(POWER_UP_BAD)/rtl/top/ndola_corr.sv && \
+	  grep -q '^ *assign prof_valid_settled = prof_valid;$$' $(POWER_UP_BAD)/rtl/top/ndola_corr.sv
+	@$(call EXPECT_FAILURE,$(MAKE) --no-print-directory check-power-up POWER_UP_WORK=$(POWER_UP_BAD) POWER_UP_RTL=$(POWER_UP_BAD)/rtl,$(POWER_UP_BAD).log,after power-up channel 68 gave 0 records)
 
 # The bench's runs from the design file on both final netlists at once, the top's netlist
 # around the partition's netlist in all eight partitions. The compile takes about seven minutes, so it runs

@@ -61,9 +61,10 @@ wait
 needs top_signoff top_build signoff run signoff/ndola_corr.toml --record -j "$cores" &
 
 # Own checks
-order+=(scan_shift fourstate latency slvt_share flat_timing floorplan clock_arrivals)
+order+=(scan_shift fourstate power_up latency slvt_share flat_timing floorplan clock_arrivals)
 needs scan_shift top_build make --no-print-directory check-scan
 step fourstate make --no-print-directory check-fourstate
+step power_up make --no-print-directory check-power-up
 needs latency top_build make --no-print-directory check-latency
 needs slvt_share top_build make --no-print-directory check-slvt
 needs flat_timing top_build make --no-print-directory check-flat-timing

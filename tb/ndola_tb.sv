@@ -935,6 +935,7 @@ module ndola_tb;
       "core_first": test_core_first();
       "reset_write": test_reset_write();
       "link_reset": test_link_reset();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2995,6 +2996,70 @@ module ndola_tb;
       core_pulse(width);
       link_reset_check(width);
     end
+
+    drain(2);
+    finish_checks(1);
+  endtask
+
+  // Power-up with a core reset that the synchronizer captures on one edge. Both resets fall
+  // 0.1 ns after power-up, core_rst_n rises between the first and second core_clk edges and
+  // ring_rst_n four ring cycles later. Every register starts from its initial value, which is
+  // random in a run with random initialization, so the top can leave reset while a partition
+  // still shows prof_valid or upd_ready from before its own reset. Samples flow at the nominal
+  // rate from m = 2. Channel 68 alone is then configured and enabled, in partition 4, and must
+  // give a record in each of eight rounds.
+
+  localparam int unsigned POWER_UP_CHANNEL = 68;
+  localparam int POWER_UP_RECORDS = 8;
+
+  task automatic test_power_up();
+    int unsigned c = POWER_UP_CHANNEL;
+    int count = 0;
+    longint seen;
+    longint limit;
+    if (programs_run != 0) fail("bench: power_up must be the first program of its run");
+
+    // resets from 0.1 ns, the core reset captured at edge 1 alone
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    #0.1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    core_fall_edge = 1;
+    ring_fall_edge = 1;
+    core_reset_release();
+    if (core_rise_edge != 2) fail($sformatf("bench: core_rst_n first captured high at edge %0d, not edge 2", core_rise_edge));
+    run_start_edge = core_edge;
+    slots_cleared();
+    for (int b = 0; b < 3; b++) start_band(b, 2 + b, 16);
+    repeat (3) @(negedge ring_clk);
+    ring_reset_release();
+
+    // one channel, once writes are answered ok
+    slot_config[c] = generic_config(c % 3, c % 10 + 1, 3, 0);
+    channel_carrier[c] = doppler(c);
+    channel_code[c] = LINK_RESET_RATE;
+    set_detector(8'd128, 3'd2);
+    set_export(128'(1) << c);
+    configure_channel(c, slot_config[c]);
+    enable_windowed(c, 24'(channel_carrier[c]), 25'(channel_code[c]));
+
+    // the first record within four rounds, then one in every round
+    seen = last_record_edge[c];
+    limit = m_base + (round_now() + 4) * ROUND;
+    while (count < POWER_UP_RECORDS && core_edge < limit) begin
+      @(negedge core_clk);
+      if (last_record_edge[c] != seen) begin
+        seen = last_record_edge[c];
+        count++;
+        limit = core_edge + ROUND + ROUND / 4;
+      end
+    end
+    if (count < POWER_UP_RECORDS)
+      fail($sformatf("after power-up channel %0d gave %0d records, then none for %0d cycles", c, count,
+                     count == 0 ? 4 * ROUND : ROUND + ROUND / 4));
+    else
+      $display("bench: after power-up channel %0d gave a record in each of %0d rounds", c, count);
 
     drain(2);
     finish_checks(1);
