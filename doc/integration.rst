@@ -30,12 +30,13 @@ scan chains follow the clock tree and hold is repaired with the kit's hold cells
 balance step follows the tree builder (``flow/ndola_corr/balance.tcl``), and the ECO repairs setup
 to 20 ps. The sections below describe each where it applies.
 
-The tree after ``73c4ee1`` holds one more change to the top's RTL (``6137328``). The top now reads
-the partitions' ``prof_valid`` and ``upd_ready`` as low in the three cycles after a core reset
-begins, so that a reset of one to three edges can't leave the profile collector waiting on a
-partition that its reset has since cleared (Clocks, resets and modes in the specification). The
-ports, the floorplan and the partition are unchanged. The top's new layout from that RTL, T28, is
-not signed off, and nothing in these notes was measured on it (``runs/p28_t28_link_reset.rst``).
+The tree after ``73c4ee1`` holds one more change to the top's RTL (``6137328``, then ``146eb4b``).
+The top now reads the partitions' ``prof_valid`` and ``upd_ready`` as low at edges *m* = 0 to 2
+after every core reset, so that a reset of any width, at power-up or in traffic, can't leave the
+profile collector waiting on a partition that its reset has since cleared (Clocks, resets and modes
+in the specification). The ports, the floorplan and the partition are unchanged. The top's new
+layout from that RTL, T29, is not signed off, and nothing in these notes was measured on it
+(``runs/p28_t29_power_up.rst``).
 
 P27 rebuilt the partition's ECO and views on P26's database. Its abstract and its three timing
 models are byte for byte P26's (``sha256sum`` of the four files before and after the run), its ECO

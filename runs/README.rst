@@ -131,9 +131,20 @@ is in the file named in the last column.
      - 0
      - not read
      - ``p28_t28_link_reset.rst``
+   * - T29
+     - ``146eb4b`` (``make eco-ndola_corr``, no ``make signoff``), partition views from P28; the top's reads of the partitions after a power-up
+     - routed; its ECO had not ended at the landing
+     - 37,204 synthesized
+     - −12.2 (GRT, flow's constraints, ``scan_in``); +6.8 (ECO, extracted, hold −2.8 at FF, not finished)
+     - 
+     - not counted
+     - 0
+     - 0
+     - 
+     - ``p28_t29_power_up.rst``
    * - P28
      - ``16c9a2d`` (``make abstract-corr_partition``), stages before the ECO from P27
-     - views (byte for byte P27's); sign-off not run
+     - views (byte for byte P27's); sign-off passed on its own (29 passed), not in ``make signoff``
      - 41,649 finished
      - +25.7 (ECO, extracted)
      - 
@@ -141,7 +152,7 @@ is in the file named in the last column.
      - 0
      - 0
      - 
-     - ``p28_t28_link_reset.rst``
+     - ``p28_t28_link_reset.rst``, ``p28_t29_power_up.rst``
    * - T27
      - ``73c4ee1`` (``make signoff`` in T26's build folder; only the ECO ran again), partition views from P27; the ECO's slew splits along the route
      - GDS after its ECO; ``SIGNOFF FAIL ndola_corr``: T26's stale pending rows, and one clock pin at 61.3 ps at TT (open); every own check passed

@@ -21,37 +21,34 @@ pictures (T18, P18) are in the tree of its commit.
 ## State
 
 The RTL on `main` is not signed off at the top. Since release 1.1 the top has two mends, each
-with a bench program that fails without it, and the partition's RTL is unchanged:
+with bench programs that fail without it, and the partition's RTL is unchanged:
 
 - The ring node rejoins the ring side under a handshake of its own after every core reset
   (`e0f02c3`; programs `core_first` and `reset_write`, `26d73ea`).
-- The top reads the partitions' `prof_valid` and `upd_ready` as low in the three cycles after a
-  core reset begins, so that a reset of one to three edges can't leave the profile collector
-  waiting on a link that the partition's reset has since cleared (`6137328`; program
-  `link_reset`, `a00c7a0`, which fails on the RTL before the mend with 18 errors).
+- The top reads the partitions' `prof_valid` and `upd_ready` as low at edges *m* = 0 to 2 after
+  every core reset, whatever its width and whatever values the registers take at power-up, so
+  that the profile collector never waits on a link that the partition's reset has since cleared
+  (`6137328`, then `146eb4b`). The program `link_reset` (`a00c7a0`) takes short resets in traffic
+  and fails on the RTL before `6137328` with 18 errors. `make check-power-up` (`7f74cdf`) runs the
+  program `power_up` from 300 power-ups with random register values and a one-edge core reset.
+  It failed 5 of 300 on the RTL before `146eb4b` and passes all 300 on it.
 
-The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before `6137328`),
-missed only the clock slew limit at TT, on one pin at 61.3 ps against 60 ps, because the ECO's clock
-slew step judged each pin once. `16c9a2d` judges the clock pins again after every change of the
-layout, with up to three rounds of splits.
+The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before both changes to
+the top's reads of the partitions), missed only the clock slew limit at TT, on one pin at 61.3 ps
+against 60 ps, because the ECO's clock slew step judged each pin once. `16c9a2d` judges the clock
+pins again after every change of the layout, with up to three rounds of splits.
 
-The runs of 24 December from 15:12 UTC (`runs/p28_t28_link_reset.rst`), stage targets of the
+The runs from 24 December, 21:58 UTC (`runs/p28_t29_power_up.rst`), stage targets of the
 `Makefile` in the working build folder, no `make signoff`:
 
-- P28: the partition's ECO and views ran again for the ECO script and came out at P27's figures,
-  with the abstract and the three timing models byte for byte P27's. P27's `SIGNOFF PASS
-  corr_partition: 28 passed` was on the same views; P28's own sign-off was not run.
-- T28: the top laid out anew from synthesis of `16c9a2d` (RTL of `6137328`), with both mends, to
-  GDS after its ECO (15:12 to 20:15 UTC). Detailed routing left 0 violations. The ECO
-  ended at `setup 21.08 ps, hold 5.38 ps, 0 pins over the slew limit` on its extracted wires. Its
-  clock slew step found nine registers' clock pins over 55 ps at TT, seven of them at 59.8 to
-  61.7 ps, gave each a leaf buffer, and on the next extraction found none over 55 ps. The top's
-  sign-off and the own checks were not run on T28: with the partition's they take about two
-  hours, which did not fit before this landing.
-- `signoff run --only design,bench` on the mended RTL passed (bench 16 of 16 items), and a CI dry
-  run of `16c9a2d` (clean clone, empty HOME, `SIGNOFF_CORES=6` beside the top's layout) printed
-  `12 passed, 0 failed` after 4,610 s.
-- T28's layout is in `doc/pictures/ndola_corr_routed_t28.png` (`make picture-final-ndola_corr`).
+- P28 (the partition's views, byte for byte P27's; `runs/p28_t28_link_reset.rst`): its sign-off,
+  run on its own beside T29, printed `SIGNOFF PASS corr_partition: 29 passed` (setup +25.5 ps at
+  SS, hold +6.9 ps at FF).
+- T29: the top laid out anew from synthesis of `146eb4b`, with both mends, on P28's views
+  (from 21:58 UTC). Detailed routing left 0 violations. Its ECO was still running at this landing
+  (`runs/p28_t29_power_up.rst` gives its steps so far), so T29 has no finished database yet.
+- A CI dry run of `7f74cdf` (clean clone, empty HOME, `SIGNOFF_CORES=4` beside T29) printed
+  `12 passed, 0 failed` after 4,719 s.
 
 Release 1.1 (commit `6799c6e`, P25 and T25, below) stays the last release that is signed off, on
 the RTL before both mends. The table below gives its figures. What is still open is listed under
@@ -59,9 +56,9 @@ Open.
 
 RTL freeze: the RTL was frozen at commit `5ab7be2`. The changes since are the two mends above: the
 ring node's rejoin after a core reset (`e0f02c3`), so that no ring write answered before or during
-a core reset acts after it, and the top's reads of the partitions after a core reset (`6137328`),
-so that no register of the top acts on a partition's output from before it, each at any reset
-width.
+a core reset acts after it, and the top's reads of the partitions after a core reset (`6137328`
+and `146eb4b`), so that no register of the top acts on a partition's output from before it, each
+at any reset width.
 
 The figures below are release 1.1's, from the runs named in the last column, recorded in
 `runs/`. The own checks on P25 and T25 ran inside `make signoff`.
@@ -118,17 +115,21 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The top is not signed off on its current RTL. T28 is laid out to GDS after
-  its ECO, but neither level's sign-off nor the own checks ran on this build. The next step is
-  `make signoff THREADS=8 SIGNOFF_CORES=10` in the same build folder, which finds every stage up to
-  date and runs only the sign-offs and the own checks (about two hours). `signoff/pending` is
-  empty: T27's clock slew row is taken out, since T28's ECO read no register's clock pin over
-  55 ps at TT, but only sign-off's `clocks` group can show that the 60 ps limit is met. No release has been made on the mended RTL, and the cells by unit, the
-  rebank evidence on both final netlists (`make check-rebank`), the hand-off views and the
-  README's table stay those of release 1.1. The integration notes describe P27 and T27.
-- The `upd_ready` half of the top's reads of the partitions after a core reset (`6137328`) is argued, not shown by the bench: no program has an
-  update in flight at a short core reset. The argument is in `rtl/top/ndola_corr.sv` (a word
-  reaches a dispatcher slice no earlier than three edges after the top's logic leaves reset).
+- The top is not signed off on its current RTL. T29's ECO did not end before this landing. Neither the top's sign-off nor the
+  own checks that read the finished top ran on T29, and P28's sign-off ran on its own, not in
+  `make signoff`. The next step is `make signoff THREADS=8 SIGNOFF_CORES=12
+  PARTITION_SIGNOFF_CORES=12` in the same build folder. `signoff/pending` is empty. No release has
+  been made on the mended RTL, and the cells by unit, the rebank evidence on both final netlists
+  (`make check-rebank`), the hand-off views and the README's table stay those of release 1.1. The
+  integration notes describe P27 and T27.
+- The `upd_ready` half of the top's reads of the partitions after a core reset is argued, not
+  shown by the bench: no program has an update in flight at a short core reset or at power-up.
+  The argument is in `rtl/top/ndola_corr.sv` (a word reaches a dispatcher slice no earlier than
+  three edges after the top's logic leaves reset).
+- `make check-power-up` runs in `make signoff` and in `own-checks`, not in CI: its bench build and
+  300 runs take about nine minutes on four cores. `power_up` is in none of sign-off's twelve
+  bench runs, since it must start at time 0 and would change the start of every program after it,
+  so sign-off's gate-level runs don't take it.
 - The bench program `link_reset` runs after `reset_write` in one run, since sign-off's `design`
   check allows at most twelve bench runs; the design file's thirteenth run failed it.
 - Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
