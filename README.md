@@ -115,10 +115,11 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The top is not signed off on its current RTL. T29's ECO did not end before this landing. Neither the top's sign-off nor the
-  own checks that read the finished top ran on T29, and P28's sign-off ran on its own, not in
-  `make signoff`. The next step is `make signoff THREADS=8 SIGNOFF_CORES=12
-  PARTITION_SIGNOFF_CORES=12` in the same build folder. `signoff/pending` is empty. No release has
+- The top is not signed off on its current RTL. T29's ECO did not end before this landing. Neither
+  the top's sign-off nor the own checks that read the finished top ran on T29, and P28's sign-off
+  ran on its own, not in `make signoff`. The next step is `make signoff THREADS=8 SIGNOFF_CORES=12
+  PARTITION_SIGNOFF_CORES=6` in the same build folder, which runs T29's ECO again from its kept
+  routed database and then the sign-offs and own checks. `signoff/pending` is empty. No release has
   been made on the mended RTL, and the cells by unit, the rebank evidence on both final netlists
   (`make check-rebank`), the hand-off views and the README's table stay those of release 1.1. The
   integration notes describe P27 and T27.
