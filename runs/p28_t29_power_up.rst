@@ -99,6 +99,12 @@ The ECO (from about 00:10):
    ECO step: no register's clock pin over 55 ps at the typical corner
    ECO: extracted, setup 6.79 ps, hold -2.83 ps, 1 pins over the slew limit
    ECO: after 1 wires split, on unextracted new nets, setup 6.79 ps, hold -2.83 ps, 0 pins over the slew limit
+   ECO step: 1 of 1 wires over the slew limit split, placed and routed, 0 violations
+   ECO step: extracted
+   ECO step: no register's clock pin over 55 ps at the typical corner
+   ECO: extracted, setup 6.79 ps, hold -2.83 ps, 0 pins over the slew limit
+   ECO: after hold pads, on unextracted new nets, setup 6.79 ps, hold 0.17 ps, 0 pins over the slew limit
+   ECO: 100 cells added or resized, 125 nets routed again
 
 The first session's detailed routing stopped four times on a scan enable pin without an access
 point (DRT-1231, ``collector/buffers`` and ``tracking/entries`` registers), and routed on the fifth
@@ -107,8 +113,10 @@ over the 55 ps target at TT, from 56.8 to 93.4 ps, in ``ring``, ``detector``, ``
 ``resets``. Each got a leaf buffer, and the next extraction found none over 55 ps. On that
 extraction setup had fallen from +23.4 ps (estimates for the changed nets) to +6.8 ps at SS, with
 hold at -2.8 ps at FF and one data wire over the slew limit, which the next session split.
-The ECO was still running when the session landed (routing that split, about 02:55), and a
-landing ends every run. It had hold pads and at least one more extraction ahead of it. The ECO
+After that split was routed (0 violations) and extracted, no clock pin was over 55 ps and no wire
+over the slew limit, and the ECO placed hold pads (100 cells added or resized, 125 nets, hold
++0.17 ps on estimates). It was routing them when the session landed (about 03:05), and a landing
+ends every run. One more extraction and its report and GDS were still ahead of it. The ECO
 stage publishes nothing and writes no key until its last session reports ``done``, so the next
 ``make eco-ndola_corr`` runs the whole ECO again from T29's routed database, which is kept.
 
