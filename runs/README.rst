@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T30
+     - ``07ee54b`` (``make signoff``, empty build folder), partition views from P29; release 1.2
+     - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 140.8 at SS
+     - 37,204 synthesized, 43,777 finished
+     - +6.3 (sign-off, ``correction/product_low[22]``); hold +0.13 at FF
+     - 
+     - 3,012 finished, 272.1 um²
+     - 0
+     - 0
+     - 7,539
+     - ``p29_t30_release.rst``
+   * - P29
+     - ``07ee54b`` (``make signoff``, empty build folder); release 1.2
+     - GDS and views (P25's layout); ``SIGNOFF PASS corr_partition: 28 passed``
+     - 40,677 synthesized, 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 413 finished, 41.1 um²
+     - 0
+     - 0
+     - 6,126
+     - ``p29_t30_release.rst``
    * - T28
      - ``16c9a2d`` (stage targets of the ``Makefile``, no ``make signoff``), RTL of ``6137328``, partition views from P28; the top's reads of the partitions after a core reset and the ECO's repeated clock slew step
      - GDS after its ECO; sign-off not run
