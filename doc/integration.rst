@@ -6,61 +6,61 @@ hardened partition ``corr_partition`` (108.5 um by 162.75 um) in two rows of fou
 spine. Signals are routed on M1 to M7, and M8 and M9 carry power only. Inside a partition, signals
 use M1 to M6.
 
-These notes describe the current build of commit ``73c4ee1``, partition run P27 and top run T27, and
-not a release. One ``make signoff THREADS=8 SIGNOFF_CORES=10`` of that commit, in the build folder
-of P26 and T26 (commit ``26d73ea``), rebuilt the partition's ECO and views and the top's ECO, and
-ran sign-off and the project's own checks on both levels. ``73c4ee1`` changes only the ECO scripts
-and the number of ECO sessions, so the run found every earlier stage up to date. The partition's
-stages before its ECO are therefore P26's, and the top's stages up to and including finishing are
-T26's. P27's sign-off printed ``SIGNOFF PASS corr_partition: 28 passed``. T27's printed ``SIGNOFF
-FAIL ndola_corr (not signed off): 26 passed; failed: slack, electrical; open: clocks``. Its
-``slack`` and ``electrical`` groups failed only because ``signoff/pending`` still lists T26's hold
-and slew misses, which T27 no longer has, and its ``clocks`` group is open on one clock pin at
-61.3 ps of slew at TT against 60 ps. Every one of the project's own checks passed. The partition is
-therefore signed off in this build and the top is not (Sign-off below). Release 1.1 (P25 and T25,
-commit ``6799c6e``) stays the last release signed off at both levels.
+These notes describe release 1.2, the build of commit ``07ee54b``, partition run P29 and top run
+T30. One ``make signoff THREADS=8 SIGNOFF_CORES=12 PARTITION_SIGNOFF_CORES=6`` of that commit,
+started from an empty build folder, built both levels from synthesis to GDS, ECOs included, and ran
+sign-off and the project's own checks on both levels. Every one of its 13 steps passed (the status
+files in ``build/signoff_all``). P29's sign-off printed ``SIGNOFF PASS corr_partition: 28 passed``,
+T30's printed ``SIGNOFF PASS ndola_corr: 29 passed``, and every one of the project's own checks
+passed, so both levels are signed off in this build (Sign-off below). Release 1.1 (P25 and T25,
+commit ``6799c6e``) is the release before it.
 
-Since release 1.1 the top's ring node and the top's ECO have changed, and the partition has not.
-After a core reset, the node's core side rejoins the ring side under a handshake of its own before
-it takes a ring write (``rtl/top/ring_node.sv``, and Resets below). The ECO splits a long wire
-halfway along its route and outside the partitions (Tracking interface below). The rest of the flow
-is release 1.1's. In the partition the SRAMs take their clocks from earlier taps of the register
-tree, and its timing models give the clock insertion of its registers alone. At both levels the
-scan chains follow the clock tree and hold is repaired with the kit's hold cells. At the top a
-balance step follows the tree builder (``flow/ndola_corr/balance.tcl``), and the ECO repairs setup
-to 20 ps. The sections below describe each where it applies.
+Since release 1.1 the partition has not changed, and the top has changed in three places: its ring
+node, its reads of the partitions after a core reset, and its ECO. After a core reset, the node's
+core side rejoins the ring side under a handshake of its own before it takes a ring write
+(``rtl/top/ring_node.sv``, and Resets below). The top reads the partitions' ``prof_valid`` and
+``upd_ready`` as low at edges *m* = 0 to 2 after every core reset, so that a reset of any width, at
+power-up or in traffic, can't leave the profile collector waiting on a partition that its reset has
+since cleared (``6137328``, then ``146eb4b``, and Clocks, resets and modes in the specification).
+That adds one register to the top, ``resets/partitions_settled_reg``, and leaves the ports and the
+floorplan as they were. The ECO splits a long wire halfway along its route and outside the
+partitions, and its clock slew step judges the clock pins again after every change of the layout
+(Tracking interface below). The rest of the flow is release 1.1's. In the partition the SRAMs take
+their clocks from earlier taps of the register tree, and its timing models give the clock insertion
+of its registers alone. At both levels the scan chains follow the clock tree and hold is repaired
+with the kit's hold cells. At the top a balance step follows the tree builder
+(``flow/ndola_corr/balance.tcl``), and the ECO repairs setup to 20 ps. The sections below describe
+each where it applies.
 
-The tree after ``73c4ee1`` holds one more change to the top's RTL (``6137328``, then ``146eb4b``).
-The top now reads the partitions' ``prof_valid`` and ``upd_ready`` as low at edges *m* = 0 to 2
-after every core reset, so that a reset of any width, at power-up or in traffic, can't leave the
-profile collector waiting on a partition that its reset has since cleared (Clocks, resets and modes
-in the specification). The ports, the floorplan and the partition are unchanged. The top's new
-layout from that RTL, T29, is not signed off, and nothing in these notes was measured on it
-(``runs/p28_t29_power_up.rst``).
+P29 was built anew from synthesis. Its inputs differ from P27's only in the ECO's script and session
+count, which change nothing in the partition, and it came out as P27's layout. The layout picture
+drawn from its database is byte for byte P25's in ``doc/pictures`` (``cmp``), its ECO ended at P27's
+figures, and its sign-off wrote the same 14 figures into ``runs/signoff.csv``. Every partition
+figure in these notes was read again on P29's files and gives P27's value.
 
-P27 rebuilt the partition's ECO and views on P26's database. Its abstract and its three timing
-models are byte for byte P26's (``sha256sum`` of the four files before and after the run), its ECO
-ended at P26's figures, and its sign-off gave the same 14 figures as P25's and P26's in
-``runs/signoff.csv``. The partition figures in these notes were read again on P27's files, and
-each gives P26's value.
+T30 was laid out from synthesis of the current RTL, on P29's views. Its inputs are those of T29
+(``runs/p28_t29_power_up.rst``), whose ECO never finished, and its clock tree stage and its ECO gave
+T29's figures as far as T29's ECO went. T30 differs from T27 in its RTL, since T27 was built before
+the top's reads after a core reset were mended, and in its whole layout, since T27 kept T26's layout
+up to its ECO.
 
-Figures marked *measured* were taken from the files of P27 and T27 for these notes, with the command
+Figures marked *measured* were taken from the files of P29 and T30 for these notes, with the command
 or the file section beside them. Paths are given from the repository, with ``build`` as the build
 folder. Figures from sign-off and from the project's own checks are quoted from their reports in the
-same build. A figure of the top's stages before the ECO is named for T26 and T27, since T27 has
-T26's layout up to the ECO. Where a figure could not be taken again on P27 or T27, the run that gave
-it is named, and the section Not measured again lists them. The history of every figure is in
-``runs/``.
+same build. A figure of the top's stages before the ECO was read from T30's base variant (the
+``base`` folders of ``build/ndola_corr/logs`` and ``build/ndola_corr/reports``). Where a figure
+could not be taken again on P29 or T30, the run that gave it is named, and the section Not measured
+again lists them. The history of every figure is in ``runs/``.
 
 Floorplan
 ---------
 
 The lower row (``partitions[0]`` to ``partitions[3]``, west to east) is placed R0, and the upper
 row (``partitions[4]`` to ``partitions[7]``) is mirrored about the x axis, so that every partition's
-pin edge faces the spine. The positions below are the instances' placement points in T27's DEF
+pin edge faces the spine. The positions below are the instances' placement points in T30's DEF
 (``COMPONENTS`` section of ``build/ndola_corr/final/final.def``, measured).
 
-.. list-table:: Partition placement (T27)
+.. list-table:: Partition placement (T30)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -84,12 +84,12 @@ Pins
 ----
 
 The top's pins are placed by ``flow/ndola_corr/io.tcl``. The positions below were read from the
-PINS section of T27's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
+PINS section of T30's DEF (``build/ndola_corr/final/final.def``, measured). West and east pins are
 0.192 um by 0.032 um on M6, and north and south pins 0.032 um by 0.192 um on M7, all on the track
 grid of their layer. Buses run with bit 0 first in the order given, that is at the lowest
 coordinate.
 
-.. list-table:: Pins of ``ndola_corr`` (T27)
+.. list-table:: Pins of ``ndola_corr`` (T30)
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -141,10 +141,10 @@ the south-east corner. The top has 439 signal pins.
 
 The partition's pins are placed by ``flow/corr_partition/io.tcl``, all on its north edge, which is
 the spine edge. Each pin is 0.024 um by 0.192 um on M5. The positions below were read from the PINS
-section of P27's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
+section of P29's DEF (``build/corr_partition/final/final.def``), and all 335 pin rectangles of its
 abstract (``build/corr_partition/views/corr_partition.lef``) match them (measured).
 
-.. list-table:: Pins of ``corr_partition`` (P27), north edge, M5
+.. list-table:: Pins of ``corr_partition`` (P29), north edge, M5
    :header-rows: 1
    :widths: 60 40
 
@@ -194,13 +194,14 @@ Three taps of the register tree clock registers that must arrive earlier than it
   the move, because its other inputs come from the main tree. ``rate_count`` always joins.
 * The core reset's synchronizer has a tap of the same kind at about 450 ps at SS (see Resets).
 
-In T26 and T27 the head registers took a net that arrives at 580 ps at SS. The delayed tap holds the
-three ``rate_count`` registers on one leaf buffer behind 16 delay stages, and the reset tap holds
-the synchronizer's two registers behind nine. These figures are printed by
-``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log (``grep -e _tap: -e 'head_\*:'
-build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). A tracking register is a candidate for
-the delayed tap only when it arrives after 760 ps at SS at that stage and misses hold by more than
-300 ps. In T26 and T27 none qualified, so ``rate_count``, which always joins, is alone on it.
+In T30 the head registers took a net that arrives at 548 ps at SS (580 ps in T27). The delayed tap
+holds the three ``rate_count`` registers on one leaf buffer behind 17 delay stages, at 656 ps, and
+the reset tap holds the synchronizer's two registers behind nine, at 447 ps. These figures are
+printed by ``flow/ndola_corr/post_cts.tcl`` into the clock tree stage's log (``grep -e _tap: -e
+'head_\*:' build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``). A tracking register is a
+candidate for the delayed tap only when it arrives after 760 ps at SS at that stage and misses hold
+by more than 300 ps. In T30, as in T27, none qualified, so ``rate_count``, which always joins, is
+alone on it (measured).
 
 Before the partitions are lined up with the register tree, the balance step
 (``flow/ndola_corr/balance.tcl``) narrows the spread that the tree builder leaves among the top's
@@ -209,11 +210,12 @@ delay chain that brings their registers to the median. Late clock gates move one
 where their enable and registers keep 40 ps of setup. Early leaves and gates get chains of
 four-drive buffers in front of their input, up to a window of 95 ps below the latest register, and
 the sample port registers' leaves aim at the median, since sign-off bounds their skew to the mean.
-In the clock tree stage of T26 and T27 the step moved 37 late leaf buffers onto 8 feeds behind 15
-delay stages and kept 3 for their setup, moved no clock gate, and put 124 delay stages in 124 chains
-in front of early leaves and gates. The main tree's registers spread 178 ps at SS before it and 112
-ps at the end of the stage, on placement parasitics (``grep ^Balance`` in the same log). The
-finished tree's spread is under Insertion delay.
+In the clock tree stage of T30 the step moved 34 late leaf buffers onto 6 feeds behind 16 delay
+stages, kept none for their setup, moved no clock gate, and put 4 delay stages in 3 chains in front
+of early leaves and gates. The main tree's 10,145 registers spread 197 ps at SS before it, 106 ps
+after it and 108 ps at the end of the stage, on placement parasitics (``grep ^Balance`` in the same
+log, measured). In T27 the tree builder had left 178 ps, and the step needed 124 delay stages in
+front of early leaves to reach 112 ps. The finished tree's spread is under Insertion delay.
 
 The tree is built by the stock tree builder for the register tree alone, and by
 ``flow/ndola_corr/pre_cts.tcl`` and ``post_cts.tcl`` for the rest. The registers that the ``trk_``
@@ -246,7 +248,7 @@ inside the block's share.
      - the input may change right after the pin's edge (0 ps), so the path must cover the
        register's insertion delay, its hold time and 8 ps
 
-The tracking ports pass at both corners in T27. The table was measured on the finished T27 in
+The tracking ports pass at both corners in T30. The table was measured on the finished T30 in
 OpenSTA, on the final netlist and extracted parasitics (``build/ndola_corr/final/final.v`` and
 ``final.spef``) under ``constraints/ndola_corr/func.sdc``, in one session for each corner with that
 corner's Liberty list. The slow session is the one that gives the ``scan_en`` arrivals under Scan.
@@ -256,10 +258,10 @@ with them. Each row is the worst path of ``report_checks -to`` the output ports 
 input ports, with ``-path_delay max`` or ``min``. The top sign-off's slack list (``slack`` lines of
 ``build/signoff/ndola_corr/timing/func/SS/sta.tsv`` and ``FF/sta.tsv``) reads the same figure on
 every row but one. That list keeps one path per endpoint, and the worst path into
-``tracking/trk_meas_last_reg`` at SS starts at ``tracking/head_last_reg``, so the list gives its
-worst input setup at SS as +69.6 ps, into the enable of the clock gate ``tracking/_10555_``.
+``tracking/trk_meas_last_reg`` at SS starts at ``tracking/head_last_reg`` (+43.0 ps), so the list
+gives its worst input setup at SS as +87.3 ps, into ``tracking/sent_reg``.
 
-.. list-table:: Tracking port slack (T27, measured)
+.. list-table:: Tracking port slack (T30, measured)
    :header-rows: 1
    :widths: 18 12 12 58
 
@@ -268,27 +270,28 @@ worst input setup at SS as +69.6 ps, into the enable of the clock gate ``trackin
      - FF
      - Worst path at SS, and at FF where it differs
    * - Outputs, setup
-     - +35.0 ps
-     - +156.3 ps
-     - ``tracking/trk_meas_data[38]_reg`` to ``trk_meas_data[38]``
+     - +32.9 ps
+     - +155.1 ps
+     - ``tracking/trk_meas_data[52]_reg`` to ``trk_meas_data[52]``
    * - Inputs, setup
-     - +51.2 ps
-     - +187.6 ps
+     - +86.3 ps
+     - +198.9 ps
      - ``trk_meas_ready`` to ``tracking/trk_meas_last_reg``
    * - Outputs, hold
-     - +141.4 ps
-     - +74.0 ps
-     - ``tracking/trk_meas_last_reg`` to ``trk_meas_last``
+     - +148.4 ps
+     - +77.3 ps
+     - ``tracking/trk_meas_valid_reg`` to ``trk_meas_valid``, at FF ``tracking/trk_meas_last_reg``
+       to ``trk_meas_last``
    * - Inputs, hold
-     - +50.2 ps
-     - +11.6 ps
-     - ``trk_rate_data[17]`` to ``tracking/rate_in_data[17]_reg``, at FF ``trk_rate_data[9]`` to
-       ``tracking/rate_in_data[9]_reg``
+     - +48.6 ps
+     - +13.3 ps
+     - ``trk_meas_ready`` to ``tracking/skid_valid_reg``
 
-In the worst output path the register's clock arrives 133.6 ps after the pin's edge, its output
-reaches the pin at 266.0 ps, and 301 ps are allowed. T26 read the same figures on every row of the
-table. T25 read +41.1 ps at SS on this row, with the clock at 130.1 ps and the output at 259.9 ps,
-and release 1.0 (T18) +28.6 ps, with the clock at 136.6 ps and the output at 272.4 ps.
+In the worst output path the register's clock arrives 136.5 ps after the pin's edge, its output
+reaches the pin at 268.1 ps, and 301 ps are allowed. T27 read +35.0 ps at SS on this row, with the
+clock at 133.6 ps and the output at 266.0 ps, T25 +41.1 ps, and release 1.0 (T18) +28.6 ps. The
+inputs' setup is 35 ps better at SS and 11 ps better at FF than T27's (+51.2 ps and +187.6 ps, on
+the same path), and every other figure lies within 7 ps of T27's.
 
 The sample bus, the ring and the scan ports are timed against the block's mean clock arrival
 instead. The chip's tree must deliver ``core_clk`` and ``ring_clk`` to their sources with the
@@ -335,38 +338,52 @@ because in T26 the straight line's middle of the register tree's net ``net8822``
 ``partitions[3]``. Legalization then put the buffer beside the load, the wire was split a second
 time, and the second buffer left hold at −51.7 ps and its input at 344.9 ps of slew at sign-off. A
 pin with no such point is left and reported. On the extracted wires, long wires are split in one
-session and hold pads placed in a later one, on the extracted timing after the splits, and the ECO
-of T27 could take up to 14 sessions (20 since ``16c9a2d``, whose clock slew step judges the clock
-pins again after every change of the layout).
+session and hold pads placed in a later one, on the extracted timing after the splits. A register
+clock pin over 55 ps of slew at TT gets a leaf buffer of its own, and since ``16c9a2d`` the clock
+pins are judged again after every change of the layout, for at most three rounds. The ECO may take
+20 sessions (14 in T27).
 
-T27's ECO opened at ``setup -25.32 ps, hold -31.04 ps, 14 pins over the slew limit``, as T26's did.
-It made 15 threshold-voltage swaps and split 13 wires, ``wire8835`` once at (439.4, 176.8) um,
-134.2 um along its 268.4 um route, and added or resized 177 cells. The later sessions routed what
-violations were left and gave nine registers' clock pins a leaf buffer for their clock slew at TT.
-After the next extraction no wire was over the slew limit, so no wire was split again, and the ECO
-placed 12 hold pad cells at 3 sites on that timing (hold −15.4 ps before them). Each edit was
-followed by an extraction. The ECO ended at ``setup 15.72 ps, hold 5.95 ps, 0 pins over the slew
-limit`` on the ECO's constraints (``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_7.log``),
-below its 20 ps setup margin.
+T30's ECO opened at ``setup -10.84 ps, hold -20.10 ps, 13 pins over the slew limit``, as T29's did.
+Its first session made 22 threshold-voltage swaps, split 9 wires, all outside the partitions, and
+added or resized 134 cells, which gave +23.4 ps of setup and +8.0 ps of hold on estimates for the
+changed nets. The next session routed the 1,389 violations that were left. On the first extraction
+17 registers' clock pins in ``correction``, ``detector``, ``resets`` and ``ring`` were over 55 ps at
+TT, from 56.8 to 93.4 ps, and each got a leaf buffer in one round. That extraction read setup at
++6.8 ps and hold at −2.8 ps, with one wire over the slew limit, which a later session split. After
+it the ECO placed 100 hold pad cells at 25 sites. Each edit was followed by an extraction, and the
+ECO ended after 13 sessions at ``setup 6.32 ps, hold 0.13 ps, 0 pins over the slew limit`` on the
+ECO's constraints (``build/ndola_corr/logs/asap7/ndola_corr/eco/eco_next_12.log``, and ``grep
+^ECO`` over that folder's logs, measured), below its 20 ps setup margin.
+
+Every one of T30's ten slew splits is on a scan path: nine on the wires from the partitions'
+``scan_out`` pins to the top's north pins and one on a scan input of ``detector``. None is on a
+clock net, unlike T27's split of the register tree's net ``net8822``. The leaf buffers moved the
+clocks of ``correction/scale`` and ``correction/held`` about 28 ps later at SS
+(``correction/scale[7]_reg`` from 711.2 ps to 739.6 ps, by ``scripts/clock_arrivals.sh`` on the base
+and on the finished database), and the worst setup path at sign-off starts at
+``correction/scale[7]_reg`` (Sign-off). They therefore account for at least part of the setup lost
+after the first extraction. T27's ECO had opened at ``setup -25.32 ps, hold -31.04 ps, 14 pins over
+the slew limit``, given nine registers' clock pins a leaf buffer and ended at ``setup 15.72 ps, hold
+5.95 ps`` after 8 sessions.
 
 The partition's ECO constraints (``constraints/corr_partition/eco.sdc``) likewise ask its scan
 inputs for 20 ps more hold than sign-off, because the shift mode's port budgets take a reference
 register that arrives earlier at SS than the functional mode's, and the flow times the functional
 mode alone. The partition's timing models are written under its flow constraints, not the ECO's.
-P27's ECO ended at ``setup 25.71 ps, hold 3.69 ps, 0 pins over the slew limit``
-(``build/corr_partition/logs/asap7/corr_partition/eco/eco_next_3.log``).
+P29's ECO ended at ``setup 25.71 ps, hold 3.69 ps, 0 pins over the slew limit``, as P27's did
+(``build/corr_partition/logs/asap7/corr_partition/eco/eco_next_3.log``, measured).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the clock arrival at each register group's clock pins, midway between the early and
-the late arrival under 5% OCV, in ps. It was measured on the finished T27 with P27's views by
+the late arrival under 5% OCV, in ps. It was measured on the finished T30 with P29's views by
 ``make check-clock-arrivals`` (``scripts/clock_arrivals.sh --build build --max-spread 300``) in
 this build, which printed ``clock_arrivals PASS`` and writes every clock pin's arrival into
 ``build/clock_arrivals/pins.tsv``. The groups are the top's units, and the early branch, the taps
 and the main tree are counted apart.
 
-.. list-table:: Clock arrival by register group (T27, measured)
+.. list-table:: Clock arrival by register group (T30, measured)
    :header-rows: 1
    :widths: 40 12 24 24
 
@@ -377,99 +394,96 @@ and the main tree are counted apart.
    * - Early branch, ungated (``trk_meas_valid``, ``trk_meas_last``, ``trk_rate_ready``,
        ``rate_in_valid``, skid state, ``sent``)
      - 7
-     - 43.4 / 44.7 / 45.3
-     - 26.3 / 27.9 / 28.6
+     - 41.0 / 45.2 / 50.0
+     - 24.5 / 28.6 / 33.5
    * - Early branch, behind its three clock gates (``trk_meas_data``, skid data, ``rate_in_data``)
      - 193
-     - 119.6 / 124.1 / 128.1
-     - 69.2 / 72.1 / 75.7
+     - 118.8 / 123.2 / 126.3
+     - 66.5 / 71.4 / 74.6
    * - Tap of the core reset's synchronizer (``resets/core_sync``)
      - 2
-     - 425.7 / 425.8 / 425.8
-     - 247.0 / 247.1 / 247.1
+     - 424.8 / 424.8 / 424.8
+     - 245.1 / 245.1 / 245.1
    * - Tap of the head register (``tracking/head_valid``, and ``head_data`` and ``head_last`` behind
        their clock gate)
      - 66
-     - 573.4 / 670.8 / 679.3
-     - 357.9 / 412.3 / 417.8
+     - 537.4 / 642.4 / 648.8
+     - 335.8 / 395.7 / 400.8
    * - Delayed tap (``tracking/rate_count``)
      - 3
-     - 616.2 / 616.2 / 616.2
-     - 363.9 / 363.9 / 363.9
+     - 625.8 / 625.9 / 625.9
+     - 364.0 / 364.0 / 364.1
    * - samples
      - 351
-     - 606.1 / 637.3 / 670.3
-     - 387.8 / 408.6 / 436.8
+     - 603.0 / 629.4 / 723.4
+     - 383.2 / 404.2 / 478.1
    * - collector
      - 2,933
-     - 627.8 / 681.8 / 721.0
-     - 395.8 / 412.9 / 430.8
+     - 605.1 / 676.1 / 721.0
+     - 381.8 / 406.3 / 431.2
    * - detector
      - 2,071
-     - 623.7 / 659.4 / 708.8
-     - 388.7 / 407.6 / 447.9
+     - 600.3 / 656.1 / 712.9
+     - 366.8 / 406.2 / 452.1
    * - discriminator
      - 148
-     - 642.1 / 668.1 / 697.4
-     - 391.3 / 406.4 / 419.5
+     - 607.8 / 652.1 / 706.8
+     - 367.1 / 395.0 / 451.9
    * - correction
      - 505
-     - 625.6 / 659.6 / 697.7
-     - 376.0 / 398.1 / 452.2
+     - 627.8 / 671.0 / 741.1
+     - 379.1 / 402.1 / 484.6
    * - dispatch
      - 743
-     - 606.4 / 673.7 / 810.0
-     - 381.3 / 416.8 / 551.9
+     - 611.1 / 658.6 / 734.6
+     - 370.5 / 405.3 / 489.4
    * - tracking, other registers
      - 3,079
-     - 624.7 / 684.7 / 810.0
-     - 396.4 / 418.7 / 551.7
-   * - resets (spine stage and the eight partition copies)
-     - 9
-     - 612.0 / 644.7 / 677.6
-     - 393.1 / 407.6 / 419.1
+     - 626.7 / 656.0 / 734.3
+     - 378.0 / 398.9 / 489.1
+   * - resets (spine stage, the eight partition copies and ``partitions_settled``)
+     - 10
+     - 610.8 / 634.8 / 731.7
+     - 387.4 / 407.1 / 486.2
    * - ring, ``core_clk`` side
      - 305
-     - 646.0 / 694.4 / 809.9
-     - 380.4 / 424.5 / 551.5
+     - 608.8 / 658.8 / 720.2
+     - 370.7 / 400.7 / 463.0
    * - Main tree, all of the above from samples on
-     - 10,144
-     - 606.1 / 675.0 / 810.0
-     - 376.0 / 413.2 / 551.9
+     - 10,145
+     - 600.3 / 661.9 / 741.1
+     - 366.8 / 403.3 / 489.4
    * - Partition clock pins
      - 8
-     - 304.0 / 311.8 / 320.6
-     - 205.5 / 211.8 / 219.0
+     - 287.5 / 296.7 / 306.6
+     - 193.1 / 199.6 / 207.7
    * - Partition pins plus the view's mean insertion
      - 8
-     - 655.9 / 663.8 / 672.5
-     - 415.9 / 422.1 / 429.4
+     - 639.4 / 648.7 / 658.6
+     - 403.4 / 409.9 / 418.1
    * - ``ring_clk`` registers (from the south pin)
      - 175
-     - 267.2 / 287.0 / 306.0
-     - 159.1 / 170.5 / 197.8
+     - 265.1 / 301.8 / 358.2
+     - 157.0 / 177.2 / 211.2
 
-The early branch meets the specification's 150 ps at SS. The main tree spreads 203.9 ps at SS, from
-``samples/partition_data[141]_reg`` at 606.1 ps to ``tracking/dropped_count[11]_reg`` at 810.0 ps,
-and 175.9 ps at FF. That is within the 300 ps bound of ``make check-clock-arrivals``, which covers
-the main tree only, but not within the 150 ps that the release 1.1 work aimed at
-(``runs/p23_t24_balance.rst``, Before and after), which T25 met at 146.3 ps. In T27, 26 registers
-arrive at 809.3 to 810.0 ps at SS: ``dispatch/refused_count``, four bits of
-``tracking/dropped_count`` and six registers of the ring node's ``core_clk`` side (stages of its
-request, status acknowledge and rejoin acknowledge synchronizers, and ``status_request``). They are
-the 26 clock pins behind ``eco_split_wire8835_A``, the one buffer that the ECO's wire split put on
-the register tree's net ``net8822``, in front of the buffer ``wire8835``. The other 10,118 registers
-of the main tree lie between 606.1 and 721.0 ps. In T26 the same 26 registers arrived at 848.0 to
-848.8 ps, behind two splits, and the tree spread 242.6 ps. The balance step had left the tree at
-112 ps at the end of the clock tree stage of T26 and T27 (Clocks). Release 1.0's T18 spread
-247.1 ps at SS.
+The early branch meets the specification's 150 ps at SS. The main tree spreads 140.8 ps at SS, from
+``detector/lanes[0].square[10]_reg`` at 600.3 ps to ``correction/scale[6]_reg`` at 741.1 ps, and
+122.6 ps at FF. That is within the 300 ps bound of ``make check-clock-arrivals``, which covers the
+main tree only, and within the 150 ps that the release 1.1 work aimed at
+(``runs/p23_t24_balance.rst``, Before and after). T25 met that aim at 146.3 ps, and T27 missed it at
+203.9 ps, because 26 of its registers hung behind the ECO's split of the register tree's net
+``net8822`` and arrived at 809.3 to 810.0 ps. T30's ECO split no clock net (Tracking interface). Its
+nine latest registers at SS, at 736.3 to 741.1 ps, are registers of ``correction/scale`` and
+``correction/held`` behind the leaf buffers of the ECO's clock slew step, and the other 10,136
+registers of the main tree lie between 600.3 and 734.6 ps. The balance step had left the tree at 108
+ps at the end of the clock tree stage (Clocks). Release 1.0's T18 spread 247.1 ps at SS.
 
 Inside a partition, the clock takes its view's clock tree path from the partition pin to the
 registers. Since release 1.1 the views give that path for the registers alone (see Abstracts and
-timing models). P27's views give it as follows (measured, the rising values of
+timing models). P29's views give it as follows (measured, the rising values of
 ``grep -A9 clock_tree_path build/corr_partition/views/corr_partition_*.lib``).
 
-.. list-table:: Partition insertion from its pin (P27 views)
+.. list-table:: Partition insertion from its pin (P29 views)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -489,10 +503,10 @@ timing models). P27's views give it as follows (measured, the rising values of
 The partition's SRAMs take their clocks from earlier taps of its register tree than the registers
 that write them. At the clock tree stage each SRAM's clock buffer moves up the tree one stage at a
 time while its inputs' hold slack is below the flow's hold margin (10 ps at FF) and their setup
-slack keeps twice the flow's setup margin (40 ps at SS). In P26 and P27 seven of the nine moved, and
-the slot-state macros ``state/banks[0]`` and ``state/banks[1]`` kept their first feed. The stage's
-log gives each macro's feed and its inputs' hold before and after (``grep 'SRAM clock'
-build/corr_partition/logs/asap7/corr_partition/base/4_1_cts.log``).
+slack keeps twice the flow's setup margin (40 ps at SS). In P29, as in P27, seven of the nine moved,
+and the slot-state macros ``state/banks[0]`` and ``state/banks[1]`` kept their first feed. The
+stage's log gives each macro's feed and its inputs' hold before and after (``grep 'SRAM clock'
+build/corr_partition/logs/asap7/corr_partition/base/4_1_cts.log``, measured).
 
 ``ring_clk`` enters on the south edge and has a tree of its own. The two clocks are asynchronous,
 and every crossing path is bounded to one ``core_clk`` period (941 ps) without clock latency.
@@ -507,26 +521,30 @@ are undefined until the reset has reached them, three ``core_clk`` edges after i
 power-up (*Ndola-CORR interfaces*, Top-level ports).
 
 ``core_rst_n`` enters on the east edge beside ``core_clk``. Its synchronizer resets both the early
-branch and the main tree, so it sits on a tap of its own between them, at 425.8 ps at SS and
-247.1 ps at FF (Insertion delay above, T27). On the early branch, its paths into the main tree would
+branch and the main tree, so it sits on a tap of its own between them, at 424.8 ps at SS and
+245.1 ps at FF (Insertion delay above). On the early branch, its paths into the main tree would
 need some 540 ps of delay at FF and still have to fit the cycle at SS, where the same buffers are
 about 2.5 times slower, and hold repair then runs out of setup room (``runs/t13_top_closure.rst``).
-From the tap the main tree's registers follow 128.9 to 304.8 ps later at FF in T27, and the early
+From the tap the main tree's registers follow 121.7 to 244.3 ps later at FF, and the early
 registers have the rest of the cycle.
 
 Hold pads on the reset's paths go on the pin nearest the start whose setup slack leaves room
 (``flow/ndola_corr/hold_pads.tcl``). The reset's first nets are shared with its paths into the early
 branch, which have no room to give, and its last gates with the functional paths, so the pads go on
 the pins in between, where only the paths into the main tree pass. A path that starts at a port is
-padded from the port's pin in the top. The clock tree stage of T26 and T27 placed no pad cells (0
-cells at 0 sites in ``grep 'Hold pads' build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``).
-The sign-off configuration lists the synchronizer's registers with the early registers among the
-clock offsets, with that reason.
+padded from the port's pin in the top. The clock tree stage of T30 placed no pad cells, as that of
+T27 did (0 cells at 0 sites in ``grep 'Hold pads'
+build/ndola_corr/logs/asap7/ndola_corr/base/4_1_cts.log``, measured). The sign-off configuration
+lists the synchronizer's registers with the early registers among the clock offsets, with that
+reason.
 
 Towards the partitions the reset passes one spine stage and one copy per partition, so every
-partition leaves reset on the same edge, two edges after the top's logic. ``ring_rst_n`` enters on
-the south edge beside ``ring_clk``. Both pins have a maximum delay of 941 ps to the first stage and
-no hold check.
+partition leaves reset on the same edge, two edges after the top's logic. The ``prof_valid`` and
+``upd_ready`` that the top reads at an edge therefore follow the latest core reset only when the
+top's ``core_reset_n`` was high at the three edges before, and the top reads both as low at edges
+*m* = 0 to 2 after every core reset, whatever its width (``resets/partitions_settled_reg``).
+``ring_rst_n`` enters on the south edge beside ``ring_clk``. Both pins have a maximum delay of 941
+ps to the first stage and no hold check.
 
 After a core reset each partition writes the 32 entries of its slot-state memory, which holds
 ``upd_ready`` low for 32 cycles. A ring reset restarts only the ring node. The ring node answers
@@ -540,10 +558,10 @@ Scan
 
 Every flop is a scan flop, and the chains are stitched after global placement and reordered at the
 clock tree stage (``flow/common/scan_replace.tcl``, ``scan_stitch.tcl`` and ``post_cts.tcl``). The
-table is read from the stitching reports of P26 and T26, which are also those of P27 and T27
+table is read from the stitching reports of P29 and T30
 (``build/<level>/reports/asap7/<level>/base/scan_chains.rpt``, measured).
 
-.. list-table:: Scan chains (P27, T27)
+.. list-table:: Scan chains (P29, T30)
    :header-rows: 1
    :widths: 20 15 30 35
 
@@ -557,24 +575,25 @@ table is read from the stitching reports of P26 and T26, which are also those of
      - chain 12\ *p* + *c* is chain *c* of partition *p*
    * - 96 to 118
      - ``core_clk``
-     - 22 of 453 and 1 of 449
+     - 22 of 453 and 1 of 450
      - the top's own logic
    * - 119
      - ``ring_clk``
      - 175
      - the ring node's ``ring_clk`` side
 
-That makes 66,606 flops in 120 chains (7,002 in each partition and 10,590 in the top), each within
-one clock domain and none ending on a synchronizer's first stage. The stitching cuts each domain
-into vertical stripes of equal count. The clock tree stage then orders every chain along the clock
-tree, depth first. The flops of one leaf buffer go together, latest first at FF, then the next
-branch under the same parent follows, with branches in order of falling mean arrival. A shift step
-thus leaves a leaf group only once and shares its clock path down to the parent of the two branches.
-A hold check between two flops carries the derate of the clock paths that they don't share, so such
-steps need less hold repair than steps between the trees of different clock gates. The two flops
-nearest the mean arrival at FF and SS take the ends, since the end flops are timed against the scan
-ports. A chain's input reaches its first flop through the port's buffer, and its output reaches its
-``scan_out`` pin through a buffer. Clock gates take ``scan_en`` as their test enable.
+That makes 66,607 flops in 120 chains (7,002 in each partition and 10,591 in the top, one more than
+in T27 for ``resets/partitions_settled_reg``), each within one clock domain and none ending on a
+synchronizer's first stage. The stitching cuts each domain into vertical stripes of equal count. The
+clock tree stage then orders every chain along the clock tree, depth first. The flops of one leaf
+buffer go together, latest first at FF, then the next branch under the same parent follows, with
+branches in order of falling mean arrival. A shift step thus leaves a leaf group only once and
+shares its clock path down to the parent of the two branches. A hold check between two flops carries
+the derate of the clock paths that they don't share, so such steps need less hold repair than steps
+between the trees of different clock gates. The two flops nearest the mean arrival at FF and SS take
+the ends, since the end flops are timed against the scan ports. A chain's input reaches its first
+flop through the port's buffer, and its output reaches its ``scan_out`` pin through a buffer. Clock
+gates take ``scan_en`` as their test enable.
 
 Hold is repaired at the clock tree stage of both levels with the kit's hold cells (``HB1xp67`` to
 ``HB4xp67``), which the platform's list of cells to avoid otherwise bars, and a second pass with
@@ -584,10 +603,10 @@ the stage reads a hold cell's delay on placement estimates of its input edge. La
 the hold cells barred.
 
 The test clocks are ``core_clk`` and ``ring_clk`` themselves, both at 10 ns in shift with
-``scan_en`` high. Every chain was shifted through on the final netlists of P27 and T27 by
+``scan_en`` high. Every chain was shifted through on the final netlists of P29 and T30 by
 ``make check-scan`` (``scripts/scan_shift.sh``) in this build, which printed
 ``scan_shift PASS: corr_partition, 12 chains of 578 to 584 flops, 7002 flops`` and
-``scan_shift PASS: ndola_corr, 120 chains of 175 to 584 flops, 66606 flops``. At the top each
+``scan_shift PASS: ndola_corr, 120 chains of 175 to 584 flops, 66607 flops``. At the top each
 partition is replaced by a scan model of its chains.
 
 ``scan_en`` is a constant in both sign-off modes (low in func, high in shift), so sign-off never
@@ -604,28 +623,29 @@ the partition pin. The table gives its arrival at SS after the pin.
      - Latest
      - Run
    * - Partition pins, from the top pin
-     - 298.2 ps
-     - 775.8 ps (``partitions[3]``)
-     - T27
+     - 293.0 ps
+     - 705.9 ps (``partitions[7]``)
+     - T30
    * - Scan enables of the top's own flops and clock gates, from the top pin
-     - 309.5 ps
-     - 1,408.9 ps
-     - T27
+     - 223.2 ps
+     - 1,588.9 ps (``tracking/rate_in_data[25]_reg``)
+     - T30
    * - Scan enables inside a partition, from its pin
      - 230.9 ps
      - 1,042.5 ps (``taps/accumulator_q[283]_reg``)
-     - P27
+     - P29
 
-The whole block has therefore settled about 1.8 ns after the pin changes, and a test protocol that
-leaves a 10 ns cycle between a ``scan_en`` change and the next test clock edge covers it.
+The whole block has therefore settled about 1.75 ns after the pin changes (705.9 ps to the latest
+partition pin and 1,042.5 ps inside it), and a test protocol that leaves a 10 ns cycle between a
+``scan_en`` change and the next test clock edge covers it.
 
 These figures come from one OpenSTA session on each level, on its final netlist and extracted
 parasitics (``final.v`` and ``final.spef`` in ``build/<level>/final/``), with the flow's slow
 Liberty list (``SLOW_LIB_FILES``, the partition's slow model included at the top). At the top the
 same session first timed the tracking ports under ``func.sdc``. Then ``scan_en`` was released and
-``flow.sdc`` read, and the arrival of the pin (707.9 ps at the top and 416.6 ps in the partition,
-the clock arrival of the register that the constraints take as its reference) was taken from each
-endpoint's arrival. For the partition::
+``flow.sdc`` read, and the arrival of the pin (694.3 ps at the top and 416.6 ps in the partition,
+the clock arrival of the register that the constraints take as its reference) was taken
+from each endpoint's arrival. For the partition::
 
    read_verilog build/corr_partition/final/final.v
    link_design corr_partition
@@ -761,13 +781,13 @@ bumps. A coarser bump pitch or smaller pads need the analysis again.
      - 0.81%
      - 0.84%
      - 88.31 mW
-     - P27
+     - P29
    * - top
      - 2.0%
      - 1.30%
      - 1.85%
-     - 716.35 mW, 706.51 mW of it the partitions'
-     - T27
+     - 715.78 mW, 706.51 mW of it the partitions'
+     - T30
 
 The worst rail adds up to 1.85% + 0.84% = 2.69% of the 3%. The top's analysis draws each partition's
 power at its centre through M7 to M9, 88.31 mW each, the partition's own sign-off figure. The
@@ -781,7 +801,7 @@ mW that the specification assumes. The Liberty power is the ``total_w`` column o
 ``build/signoff/corr_partition/power/instances.tsv``, and the analysed power the instance's entry in
 the watts list of ``build/signoff/corr_partition/ir/VDD.tcl``.
 
-.. list-table:: SRAM power analysed per partition (P27, from the sign-off power reports)
+.. list-table:: SRAM power analysed per partition (P29, from the sign-off power reports)
    :header-rows: 1
    :widths: 28 10 22 18 22
 
@@ -819,11 +839,11 @@ Latencies
 ---------
 
 The latencies are counted with ``scripts/latency.sh`` in Icarus (``make check-latency``), on the
-RTL, on the RTL top with P27's final netlist, and on the final netlists of P27 and T27 together. In
-this build it printed ``latency PASS`` with the same figures in all three runs, over 544
-write-backs each.
+RTL, on the RTL top with P29's final netlist, and on the final netlists of P29 and T30 together. In
+this build it printed ``latency PASS`` with the same figures in all three runs, over 544 write-backs
+each.
 
-.. list-table:: Latencies (P27, T27)
+.. list-table:: Latencies (P29, T30)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -872,15 +892,15 @@ what ``write_timing_model`` gives:
   the latest clock arrival at the partition's registers alone. The writer takes every clock sink,
   and the SRAMs, which take earlier taps of the tree, would set the earliest, while the top lines
   each partition pin up with the mean of the two. Each abstract log says how many values it wrote
-  (4 per model in P27).
+  (4 per model in P29).
 
-The table was read from P27's Liberty files (the ``setup_rising``, ``hold_rising`` and
+The table was read from P29's Liberty files (the ``setup_rising``, ``hold_rising`` and
 ``rising_edge`` groups of ``build/corr_partition/views/corr_partition_*.lib``) and from the last
 line of each abstract log, measured::
 
    grep '^Model' build/corr_partition/logs/asap7/corr_partition/eco/abstract_*.log
 
-.. list-table:: P27 views
+.. list-table:: P29 views
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -925,14 +945,13 @@ about 4 ps better than flat timing (T10 with P12's views, ``runs/p13_t11_t12_clo
 the top's ECO repairs hold to 8 ps for that reason. A chip-level timing run on the views should keep
 at least 4 ps of extra hold margin at the partition pins, or time the partitions flat.
 
-Flat timing of T27 with P27 (``make check-flat-timing`` in this build, ``build/flat/results.txt``)
-printed ``flat_timing PASS``. On T26 it had failed on hold at FF (−51.7 ps on 10 endpoints in each
-mode), on the paths into ``tracking/dropped_count`` that T27's ECO mended. The table sets its worst
-figures beside those of the top's sign-off, which times the partitions through their views (the
-``slack`` lines of ``build/signoff/ndola_corr/timing/func/<corner>/sta.tsv`` whose path starts or
-ends at a partition pin).
+Flat timing of T30 with P29 (``make check-flat-timing`` in this build, ``build/flat/results.txt``)
+printed ``flat_timing PASS``. The table sets its worst figures beside those of the top's sign-off,
+which times the partitions through their views (the ``slack`` lines of
+``build/signoff/ndola_corr/timing/func/<corner>/sta.tsv`` whose path starts or ends at a partition
+pin).
 
-.. list-table:: Slack across and inside the partitions, functional mode (T27 with P27)
+.. list-table:: Slack across and inside the partitions, functional mode (T30 with P29)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -941,13 +960,13 @@ ends at a partition pin).
      - Flat, FF
      - Views (sign-off), FF
    * - Hold across the partition edge
-     - +12.4 ps
-     - +6.4 ps
-     - +6.4 ps
+     - +2.0 ps
+     - +6.6 ps
+     - +9.7 ps
    * - Setup across the partition edge
-     - +171.6 ps
-     - +411.4 ps
-     - +394.8 ps
+     - +193.5 ps
+     - +420.5 ps
+     - +407.3 ps
    * - Hold inside the partitions
      - +19.3 ps
      - +6.9 ps
@@ -957,91 +976,85 @@ ends at a partition pin).
      - +382.2 ps
      -
    * - Top's own registers, hold
-     - +8.1 ps
-     - +6.0 ps
-     - +6.0 ps
+     - +11.7 ps
+     - +0.1 ps
+     - +0.1 ps
    * - Top's own registers, setup
-     - +15.7 ps
-     - +156.3 ps
-     - +156.3 ps
+     - +6.3 ps
+     - +155.1 ps
+     - +155.1 ps
 
-The worst hold across the edge at FF runs from ``resets/partitions[3].reset_copy_n_reg`` into
-``partitions[3]`` in flat timing, and into ``partitions[3]``'s ``core_rst_n`` pin through the views.
-On that path both read +6.4 ps, so in T27 the views were not optimistic at the worst path. At SS the
-slow model keeps the latest clock-to-output, so the views read hold out of a partition at +32.1 ps
-where flat timing reads +12.4 ps on the same path, from ``prof_data[0]`` of ``partitions[5]`` into
-``collector/links[5].held_data[0]_reg``. For hold across the edge at SS, flat timing is the figure
-to use.
+In flat timing the worst hold across the edge runs from ``prof_data[32]`` of ``partitions[1]`` into
+``collector/links[1].held_data[32]_reg`` at both corners. The views read that path at +10.4 ps at
+FF, 3.8 ps better than flat timing, and their own worst hold across the edge at FF runs from
+``dispatch/links[6].slice/out_data[18]_reg`` into the ``upd_data[18]`` pin of ``partitions[6]``. So
+in T30 the views were optimistic at the worst path by about the 4 ps noted above, where in T27 both
+read +6.4 ps on the reset path into ``partitions[3]``. At SS the slow model keeps the latest
+clock-to-output, so the views read hold on the same path out of ``partitions[1]`` at +21.3 ps where
+flat timing reads +2.0 ps (T27: +32.1 ps and +12.4 ps on a path out of ``partitions[5]``). For hold
+across the edge at SS, flat timing is the figure to use.
 
 ``make handoff`` collects the views of both levels, with timing models of the top written the same
-way, into ``build/handoff/``. It is not part of ``make signoff``, and it was not run on this build
-or on that of P26 and T26. On the build of P25 and T25 it wrote 10 files for each level, and the
-layouts, netlists, parasitics, abstracts and timing models among them were those of
-``build/<level>/final`` and ``build/<level>/views`` (compared with ``cmp``). There ``make handoff
-THREADS=8`` took 148 s, the top's abstract stage included.
+way, into ``build/handoff/``. It is not part of ``make signoff``. On this build ``make handoff
+THREADS=6`` took about 165 s, the top's abstract stage included, beside the rebank run. It wrote
+10 files for each level, and the layouts, netlists, parasitics, abstracts and timing models among
+them are those of ``build/<level>/final`` and ``build/<level>/views`` (compared with ``cmp``).
 
 Sign-off
 --------
 
-Both levels were checked by ``signoff run signoff/<level>.toml --record`` in this build. The
-table is read from the sign-off logs (the last lines of each check and the ``figures:`` line) and,
-for the IR drop, from ``build/signoff/<level>/ir/VDD.log`` and ``VSS.log``. Setup is the worst at
-SS and hold the worst at FF, over both modes.
+Both levels were checked by ``signoff run signoff/<level>.toml --record`` in this build. The table
+is read from each level's report (``build/signoff/<level>/report.json``: its verdict, its figures
+and the items of its ``clocks``, ``ir`` and ``drc`` checks). Setup is the worst at SS and hold the
+worst at FF, over both modes.
 
-.. list-table:: Sign-off results (P27, T27)
+.. list-table:: Sign-off results (P29, T30)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - ``corr_partition`` (P27)
-     - ``ndola_corr`` (T27)
+     - ``corr_partition`` (P29)
+     - ``ndola_corr`` (T30)
    * - Result
      - ``SIGNOFF PASS``, 28 checks
-     - ``SIGNOFF FAIL``, 26 checks passed, 2 failed, 1 open
+     - ``SIGNOFF PASS``, 29 checks
    * - Setup slack at SS
      - +25.5 ps
-     - +15.7 ps
+     - +6.3 ps
    * - Hold slack at FF
      - +6.9 ps
-     - +6.0 ps
+     - +0.1 ps
    * - Timed endpoints
      - 30,266
-     - 44,618
+     - 44,622
    * - Clock checks
      - 10 of 10 passed
-     - 14 of 16 passed
+     - 16 of 16 passed
    * - Static IR drop, VDD and VSS
      - 0.81% and 0.84%
      - 1.30% and 1.85%
    * - Power analysed
      - 88.31 mW
-     - 716.35 mW
+     - 715.78 mW
    * - DRC windows checked
      - 38 of 187
      - 390 of 1,950
    * - DRC markers
      - 25,263, in 14 rules that stock blocks also break
-     - 711,841, in 20 rules that stock blocks also break
+     - 714,075, in 20 rules that stock blocks also break
 
-T27 meets every limit but one, and three groups of its sign-off do not pass:
-
-* ``slack`` fails with ``nothing fails under the pending row ndola_corr:slack:hold/*: remove the
-  row``. Hold at FF is +6.0 ps in both modes, from ``tracking/dropped_count[9]_reg`` into
-  ``tracking/dropped_count[11]_reg``, where T26 read −51.7 ps.
-* ``electrical`` fails in the same way on the row ``ndola_corr:electrical:slew/*``. The worst slew
-  is 316.7 ps at SS, on the input of ``wire11145``, against 320 ps. T26's worst was 344.9 ps.
-* ``clocks`` is open under its pending row. The clock pin of ``correction/band_table[37]_reg`` has
-  61.3 ps of slew at TT against 60 ps, in both modes (77.3 ps in T26), although the ECO gave it a
-  leaf buffer.
-
-The two rows of ``signoff/pending`` that no longer match a miss are to be removed, and the clock
-slew row is to carry T27's figure. T27's worst setup path at SS runs from
-``resets/core_sync/sync_reset_n_reg`` into ``tracking/trk_rate_ready_reg``, as T26's did, at
-+15.7 ps where T26 read +23.0 ps (the ``slack`` lines of
-``build/signoff/ndola_corr/timing/func/SS/sta.tsv``). The paths into ``tracking/head_data``, which
-limited T24, read +48.6 ps or more there. The partition's setup and hold and the top's hold are
-above release 1.0's (P18 and T18: setup +13.7 ps and +16.0 ps, hold +1.1 ps and +3.5 ps), and the
-top's setup is below T18's.
+Both levels meet every limit, and ``signoff/pending`` is empty in this commit, so no check was
+judged under a pending row. P29 gave P27's figure on every row. T30's worst setup path at SS runs
+from ``correction/scale[7]_reg`` into ``correction/product_low[22]_reg``, whose launch clock arrives
+late behind a leaf buffer of the ECO's clock slew step (Tracking interface). Its hold at FF is worst
+from ``detector/pairs[6].odd_stored[31]_reg`` into ``detector/hits[11]_reg``, and it reads +11.3 ps
+at TT and +11.7 ps at SS (the ``worst`` and ``slack`` lines of
+``build/signoff/ndola_corr/timing/func/<corner>/sta.tsv``). The worst clock slew at TT is 54.54 ps,
+on ``collector/contexts[1].header[62]_reg``. T27's sign-off had failed on pending rows that no
+longer matched a miss and stayed open on one clock pin at 61.3 ps against the 60 ps limit, with
+setup at +15.7 ps and hold at +6.0 ps. The partition's setup and hold stay above release 1.0's (P18:
++13.7 ps and +1.1 ps), and the top's are below those of both releases (T18: +16.0 ps and +3.5 ps,
+T25: +25.2 ps and +5.5 ps).
 
 Sign-off does not judge markers in rules that the kit's stock blocks also break, and both DRC
 checks passed, so no marker fell in any other rule. At the top the partitions are timed through
@@ -1057,46 +1070,41 @@ corner lists of the flow therefore point at the typical view, and
 5%. The following rest on these views.
 
 * The partition's timing at every corner on every path into or out of a macro. Its sign-off slack
-  (setup +25.5 ps at SS, hold +6.9 ps at FF, P27) is an estimate for those paths. The partition's
+  (setup +25.5 ps at SS, hold +6.9 ps at FF, P29) is an estimate for those paths. The partition's
   timing models contain no arc through a macro, since every port meets a register at the edge.
 * The partition's power and IR drop, which take the SRAM power from the typical view plus the
   estimates (table above), and through the partition's power the top's IR figure.
-* The layout. P27's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
+* The layout. P29's GDS holds ``fakeregfile_64x64``, ``fakeram_256x64`` and ``fakeregfile_32x46`` as
   empty cells, with no shape and no child cell (measured by reading
   ``build/corr_partition/final/final.gds`` with the KLayout Python module), so DRC and LVS of either
   level cannot see inside the macros.
 * The bench's SRAM models, which are written from the Liberty views.
 
 The partition's early views (``make early-abstract-corr_partition``, from the clock tree stage on
-estimated parasitics) are estimates as well. The top of this build uses P27's final views.
+estimated parasitics) are estimates as well. The top of this build uses P29's final views.
 
 Not measured again
 ------------------
 
-A few figures were not taken again on P27 and T27. The per-path hold optimism of the views across
-the partition edge (4 ps) is T10's with P12's views, the 52 ps example of a setup margin behind a
-slow edge is P13's, and the note on the delayed tap's slew with a single buffer is T12's. The delay
-and slowdown that the core reset would need from the early branch (some 540 ps at FF, about 2.5
-times at SS) are T8's to T13's. ``make handoff`` was not run on this build or on that of P26 and
-T26, so its file count, its comparison with the final files and views, and its 148 s are those of
-P25 and T25. P27's final netlist, DEF, parasitics and GDS were not compared byte for byte with
-P26's, which the run replaced. The figures of the clock tree stage and the scan stitching are
-those of T26 and T27 (one stage run), and were read from its logs and reports.
+A few figures were not taken again on P29 and T30. The per-path hold optimism of the views across
+the partition edge (4 ps) is T10's with P12's views, and T30 with P29's views read 3.8 ps on its
+worst path. The 52 ps example of a setup margin behind a slow edge is P13's, and the note on the
+delayed tap's slew with a single buffer is T12's. The delay and slowdown that the core reset would
+need from the early branch (some 540 ps at FF, about 2.5 times at SS) are T8's to T13's. P29's final netlist, DEF,
+parasitics, GDS and views were not compared byte for byte with P27's, since P27's files were not at
+hand in this build folder.
 
 Open items
 ----------
 
-* T27 is not signed off. Its ``slack`` and ``electrical`` groups fail only on pending rows that no
-  longer match a miss, and its ``clocks`` group is open on one clock pin at 61.3 ps against 60 ps
-  at TT (Sign-off).
-* T27's ECO ended at +15.72 ps of setup, below its 20 ps margin, and sign-off reads +15.7 ps.
-* The main tree of T27 spreads 203.9 ps at SS, within the 300 ps bound of ``make
-  check-clock-arrivals`` but not within release 1.1's 150 ps, because the 26 registers behind the
-  ECO's split of ``net8822`` arrive about 89 ps after the rest (Insertion delay).
+* T30's ECO ended at +6.32 ps of setup, below its 20 ps margin. Sign-off reads +6.3 ps of setup at
+  SS and +0.1 ps of hold at FF, both below T25's and T27's (Sign-off).
 * Sign-off's DRC checks a sample of windows of each layout (390 of 1,950 at the top and 38 of 187
   in the partition in this build). The windows that were not drawn are unchecked.
-* The head tap of the measurement FIFO took a net at 580 ps at SS against its 615 ps target
-  (Clocks). T27's paths into ``head_data`` keep +48.6 ps of setup or more at sign-off.
+* The head tap of the measurement FIFO took a net at 548 ps at SS in T30 against its 615 ps target
+  (Clocks). T30's paths into ``head_data`` keep +30.3 ps of setup or more at sign-off (the
+  ``slack`` lines of ``build/signoff/ndola_corr/timing/func/SS/sta.tsv``), where T27's kept
+  +48.6 ps.
 * The ring reset while a write waits at the dispatcher was shown with a scratch bench only.
 * The flat timing script reads copies of the clock gates' Liberty without the condition on their
   clock arc, since OpenSTA otherwise leaves the registers behind a clock gate unclocked in shift

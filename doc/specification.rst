@@ -600,7 +600,9 @@ seven minutes and the twelve runs about two, four at a time, so it runs outside 
 netlists of P19 and T19 (release 1.0's flow rebuilt, whose results equal P18's and T18's) every
 run passed with the profiles and time tags of the table, and with the addresses of its last
 column. On the final netlists of release 1.1 (P25 and T25) every run passed again, with the same
-profiles, time tags and addresses (compile 334 s, peak 3.7 GB). The partition's set runs ``generation`` alone where the top's chains
+profiles, time tags and addresses (compile 334 s, peak 3.7 GB). On the final netlists of release
+1.2 (P29 and T30) every one of the top's twelve runs passed, with the counts and addresses of both
+tables below (compile 469 s, peak 3.7 GB). The partition's set runs ``generation`` alone where the top's chains
 ``generation,readout_queue``. The table gives the counts on the final netlists of release 1.0, from
 the recorded sign-off runs P18 and T18: their 192 logs (two levels, two netlists, twelve runs, four
 starts) were read for the bench's closing lines, every run passed, and each run's counts were the
@@ -727,8 +729,9 @@ The top's set has two runs that P18 and T18, whose counts the table above gives,
 ``core_first`` runs ahead of ``generation,readout_queue``. ``reset_write`` (the ring node's rejoin
 after a core reset) and ``link_reset`` (core resets of one to three edges while profiles wait at
 the partition links) run after ``ring_hold,rate_twice``. The table below gives the counts of these
-two runs in the RTL bench, program by program. No final netlist of the current RTL has run them
-yet. The last column comes from the RTL bench with the coverage module of ``make check-banks``.
+two runs in the RTL bench, program by program. ``make check-rebank`` on the final netlists of P29
+and T30 gave the same counts, program by program, and the same addresses at the macros' pins. The
+last column comes from the RTL bench with the coverage module of ``make check-banks``.
 
 .. list-table::
    :header-rows: 1

@@ -9,77 +9,68 @@ partition `corr_partition` (16 channel slots, nine SRAMs each) under the top `nd
 
 ![ndola_corr routed](doc/pictures/ndola_corr_routed.png)
 
-The picture shows the top `ndola_corr` routed and finished (run T25 of release 1.1 after its ECO,
+The picture shows the top `ndola_corr` routed and finished (run T30 of release 1.2 after its ECO,
 `make picture-final-ndola_corr`): the eight partitions in two rows, the upper row mirrored, the
 top's logic on the spine between them and along the east channel, samples entering on the west
 edge, the tracking interface and `core_clk` on the east edge, scan on the north edge and the ring
-at the south-east corner. The partition alone (run P25, `make picture-final-corr_partition`) is in
+at the south-east corner. The partition alone (`make picture-final-corr_partition`) is in
 `doc/pictures/corr_partition_routed.png`: the coherent banks in its west column, the slot-state
-macros and the noncoherent bank on its east edge, and its ports on the spine edge. Release 1.0's
-pictures (T18, P18) are in the tree of its commit.
+macros and the noncoherent bank on its east edge, and its ports on the spine edge. That picture was
+drawn from P25 of release 1.1, and the one drawn from P29 of release 1.2 is the same file byte for
+byte. Earlier releases' pictures are in the trees of their commits.
 
 ## State
 
-The RTL on `main` is not signed off at the top. Since release 1.1 the top has two mends, each
-with bench programs that fail without it, and the partition's RTL is unchanged:
+Release 1.2 (commit `07ee54b`) is signed off at both levels. One `make signoff THREADS=8
+SIGNOFF_CORES=12 PARTITION_SIGNOFF_CORES=6` of that commit, from an empty build folder (25 and 26
+December, 21:21 to 01:33 UTC, 15,087 s), printed `13 passed, 0 failed`: partition run P29 gave
+`SIGNOFF PASS corr_partition: 28 passed` and top run T30 gave `SIGNOFF PASS ndola_corr: 29
+passed`, both with the locked limits compared, and every own check passed
+(`runs/p29_t30_release.rst`). `signoff/pending` is empty.
+
+Release 1.2 carries two mends of the top's RTL since release 1.1, each with bench programs that
+fail without it. The partition's RTL is unchanged.
 
 - The ring node rejoins the ring side under a handshake of its own after every core reset
-  (`e0f02c3`; programs `core_first` and `reset_write`, `26d73ea`).
+  (`e0f02c3`; programs `core_first` and `reset_write`, `26d73ea`), so that no ring write answered
+  before or during a core reset acts after it. On release 1.1 such a write could act after a
+  short core reset, and a power-up with `core_rst_n` released first could perform a write.
 - The top reads the partitions' `prof_valid` and `upd_ready` as low at edges *m* = 0 to 2 after
   every core reset, whatever its width and whatever values the registers take at power-up, so
   that the profile collector never waits on a link that the partition's reset has since cleared
-  (`6137328`, then `146eb4b`). The program `link_reset` (`a00c7a0`) takes short resets in traffic
+  (`6137328`, then `146eb4b`). On release 1.1 a core reset of one to three edges in traffic could
+  stop profile collection. The program `link_reset` (`a00c7a0`) takes short resets in traffic
   and fails on the RTL before `6137328` with 18 errors. `make check-power-up` (`7f74cdf`) runs the
   program `power_up` from 300 power-ups with random register values and a one-edge core reset.
-  It failed 5 of 300 on the RTL before `146eb4b` and passes all 300 on it.
+  It failed 5 of 300 on the RTL before `146eb4b` and passes all 300 on it (P29 and T30's run).
 
-The last top sign-off, T27 (`runs/p27_t27_eco_splits.rst`, on `73c4ee1`, before both changes to
-the top's reads of the partitions), missed only the clock slew limit at TT, on one pin at 61.3 ps
-against 60 ps, because the ECO's clock slew step judged each pin once. `16c9a2d` judges the clock
-pins again after every change of the layout, with up to three rounds of splits.
+Release 1.2's top keeps less timing margin than release 1.1's: +6.3 ps of setup at SS and
++0.13 ps of hold at FF at sign-off, against +25.2 and +5.5 ps (Open gives the cause).
 
-The runs from 24 December, 21:58 UTC (`runs/p28_t29_power_up.rst`), stage targets of the
-`Makefile` in the working build folder, no `make signoff`:
+RTL freeze: the RTL was frozen at commit `5ab7be2`. The changes since are the two mends above, so
+that no register of the top acts on a ring write or on a partition's output from before a core
+reset, at any reset width.
 
-- P28 (the partition's views, byte for byte P27's; `runs/p28_t28_link_reset.rst`): its sign-off,
-  run on its own beside T29, printed `SIGNOFF PASS corr_partition: 29 passed` (setup +25.5 ps at
-  SS, hold +6.9 ps at FF).
-- T29: the top laid out anew from synthesis of `146eb4b`, with both mends, on P28's views
-  (from 21:58 UTC). Detailed routing left 0 violations. Its ECO was still running at this landing
-  (`runs/p28_t29_power_up.rst` gives its steps so far), so T29 has no finished database yet.
-- A CI dry run of `7f74cdf` (clean clone, empty HOME, `SIGNOFF_CORES=4` beside T29) printed
-  `12 passed, 0 failed` after 4,719 s.
-
-Release 1.1 (commit `6799c6e`, P25 and T25, below) stays the last release that is signed off, on
-the RTL before both mends. The table below gives its figures. What is still open is listed under
-Open.
-
-RTL freeze: the RTL was frozen at commit `5ab7be2`. The changes since are the two mends above: the
-ring node's rejoin after a core reset (`e0f02c3`), so that no ring write answered before or during
-a core reset acts after it, and the top's reads of the partitions after a core reset (`6137328`
-and `146eb4b`), so that no register of the top acts on a partition's output from before it, each
-at any reset width.
-
-The figures below are release 1.1's, from the runs named in the last column, recorded in
-`runs/`. The own checks on P25 and T25 ran inside `make signoff`.
+The figures below are release 1.2's, from the runs named in the last column, recorded in
+`runs/`. The own checks on P29 and T30 ran inside `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +25.5 ps (`prof_ready` into `link/prof_data[11]`); top +25.2 ps (`tracking/stream_fits` into `tracking/committed[5]`); sign-off, every mode and corner | P25, T25 |
-| Hold at FF, 8 ps uncertainty | partition +6.9 ps at FF (`state/word[45]` into a scan input of `samples/bands[2].entries[40].value[7]`); top +5.5 ps at FF (`correction/held[22]` into `correction/epsilon[12]`), +12.7 ps at TT and +10.3 ps at SS (sign-off) | P25, T25 |
-| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +25.2 ps, inside the partitions +58.2 ps, across the edge +174.9 ps at SS); hold met everywhere (top +5.5 ps, inside the partitions +6.9 ps, across the edge +8.5 ps at FF, top +10.3 ps at SS) | `make check-flat-timing` on T25 with P25 |
-| Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload` |
-| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P25 and T25 |
-| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P25 and T25 |
-| SLVT at most 35% of cells | partition 22.6% synthesized, 17.5% finished; top 16.2% synthesized, 11.3% finished | `scripts/slvt_share.sh` on P25, T25 |
-| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P25 sign-off `goals`, `check_floorplan` |
-| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T25, `check_floorplan` |
-| Tracking registers on an early branch, at most 150 ps at SS | 41.7 to 126.0 ps at SS; the top's main tree spreads 146.3 ps at SS (616.0 / 654.6 / 762.3 ps min / mean / max over 10,141 registers); its taps (reset synchronizer, head registers, delayed tap) 425.3 to 626.0 ps | T25 finished, `make check-clock-arrivals` |
-| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 172 to 584 through the partitions (66,600 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P25, T25 |
-| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 41,649 finished; top 37,109 synthesized, 43,384 finished; by unit in the specification (Cells by unit, P25 and T25) | P25, T25; `make unit-table RUNS="P25 T25"` |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.85% on VSS at partition 0, 717 mW with the partitions' power, fed at the bumps | P25, T25 sign-off |
-| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P25, T25 sign-off |
-| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `6799c6e` from an empty build folder, `12 passed, 0 failed` | P25, T25 |
+| Core clock 941 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | partition +25.5 ps (`prof_ready` into `link/prof_data[11]`); top +6.3 ps (`correction/scale[7]` into `correction/product_low[22]`); sign-off, every mode and corner | P29, T30 |
+| Hold at FF, 8 ps uncertainty | partition +6.9 ps at FF (`state/word[45]` into a scan input of `samples/bands[2].entries[40].value[7]`); top +0.13 ps at FF (`detector/pairs[6].odd_stored[31]` into `detector/hits[11]`), +11.3 ps at TT and +11.7 ps at SS (sign-off) | P29, T30 |
+| Flat timing across both levels | `flat_timing PASS`: setup met everywhere (top +6.3 ps, inside the partitions +58.2 ps, across the edge +193.5 ps at SS); hold met everywhere (top +0.1 ps, inside the partitions +6.9 ps, across the edge +6.6 ps at FF; across the edge +2.0 ps at SS) | `make check-flat-timing` on T30 with P29 |
+| Throughput, 8 × `TAPS` correlations per cycle, 256 | 256.00 | bench `test=workload`, P29 and T30 sign-off |
+| Sample pin to every partition's buffer, at most 5 cycles, equal | 5 cycles in all eight, on the RTL and on the final netlists of both levels | `scripts/latency.sh` on P29 and T30 |
+| Coherent read to write-back, at most 5 cycles | 2 cycles, RTL and final netlists | `scripts/latency.sh` on P29 and T30 |
+| SLVT at most 35% of cells | partition 22.6% synthesized, 17.5% finished; top 17.0% synthesized, 11.9% finished | `scripts/slvt_share.sh` on P29, T30 |
+| Partition 1:1.5, ports on the spine edge, 46% start; outline at most 17,660 um² | 108.5 × 162.75 um = 17,658 um², all ports on the north edge on M5, 45.9% at placement | P29 sign-off `goals`, `check_floorplan` |
+| Top two rows of four, upper row mirrored, channels at most 12 um; outline at most 192,400 um² | 493.92 × 389.5 um = 192,382 um², channels 11.98 and 12 um | T30, `check_floorplan` |
+| Tracking registers on an early branch, at most 150 ps at SS | 41.0 to 126.3 ps at SS; the top's main tree spreads 140.8 ps at SS (600.3 / 661.9 / 741.1 ps min / mean / max over 10,145 registers); its taps (reset synchronizer, head registers, delayed tap) 424.8 to 648.8 ps | T30 finished, `make check-clock-arrivals` |
+| Scan chains of at most 600 flops, each shifted through | partition 12 chains of 578 to 584 (7,002 flops); top 120 chains of 175 to 584 through the partitions (66,607 flops), all shifted on the final netlists | `scripts/scan_shift.sh` on P29, T30 |
+| Cells, estimates: 21,000 per partition, 17,000 top | 40,677 per partition synthesized, 41,649 finished; top 37,204 synthesized, 43,777 finished; by unit in the specification (Cells by unit, P29 and T30) | P29, T30; `make unit-table RUNS="P29 T30"` |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.84% on VSS and 0.81% on VDD at the slot-state macros; top 1.30% on VDD and 1.85% on VSS at partition 0, 716 mW with the partitions' power, fed at the bumps | P29, T30 sign-off |
+| Coverage, 90% of lines and branches | partition 100% / 100%; top 99.7% / 99.5% | P29, T30 sign-off |
+| Sign-off at both levels | partition `SIGNOFF PASS corr_partition: 28 passed` with the locked limits compared; top `SIGNOFF PASS ndola_corr: 29 passed`; one `make signoff` of `07ee54b` from an empty build folder, `13 passed, 0 failed` | P29, T30 |
 
 `TAPS` is 32, the top of its range: the locked throughput goal of 256 correlations per cycle needs
 8 × `TAPS` = 256, and 32 is also the most that the noncoherent memory map holds. A smaller value
@@ -115,14 +106,19 @@ and `runs/p18_t18_release.rst`.
 
 ## Open
 
-- The top is not signed off on its current RTL. T29's ECO did not end before this landing. Neither
-  the top's sign-off nor the own checks that read the finished top ran on T29, and P28's sign-off
-  ran on its own, not in `make signoff`. The next step is `make signoff THREADS=8 SIGNOFF_CORES=12
-  PARTITION_SIGNOFF_CORES=6` in the same build folder, which runs T29's ECO again from its kept
-  routed database and then the sign-offs and own checks. `signoff/pending` is empty. No release has
-  been made on the mended RTL, and the cells by unit, the rebank evidence on both final netlists
-  (`make check-rebank`), the hand-off views and the README's table stay those of release 1.1. The
-  integration notes describe P27 and T27.
+- Release 1.2's top keeps +6.3 ps of setup at SS and +0.13 ps of hold at FF at sign-off (flat
+  timing: +0.1 ps of hold at FF). Its ECO swapped threshold flavours to +23.4 ps of setup in its
+  first session. Its clock slew step then gave 17 registers' clock pins a leaf buffer (56.8 to
+  93.4 ps at TT before, none over 55 ps after), which clocks those registers about 28 ps later at SS
+  (`correction/scale[7]` from 711.2 to 739.6 ps, `make check-clock-arrivals` on the base and the
+  finished database), and
+  the worst setup path now starts at one of them (`correction/scale[7]`). The next extraction read
+  +6.8 ps. The swaps run only in the ECO's first session, so no later step took that setup back,
+  and the hold pads placed on the extracted wires then ended at +0.13 ps. Swapping again after
+  the clock slew rounds is a change of the ECO and needs a new layout, and it was not made.
+- Release 1.2's `make signoff` ran in the working checkout at `07ee54b`, clean and with an empty
+  build folder, not in a clean clone with an empty HOME as release 1.1's did. While it ran only
+  documents that no stage reads were edited in that checkout (`doc/integration.rst`).
 - The `upd_ready` half of the top's reads of the partitions after a core reset is argued, not
   shown by the bench: no program has an update in flight at a short core reset or at power-up.
   The argument is in `rtl/top/ndola_corr.sv` (a word reaches a dispatcher slice no earlier than
@@ -133,23 +129,20 @@ and `runs/p18_t18_release.rst`.
   so sign-off's gate-level runs don't take it.
 - The bench program `link_reset` runs after `reset_write` in one run, since sign-off's `design`
   check allows at most twelve bench runs; the design file's thirteenth run failed it.
-- Release 1.1's top setup (+25.2 ps at sign-off) rests on the ECO's threshold swaps on the
-  routed database. The paths into the head registers still lose some 50 ps between the clock
-  tree stage and sign-off (T24: +57.5 to +6.5 ps before the swaps), behind the head tap, which
-  takes the first net of the register tree at or below 615 ps at SS (542 ps on T24's and T25's
-  tree). The head tap's delay chain (branch `head-tap-delay`, clock tree stage trial T24h) is
-  not taken: it moved the limit to the paths out of the head registers.
-- The main-tree spread (146.3 ps on T25) meets 150 ps by 3.7 ps. Four late leaves stay for their
-  setup, and the latest registers hang on them. The head tap, the delayed tap and the reset tap
-  keep absolute targets, which the balance moves the tree under.
-- The flow's constraints read the scan inputs of partition 2 at -47.3 ps at T24's global
-  routing, whose final DEF T25 repeats; sign-off does not time that path for setup in either
-  mode.
+- The head tap takes the first net of the register tree at or below 615 ps at SS, which was
+  548 ps on T30's tree, so the paths into the head registers lose setup against the target's
+  placement. They keep +30.3 ps or more at T30's sign-off (T27: +48.6 ps). The head tap's delay
+  chain (branch `head-tap-delay`, clock tree stage trial T24h) is not taken: it moved the limit to
+  the paths out of the head registers.
+- The main-tree spread (140.8 ps at SS on T30, 146.3 ps on T25) meets 150 ps. The head tap, the
+  delayed tap and the reset tap keep absolute targets, which the balance moves the tree under.
+- The flow's constraints read `partitions[2].partition/scan_in[3]` at -12.2 ps at T30's global
+  routing. Sign-off does not time that path for setup in either mode.
 - Review finding C4 (SRAM input setup kept at the clock move, read on placement estimates) is
   open (`doc/design_review.rst`).
 
-- The whole `make signoff` takes about three hours on an idle machine (release 1.0: 10,668 s)
-  and up to five beside other work, and the top's sign-off needs most of the machine's 47 GB:
+- The whole `make signoff` takes three to four and a half hours on an idle machine (release 1.0:
+  10,668 s, release 1.2: 15,087 s with the top's ECO at 1.6 hours), and the top's sign-off needs most of the machine's 47 GB:
   nothing large should run beside it.
 - The block-mean reference: the specification times the sample bus, `scan_en` and the scan
   inputs against the block's mean clock arrival. Sign-off and the flow at the top see only the
@@ -162,7 +155,7 @@ and `runs/p18_t18_release.rst`.
 - The ECO's setup repair on the top cannot mend a path by removing a buffer (`1a28905`); T15's
   one endpoint under the repair's 5 ps margin, `partitions[7].partition/scan_in[3]`, stayed at
   +2.82 ps on the flow's constraints.
-- The integration notes (`doc/integration.rst`) give the figures of P27 and T27, with a short list
+- The integration notes (`doc/integration.rst`) give the figures of P29 and T30, with a short list
   of those not measured again.
 - CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
@@ -216,8 +209,9 @@ and `runs/p18_t18_release.rst`.
 - The partition's views beyond a 320 ps input transition are extrapolated from the table's last
   two entries; partition 0's `scan_in[6]` and `scan_in[9]` were driven at about 1 ns in T12.
 - The rebank evidence with both final netlists at once (`make check-rebank`) ran from one start
-  only, on P19 and T19 (release 1.0's flow rebuilt) and on P25 and T25 (release 1.1, all twelve
-  runs passed); sign-off's random and all-ones starts were not repeated for that pairing.
+  only, on P19 and T19 (release 1.0's flow rebuilt), on P25 and T25 (release 1.1) and on P29 and
+  T30 (release 1.2), where all twelve runs passed each time; sign-off's random and all-ones starts
+  were not repeated for that pairing.
 
 ## Release 1.0
 
@@ -242,7 +236,8 @@ SIGNOFF_CORES=10` on a clean clone of that commit with an empty build folder and
 (`SIGNOFF PASS corr_partition: 28 passed`, the locked limits compared) and top run T25
 (`SIGNOFF PASS ndola_corr: 29 passed`), and every own check passing (`runs/p25_t25_release.rst`).
 `make handoff THREADS=8` on that build then wrote the views of both levels (`build/handoff/`,
-148 s, 10 files for each level). Later commits change records and documents only.
+148 s, 10 files for each level). The commits after it that change the design lead to release
+1.2.
 
 Release 1.1 takes out the hold repair that release 1.0 carries (4,157 hold buffers in the
 partition, 8,022 at the top) at its causes, and balances the top's main tree to within 150 ps at
@@ -281,6 +276,41 @@ The record of each run that decided something is in `runs/p19_p22_hold_recovery.
 `runs/p23_t24_balance.rst` and `runs/p25_t25_release.rst`. With the release come the integration
 notes (`doc/integration.rst`, on P25 and T25) and the cells by unit (`doc/units.rst`, P25 and T25).
 To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=10`, then `make handoff THREADS=8`.
+
+## Release 1.2
+
+Release 1.2 is commit `07ee54b`. Its figures come from the one `make signoff` of State above
+(P29, T30, `runs/p29_t30_release.rst`). `make handoff THREADS=6` on that build then wrote the
+views of both levels (`build/handoff/`, about 165 s, 10 files for each level, whose layouts,
+netlists, parasitics, abstracts and timing models equal the build's final files and views under
+`cmp`). Later commits change records and documents only.
+
+Release 1.2 mends the two faults of release 1.1's top RTL that State lists, with their bench
+programs and `make check-power-up`. The partition's RTL, its flow and its layout are release
+1.1's: P29's ECO ended at P25's figures, its sign-off wrote P25's figures, and its picture is P25's
+byte for byte. The top's flow adds the ECO's wire splits along the routed wire and its clock slew
+rounds on every extraction (`16c9a2d`). The rebank evidence with both final netlists passed all
+twelve of the top's runs (`make check-rebank`, specification, Rebank evidence).
+
+Against release 1.1 (P25, T25), on the finished databases of the release runs. Hold cells come
+from `make hold-classes`, the spread from `make check-clock-arrivals`, clock tree cells from `make
+unit-table`, the rest from sign-off:
+
+| Figure | Release 1.1 (P25, T25) | Release 1.2 (P29, T30) |
+|---|---|---|
+| Setup at SS, sign-off | partition +25.5, top +25.2 ps | partition +25.5, top +6.3 ps |
+| Hold at FF, sign-off | partition +6.9, top +5.5 ps | partition +6.9, top +0.13 ps |
+| Hold buffers and pads | 413 cells (41.1 um²) and 2,430 (218.6 um²) | 413 cells (41.1 um²) and 3,012 (272.1 um²) |
+| Top main-tree spread at SS | 146.3 ps (616.0 to 762.3) | 140.8 ps (600.3 to 741.1) |
+| Top clock slew at TT, worst pin | 51.3 ps | 54.5 ps |
+| Finished standard cells | 41,649 and 43,384 | 41,649 and 43,777 |
+| Cell area | 6,125.5 and 7,501.1 um² | 6,125.5 and 7,539 um² |
+| Clock tree cells | 1,740 (287 um²) and 2,629 (434 um²) | 1,740 (287 um²) and 2,334 (404 um²) |
+| `power_mw` with the workload | 88.31 and 716.56 | 88.31 and 715.78 |
+
+The top's hold cells stay within release 1.1's targets (at most 4,011 cells and 293 um²), and its
+spread within 150 ps. To rebuild it: `make signoff THREADS=8 SIGNOFF_CORES=12
+PARTITION_SIGNOFF_CORES=6`, then `make handoff THREADS=8`.
 
 ## Repository
 
