@@ -157,7 +157,9 @@ and `runs/p18_t18_release.rst`.
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`) give the figures of P29 and T30, with a short list
   of those not measured again.
-- CI (`make ci`, three lanes): clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
+- CI (`make ci`, three lanes): a clean-clone run of `1e64294` (release 1.2's records) with an
+  empty HOME and `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 826 s.
+  Earlier clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
   `b53ef85` (3,134 s) and `54af1d3` (2,840 s); one of `ed574e4` with `SIGNOFF_CORES=12` on an
   idle machine took 1,090 s, and one of `0477ddd` (release 1.1's records) 1,138 s. One of `26d73ea` (the ring node's mend and
