@@ -403,6 +403,22 @@ check-power-up-fails:
 	  grep -q '^ *assign prof_valid_settled = prof_valid;$$' $(POWER_UP_BAD)/rtl/top/ndola_corr.sv
 	@$(call EXPECT_FAILURE,$(MAKE) --no-print-directory check-power-up POWER_UP_WORK=$(POWER_UP_BAD) POWER_UP_RTL=$(POWER_UP_BAD)/rtl,$(POWER_UP_BAD).log,after power-up channel 68 gave 0 records)
 
+# The RTL bench on a copy whose burst fields lose the restart flag (tests/cases), so that a
+# restarted slot keeps its previous use's offset until its first epoch boundary. The program
+# restart_offset must fail on it with mismatched records of its target channel; a run passes
+# only with its BENCH PASS line. The bench build takes about four minutes on four threads, so
+# this runs outside CI.
+RESTART_BAD := $(BUILD)/restart_offset_bad
+.PHONY: check-restart-offset-fails
+check-restart-offset-fails:
+	@$(call PATCHED_COPY,restart_offset_bad,tests/cases/restart_flag_not_loaded.patch)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module ndola_tb \
+	  --Mdir $(RESTART_BAD)/obj -o bench --build-jobs $(THREADS) -j $(THREADS) tests/scan/scan_cells.sv \
+	  $(wildcard tb/models/*.sv) $$(jq -r '.files[], .bench.files[]' designs/ndola_corr.json | \
+	  sed 's|^rtl/|$(RESTART_BAD)/rtl/|') >$(RESTART_BAD)/build.log 2>&1
+	@$(call EXPECT_FAILURE,( $(RESTART_BAD)/obj/bench +test=restart_offset +period_ns=0.941 >$(RESTART_BAD)/run.log 2>&1; \
+	  cat $(RESTART_BAD)/run.log; grep -qx 'BENCH PASS' $(RESTART_BAD)/run.log ),$(RESTART_BAD).log,channel 70: record mismatch)
+
 # The bench's runs from the design file on both final netlists at once, the top's netlist
 # around the partition's netlist in all eight partitions. The compile takes about seven minutes, so it runs
 # outside CI. Bank addresses are counted at the coherent macros' pins.

@@ -70,7 +70,7 @@
       "+test=samples,slots",
       "+test=clip",
       "+test=buffer",
-      "+test=generation",
+      "+test=generation,restart_offset",
       "+test=ring_hold,rate_twice"
     ],
     "instance": "dut.partitions[0].partition",

@@ -82,7 +82,7 @@
       "+test=samples,slots",
       "+test=clip",
       "+test=buffer",
-      "+test=core_first,generation,readout_queue",
+      "+test=core_first,generation,readout_queue,restart_offset",
       "+test=ring_hold,rate_twice,reset_write,link_reset"
     ],
     "timescale": "1ns/1ps"

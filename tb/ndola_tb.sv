@@ -155,6 +155,7 @@ module ndola_tb;
   localparam int HOOK_GENERATION = 4;
   localparam int HOOK_RATE_TWICE = 5;
   localparam int HOOK_READOUT = 6;
+  localparam int HOOK_RESTART_OFFSET = 7;
 
   // Updates on their way to the model. The DUT keeps one pending update of each kind per slot, and
   // a later one replaces an earlier one, so the model must see each update after every round in which
@@ -658,6 +659,7 @@ module ndola_tb;
       HOOK_GENERATION: generation_record(c, r);
       HOOK_RATE_TWICE: rate_twice_record(c, epoch);
       HOOK_READOUT: readout_record(c, r);
+      HOOK_RESTART_OFFSET: restart_offset_record(c, r);
       default: ;
     endcase
   endfunction
@@ -928,6 +930,7 @@ module ndola_tb;
       "slots": test_slots();
       "clip": test_clip();
       "generation": test_generation();
+      "restart_offset": test_restart_offset();
       "readout_fold": test_readout_fold();
       "readout_queue": test_readout_queue();
       "ring_hold": test_ring_hold();
@@ -2214,6 +2217,79 @@ module ndola_tb;
     end
     if (generation_records[0] != 0) fail("a record carried generation 0, which no enabled use has");
     if (model_h.enable_drops == 0) fail("the restart dropped no profile that its slot finished before it started");
+  endtask
+
+  // Offset at a restart: a slot starts with the offset 0 (specification, Slot control and
+  // updates), even where its previous use stopped in the epoch that a correction acts on, with
+  // the correction's offset still in the slot's state entry. The slot's epochs are four bursts
+  // long, so three bursts of the new use's first epoch follow its first one. Were the old offset
+  // used in them, the code would run 3/32 chip ahead from then on, and every later time tag and
+  // profile of the slot would differ from the model's. A second slot runs beside it.
+
+  int unsigned restart_offset_target = 70;
+  int restart_offset_records[4] = '{0, 0, 0, 0};
+
+  function automatic void restart_offset_record(int unsigned c, dut_record_t r);
+    if (c == restart_offset_target) restart_offset_records[r.words[0][47:46]]++;
+  endfunction
+
+  task automatic test_restart_offset();
+    int unsigned target = restart_offset_target;
+    int unsigned chans[$] = '{target, target + 1};
+    int unsigned generation_before;
+    int unsigned generation_after;
+    longint first_round;
+    int epoch;
+
+    power_up();
+    cycles(64);
+    set_detector(8'd128, 3'd2);
+    set_correction(16'h4000, 16'h4000, 16'h4000, 0);
+    set_export(128'(3) << target);
+    foreach (chans[i]) begin
+      int unsigned c = chans[i];
+      slot_config[c] = generic_config(0, c % 10 + 1, 2, 0);
+      channel_carrier[c] = doppler(c);
+      channel_code[c] = ONE_CHIP_PER_ROUND + 9 * c;
+    end
+    start_quiet(chans, first_round);
+    add_satellites(chans, 0, 2, 3, 2);
+    start_all_bands(first_round);
+    for (int g = 0; g < 4; g++) restart_offset_records[g] = 0;
+    record_hook = HOOK_RESTART_OFFSET;
+
+    // A correction tagged with the epoch in progress sets the offset of the next epoch.
+    wait_record(target);
+    epoch = last_record_epoch[target] + 1;
+    ring_write_retry(target, correction_word(target % 16, 8'(epoch), model_h.generation[target], 16'h7FFF));
+    queue_correction(target, 8'(epoch), 16'h7FFF, core_edge);
+    wait_epoch(target, epoch + 1);
+
+    // Disabled in the epoch that the offset acts on. Once the model has passed the stop, its
+    // slot must hold the offset: otherwise the program did not set up what it tests.
+    generation_before = model_h.generation[target];
+    disable_windowed(target);
+    cycles(3 * ROUND);
+    if (model_h.slot_code_offset(target) != 32767)
+      fail($sformatf("bench: channel %0d stopped with the offset %0d, not the correction's 32767", target,
+                     model_h.slot_code_offset(target)));
+
+    // The new use, on another code rate
+    channel_code[target] = ONE_CHIP_PER_ROUND + 4 * target;
+    enable_windowed(target, 24'(channel_carrier[target]), 25'(channel_code[target]));
+    confirm_taken();
+    generation_after = model_h.generation[target];
+    if (generation_after == generation_before) fail("bench: the enable did not move the slot's generation");
+    wait_epoch(target, 4);
+    record_hook = HOOK_NONE;
+    drain(2);
+    finish_checks(1);
+
+    // The new use's records, each compared with the model by the checks above
+    $display("bench: restart_offset records of channel %0d: %0d of the first use, %0d of the new use", target,
+             restart_offset_records[generation_before], restart_offset_records[generation_after]);
+    if (restart_offset_records[generation_after] < 3)
+      fail($sformatf("only %0d records of channel %0d's new use", restart_offset_records[generation_after], target));
   endtask
 
   // Readout against the fold: all 16 slots of four partitions end an integration of one epoch
