@@ -753,6 +753,13 @@ last column comes from the RTL bench with the coverage module of ``make check-ba
      - 799 (395, 56, 20, 328)
      - 528, 4 banks
 
+Since release 1.2 both sets also run the program ``restart_offset``, after ``generation``: the
+partition's run is ``test=generation,restart_offset`` and the top's
+``test=core_first,generation,readout_queue,restart_offset``. It disables a slot while a
+correction's offset acts and enables it again, and it compares 13 profiles and 13 time tags with the
+model in the RTL bench. The counts in the tables above come from runs without it, and ``make
+check-rebank`` has not run it on the final netlists. ``make check-banks`` does not chain it.
+
 The workload alone reaches every address of every bank. ``make check-banks`` binds a coverage module
 into the RTL testbench, since the netlists lack the names that it reads, and chains all fifteen
 programs in one run. After each program it prints how many addresses were written, read by the lanes

@@ -51,6 +51,15 @@ RTL freeze: the RTL was frozen at commit `5ab7be2`. The changes since are the tw
 that no register of the top acts on a ring write or on a partition's output from before a core
 reset, at any reset width.
 
+The bench has one program more than release 1.2's sign-off ran: `restart_offset` (`f0b097e`)
+disables a slot while a correction's offset acts, enables it again and requires the new use to
+start with the offset 0 (specification, Slot control and updates). It runs after `generation` at
+both levels, so that neither set has more than twelve runs. On an RTL copy whose burst fields
+lose the restart flag (`tests/cases/restart_flag_not_loaded.patch`), which every earlier run
+passed, all four records of the new use differ from the model's; `make
+check-restart-offset-fails` builds the RTL bench on that copy and passes only when the program
+fails there (it ran once, outside CI). The RTL is unchanged.
+
 The figures below are release 1.2's, from the runs named in the last column, recorded in
 `runs/`. The own checks on P29 and T30 ran inside `make signoff`.
 
@@ -157,7 +166,10 @@ and `runs/p18_t18_release.rst`.
   +2.82 ps on the flow's constraints.
 - The integration notes (`doc/integration.rst`) give the figures of P29 and T30, with a short list
   of those not measured again.
-- CI (`make ci`, three lanes): a clean-clone run of `1e64294` (release 1.2's records) with an
+- CI (`make ci`, three lanes): a clean-clone run of `f0b097e` (the program `restart_offset`) with
+  an empty HOME and `SIGNOFF_CORES=7`, beside a layout build on eight threads, printed `12 passed,
+  0 failed` after 2,769 s; the partition's function lane, on one core, took all of it (mutants
+  2,766 s). A clean-clone run of `1e64294` (release 1.2's records) with an
   empty HOME and `SIGNOFF_CORES=15` on an idle machine printed `12 passed, 0 failed` after 826 s.
   Earlier clean-clone runs with an empty HOME and `SIGNOFF_CORES=4` on a
   machine loaded with the release 1.1 runs printed `12 passed, 0 failed` for `deb0cc2` (2,726 s),
@@ -177,9 +189,11 @@ and `runs/p18_t18_release.rst`.
   clocks), so the bench's own code has little to give. A trial that shortened the drains and
   waits cut its simulated time by 8% but stopped watching for late records after the drain, so
   it was not taken. With the programs added since release 1.1, the top's twelve runs took 187 s in
-  all in the CI dry run of `16c9a2d` on a loaded machine (`link_reset` about 12 s of it).
+  all in the CI dry run of `16c9a2d` on a loaded machine (`link_reset` about 12 s of it), and with
+  `restart_offset` (3.3 s alone) 130 s at the top and 109 s in the partition in that of `f0b097e`.
 - Mutants pass their bars at both levels. Survivors: partition 1, 11, 90, 93, 94 and 101, top 14,
-  25, 95 and 109 (numbers of `signoff run --only mutants` in the CI dry run of `16c9a2d`). Read against the specification, none
+  25, 95 and 109 (numbers of `signoff run --only mutants` in the CI dry runs of `16c9a2d` and of
+  `f0b097e`, which drew the same survivors with `restart_offset` in the bench). Read against the specification, none
   can be seen at the ports:
   - Partition 1 moves the overrun start 512 samples back, which reads the same entries of the
     64-entry buffer, and the round already carries the buffer-overrun flag (Sample path and rounds).
