@@ -757,8 +757,11 @@ Since release 1.2 both sets also run the program ``restart_offset``, after ``gen
 partition's run is ``test=generation,restart_offset`` and the top's
 ``test=core_first,generation,readout_queue,restart_offset``. It disables a slot while a
 correction's offset acts and enables it again, and it compares 13 profiles and 13 time tags with the
-model in the RTL bench. The counts in the tables above come from runs without it, and ``make
-check-rebank`` has not run it on the final netlists. ``make check-banks`` does not chain it.
+model in the RTL bench. The counts in the tables above come from runs without it. ``make
+check-rebank`` on the final netlists of P30 and T31 (release 1.2's layouts built again) passed all
+twelve of the top's runs with it, with the same 13 profiles and 13 time tags, and the top's run
+``test=core_first,generation,readout_queue,restart_offset`` wrote and read 672 bank addresses at
+the macros' pins (656 without ``restart_offset``). ``make check-banks`` does not chain it.
 
 The workload alone reaches every address of every bank. ``make check-banks`` binds a coverage module
 into the RTL testbench, since the netlists lack the names that it reads, and chains all fifteen

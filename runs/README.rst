@@ -120,6 +120,28 @@ is in the file named in the last column.
      - 
      - 
      - ``p9_p11_partition_fixes.rst``
+   * - T31
+     - ``07ee54b``'s RTL and flow, built in a clean clone of ``435a356``, empty build folder and HOME; signed off with the bench of ``f0b097e`` (program ``restart_offset``), partition views from P30
+     - GDS after its ECO (T30's ECO lines); ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; T30's figures
+     - 37,204 synthesized, 43,777 finished
+     - +6.3 (sign-off); hold +0.13 at FF
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - ``p30_t31_restart_offset.rst``
+   * - P30
+     - ``07ee54b``'s RTL and flow, built in a clean clone of ``435a356``, empty build folder and HOME; signed off with the bench of ``f0b097e``
+     - GDS and views (P29's figures); ``SIGNOFF PASS corr_partition: 27 passed`` (lock N/A, then passed alone)
+     - 40,677 synthesized, 41,649 finished
+     - +25.5 (sign-off)
+     - 
+     - 
+     - 0
+     - 0
+     - 6,126
+     - ``p30_t31_restart_offset.rst``
    * - T30
      - ``07ee54b`` (``make signoff``, empty build folder), partition views from P29; release 1.2
      - GDS after its ECO; ``SIGNOFF PASS ndola_corr: 29 passed``; every own check passed; main-tree spread 140.8 at SS

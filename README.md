@@ -58,7 +58,12 @@ both levels, so that neither set has more than twelve runs. On an RTL copy whose
 lose the restart flag (`tests/cases/restart_flag_not_loaded.patch`), which every earlier run
 passed, all four records of the new use differ from the model's; `make
 check-restart-offset-fails` builds the RTL bench on that copy and passes only when the program
-fails there (it ran once, outside CI). The RTL is unchanged.
+fails there (it ran once, outside CI). The RTL is unchanged. Release 1.2's layouts, built again
+from an empty build folder in a clean clone with an empty HOME (P30, T31), passed sign-off with
+this bench: `SIGNOFF PASS corr_partition: 27 passed` (lock N/A in that clone, then passed alone)
+and `SIGNOFF PASS ndola_corr: 29 passed`, both with P29's and T30's figures, every own check and
+`make check-rebank` passing (`runs/p30_t31_restart_offset.rst`). Those steps ran by hand, not as
+one `make signoff`.
 
 The figures below are release 1.2's, from the runs named in the last column, recorded in
 `runs/`. The own checks on P29 and T30 ran inside `make signoff`.
